@@ -1,0 +1,73 @@
+..
+   ===========================================================================
+   design_review.rst  Review findings and their tests
+   ===========================================================================
+
+==================================
+Itabirite-RDC Design Review
+==================================
+
+1 Findings
+==========
+
+The plan was reviewed before design work in three independent passes, which
+looked at ordinary operation, at limits, errors and mode changes, and at
+budgets. A second reading of the plan added six cases (S1 to S6). The table
+gives each failing case, its severity, the fix now in the specification and
+the test or run that covers it. Bench runs are named by their ``+test``
+plusarg, model tests by their pytest name.
+
+.. table:: Findings
+
+   ====  =========================================================  ========  ==============================================  =======================================
+   ID    Failing case                                               Severity  Fix                                             Test or run
+   ====  =========================================================  ========  ==============================================  =======================================
+   R1    PR(1,2,2,2,1) has a null at a quarter of the sample rate,  critical  Decision feedback a(k-2) = sign(y(k) -          ``test_decision_margin`` (model),
+         so a plain sign decision is wrong at every 2T run                    32 a(k-4)), specification 3.6                   bench ``workload``
+   R2    e = y - target with acc += sign(e) x grows a main tap      critical  Equalizer moves against the error, canceller    ``test_cold_start_converges`` (model),
+         whose output is too high                                             with it, regressor aligned at j0 (3.7)          bench ``cold_start_defect``
+   R3    A phase detector behind the delay line sees 12 to 2,060    major     Phase detector ahead of the delay line at a     ``test_timing_recovery`` (model),
+         cycles of delay, so no loop gain is stable over the range            fixed latency (3.10)                            bench ``timing_d0``, ``timing_d4096``
+   R4    A left-shift step does not fit the 20-bit accumulator      minor     Right shift of the update, every code usable    ``test_step_codes`` (model)
+   R5    A 12-bit delay stops at 4,095                              minor     13-bit delay, 0 to 4,096 (3.3)                  bench ``delay_limits``
+   R6    After a clk reset the delay lines read unwritten words     critical  Fill count per beam, live flag, zero forced     bench ``delay_limits``, four-state run
+         and an X reaches every accumulator                                   at the canceller input (3.3)                    of the simulator
+   R7    The write-gate hold ends before the delayed samples leave  major     Adaptation holds floor(D_max/2) + 32 pairs      bench ``write_gate``
+                                                                              after the gate falls (3.8)
+   R8    An asynchronous clear of the request looks like a new      major     Held data never reset, requests ignored while   bench ``cdc_reset_sweep``
+         request to the clk side                                              the pclk domain is in reset (5.3)
+   R9    An APB access hangs while clk is stopped                   major     pclk timeout with pslverr, CLK_RUN status       bench ``clk_stop``
+                                                                              (5.2)
+   R10   Error-sign broadcast and accumulator add in one cycle      major     Signs registered again beside each filter,      placed timing at the slow corner,
+         across 1.9 mm                                                        multipliers read accumulators (3.7)             loop latency unit test
+   R11   Sync-bus output budget against the insertion delay         major     Port budgets from the mean arrival, sync        sign-off slack on ``sync_in`` and
+                                                                              delays set to the period minus 2.2 ns           ``sync_out``
+   R12   The Viterbi bound ignored the two-step branch metric       major     Squared error halved, spread bound 6,912        RTL assertion in every bench run,
+                                                                              (3.9)                                           ``test_metric_spread`` (model)
+   R13   SRAM input hold of about 1 ns at the slow corner           minor     Inputs launched from falling-edge registers     sign-off hold at slow and fast corners
+   R14   The whole 3% IR drop was given to the block                minor     Block grid designed to 2% (section 8)           sign-off IR run with the chip's feeds
+   S1    A blank track reads as lock and LMS drives the equalizer   major     Adaptation holds while SIG_AVG < SIG_THR, and   bench ``blank_track``,
+         toward zero for good                                                 dm_sync needs both averages (3.8, 3.11)         ``test_blank_track`` (model)
+   S2    The sync bus crosses between two independent sample        major     The write gate passes a two-flop synchronizer   open, see 2
+         clocks of stacked instances                                          before use (3.8)
+   S3    Scan shift between stacked instances has no hold margin    major     Lock-up latch at every chain end (section 9)    scan shift simulation (not built yet)
+   S4    The timing loop holds for a delay that it does not see     major     Loop holds only for the gate and 4 cycles       bench ``write_gate``, ``timing_d4096``
+   S5    At a 40 MHz clk a presetn can load cleared data            major     Data registers never reset, new request only    bench ``cdc_reset_sweep``
+                                                                              after the clk side is idle (5.3)
+   S6    A timed-out request has no defined fate                    major     Request stays pending, PENDING status,          bench ``clk_stop``
+                                                                              immediate pslverr until it ends (5.2)
+   ====  =========================================================  ========  ==============================================  =======================================
+
+2 Open cases
+============
+
+S2 is fixed only in part. The write gate, which is the only bit that the
+block reads, is synchronized before use, so a metastable capture cannot reach
+the holds. The address bits are still forwarded after one register on the
+instance's own ``clk``, so with two independent sample clocks the chip can
+capture a word half old and half new. A full fix needs a clock shared by both
+instances at the sync ports, which the fixed port list does not have. The
+integration notes state the condition.
+
+S3 needs the scan chains, which are stitched in the layout. The rule is in the
+specification, section 9, and the scan shift simulation will cover it.

@@ -1,0 +1,32 @@
+# ============================================================================
+# scan.sdc  Scan chain ports in shift mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set clk_outside  [at_mean_arrival clk]
+set pclk_outside [at_mean_arrival pclk]
+
+# ----------------------------------------------------------------------------
+# Chains 0 to 15 on clk, 16 and 17 on pclk
+# ----------------------------------------------------------------------------
+
+# A quarter of the shift period is left outside on each side. The lock-up
+# latch launches scan_out on the falling edge, so its part is the shorter one.
+set scan_outside 10.0
+
+set clk_scan_in   {}
+set clk_scan_out  {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend clk_scan_in  "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+
+set_input_delay  {*}$clk_outside  -max $scan_outside [get_ports $clk_scan_in]
+set_input_delay  {*}$clk_outside  -min 0.0           [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside  -max $scan_outside [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside  -min 0.0           [get_ports $clk_scan_out]
+
+set_input_delay  {*}$pclk_outside -max $scan_outside [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay  {*}$pclk_outside -min 0.0           [get_ports {scan_in[16] scan_in[17]}]
+set_output_delay {*}$pclk_outside -max $scan_outside [get_ports {scan_out[16] scan_out[17]}]
+set_output_delay {*}$pclk_outside -min 0.0           [get_ports {scan_out[16] scan_out[17]}]

@@ -1,0 +1,216 @@
+# ============================================================================
+# floorplan.tcl  Outline, SRAM sandwiches, keep-outs and pins
+# ============================================================================
+
+source flow/setup.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+read_lef $::env(SRAM_LEF)
+read_verilog $::env(STAGE_IN)
+link_design $::env(TOP)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline from the measured cell area
+# ----------------------------------------------------------------------------
+
+# Every flop becomes its scan twin later (sg13g2_dfrbpq_1 of 49 um2 becomes
+# sg13g2_sdfrbpq_1 of 64 um2), so each is counted at the twin's size.
+set db [ord::get_db]
+proc area_of {master} {
+  expr {double([$master getWidth]) * [$master getHeight]}
+}
+
+set cell_area  0.0
+set scan_area  0.0
+set sram_area  0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name   [$master getName]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + [area_of $master]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [area_of $master]}]
+  if {[string match sg13g2_dfrbp* $name]} {
+    set twin [$db findMaster "sg13g2_s[string range $name 7 end]"]
+    set scan_area [expr {$scan_area + [area_of $twin] - [area_of $master]}]
+    incr flop_count
+  }
+}
+set um2 [expr {double($dbu) * $dbu}]
+
+set utilization 0.62
+set aspect      1.5
+set row_height  3.78
+set site_width  0.48
+
+# CORE_SIZE fixes the outline once it is frozen; until then the core is sized
+# from the netlist at the starting utilization.
+if {$::env(CORE_SIZE) ne ""} {
+  lassign $::env(CORE_SIZE) core_width core_height
+} else {
+  set core_area   [expr {($cell_area + $scan_area + $sram_area) / $um2 / $utilization}]
+  set core_height [expr {sqrt($core_area / $aspect)}]
+  set core_width  [expr {$core_height * $aspect}]
+}
+set core_height [expr {round($core_height / $row_height) * $row_height}]
+set core_width  [expr {round($core_width / $site_width) * $site_width}]
+
+puts [format "FLOORPLAN cells %.0f um2, scan growth %.0f um2 (%d flops), SRAMs %.0f um2" \
+  [expr {$cell_area / $um2}] [expr {$scan_area / $um2}] $flop_count [expr {$sram_area / $um2}]]
+puts [format "FLOORPLAN core %.2f x %.2f um, utilization %.1f %%" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $scan_area + $sram_area) / $um2 / ($core_width * $core_height)}]]
+
+# The margins keep the core on the site grid (24 x 0.48 um) and the rows on
+# theirs (3 x 3.78 um), so that the tracks below fit both.
+set margin_x   11.52
+set margin_y   11.34
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+source flow/tracks.tcl
+
+# ----------------------------------------------------------------------------
+# SRAM sandwiches
+# ----------------------------------------------------------------------------
+
+# Each beam's two banks face a shared channel: bank 1 upright on top and
+# bank 0 mirrored below, so that both pin edges open into it. The three
+# sandwiches stand a, c, b from north to south in the SRAM block, with equal
+# space above, between and below them.
+set sram_master  RM_IHPSG13_1P_256x64_c2_bm_bist
+set block_west   180.0
+set block_east   1000.0
+set channel      120.0
+set sram_width   [expr {[[$db findMaster $sram_master] getWidth] / double($dbu)}]
+set sram_height  [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
+set sandwich     [expr {2 * $sram_height + $channel}]
+set spacing      [expr {($core_height - 3 * $sandwich) / 4}]
+set sram_x       [expr {$margin_x + round(($block_west + ($block_east - $block_west - $sram_width) / 2) / $site_width) * $site_width}]
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    lappend srams [$inst getName]
+  }
+}
+if {[llength $srams] != 6} {
+  error "FLOORPLAN expected six SRAMs, found [llength $srams]"
+}
+
+set slot 0
+foreach beam {b c a} {
+  set bottom [expr {$margin_y + round(($spacing + $slot * ($sandwich + $spacing)) / $row_height) * $row_height}]
+  set top    [expr {$bottom + $sram_height + $channel}]
+  foreach name $srams {
+    if {![regexp "delay_${beam}\[^a-z\].*bank_?(\[01\])" $name -> bank]} {
+      continue
+    }
+    if {$bank == 1} {
+      place_macro -macro_name $name -location [list $sram_x $top] -orientation R0 -exact
+    } else {
+      place_macro -macro_name $name -location [list $sram_x $bottom] -orientation MX -exact
+    }
+    [$block findInst $name] setPlacementStatus FIRM
+  }
+  incr slot
+}
+foreach name $srams {
+  if {[[$block findInst $name] getPlacementStatus] ne "FIRM"} {
+    error "FLOORPLAN no beam and bank found in the SRAM name $name"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+# Rows stop 10 um short of every SRAM, which leaves the channel 100 um of
+# cells. Its mouths get soft blockages of 30 um, so that the wires of the
+# channel have room where they leave it.
+set halo  10.0
+set mouth 30.0
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach name $srams {
+  odb::dbBox_create [$block findInst $name] $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+set slot 0
+foreach beam {b c a} {
+  set bottom [expr {$margin_y + round(($spacing + $slot * ($sandwich + $spacing)) / $row_height) * $row_height}]
+  set low    [expr {round(($bottom + $sram_height) * $dbu)}]
+  set high   [expr {round(($bottom + $sram_height + $channel) * $dbu)}]
+  set west   [expr {round($sram_x * $dbu)}]
+  set east   [expr {round(($sram_x + $sram_width) * $dbu)}]
+  foreach {x1 x2} [list [expr {$west - $halo_dbu}] [expr {$west + round($mouth * $dbu)}] \
+                        [expr {$east - round($mouth * $dbu)}] [expr {$east + $halo_dbu}]] {
+    set blockage [odb::dbBlockage_create $block $x1 $low $x2 $high]
+    $blockage setSoft
+  }
+  incr slot
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# The sample clock enters at the southwest corner, beside the front end.
+place_pin -pin_name clk -layer Metal3 -location {0.36 25.62} -pin_size {0.72 0.20}
+
+# West edge: front end and frequency word, the beams in the order of their
+# delay lines from north to south
+set third [expr {$core_height / 3}]
+proc west_region {from to} {
+  return "left:[format %.2f $from]-[format %.2f $to]"
+}
+set_io_pin_constraint -pin_names {rst_n fe_valid fe_freq*} -region [west_region [expr {$margin_y + 30}] [expr {$margin_y + 0.5 * $third}]]
+set_io_pin_constraint -pin_names {fe_data_b*} -region [west_region [expr {$margin_y + 0.5 * $third}] [expr {$margin_y + $third}]]
+set_io_pin_constraint -pin_names {fe_data_c*} -region [west_region [expr {$margin_y + $third}] [expr {$margin_y + 2 * $third}]]
+set_io_pin_constraint -pin_names {fe_data_a*} -region [west_region [expr {$margin_y + 2 * $third}] [expr {$margin_y + $core_height}]]
+
+# East edge: detected bits in the middle, APB below them
+set_io_pin_constraint -pin_names {dm_*} -region "right:[format %.2f [expr {$margin_y + $third}]]-[format %.2f [expr {$margin_y + 2 * $third}]]"
+set_io_pin_constraint -pin_names {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr} \
+  -region "right:[format %.2f [expr {$margin_y + 30}]]-[format %.2f [expr {$margin_y + $third}]]"
+
+# South and north: each north pin stands at exactly the x and on the layer of
+# its south partner, over the east half and clear of the SRAM block, so that
+# stacked instances connect by abutment.
+set pairs {}
+for {set bit 0} {$bit < 24} {incr bit} {
+  lappend pairs "sync_in\[$bit\]" "sync_out\[$bit\]"
+}
+for {set chain 0} {$chain < 18} {incr chain} {
+  lappend pairs "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+lappend pairs scan_en scan_en_out test_mode test_mode_out
+
+set pair_count [expr {[llength $pairs] / 2}]
+set east_half  [expr {$margin_x + $core_width / 2}]
+set pair_pitch [expr {floor(($core_width / 2 - 40) / $pair_count / $site_width) * $site_width}]
+set index 0
+foreach {south north} $pairs {
+  set x [expr {round(($east_half + 20 + $index * $pair_pitch) / $site_width) * $site_width}]
+  place_pin -pin_name $south -layer Metal4 -location [list $x 0.36] -pin_size {0.20 0.72}
+  place_pin -pin_name $north -layer Metal4 -location [list $x [expr {$die_height - 0.36}]] -pin_size {0.20 0.72}
+  incr index
+}
+
+place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+
+write_db  $::env(STAGE_OUT).odb
+write_def $::env(STAGE_OUT).def

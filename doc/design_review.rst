@@ -32,7 +32,7 @@ plusarg, model tests by their pytest name.
    R5    A 12-bit delay stops at 4,095                              minor     13-bit delay, 0 to 4,096 (3.3)                  bench ``delay_limits``
    R6    After a clk reset the delay lines read unwritten words     critical  Fill count per beam, live flag, zero forced     bench ``delay_limits``, four-state run
          and an X reaches every accumulator                                   at the canceller input (3.3)                    of the simulator
-   R7    The write-gate hold ends before the delayed samples leave  major     Adaptation holds floor(D_max/2) + 32 pairs      bench ``write_gate``
+   R7    The write-gate hold ends before the delayed samples leave  major     Adaptation holds floor(D_max/2) + 48 pairs      bench ``write_gate``
                                                                               after the gate falls (3.8)
    R8    An asynchronous clear of the request looks like a new      major     Held data never reset, requests ignored while   bench ``cdc_reset_sweep``
          request to the clk side                                              the pclk domain is in reset (5.3)

@@ -29,15 +29,19 @@ module sram_256x64 (
       launch_enable <= 1'b0;
       launch_write  <= 1'b0;
       launch_read   <= 1'b0;
-      launch_addr   <= '0;
-      launch_wdata  <= '0;
     end else begin
       launch_enable <= enable;
       launch_write  <= write;
       launch_read   <= enable & ~write;
-      launch_addr   <= addr;
-      launch_wdata  <= wdata;
     end
+  end
+
+  // Address and data have no reset, because the macro ignores them while
+  // A_MEN is low, and a reset on them was a half-cycle recovery path to 72
+  // flops in every wrapper.
+  always_ff @(negedge clk) begin
+    launch_addr  <= addr;
+    launch_wdata <= wdata;
   end
 
   // --------------------------------------------------------------------------

@@ -73,15 +73,15 @@ module rdc_lock_detect (
   // Lock and signal flags
   // --------------------------------------------------------------------------
 
-  // The signal flag starts set, as the averages start at 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dm_sync <= 1'b0;
-      sig_low <= 1'b1;
     end else begin
       dm_sync <= in_live & (err_avg < err_thr) & (sig_avg >= sig_thr) & (out_avg >= sig_thr);
-      sig_low <= sig_avg < sig_thr;
     end
   end
+
+  // The adaptation hold reads the average as it stands before its edge
+  assign sig_low = sig_avg < sig_thr;
 
 endmodule

@@ -1,0 +1,39 @@
+{
+  "top": "itabirite_rdc",
+  "files": ["rtl/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk",  "period_ns": 6.25, "target_ns": 6.25},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "itabirite_rdc_tb",
+    "files": ["tb/itabirite_rdc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 6,
+    "plusargs": [
+      "+test=workload",
+      "+test=lead_b",
+      "+test=delay_limits,delay_zero",
+      "+test=cold_start_defect",
+      "+test=write_gate",
+      "+test=timing_d0,timing_d4096",
+      "+test=blank_track",
+      "+test=registers",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=cdc_reset_sweep",
+      "+test=clk_stop",
+      "+test=cdc_reset_sweep +period_ns=25"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tests/gen_cases.py",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": {"figure": "bench_channel_mbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

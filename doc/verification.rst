@@ -1,0 +1,304 @@
+..
+   ===========================================================================
+   verification.rst  Test plan of the read channel testbench
+   ===========================================================================
+
+==================================
+Itabirite-RDC Verification
+==================================
+
+1 Testbench
+===========
+
+The self-checking testbench ``itabirite_rdc_tb`` (``tb/itabirite_rdc_tb.sv``)
+holds the design once, as ``dut``, with its default parameters, and drives
+only its ports. It was written from the specification and the interface
+document. It uses no DPI, writes no file and reads only the vectors in
+``tests/cases`` with ``$readmemh``. Every run selects one test with
+``+test=NAME``, ends with ``BENCH PASS`` on success, and prints ``BENCH FAIL``
+and raises ``$error`` on any failed check. A watchdog of 2.5 ms of simulated
+time (``+watchdog_us``) ends a run that hangs.
+
+The clocks are generated in the testbench. ``clk`` runs at ``+period_ns``
+(6.25 ns unless a run gives its own). ``pclk`` runs at 20.014 ns with a 3.3 ns
+offset, so its phase against ``clk`` drifts through every value during a run.
+Inputs of the ``clk`` domain change at the falling edge of ``clk`` and APB
+signals at the falling edge of ``pclk``. APB responses are sampled at the
+rising edge that ends the cycle. The minimum reset of section 4.1 of the
+specification is applied as 4 periods of the slower clock plus 0.1 ns.
+
+At power-up both resets are asserted 0.5 ns after time 0, before the first
+clock edge, with ``test_mode`` high for that instant. The test-mode bypass of
+the reset synchronizers then gives every flop a falling reset edge whatever
+its start state, as the level-sensitive reset of silicon would, and a random
+start cannot leave a gated register unset in an event-driven simulator.
+
+2 Runs
+======
+
+The bench has the twelve runs below, listed in ``design.json``. Each vector
+case follows the procedure of section 4, and the other tests need no
+vectors. Covers names the findings of the design review and the sections of
+the specification, and the times are CPU seconds in Verilator on the RTL.
+
+.. table:: Runs
+
+   ============================================================  ================================================  ==================  =====
+   Plusargs                                                      Checks                                            Covers              s
+   ============================================================  ================================================  ==================  =====
+   ``+test=workload``                                            Vector case, sustained valid pairs, adaptation    R1, R2, throughput  0.6
+                                                                 and loop on; prints ``FIGURE channel_mbps``
+   ``+test=lead_b``                                              Vector case, neighbor b leads, 10% valid gaps     beam order          0.4
+   ``+test=delay_limits,delay_zero``                             Vector cases, delay 4,096 on a with 2,048 on c,   R5, R6, R4          0.6
+                                                                 then every delay 0 and step code 15
+   ``+test=cold_start_defect``                                   Vector case, adaptation from reset defaults,      R2                  0.4
+                                                                 defect and recovery
+   ``+test=write_gate``                                          Vector case, write gate with delay 4,096 on b,    R7, S4, R5          0.4
+                                                                 and the bench's own hold checks (section 4)
+   ``+test=timing_d0,timing_d4096``                              Vector cases, phase step and frequency offset     R3, S4, R5          0.8
+                                                                 at D_c = 0 and 4,096
+   ``+test=blank_track``                                         Vector case, blank stretch with adaptation on     S1                  0.4
+   ``+test=registers``                                           Register map, resets of one domain, test          5.1                 0.3
+                                                                 feed-through, servo bus register
+   ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``    Each reset alone and both together at minimum     R6, 4.1             0.3
+                                                                 length in mid-traffic, first access after each,
+                                                                 from a random start
+   ``+test=cdc_reset_sweep``                                     ``presetn``, ``rst_n`` and both at 36 points      R8, 4.1             0.8
+                                                                 of a sample-domain write, ``presetn`` at 30
+                                                                 points of a read
+   ``+test=clk_stop``                                            ``clk`` stopped during reads and writes           R9, S6              0.1
+   ``+test=cdc_reset_sweep +period_ns=25``                       The sweep above with ``clk`` at 40 MHz, slower    S5                  0.4
+                                                                 than ``pclk``
+   ============================================================  ================================================  ==================  =====
+
+All runs together take about 5.5 s of CPU time. The cases hold 127,000
+stimulus cycles.
+
+3 Checks in every run
+=====================
+
+The checks below run all the time, alongside the test. Each prints its first
+failures and counts toward the verdict.
+
+.. table:: Port checks
+
+   ===========================================  ===================================================
+   Check                                        Rule
+   ===========================================  ===================================================
+   ``dm_valid`` during ``rst_n``                Low at every ``clk`` edge while ``rst_n`` is low, and
+                                                50 ps after ``rst_n`` falls
+   ``sync_out``                                 Zero while ``rst_n`` is low, and ``sync_in`` of the
+                                                previous edge once ``rst_n`` has been high for 4 edges
+   Unknown outputs                              After the first reset: ``dm_valid``, ``dm_sync``,
+                                                ``fe_freq``, ``sync_out``, ``pready``, ``pslverr``
+                                                and the feed-throughs never unknown, ``dm_bits``
+                                                known with ``dm_valid``, ``prdata`` known on a read
+   Feed-throughs                                ``scan_en_out`` and ``test_mode_out`` equal their
+                                                inputs
+   Transfers in reset                           No transfer completes while ``presetn`` is low
+   ===========================================  ===================================================
+
+The unknown-value check acts only in the four-state simulator, since
+Verilator has two states.
+
+4 Vector cases
+==============
+
+The reference model writes the vectors (``tests/cases/README.rst``). For
+each case the bench first checks that the design has the canceller tap count
+of the vectors, by writing the last coefficient of neighbor a and the one past
+it. It then follows this procedure:
+
+1. Both resets for 16 ``pclk`` cycles with every input idle, then 8 cycles.
+2. Every write of ``NAME.cfg.hex``, each ending with ``pready`` and no
+   ``pslverr``.
+3. 40 idle ``clk`` cycles.
+4. Line i of ``NAME.in.hex`` sampled at edge S_0 + i, then idle inputs.
+5. At every ``clk`` cycle with ``dm_valid``, ``dm_sync`` and ``dm_bits`` equal
+   to the next word of ``NAME.out.hex``. After edge S_0 + i, ``fe_freq`` equal to
+   line i of ``NAME.freq.hex``, for every stimulus line and 24 more. Every word
+   of ``NAME.out.hex`` must be seen.
+6. After 64 idle cycles, every coefficient read over APB equal to
+   ``NAME.coef.hex``.
+
+A mismatch is reported with the case, the edge counted from S_0 and the
+expected and received values. The first three of each kind are printed, and
+the totals close the case. The workload run also prints the throughput from
+the first to the last ``dm_valid``, as two bits per cycle at the measured
+share of cycles with ``dm_valid``, and the times of that stretch, which
+sign-off takes as the window for power.
+
+Where the stimulus raises the write gate (``sync_in[23]``), the bench adds two
+checks that follow from section 3.8 of the specification rather than from the
+model. ``fe_freq`` must not change from 6 edges after the first line with the
+gate to 2 edges after the gate falls. ``SSTAT`` read during the gate shows
+``WRITE_GATE`` and ``ADAPT_HOLD``, and five coefficients read 20 lines after
+the gate rises equal those read shortly before the hold of
+``floor(D_max / 2) + 48`` valid pairs ends.
+
+5 Reset and handshake tests
+===========================
+
+5.1 Registers
+-------------
+
+The ``registers`` test reads every register after reset, including every
+coefficient of 32 canceller indexes and 16 equalizer indexes, and finds the
+canceller tap count from the indexes that keep a written value. It writes
+ones and two patterns to each setting and checks the field widths and the
+clamp of ``DELAY_x`` at 4,096, writes every setting with a distinct value to
+find crosstalk, and checks that byte offsets 1 to 3 reach the same word.
+Unmapped addresses of both domains must read 0 without error and leave every
+register unchanged. ``pclk`` registers must complete without wait states, and
+sample-domain accesses within 12 cycles. ``fe_freq`` must follow ``FREQ_NOM``
+while ``LOOP_EN`` is 0. ``presetn`` alone must reset ``TIMEOUT`` and keep the
+settings and coefficients, and ``rst_n`` alone must do the opposite.
+
+5.2 Resets in mid-traffic
+-------------------------
+
+The ``resets`` test compares the design with itself. A reference stimulus of
+1,200 cycles with 90% valid pairs runs after a clean reset with adaptation and
+the loop enabled, and its ``dm`` words, ``fe_freq`` in every cycle, status,
+averages and six coefficients are recorded. Later the same stimulus is
+replayed after each reset under test and must give the same record. Before
+each reset the delay lines are filled with random pairs at delays up to
+4,096, and valid pairs keep arriving during the reset. The steps are:
+
+* the power-up reset at its minimum length, after which 600 valid pairs with
+  every delay 0 must give 599 ``dm`` words (section 3.3);
+* ``rst_n`` held for longer, with ``STATUS.CLK_RST`` read and sample-domain
+  reads and writes refused at once, while ``TIMEOUT`` stays writable;
+* ``rst_n`` alone at minimum length, followed by a write in the first
+  ``pclk`` cycle after it ends, which must either fail or take effect, and by
+  the reset values of settings, status and averages, with ``TIMEOUT`` kept;
+* ``presetn`` alone at minimum length in the middle of the replay, during a
+  sample-domain read, followed by a read of ``ID`` in the first cycle after it
+  ends; the replay must stay equal and the settings kept;
+* both resets together at minimum length, followed by the same first-cycle
+  read and the reset values;
+* a valid pair in the first ``clk`` cycle after ``rst_n`` ends. The number of
+  pairs dropped at the release must be 0 to 3, and the rest must give the same
+  output as a clean start on those pairs.
+
+The run starts Verilator from random register values. The four-state runs of
+``tools/sim.mk`` start the same test from unknown and from random values.
+
+5.3 Resets during a transfer
+----------------------------
+
+The ``cdc_reset_sweep`` test applies each reset at three points of each of the
+first 12 ``pclk`` cycles of a sample-domain write of ``GAIN_A``, with the
+other settings at distinct non-default values. After ``presetn`` an access
+in the first cycle must complete, ``GAIN_A`` must hold the old or the new
+value and every other setting its value, so no setting ever takes a reset
+value (R8). Half the points keep the transfer up through ``presetn``, which
+checks that ``pready`` stays low. After ``rst_n`` the write must have ended,
+and ``GAIN_A`` must read its default in the first cycle (unless that access
+ends with ``pslverr``) and again 12 and 32 cycles later, so that no stale
+request is acted on. Both resets together must leave ``TIMEOUT`` and
+``GAIN_A`` at their defaults. ``presetn`` during a read must change nothing.
+The run at a 25 ns ``clk`` repeats the sweep with the sample clock slower than
+``pclk``.
+
+5.4 Stopped clock
+-----------------
+
+The ``clk_stop`` test stops ``clk`` low and checks that ``CLK_RUN`` is still
+set after 40 ``pclk`` cycles and clear after 80. A read, a write and a
+coefficient read then end with ``pslverr`` after ``TIMEOUT`` cycles (20, 24 and
+the default 255, within 3 cycles), ``PENDING`` is set, and further
+sample-domain accesses end with ``pslverr`` in their first cycle while
+``pclk`` registers still work. When ``clk`` starts again ``PENDING`` clears,
+the timed-out write has taken effect and the refused write has not. A
+``rst_n`` while a write is pending clears ``PENDING`` at once and the write is
+never acted on, and a ``rst_n`` during a waiting read ends it with ``pslverr``
+within 6 cycles.
+
+6 Simulators and models
+=======================
+
+Sign-off builds the bench in Verilator and supplies the models itself. It
+makes the clock gate ``sg13g2_slgcp_1`` from the kit's Liberty and takes the
+SRAM from the kit's Verilog with ``FUNCTIONAL`` defined. For runs outside
+sign-off, ``tb/bench.py`` builds the same bench in Verilator with the kit's
+own cell and SRAM Verilog read in place, runs the runs of ``design.json``
+three at a time and prints a line per run. ``tools/sim.mk`` runs the bench in
+the four-state simulator, with the same kit models:
+
+.. table:: Own simulation targets
+
+   ===============================  ==================================================
+   Command                          Runs
+   ===============================  ==================================================
+   ``python3 tb/bench.py``          Every run in Verilator, logs in ``build/tb``
+   ``sim-xcheck``                   ``registers``, ``resets`` and ``delay_zero`` from an
+                                    all-unknown start, with the unknown-output check
+   ``sim-random``                   ``resets`` and ``cdc_reset_sweep`` from three random
+                                    starts of the design
+   ``sim-all``                      Every run, four-state
+   ===============================  ==================================================
+
+The last three are targets of ``make -f tools/sim.mk``.
+
+7 Checks seen to fail
+=====================
+
+Each check was seen to fail on a fault planted in a copy of the RTL, outside
+the repository, or on a departure of the RTL from the specification that the
+bench found. The faults and the first error reported are listed below.
+
+.. table:: Planted faults
+
+   ===========================================  =====================  ===================================================
+   Fault                                        Run                    First error
+   ===========================================  =====================  ===================================================
+   ``ID`` value off by one                      ``registers``          ID read returns 52444300
+   ``sync_out[0]`` inverted                     ``registers``          sync_out differs from sync_in of the last edge
+   No timeout on a waiting access               ``clk_stop``           no ``pready`` within 300 cycles
+   ``PENDING`` never set                        ``clk_stop``           STATUS after a timed-out read is 0
+   ``STATUS.CLK_RST`` no longer refuses         ``resets``             pslverr after 2 cycles, not at once
+   Fill count kept through ``rst_n``            ``resets``             SSTAT shows FILLED after ``rst_n``
+   ``ERR_AVG`` kept through ``rst_n``           ``resets``             ERR_AVG not 0 after ``rst_n``
+   Held data cleared by ``presetn``, and the    ``cdc_reset_sweep``    GAIN_A reads 0 after ``presetn`` in cycle 1
+   ``clk`` side blind to ``presetn``
+   Timing loop ignores the write gate           ``write_gate``         fe_freq moved after edge S0+7007 while the write
+                                                                       gate was set
+   Adaptation hold of ``floor(D_max / 8)``      ``write_gate``         five coefficients moved during the write-gate hold
+   Canceller sign copy one edge later, so the   ``workload``           53 coefficients differ, the first 0x200
+   loop takes 12 cycles
+   ``dm_valid`` kept through ``rst_n``          ``resets``             dm_valid did not fall with rst_n
+   ``ERR_AVG`` without reset, four-state        ``sim-xcheck``         unknown prdata on a read of 0x134
+   Design with 17 taps, vectors with 21         any vector case        case is for 21 taps, which the design lacks
+   ``LOOP`` reset to 0x84, not 0x90             ``registers``,         LOOP reads 84, and ``fe_freq`` differs from
+                                                every vector case      S_0 + 3 on
+   Adaptation hold reading ``SIG_AVG`` one      every vector case      coefficients differ by 1 to 2 LSB, isolated
+   edge late                                                           ``dm_sync`` words
+   ===========================================  =====================  ===================================================
+
+Either of two faults alone, the held data cleared by ``presetn`` or the
+``clk`` side blind to it, leaves the sweep passing, because the other
+protection of section 5.3 still holds.
+
+8 Not covered
+=============
+
+The bench cannot see inside the design, so these rest on other checks:
+
+* The Viterbi metric spread (R12) is checked by the assertion in
+  ``rdc_viterbi``, which is active in every run, and the SRAM access pattern
+  by the assertions in the delay line. No run drives a worst-case noise
+  pattern at the detector.
+* The adaptation loop latency of 11 cycles (R10) is covered only through the
+  bit-exact match of coefficients with adaptation on, which a loop one cycle
+  longer fails (section 7). Placed timing of the loop, R11, R13 and R14
+  belong to sign-off timing and power.
+* Step code 0 and the other codes between 8 and 15 are not run on the
+  design; the model test covers every code (R4).
+* The scan shift through the chains (S3) needs the stitched netlist and has
+  its own simulation.
+* ``clk`` at 40 MHz runs only in the reset sweep, not with traffic.
+* Whether a write to a read-only register ends with ``pslverr`` is not
+  specified, so it is not checked. ``TIMEOUT`` = 0 is not run.
+* The unknown-output check acts only in the four-state runs, which sign-off
+  does not repeat. Gate-level runs, coverage and mutants are sign-off's.

@@ -47,19 +47,21 @@ sim-xcheck:
 sim-random:
 	$(call sim_run,random1_resets,+test=resets,$(SIM_RANDOM):1)
 	$(call sim_run,random2_resets,+test=resets,$(SIM_RANDOM):2)
-	$(call sim_run,random3_transfer_resets,+test=transfer_resets,$(SIM_RANDOM):3)
+	$(call sim_run,random3_cdc_reset_sweep,+test=cdc_reset_sweep,$(SIM_RANDOM):3)
 
 # ----------------------------------------------------------------------------
 # Every run of the bench, four-state
 # ----------------------------------------------------------------------------
 
-SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(r.split()[0][6:] for r in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Runs as in design.json, with @ for the spaces between plusargs
+SIM_RUNS := $(shell python3 -c 'import json; print(" ".join("@".join(r.split()) for r in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 sim-all:
 	@mkdir -p $(SIM_DIR)
 	@status=0; for run in $(SIM_RUNS); do \
-	  log=$(SIM_DIR)/all_$$(echo $$run | tr , _).log; \
-	  if $(POPPY) sim $(SIM_OPTIONS) $(SIM_MODELS) $(SIM_SOURCES) +test=$$run $(SIM_PERIOD) > $$log 2>&1 \
-	     && tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "PASS  $$run"; \
-	  else echo "FAIL  $$run, see $$log"; status=1; fi; \
+	  args=$$(echo $$run | tr @ ' '); \
+	  log=$(SIM_DIR)/all_$$(echo $$run | tr -c 'a-z0-9_\n' _).log; \
+	  if $(POPPY) sim $(SIM_OPTIONS) $(SIM_MODELS) $(SIM_SOURCES) $$args $(SIM_PERIOD) > $$log 2>&1 \
+	     && tail -n 1 $$log | grep -qx 'BENCH PASS'; then echo "PASS  $$args"; \
+	  else echo "FAIL  $$args, see $$log"; status=1; fi; \
 	done; exit $$status

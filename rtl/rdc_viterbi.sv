@@ -169,10 +169,9 @@ module rdc_viterbi (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      metric_spread_bound : assert (16'(metric_spread) + 16'(branch_peak) < 16'd8192);
-    end
-  end
+  metric_spread_bound: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    16'(metric_spread) + 16'(branch_peak) < 16'd8192
+  );
 
 endmodule

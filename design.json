@@ -17,8 +17,8 @@
     "plusargs": [
       "+test=workload",
       "+test=lead_b",
-      "+test=delay_limits,delay_zero",
-      "+test=cold_start_defect",
+      "+test=delay_limits,delay_zero,delay_short_1,delay_short_2,delay_short_3",
+      "+test=cold_start_defect,coef_limits,coef_limits_mirror",
       "+test=write_gate",
       "+test=timing_d0,timing_d4096",
       "+test=blank_track",

@@ -375,7 +375,8 @@ so the tester controls every flop.
 ----------
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
-through ``reset_sync``. A reset of one domain leaves the other domain working.
+through ``reset_sync``, whose two stages hold the reset for two more edges of
+its own clock after the pin rises. A reset of one domain leaves the other domain working.
 
 A ``clk`` reset clears the sample datapath, the tap lines, the delay-line
 pointers and fill counts, the coefficients to their defaults, the integrator
@@ -426,7 +427,8 @@ to idle. A ``clk`` reset ends a pending or waiting request at once, with
 
 ``STATUS.CLK_RUN`` is 1 while ``clk`` runs. The sample domain toggles a flag
 every 8 ``clk`` cycles, and ``CLK_RUN`` falls when no toggle has been seen for
-64 ``pclk`` cycles.
+64 ``pclk`` cycles. After a ``presetn`` reset it is valid once 64 ``pclk``
+cycles have passed.
 
 5.3 Handshake
 -------------

@@ -43,35 +43,39 @@ the specification, and the times are CPU seconds in Verilator on the RTL.
 
 .. table:: Runs
 
-   ============================================================  ================================================  ==================  =====
-   Plusargs                                                      Checks                                            Covers              s
-   ============================================================  ================================================  ==================  =====
-   ``+test=workload``                                            Vector case, sustained valid pairs, adaptation    R1, R2, throughput  0.6
-                                                                 and loop on; prints ``FIGURE channel_mbps``
-   ``+test=lead_b``                                              Vector case, neighbor b leads, 10% valid gaps     beam order          0.4
-   ``+test=delay_limits,delay_zero``                             Vector cases, delay 4,096 on a with 2,048 on c,   R5, R6, R4          0.6
-                                                                 then every delay 0 and step code 15
-   ``+test=cold_start_defect``                                   Vector case, adaptation from reset defaults,      R2                  0.4
-                                                                 defect and recovery
-   ``+test=write_gate``                                          Vector case, write gate with delay 4,096 on b,    R7, S4, R5          0.4
-                                                                 and the bench's own hold checks (section 4)
-   ``+test=timing_d0,timing_d4096``                              Vector cases, phase step and frequency offset     R3, S4, R5          0.8
-                                                                 at D_c = 0 and 4,096
-   ``+test=blank_track``                                         Vector case, blank stretch with adaptation on     S1                  0.4
-   ``+test=registers``                                           Register map, resets of one domain, test          5.1                 0.3
-                                                                 feed-through, servo bus register
-   ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``    Each reset alone and both together at minimum     R6, 4.1             0.3
-                                                                 length in mid-traffic, first access after each,
-                                                                 from a random start
-   ``+test=cdc_reset_sweep``                                     ``presetn``, ``rst_n`` and both at 36 points      R8, 4.1             0.8
-                                                                 of a sample-domain write, ``presetn`` at 30
-                                                                 points of a read
-   ``+test=clk_stop``                                            ``clk`` stopped during reads and writes           R9, S6              0.1
-   ``+test=cdc_reset_sweep +period_ns=25``                       The sweep above with ``clk`` at 40 MHz, slower    S5                  0.4
-                                                                 than ``pclk``
-   ============================================================  ================================================  ==================  =====
+   ===========================================================================  ===============================================  ==================  =====
+   Plusargs                                                                     Checks                                           Covers              s
+   ===========================================================================  ===============================================  ==================  =====
+   ``+test=workload``                                                           Vector case, sustained valid pairs, adaptation   R1, R2, throughput  0.8
+                                                                                and loop on; prints ``FIGURE channel_mbps``
+   ``+test=lead_b``                                                             Vector case, neighbor b leads, 10% valid gaps    beam order          0.5
+   ``+test=delay_limits,delay_zero,delay_short_1,delay_short_2,delay_short_3``  Vector cases, delay 4,096 on a with 2,048 on c,  R5, R6, R4, 3.3     1.2
+                                                                                then every delay 0 and step code 15, then
+                                                                                delays 1 to 9 on each beam
+   ``+test=cold_start_defect,coef_limits,coef_limits_mirror``                   Vector cases, adaptation from reset defaults,    R2, 3.7             0.6
+                                                                                defect and recovery, then every canceller
+                                                                                accumulator at both limits
+   ``+test=write_gate``                                                         Vector case, write gate with delay 4,096 on b,   R7, S4, R5          0.4
+                                                                                and the bench's own hold checks (section 4)
+   ``+test=timing_d0,timing_d4096``                                             Vector cases, phase step and frequency offset    R3, S4, R5          0.9
+                                                                                at D_c = 0 and 4,096
+   ``+test=blank_track``                                                        Vector case, blank stretch with adaptation on    S1                  0.4
+   ``+test=registers``                                                          Register map, resets of one domain, test         5.1                 0.3
+                                                                                feed-through, servo bus register
+   ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``                   Each reset alone and both together at minimum    R6, 4.1             0.3
+                                                                                length in mid-traffic, first access after each,
+                                                                                from a random start
+   ``+test=cdc_reset_sweep``                                                    ``presetn``, ``rst_n`` and both at 36 points     R8, 4.1             0.9
+                                                                                of a sample-domain write, ``presetn`` at 30
+                                                                                points of a read
+   ``+test=clk_stop``                                                           ``clk`` stopped during reads and writes and as   R9, S6, 5.2         0.1
+                                                                                an access ends, ``presetn`` with ``clk``
+                                                                                stopped
+   ``+test=cdc_reset_sweep +period_ns=25``                                      The sweep above with ``clk`` at 40 MHz, slower   S5                  0.4
+                                                                                than ``pclk``
+   ===========================================================================  ===============================================  ==================  =====
 
-All runs together take about 5.5 s of CPU time. The cases hold 127,000
+All runs together take about 6.7 s of CPU time. The cases hold 136,000
 stimulus cycles.
 
 3 Checks in every run
@@ -136,6 +140,16 @@ gate to 2 edges after the gate falls. ``SSTAT`` read during the gate shows
 the gate rises equal those read shortly before the hold of
 ``floor(D_max / 2) + 48`` valid pairs ends.
 
+Two groups of cases aim at logic that the channel cases leave idle. The
+``delay_short`` cases give every beam delays from 1 to 9, odd and even, which
+the delay line serves from its staging registers rather than from the SRAMs.
+The ``coef_limits`` cases write every canceller coefficient at a limit and
+feed constant neighbors of +1 and -1 with the center near full scale, so the
+error keeps one sign and each accumulator saturates at every update. The
+center then changes sign, and the stimulus ends with every accumulator 766
+LSB inside the limit that it last saturated at. A saturation value wrong in
+any of bits 1 to 19 therefore reads back as a different coefficient.
+
 5 Reset and handshake tests
 ===========================
 
@@ -181,6 +195,12 @@ each reset the delay lines are filled with random pairs at delays up to
   pairs dropped at the release must be 0 to 3, and the rest must give the same
   output as a clean start on those pairs.
 
+``presetn`` is released through a two-stage synchronizer, so the ``pclk``
+side is still in reset at the first two rising edges after ``presetn``
+rises. Every ``ID`` read set up in the cycle in which ``presetn`` rises must
+therefore end in its third access cycle or later, here and in the sweep of
+section 5.3.
+
 The run starts Verilator from random register values. The four-state runs of
 ``tools/sim.mk`` start the same test from unknown and from random values.
 
@@ -210,10 +230,20 @@ coefficient read then end with ``pslverr`` after ``TIMEOUT`` cycles (20, 24 and
 the default 255, within 3 cycles), ``PENDING`` is set, and further
 sample-domain accesses end with ``pslverr`` in their first cycle while
 ``pclk`` registers still work. When ``clk`` starts again ``PENDING`` clears,
-the timed-out write has taken effect and the refused write has not. A
-``rst_n`` while a write is pending clears ``PENDING`` at once and the write is
-never acted on, and a ``rst_n`` during a waiting read ends it with ``pslverr``
-within 6 cycles.
+the timed-out write has taken effect and the refused write has not.
+
+In one step ``clk`` stops at the edge at which a write ends, before the
+``clk`` side has seen its request fall, so its acknowledge stays high. The
+next write cannot raise its request, times out after 24 cycles and sets
+``PENDING``. When ``clk`` starts again the old handshake returns to idle,
+and the timed-out write must then be raised and take effect (section 5.2 of
+the specification).
+
+A ``rst_n`` while a write is pending clears ``PENDING`` at once and the write
+is never acted on. With ``clk`` still stopped and ``rst_n`` low, a
+``presetn`` follows, and ``STATUS`` must read only ``CLK_RST`` 4 and 24
+cycles after it, since no toggle of the running flag can arrive. A ``rst_n``
+during a waiting read ends it with ``pslverr`` within 6 cycles.
 
 6 Simulators and models
 =======================
@@ -280,6 +310,32 @@ Either of two faults alone, the held data cleared by ``presetn`` or the
 ``clk`` side blind to it, leaves the sweep passing, because the other
 protection of section 5.3 still holds.
 
+Sign-off's mutation check left the survivors below on an earlier bench. Each
+was given a test and rerun on the present bench with sign-off's own mutant
+build, with the result shown. Numbers are those of sign-off's draw.
+
+.. table:: Mutants caught by added tests
+
+   ===  ============================================  ===============================  ===================================================
+   No.  Mutant                                        Run, case or step                First error
+   ===  ============================================  ===============================  ===================================================
+   21   ``u_pclk_reset.stage1`` never reset, so       ``resets``, ``presetn alone``;   ID read set up as ``presetn`` rose ended after 2
+        ``presetn`` leaves one edge early             ``cdc_reset_sweep``              access cycles
+   24   Bit 0 of the older sample stuck at 0 in       ``delay_short_1`` and            dm word 19, then 51 coefficients differ
+        ``u_delay_a``                                 ``delay_short_3``
+   28   Bit 1 of the saturation value inverted in     ``coef_limits``                  COEF_B[18] reads 7FC, expected 7FD
+        ``u_neighbor_b.g_coef[18].u_acc``
+   94   A timed-out request never owed, in            ``clk_stop``, ``write behind a   GAIN_B reads 1B1 after ``clk`` restarts, expected
+        ``u_cfg_cdc.owed``                            held acknowledge``               1C7
+   99   Enable of ``u_delay_a.g_slot[3]`` stuck at 1  ``delay_short_1`` and            dm word 19, then 95 dm words and 49 coefficients
+                                                      ``delay_short_3``                differ
+   108  ``u_cfg_cdc.u_run_sync.stage1`` inverted      ``clk_stop``, ``presetn with     STATUS reads 3 after ``presetn``, expected 2
+                                                      clk stopped``
+   ===  ============================================  ===============================  ===================================================
+
+Mutant 0, ``u_cfg_cdc.op_data`` never reset, still survives and is listed in
+section 8.
+
 8 Not covered
 =============
 
@@ -293,12 +349,28 @@ The bench cannot see inside the design, so these rest on other checks:
   bit-exact match of coefficients with adaptation on, which a loop one cycle
   longer fails (section 7). Placed timing of the loop, R11, R13 and R14
   belong to sign-off timing and power.
-* Step code 0 and the other codes between 8 and 15 are not run on the
-  design; the model test covers every code (R4).
+* Step codes 5, 6, 8 and 15 of the canceller and 5, 7, 8 and 15 of the
+  equalizer are checked on the design, and the others only in the model
+  test, which covers every code (R4).
 * The scan shift through the chains (S3) needs the stitched netlist and has
   its own simulation.
 * ``clk`` at 40 MHz runs only in the reset sweep, not with traffic.
 * Whether a write to a read-only register ends with ``pslverr`` is not
   specified, so it is not checked. ``TIMEOUT`` = 0 is not run.
+* The request words of the ``clk`` side (``op_data`` in ``rdc_cfg_cdc``) are
+  loaded at every accepted request, which is the only way into the execute
+  state, and nothing reads them outside that state. Their reset value never
+  reaches a port in functional mode, so mutant 0, which removes that reset,
+  cannot be caught. It shows only with ``scan_en`` high, where every gated
+  register loads at every edge. There ``fe_freq`` shows the held APB write
+  data one edge early after ``rst_n``, where the design shows 0 for that
+  edge, which was seen in a separate run. The bench never drives ``scan_en``
+  with traffic, because the scan-inserted netlist shifts its chains there.
+* After a ``presetn`` with ``clk`` stopped, ``CLK_RUN`` reads 1 for 64
+  ``pclk`` cycles whenever the running flag stopped at 1, since the
+  synchronizer leaves reset at 0 and takes the flag for a toggle. This was
+  seen at 9 of 16 stop points in a separate run. The specification does not
+  say what ``CLK_RUN`` shows in that window, so ``clk_stop`` checks only a
+  ``presetn`` with ``clk`` stopped in reset, where the flag is 0.
 * The unknown-output check acts only in the four-state runs, which sign-off
   does not repeat. Gate-level runs, coverage and mutants are sign-off's.

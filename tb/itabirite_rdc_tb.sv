@@ -460,6 +460,18 @@ module itabirite_rdc_tb;
     end
   endtask
 
+  // presetn leaves through a two-stage synchronizer, so the pclk side is still in reset at the
+  // first two rising edges after presetn rises. An access set up in that cycle is taken at the
+  // third edge and ends in its third access cycle at the earliest.
+  localparam int FIRST_ACCESS_WAITS = 3;
+
+  task automatic check_first_access(input apb_result_t result, input string when);
+    if (result.done && result.waits < FIRST_ACCESS_WAITS) begin
+      fail($sformatf("access set up as presetn rose ended after %0d access cycles %s, the pclk side leaves reset at the second edge",
+                     result.waits, when));
+    end
+  endtask
+
   // ==========================================================================
   // Resets and idle inputs
   // ==========================================================================
@@ -1378,6 +1390,7 @@ module itabirite_rdc_tb;
         apb(1'b0, ID_ADDR, '0, APB_NOW, result);
         check(result.done && !result.error && result.data == ID_VALUE,
               $sformatf("ID read in the first cycle after presetn: done %0d, pslverr %0d, data %h", result.done, result.error, result.data));
+        check_first_access(result, "after presetn alone");
         apb_expect(TIMEOUT_ADDR, TIMEOUT_RESET, "TIMEOUT after presetn alone");
         apb_expect(STATUS_ADDR, 32'h1, "STATUS after presetn alone");
         check_reference_config("after presetn alone");
@@ -1404,6 +1417,7 @@ module itabirite_rdc_tb;
     apb(1'b0, ID_ADDR, '0, APB_NOW, result);
     check(result.done && !result.error && result.data == ID_VALUE,
           $sformatf("ID read in the first cycle after both resets: done %0d, pslverr %0d, data %h", result.done, result.error, result.data));
+    check_first_access(result, "after both resets");
     wait_pclk(4);
     apb_expect(TIMEOUT_ADDR, TIMEOUT_RESET, "TIMEOUT after both resets");
     check_setting_defaults("after both resets");
@@ -1572,6 +1586,7 @@ module itabirite_rdc_tb;
       apb(1'b0, ID_ADDR, '0, APB_NOW, after);
       check(after.done && !after.error && after.data == ID_VALUE,
             $sformatf("ID read in the first cycle after both resets: done %0d, pslverr %0d, data %h", after.done, after.error, after.data));
+      check_first_access(after, "after both resets");
       wait_pclk(8);
       apb_expect(TIMEOUT_ADDR, TIMEOUT_RESET, "TIMEOUT after both resets");
       apb_expect(GAIN_A_ADDR, 32'h100, "GAIN_A after both resets");
@@ -1665,6 +1680,27 @@ module itabirite_rdc_tb;
     wait_recovered("after clk restarted behind a write");
     apb_expect(GAIN_C_ADDR, 32'h0C3, "GAIN_C written while clk was stopped");
 
+    // clk stops as an access ends, before the clk side has dropped its acknowledge. The next write
+    // then times out before its request can be raised, and must still take effect once clk runs.
+    step_name = "write behind a held acknowledge";
+    fork
+      apb_write(GAIN_A_ADDR, 32'h155);
+      begin
+        @(posedge pready);
+        clk_running = 1'b0;
+      end
+    join
+    timed_out_access(1'b1, GAIN_B_ADDR, 32'h1C7, 24);
+    apb_read(STATUS_ADDR, data);
+    check(data[PENDING] && !data[CLK_RST], $sformatf("STATUS is %h after a write timed out behind a held acknowledge", data));
+    apb_refused(1'b1, GAIN_C_ADDR, 32'h0E1, "while pending behind a held acknowledge");
+    wait_pclk(10);
+    start_clk();
+    wait_recovered("after clk restarted behind a held acknowledge");
+    apb_expect(GAIN_A_ADDR, 32'h155, "GAIN_A written as clk stopped");
+    apb_expect(GAIN_B_ADDR, 32'h1C7, "GAIN_B written behind a held acknowledge");
+    apb_expect(GAIN_C_ADDR, 32'h0C3, "GAIN_C after a write refused behind a held acknowledge");
+
     // A coefficient read at the default timeout
     step_name = "coefficient read with clk stopped";
     apb_write(TIMEOUT_ADDR, TIMEOUT_RESET);
@@ -1685,6 +1721,17 @@ module itabirite_rdc_tb;
     apb_read(STATUS_ADDR, data);
     check(data[CLK_RST] && !data[PENDING], $sformatf("STATUS is %h after rst_n ended a pending write", data));
     apb_refused(1'b1, GAIN_B_ADDR, 32'h123, "with clk stopped in reset");
+
+    // presetn with clk stopped in reset: no toggle arrives, so CLK_RUN stays clear
+    step_name = "presetn with clk stopped";
+    #(2.7);
+    presetn = 1'b0;
+    #(reset_ns);
+    presetn = 1'b1;
+    wait_pclk(4);
+    apb_expect(STATUS_ADDR, 32'h2, "STATUS after presetn with clk stopped in reset");
+    wait_pclk(20);
+    apb_expect(STATUS_ADDR, 32'h2, "STATUS 24 cycles after presetn with clk stopped in reset");
     wait_pclk(2);
     rst_n = 1'b1;
     wait_pclk(3);

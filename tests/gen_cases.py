@@ -34,6 +34,15 @@ LOOP = 2
 SETTLE_PAIRS = 3000
 GUARD = 64
 
+# Saturation cases: the center level flips sign after SATURATION_HOLD pairs,
+# and the case length leaves every canceller accumulator 766 LSB (three
+# coefficient steps less 2) inside the limit that it last saturated at, so
+# that an error in any of bits 1 to 19 of a saturation value changes the
+# coefficient read back.
+SATURATION_HOLD = 300
+SATURATION_CYCLES = 701
+SATURATION_MARGIN = 3 * 256 - 2
+
 
 # ----------------------------------------------------------------------------
 # Case description
@@ -61,6 +70,8 @@ class Case:
         self.freq_offsets = options.get("freq_offsets", [])
         self.purpose = options.get("purpose", "")
         self.garbage_seed = options.get("garbage_seed", seed + 1000)
+        self.coef_fill = options.get("coef_fill")
+        self.levels = options.get("levels")
 
     def writes(self, n_taps):
         w = [(REG_DELAY_C, self.delays["c"]), (REG_DELAY_A, self.delays["a"]),
@@ -76,6 +87,9 @@ class Case:
                     if 0 <= tap < n_taps:
                         w.append((base + 4 * tap,
                                   int(round(value * 2048)) & 0xFFF))
+        if self.coef_fill:
+            for base, value in zip((REG_COEF_A, REG_COEF_B), self.coef_fill):
+                w.extend((base + 4 * tap, value) for tap in range(n_taps))
         w.append((REG_CTRL, self.ctrl))
         return w
 
@@ -115,6 +129,25 @@ def cases():
         Case("blank_track", 14000, {"c": 30, "a": 60, "b": 0}, 19,
              defects=[(5000, 3000, 0.0)],
              purpose="blank stretch of 3000 samples with adaptation on"),
+        Case("delay_short_1", 2500, {"c": 1, "a": 9, "b": 5}, 20,
+             preload=True, settings=[(REG_STEP, 0x76)],
+             purpose="delays below 10 served from the staging slots"),
+        Case("delay_short_2", 2500, {"c": 6, "a": 2, "b": 8}, 21,
+             preload=True, gap_rate=0.05, settings=[(REG_STEP, 0x76)],
+             purpose="delays below 10 served from the staging slots, 5% gaps"),
+        Case("delay_short_3", 2500, {"c": 4, "a": 7, "b": 3}, 22,
+             preload=True, settings=[(REG_STEP, 0x76)],
+             purpose="delays below 10 served from the staging slots"),
+        Case("coef_limits", SATURATION_CYCLES, {"c": 0, "a": 0, "b": 0}, 23,
+             coef_fill=(0x800, 0x7FF), levels=(127, -1, 1),
+             settings=[(REG_STEP, 0xF8)],
+             purpose="canceller a held at its lower limit and b at its "
+                     "upper limit, then released"),
+        Case("coef_limits_mirror", SATURATION_CYCLES, {"c": 0, "a": 0, "b": 0},
+             24, coef_fill=(0x7FF, 0x800), levels=(-127, -1, 1),
+             settings=[(REG_STEP, 0xF8)],
+             purpose="canceller a held at its upper limit and b at its "
+                     "lower limit, then released"),
     ]
 
 
@@ -143,6 +176,30 @@ def build_channel(case, rng, samples):
                              noise=case.noise, envelope=envelope)
 
 
+def level_samples(case, rng, pairs):
+    """Center near full scale with its sign flipped once, neighbors constant.
+
+    The neighbors carry +-1, so every tap of a neighbor sees the same
+    regressor and moves by 2 LSB of the accumulator per update, and the
+    error keeps the sign of the center level.
+    """
+    center, level_a, level_b = case.levels
+    hold = 2 * SATURATION_HOLD
+    sign = np.where(np.arange(2 * pairs) < hold, 1, -1) * int(np.sign(center))
+    jitter = rng.integers(0, 3, 2 * pairs)
+    return {"c": sign * (abs(center) - jitter),
+            "a": np.full(2 * pairs, level_a),
+            "b": np.full(2 * pairs, level_b)}
+
+
+def saturation_margins(model):
+    """Distance of each canceller accumulator from its nearer limit."""
+    high = (1 << 19) - 1
+    low = -(1 << 19)
+    return sorted({min(high - acc, acc - low)
+                   for acc in model.acc_a + model.acc_b})
+
+
 def run_case(case, n_taps, probe=None):
     rng = np.random.default_rng(case.seed)
     garbage_rng = np.random.default_rng(case.garbage_seed)
@@ -151,9 +208,11 @@ def run_case(case, n_taps, probe=None):
     for start, span in case.gate:
         gate[start:start + span] = True
     pairs = int(valid.sum())
-    channel = build_channel(case, rng, 2 * pairs)
+    channel = None if case.levels else build_channel(case, rng, 2 * pairs)
 
-    if not case.closed_loop:
+    if case.levels:
+        open_samples = level_samples(case, rng, pairs)
+    elif not case.closed_loop:
         times = np.arange(2 * pairs)
         open_samples = {beam: channel.read_integer(rng, beam, times)
                         for beam in "cab"}
@@ -235,6 +294,9 @@ def first_live_pair(delays):
 
 def bit_errors(case, result, n_taps):
     """Errors of dm_bits against the center bits, best alignment of +-3."""
+    if result["channel"] is None:
+        return {"latency": None, "errors": 0, "settled_errors": 0,
+                "compared": 0, "first_live": first_live_pair(case.delays)}
     middle = (n_taps - 1) // 2
     latency = VITERBI_DEPTH + 2 + EQ_MAIN + middle
     first = first_live_pair(case.delays)
@@ -270,7 +332,7 @@ def bit_errors(case, result, n_taps):
             if aligned >= 2 * (first + SETTLE_PAIRS) and not bad[aligned]:
                 settled_errors += wrong
                 compared += 1
-        if best is None or settled_errors < best[1]:
+        if best is None or (settled_errors, errors) < (best[1], best[3]):
             best = (shift, settled_errors, compared, errors)
     shift, settled_errors, compared, errors = best
     return {"latency": latency - shift, "errors": errors,
@@ -332,14 +394,19 @@ def write_case(case, result, stats, n_taps, out_dir):
         ("first_dm_valid_cycle", outputs[0][2] if outputs else "none"),
         ("bits_per_cycle", f"{2 * len(outputs) / case.cycles:.4f}"),
         ("closed_loop", "yes" if case.closed_loop else "no"),
-        ("bit_alignment", "dm_bits[0] of pair p is the center bit read by "
-                          f"aligned sample 2p-{stats['latency']}, that is "
-                          f"center input sample 2p-{stats['latency']}"
-                          f"-{case.delays['c']}"),
-        ("bit_latency", stats["latency"]),
-        ("bit_errors_all", stats["errors"]),
-        ("bit_errors_settled", stats["settled_errors"]),
-        ("bits_compared_settled", stats["compared"]),
+    ]
+    if stats["latency"] is not None:
+        lines += [
+            ("bit_alignment", "dm_bits[0] of pair p is the center bit read "
+                              f"by aligned sample 2p-{stats['latency']}, that "
+                              f"is center input sample 2p-{stats['latency']}"
+                              f"-{case.delays['c']}"),
+            ("bit_latency", stats["latency"]),
+            ("bit_errors_all", stats["errors"]),
+            ("bit_errors_settled", stats["settled_errors"]),
+            ("bits_compared_settled", stats["compared"]),
+        ]
+    lines += [
         ("dm_sync_fraction", f"{locked / max(len(outputs), 1):.3f}"),
         ("update_flags", model.flagged_updates),
         ("canceller_updates", model.canceller_updates),
@@ -350,6 +417,13 @@ def write_case(case, result, stats, n_taps, out_dir):
         ("out_avg_end", model.out_avg),
         ("coef_e_end", " ".join(str(v) for v in coef_e)),
     ]
+    if case.levels:
+        lines.append(("levels", "center %d for %d pairs, then %d; neighbors "
+                      "a %d, b %d" % (case.levels[0], SATURATION_HOLD,
+                                      -case.levels[0], case.levels[1],
+                                      case.levels[2])))
+        lines.append(("saturation_margin", " ".join(
+            str(m) for m in saturation_margins(model))))
     if case.closed_loop:
         lines.append(("front_end", "advance per sample = 1 + offset - 2^-14 "
                       "* (fe_freq - FREQ_NOM) bit periods, fe_freq of edge "
@@ -387,6 +461,11 @@ def main():
             continue
         start = time.time()
         result = run_case(case, args.n_taps)
+        if case.levels and (saturation_margins(result["model"])
+                            != [SATURATION_MARGIN]):
+            sys.exit(f"{case.name}: accumulators end "
+                     f"{saturation_margins(result['model'])} LSB inside "
+                     f"their limits, expected {SATURATION_MARGIN}")
         stats = bit_errors(case, result, args.n_taps)
         write_case(case, result, stats, args.n_taps, args.out)
         total += case.cycles

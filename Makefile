@@ -19,6 +19,8 @@ LOGS    := $(BUILD)/logs
 KIT_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_FAST := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 KIT_TECH_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_CELL_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_SRAM_LEF  := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -29,6 +31,9 @@ PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 TECH_LEF      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF      := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF      := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+CELL_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS      := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+LAYER_TECH    := $(PLATFORM_DIR)/sg13g2.lyt
 
 # Clock gates stay as instantiated, scan flops come with scan insertion, and
 # the rest are physical or three-state cells.
@@ -45,16 +50,26 @@ FUNC_SDC  := constraints/func.sdc constraints/interfaces.sdc constraints/paths.s
 SHIFT_SDC := constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
 SDC_DIR   := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 
-FLOW_SETUP := flow/setup.tcl
+# The layout stages read the functional constraints with the scan ports, and
+# leave the test controls free (flow/constraints.tcl).
+FLOW_SDC  := $(FUNC_SDC) constraints/scan.sdc
+FLOW_SETUP := flow/setup.tcl flow/constraints.tcl
 
 # Core width and height in um once the outline is frozen; empty sizes the
 # core from the synthesized cells.
-CORE_SIZE ?=
+CORE_SIZE ?= 2189.28 1459.08
+
+# Corners of the stages from the clock tree on
+LATE_CORNERS := slow fast
 
 LAYOUT_SETTINGS = $(LAYOUT_RUN) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW) $(DONT_USE)
+LATE_SETTINGS   = $(LAYOUT_SETTINGS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(LATE_CORNERS) $(CTS_TOOL_ARGS)
+
+SCAN_CHAINS := $(BUILD)/scan_chains.txt
 
 export TOP THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF
-export CELL_LIB_SLOW SRAM_LIB_SLOW DONT_USE FUNC_SDC SHIFT_SDC CORE_SIZE
+export CELL_LIB_SLOW SRAM_LIB_SLOW CELL_LIB_FAST SRAM_LIB_FAST DONT_USE
+export FUNC_SDC SHIFT_SDC FLOW_SDC CORE_SIZE SCAN_CHAINS CTS_TOOL_ARGS
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -68,18 +83,23 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# A layout stage: script, input and output; its log ends up in logs/.
+# A layout stage: script, input, output and settings in the environment; its
+# log ends up in logs/ and its run time in logs/runtimes.txt.
 define layout
-	STAGE_IN=$(2) STAGE_OUT=$(3) $(LAYOUT_RUN) -log $(LOGS)/$(notdir $(3)).log $(1) > /dev/null \
-	  || { tail -n 20 $(LOGS)/$(notdir $(3)).log; exit 1; }
+	@echo "stage $(notdir $(3))"
+	@start=$$(date +%s); \
+	STAGE_IN=$(2) STAGE_OUT=$(3) $(4) $(LAYOUT_RUN) -log $(LOGS)/$(notdir $(3)).log $(1) > /dev/null \
+	  || { tail -n 20 $(LOGS)/$(notdir $(3)).log; exit 1; }; \
+	echo "$(notdir $(3)) $$(( $$(date +%s) - start )) s" >> $(LOGS)/runtimes.txt
 endef
 
 # A stage that fails leaves no database behind.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place check_floorplan early clean FORCE
+.PHONY: all synth floorplan place cts global_route route final gds picture timing
+.PHONY: check_floorplan early clean FORCE
 
-all: place check_floorplan
+all: final gds picture timing check_floorplan
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -102,47 +122,136 @@ $(SYNTH_NETLIST): $(BUILD)/1_synth.stamp
 synth: $(SYNTH_NETLIST)
 
 # ----------------------------------------------------------------------------
-# Floorplan and power grid
+# Floorplan, scan flops and power grid
 # ----------------------------------------------------------------------------
 
-$(BUILD)/2_floorplan.stamp: $(SYNTH_NETLIST) FORCE
+$(BUILD)/2_1_floorplan.stamp: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETUP) flow/floorplan.tcl flow/tracks.tcl,$(LAYOUT_SETTINGS) core $(CORE_SIZE))
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.stamp
-	$(call layout,flow/floorplan.tcl,$(SYNTH_NETLIST),$(BUILD)/2_floorplan)
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
+	$(call layout,flow/floorplan.tcl,$(SYNTH_NETLIST),$(BUILD)/2_1_floorplan)
 
-$(BUILD)/3_grid.stamp: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.def $(FLOW_SETUP) flow/grid.tcl,$(LAYOUT_SETTINGS))
+# Flops become scan flops ahead of the grid, which the swap cannot follow.
+$(BUILD)/2_2_scan.stamp: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_1_floorplan.def $(FLOW_SETUP) flow/scan_swap.tcl,$(LAYOUT_SETTINGS))
 
-$(BUILD)/3_grid.odb: $(BUILD)/3_grid.stamp
-	$(call layout,flow/grid.tcl,$(BUILD)/2_floorplan.odb,$(BUILD)/3_grid)
+$(BUILD)/2_2_scan.odb: $(BUILD)/2_2_scan.stamp
+	$(call layout,flow/scan_swap.tcl,$(BUILD)/2_1_floorplan.odb,$(BUILD)/2_2_scan)
 
-floorplan: $(BUILD)/3_grid.odb
+$(BUILD)/2_3_grid.stamp: $(BUILD)/2_2_scan.odb FORCE
+	$(call stamp,$(BUILD)/2_2_scan.def $(FLOW_SETUP) flow/grid.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/2_3_grid.odb: $(BUILD)/2_3_grid.stamp
+	$(call layout,flow/grid.tcl,$(BUILD)/2_2_scan.odb,$(BUILD)/2_3_grid)
+
+floorplan: $(BUILD)/2_3_grid.odb
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placement and scan chains
 # ----------------------------------------------------------------------------
 
-$(BUILD)/4_place.stamp: $(BUILD)/3_grid.odb FORCE
-	$(call stamp,$(BUILD)/3_grid.def $(FUNC_SDC) $(FLOW_SETUP) flow/place.tcl flow/report_timing.tcl,$(LAYOUT_SETTINGS))
+$(BUILD)/3_1_place.stamp: $(BUILD)/2_3_grid.odb FORCE
+	$(call stamp,$(BUILD)/2_3_grid.def $(FLOW_SDC) $(FLOW_SETUP) flow/place.tcl flow/report_timing.tcl,$(LAYOUT_SETTINGS))
 
-$(BUILD)/4_place.odb: $(BUILD)/4_place.stamp
-	$(call layout,flow/place.tcl,$(BUILD)/3_grid.odb,$(BUILD)/4_place)
+$(BUILD)/3_1_place.odb: $(BUILD)/3_1_place.stamp
+	$(call layout,flow/place.tcl,$(BUILD)/2_3_grid.odb,$(BUILD)/3_1_place)
 
-place: $(BUILD)/4_place.odb
+$(BUILD)/3_2_stitch.stamp: $(BUILD)/3_1_place.odb FORCE
+	$(call stamp,$(BUILD)/3_1_place.def $(FLOW_SDC) $(FLOW_SETUP) flow/scan_stitch.tcl flow/report_timing.tcl,$(LAYOUT_SETTINGS))
+
+$(BUILD)/3_2_stitch.odb: $(BUILD)/3_2_stitch.stamp
+	$(call layout,flow/scan_stitch.tcl,$(BUILD)/3_1_place.odb,$(BUILD)/3_2_stitch)
+
+$(SCAN_CHAINS): $(BUILD)/3_2_stitch.odb
+
+place: $(BUILD)/3_2_stitch.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+$(BUILD)/4_cts.stamp: $(BUILD)/3_2_stitch.odb FORCE
+	$(call stamp,$(BUILD)/3_2_stitch.def $(FLOW_SDC) $(FLOW_SETUP) flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl,$(LATE_SETTINGS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
+	$(call layout,flow/cts.tcl,$(BUILD)/3_2_stitch.odb,$(BUILD)/4_cts,CORNERS="$(LATE_CORNERS)")
+
+cts: $(BUILD)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(BUILD)/5_1_global_route.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.def $(FLOW_SDC) $(FLOW_SETUP) flow/global_route.tcl flow/report_timing.tcl,$(LATE_SETTINGS))
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
+	$(call layout,flow/global_route.tcl,$(BUILD)/4_cts.odb,$(BUILD)/5_1_global_route,CORNERS="$(LATE_CORNERS)")
+
+global_route: $(BUILD)/5_1_global_route.odb
+
+$(BUILD)/5_2_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
+	$(call stamp,$(BUILD)/5_1_global_route.def $(FLOW_SDC) $(FLOW_SETUP) flow/route.tcl,$(LATE_SETTINGS))
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
+	$(call layout,flow/route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route,CORNERS="$(LATE_CORNERS)")
+
+route: $(BUILD)/5_2_route.odb
+
+$(BUILD)/6_final.stamp: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,$(BUILD)/5_2_route.def $(FLOW_SETUP) flow/final.tcl,$(LATE_SETTINGS))
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.stamp
+	$(call layout,flow/final.tcl,$(BUILD)/5_2_route.odb,$(BUILD)/6_final,CORNERS="$(LATE_CORNERS)")
+
+final: $(BUILD)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Layout views
+# ----------------------------------------------------------------------------
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD)/6_final.def --tech $(LAYER_TECH) \
+	  --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --gds $(CELL_GDS) $(SRAM_GDS) --top $(TOP) \
+	  --out $@ > $(LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(LOGS)/6_final_gds.log; exit 1; }
+
+gds: $(BUILD)/6_final.gds
+
+$(BUILD)/layout.png: $(BUILD)/6_final.odb scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	  PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$@ \
+	  openroad -no_splash -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/layout_picture.log; exit 1; }
+
+picture: $(BUILD)/layout.png
+
+# ----------------------------------------------------------------------------
+# Timing of the routed layout
+# ----------------------------------------------------------------------------
+
+# One session for each mode, both corners, with the constraints as sign-off
+# reads them.
+$(REPORTS)/7_timing_func.rpt: $(BUILD)/6_final.odb $(FUNC_SDC) constraints/scan.sdc flow/report_final.tcl
+	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_func,CORNERS="$(LATE_CORNERS)" MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc")
+
+$(REPORTS)/7_timing_shift.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) flow/report_final.tcl
+	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_shift,CORNERS="$(LATE_CORNERS)" MODE=shift MODE_SDC="$(SHIFT_SDC)")
+
+timing: $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt
+	@cat $^ | grep -E '^TIMING '
 
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
-CHECK_DB ?= $(BUILD)/4_place.odb
+CHECK_DB ?= $(BUILD)/3_2_stitch.odb
 
 check_floorplan: $(CHECK_DB) $(SYNTH_NETLIST)
 	$(call layout,flow/check_floorplan.tcl,$(CHECK_DB),$(BUILD)/check_floorplan)
 	@grep -E '^(PASS|FAIL) ' $(LOGS)/check_floorplan.log
 
-early: $(BUILD)/4_place.odb
-	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(BUILD)/4_place.def
+early: $(BUILD)/3_2_stitch.odb
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(BUILD)/3_2_stitch.def
 
 clean:
 	rm -rf $(BUILD)

@@ -10,9 +10,12 @@ set pclk_outside [at_mean_arrival pclk]
 # Chains 0 to 15 on clk, 16 and 17 on pclk
 # ----------------------------------------------------------------------------
 
-# A quarter of the shift period is left outside on each side. The lock-up
-# latch launches scan_out on the falling edge, so its part is the shorter one.
-set scan_outside 10.0
+# A quarter of the clock's period is left outside on each side, 10 ns in
+# shift mode. The lock-up latch launches scan_out on the falling edge, so its
+# part is the shorter one. The layout times the chains at the functional
+# periods, where the same share applies.
+set clk_scan_outside  [expr {0.25 * [get_property [get_clocks clk] period]}]
+set pclk_scan_outside [expr {0.25 * [get_property [get_clocks pclk] period]}]
 
 set clk_scan_in   {}
 set clk_scan_out  {}
@@ -21,12 +24,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
   lappend clk_scan_out "scan_out\[$chain\]"
 }
 
-set_input_delay  {*}$clk_outside  -max $scan_outside [get_ports $clk_scan_in]
-set_input_delay  {*}$clk_outside  -min 0.0           [get_ports $clk_scan_in]
-set_output_delay {*}$clk_outside  -max $scan_outside [get_ports $clk_scan_out]
-set_output_delay {*}$clk_outside  -min 0.0           [get_ports $clk_scan_out]
+set_input_delay  {*}$clk_outside  -max $clk_scan_outside  [get_ports $clk_scan_in]
+set_input_delay  {*}$clk_outside  -min 0.0                [get_ports $clk_scan_in]
+set_output_delay {*}$clk_outside  -max $clk_scan_outside  [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside  -min 0.0                [get_ports $clk_scan_out]
 
-set_input_delay  {*}$pclk_outside -max $scan_outside [get_ports {scan_in[16] scan_in[17]}]
-set_input_delay  {*}$pclk_outside -min 0.0           [get_ports {scan_in[16] scan_in[17]}]
-set_output_delay {*}$pclk_outside -max $scan_outside [get_ports {scan_out[16] scan_out[17]}]
-set_output_delay {*}$pclk_outside -min 0.0           [get_ports {scan_out[16] scan_out[17]}]
+set_input_delay  {*}$pclk_outside -max $pclk_scan_outside [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay  {*}$pclk_outside -min 0.0                [get_ports {scan_in[16] scan_in[17]}]
+set_output_delay {*}$pclk_outside -max $pclk_scan_outside [get_ports {scan_out[16] scan_out[17]}]
+set_output_delay {*}$pclk_outside -min 0.0                [get_ports {scan_out[16] scan_out[17]}]

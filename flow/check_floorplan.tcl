@@ -296,6 +296,170 @@ set short [llength [lsearch -all [dict values $straps] 0]]
 verdict supply_pins [expr {[dict size $straps] > 0 && $short == 0}] "[dict size $straps] TopMetal1 supply straps, $short short of the full height"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A chain is traced from its scan_in port through buffers and delay cells
+# to the next scan data pin, and ends at a lock-up latch that drives its
+# scan_out port. The clock port and edge of each flop are traced as in
+# the stitching.
+proc scan_next {net} {
+  set found {}
+  set nets [list $net 0]
+  while {[llength $nets]} {
+    lassign $nets net inverted
+    set nets [lrange $nets 2 end]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set inst   [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set name   [[$pin getMTerm] getName]
+      if {$name eq "SCD" || ($name eq "D" && [string match sg13g2_dllrq_* $master])} {
+        lappend found $inst
+        if {$inverted} {
+          lappend found inverted
+        }
+      } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend nets [[$inst findITerm X] getNet] $inverted
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend nets [[$inst findITerm Y] getNet] [expr {!$inverted}]
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_port {inst} {
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$pin getInst] getMaster] getName]]} {
+        lappend nets [[[$pin getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+proc clock_source {iterm} {
+  set inverted 0
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {none rise}
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq ""} {
+      return [list [[lindex [$net getBTerms] 0] getName] [expr {$inverted % 2 ? "fall" : "rise"}]]
+    }
+    set inst [$driver getInst]
+    switch -glob -- [[$inst getMaster] getName] {
+      sg13g2_slgcp_* - sg13g2_lgcp_* { set iterm [$inst findITerm CLK] }
+      sg13g2_buf_*                   { set iterm [$inst findITerm A] }
+      sg13g2_inv_*                   { set iterm [$inst findITerm A]; incr inverted }
+      default                        { return {none rise} }
+    }
+  }
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
+    incr plain_flops
+  }
+}
+verdict scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
+
+set chained  0
+set lengths  {}
+set problems {}
+for {set chain 0} {$chain < 18} {incr chain} {
+  set domain [expr {$chain < 16 ? "clk" : "pclk"}]
+  set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last   ""
+  set edge   ""
+  set latch  0
+  set tail   ""
+  while {1} {
+    set next [scan_next $net]
+    if {[llength $next] != 1} {
+      lappend problems "chain $chain splits or stops after [expr {$last eq "" ? "scan_in" : [$last getName]}]"
+      break
+    }
+    set inst [lindex $next 0]
+    if {[string match sg13g2_dllrq_* [[$inst getMaster] getName]]} {
+      lassign [clock_source [$inst findITerm GATE_N]] port -
+      if {$port ne $domain} {
+        lappend problems "chain $chain lock-up latch [$inst getName] on $port"
+      }
+      set port [scan_port $inst]
+      if {$port ne ""} {
+        set tail $port
+        break
+      }
+      set latch 1
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    lassign [clock_source [$inst findITerm CLK]] port this_edge
+    if {$port ne $domain} {
+      lappend problems "chain $chain holds [$inst getName] of $port"
+    }
+    if {$edge eq "" && $this_edge ne "rise"} {
+      lappend problems "chain $chain begins on a falling edge"
+    }
+    if {$edge eq "rise" && $this_edge eq "fall" && !$latch} {
+      lappend problems "chain $chain steps to a falling edge without a lock-up latch at [$inst getName]"
+    }
+    set edge  $this_edge
+    set latch 0
+    set last  $inst
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {$tail ne "scan_out\[$chain\]"} {
+    lappend problems "chain $chain ends at '$tail'"
+  }
+  if {$last ne "" && [regexp {\.stage1\$} [$last getName]]} {
+    lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  dict lappend lengths $domain $length
+  incr chained $length
+}
+verdict scan_chains [expr {[llength $problems] == 0}] "18 chains; [llength $problems] faults [lrange $problems 0 2]"
+verdict scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
+set spread {}
+dict for {domain list} $lengths {
+  lappend spread "$domain [tcl::mathfunc::min {*}$list]-[tcl::mathfunc::max {*}$list]"
+}
+set balanced 1
+dict for {domain list} $lengths {
+  if {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list] > 2} {
+    set balanced 0
+  }
+}
+verdict scan_balance $balanced "lengths [join $spread {, }] (within 2 flops in each domain)"
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

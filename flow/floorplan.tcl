@@ -85,8 +85,8 @@ source flow/tracks.tcl
 
 # Each beam's two banks face a shared channel: bank 1 upright on top and
 # bank 0 mirrored below, so that both pin edges open into it. The three
-# sandwiches stand a, c, b from north to south in the SRAM block, with equal
-# space above, between and below them.
+# sandwiches stand a, c, b from north to south in the SRAM block, 40 um
+# apart and centred, with one region above and one below them.
 set sram_master  RM_IHPSG13_1P_256x64_c2_bm_bist
 set block_west   180.0
 set block_east   1000.0
@@ -94,7 +94,8 @@ set channel      120.0
 set sram_width   [expr {[[$db findMaster $sram_master] getWidth] / double($dbu)}]
 set sram_height  [expr {[[$db findMaster $sram_master] getHeight] / double($dbu)}]
 set sandwich     [expr {2 * $sram_height + $channel}]
-set spacing      [expr {($core_height - 3 * $sandwich) / 4}]
+set gap          40.0
+set outer        [expr {($core_height - 3 * $sandwich - 2 * $gap) / 2}]
 set sram_x       [expr {$margin_x + round(($block_west + ($block_east - $block_west - $sram_width) / 2) / $site_width) * $site_width}]
 
 set srams {}
@@ -107,9 +108,15 @@ if {[llength $srams] != 6} {
   error "FLOORPLAN expected six SRAMs, found [llength $srams]"
 }
 
+# Each sandwich's bottom lies on a row, at least the gap above the one below.
+set bottoms [list [expr {$margin_y + floor($outer / $row_height) * $row_height}]]
+foreach beam {c a} {
+  lappend bottoms [expr {$margin_y + ceil(([lindex $bottoms end] - $margin_y + $sandwich + $gap) / $row_height) * $row_height}]
+}
+
 set slot 0
 foreach beam {b c a} {
-  set bottom [expr {$margin_y + round(($spacing + $slot * ($sandwich + $spacing)) / $row_height) * $row_height}]
+  set bottom [lindex $bottoms $slot]
   set top    [expr {$bottom + $sram_height + $channel}]
   foreach name $srams {
     if {![regexp "delay_${beam}\[^a-z\].*bank_?(\[01\])" $name -> bank]} {
@@ -147,7 +154,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 set slot 0
 foreach beam {b c a} {
-  set bottom [expr {$margin_y + round(($spacing + $slot * ($sandwich + $spacing)) / $row_height) * $row_height}]
+  set bottom [lindex $bottoms $slot]
   set low    [expr {round(($bottom + $sram_height) * $dbu)}]
   set high   [expr {round(($bottom + $sram_height + $channel) * $dbu)}]
   set west   [expr {round($sram_x * $dbu)}]
@@ -157,7 +164,27 @@ foreach beam {b c a} {
     set blockage [odb::dbBlockage_create $block $x1 $low $x2 $high]
     $blockage setSoft
   }
+
+  # The strip between two sandwiches is kept free of logic, so that its
+  # rows serve as a routing channel past the SRAMs.
+  if {$slot > 0} {
+    set blockage [odb::dbBlockage_create $block [expr {$west - $halo_dbu}] $previous_top [expr {$east + $halo_dbu}] [expr {round($bottom * $dbu)}]]
+    $blockage setSoft
+  }
+  set previous_top [expr {round(($bottom + $sandwich) * $dbu)}]
   incr slot
+}
+
+# The regions above and below the sandwiches are kept free of logic too.
+# Logic there would share nets with the channels beyond the SRAMs, whose
+# wires can cross the SRAMs on TopMetal1 alone.
+set block_west [expr {round($sram_x * $dbu) - $halo_dbu}]
+set block_east [expr {round(($sram_x + $sram_width) * $dbu) + $halo_dbu}]
+set core_box   [$block getCoreArea]
+foreach {low high} [list [$core_box yMin] [expr {round([lindex $bottoms 0] * $dbu)}] \
+                         $previous_top [$core_box yMax]] {
+  set blockage [odb::dbBlockage_create $block $block_west $low $block_east $high]
+  $blockage setSoft
 }
 
 # ----------------------------------------------------------------------------

@@ -3,13 +3,24 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/constraints.tcl
 
 read_db $::env(STAGE_IN)
-foreach sdc $::env(FUNC_SDC) {
-  read_sdc $sdc
-}
+read_constraints
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE)
+
+# ----------------------------------------------------------------------------
+# Synchronizers
+# ----------------------------------------------------------------------------
+
+# The net from a synchronizer's first stage to its second takes no buffer,
+# so that the first stage feeds the second alone.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {\.stage1\$} [$inst getName]]} {
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -28,9 +39,9 @@ estimate_parasitics -placement
 # Sign-off wants a buffer at every port that switches.
 buffer_ports
 
-# The scan enable and test mode are held by case analysis, yet they reach
-# every scan flop and clock gate, so their nets are buffered as well.
-repair_design -case_ports
+# The scan enable reaches every scan flop and clock gate, so it gets its
+# buffer tree here, as does test mode on its way across to the north edge.
+repair_design
 repair_timing -setup -skip_pin_swap
 
 # ----------------------------------------------------------------------------

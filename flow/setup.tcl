@@ -8,14 +8,29 @@ set_thread_count $::env(THREADS)
 # Views
 # ----------------------------------------------------------------------------
 
-read_liberty $::env(CELL_LIB_SLOW)
-read_liberty $::env(SRAM_LIB_SLOW)
+# Stages up to placement time the slow corner alone. The clock tree and the
+# stages after it repair and report the fast corner too, since hold is
+# closed there as well.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] == 1} {
+  read_liberty $::env(CELL_LIB_SLOW)
+  read_liberty $::env(SRAM_LIB_SLOW)
+} else {
+  define_corners {*}$corners
+  foreach corner $corners {
+    set suffix [string toupper $corner]
+    read_liberty -corner $corner $::env(CELL_LIB_$suffix)
+    read_liberty -corner $corner $::env(SRAM_LIB_$suffix)
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Routing layers and wire models
 # ----------------------------------------------------------------------------
 
-# TopMetal1 carries the supply straps and TopMetal2 belongs to the chip, so
-# signals stay on Metal2 to Metal5. The platform's wire model reads these.
+# Signals run on Metal2 to TopMetal1, where they share TopMetal1 with the
+# supply straps. The SRAMs block Metal1 to Metal4, so TopMetal1 is the only
+# upright layer across them. TopMetal2 belongs to the chip. The platform's
+# wire model reads these.
 set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
+set ::env(MAX_ROUTING_LAYER) TopMetal1

@@ -17,6 +17,9 @@ SYNTH_RUN     = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 LAYOUT_TOOL := laypnr
 LAYOUT_RUN   = $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
 
+# The tree builder trades skew for slack unless a bound is given.
+CTS_TOOL_ARGS := -max_skew 0.3
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

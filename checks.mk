@@ -1,0 +1,143 @@
+# ============================================================================
+# checks.mk  Project checks beyond the sign-off command
+# ============================================================================
+
+ifeq ($(origin LAYOUT_RUN),undefined)
+include tools/tools.mk
+endif
+include tools/check_runs.mk
+
+TOP           ?= itabirite_rdc
+N_TAPS        ?= 21
+BUILD         ?= build/flow
+RTL           ?= $(sort $(wildcard rtl/*.sv))
+KIT_REF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LIB_SLOW ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW ?= $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+FUNC_SDC      ?= constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc
+SHIFT_SDC     ?= constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
+
+CHECKS        := build/checks
+CHECK_THREADS ?= 4
+
+# Every run is bounded, so a hung tool fails its check
+XPROP_TIMEOUT_S  ?= 600
+SCAN_TIMEOUT_S   ?= 900
+CLOCKS_TIMEOUT_S ?= 900
+EQUIV_BUDGET_S   ?= 1800
+EQUIV_TIMEOUT_S  ?= 2400
+
+# The check's own layout runs keep to its thread count
+check-clocks check-scan check-equiv: THREADS = $(CHECK_THREADS)
+
+LAST_NETLIST = LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flow_netlist.sh $(BUILD) $(CHECKS)/netlist
+
+.PHONY: checks check-xprop check-clocks check-scan check-equiv
+
+# Every check runs even when an earlier one fails
+checks:
+	@status=0; \
+	for check in check-xprop check-clocks check-scan check-equiv; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# No unknown control output after reset, RTL in four states
+# ----------------------------------------------------------------------------
+
+check-xprop:
+	@mkdir -p $(CHECKS)/xprop
+	@if timeout $(XPROP_TIMEOUT_S) $(XPROP_SIM) > $(CHECKS)/xprop/xprop.log 2>&1 \
+	    && tail -n 1 $(CHECKS)/xprop/xprop.log | grep -qx 'XPROP PASS'; then \
+	  grep '^xprop:' $(CHECKS)/xprop/xprop.log; echo "PASS  check-xprop"; \
+	else \
+	  grep -m 10 -E '^ERROR|error' $(CHECKS)/xprop/xprop.log; \
+	  echo "FAIL  check-xprop, see $(CHECKS)/xprop/xprop.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Sample clock insertion delay, skew and clock tree slew
+# ----------------------------------------------------------------------------
+
+# Limits of the specification on the sample clock
+CLOCKS_INSERTION_NS := 2.7
+CLOCKS_SKEW_NS      := 0.6
+
+CLOCKS_CORNERS := slow typ fast
+CLOCKS_MODES   := func shift
+
+CLOCKS_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CLOCKS_LIBS_typ  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+# The kit's fast SRAM view is at -55 C, the nearest to the cells' -40 C
+CLOCKS_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+CLOCKS_SDC_func  = $(FUNC_SDC)
+CLOCKS_SDC_shift = $(SHIFT_SDC)
+
+# The database of the clock tree stage, and the last one when it is later
+CLOCKS_DATABASES = tree=$$(ls $(BUILD)/*_cts.odb 2> /dev/null | sort -V | tail -n 1); \
+	last=$$(ls $(BUILD)/[0-9]*.odb 2> /dev/null | sort -V | tail -n 1); \
+	if [ -z "$$tree" ]; then echo "FAIL  check-clocks: no clock tree database in $(BUILD)"; exit 1; fi; \
+	for earlier in $(BUILD)/[0-9]*.odb; do \
+	  if [ $$earlier -nt $$last ]; then echo "FAIL  check-clocks: $$earlier is newer than $$last"; exit 1; fi; \
+	done; \
+	databases=$$(printf '%s\n' $$tree $$last | sort -uV)
+
+check-clocks:
+	@mkdir -p $(CHECKS)/clocks
+	@$(CLOCKS_DATABASES); status=0; \
+	for database in $$databases; do \
+	  stage=$$(basename $$database .odb); \
+	  for corner in $(CLOCKS_CORNERS); do \
+	    for mode in $(CLOCKS_MODES); do \
+	      case $$corner in slow) libs="$(CLOCKS_LIBS_slow)";; typ) libs="$(CLOCKS_LIBS_typ)";; fast) libs="$(CLOCKS_LIBS_fast)";; esac; \
+	      case $$mode in func) sdc="$(CLOCKS_SDC_func)";; shift) sdc="$(CLOCKS_SDC_shift)";; esac; \
+	      log=$(CHECKS)/clocks/$${stage}_$${corner}_$${mode}.log; \
+	      STAGE_IN=$$database CLOCKS_CORNER=$$corner CLOCKS_MODE=$$mode CLOCKS_LIBS="$$libs" CLOCKS_SDC="$$sdc" \
+	      CLOCKS_REPORT=$(CHECKS)/clocks/$${stage}_$${corner}_$${mode} CLOCKS_SAMPLE=clk \
+	      CLOCKS_INSERTION_NS=$(CLOCKS_INSERTION_NS) CLOCKS_SKEW_NS=$(CLOCKS_SKEW_NS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      timeout $(CLOCKS_TIMEOUT_S) $(LAYOUT_RUN) -log $$log scripts/check_clocks.tcl > /dev/null 2>&1; \
+	      result=$$?; \
+	      grep -E '^(CLOCKS .*: insertion|CLOCKS .* slew:|FAIL )' $$log | sed "s/^/$$stage  /"; \
+	      if [ $$result -ne 0 ] || ! grep -q '^PASS  check-clocks' $$log; then \
+	        echo "FAIL  check-clocks $$stage $$corner $$mode, see $$log"; status=1; \
+	      fi; \
+	    done; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  check-clocks"; fi; exit $$status
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain of the last netlist
+# ----------------------------------------------------------------------------
+
+check-scan:
+	@mkdir -p $(CHECKS)/scan
+	@netlist=$$($(LAST_NETLIST)) || { echo "FAIL  check-scan: no netlist"; exit 1; }; \
+	if [ ! -s $(SCAN_CHAINS) ] || [ $(SCAN_CHAINS) -nt $$netlist ]; then \
+	  echo "FAIL  check-scan: $(SCAN_CHAINS) missing or newer than $$netlist"; exit 1; \
+	fi; \
+	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) --netlist $$netlist \
+	  --bench $(CHECKS)/scan/scan_tb.sv --period-ns 40 \
+	  || { echo "FAIL  check-scan: no bench for $$netlist"; exit 1; }; \
+	if timeout $(SCAN_TIMEOUT_S) $(call SCAN_SIM,$$netlist,$(CHECKS)/scan/scan_tb.sv) > $(CHECKS)/scan/scan.log 2>&1 \
+	    && tail -n 1 $(CHECKS)/scan/scan.log | grep -qx 'SCAN PASS'; then \
+	  grep '^scan:' $(CHECKS)/scan/scan.log; echo "PASS  check-scan on $$netlist"; \
+	else \
+	  grep -m 10 -E '^ERROR|error' $(CHECKS)/scan/scan.log; \
+	  echo "FAIL  check-scan on $$netlist, see $(CHECKS)/scan/scan.log"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist with the RTL
+# ----------------------------------------------------------------------------
+
+check-equiv:
+	@netlist=$$($(LAST_NETLIST)) || { echo "FAIL  check-equiv: no netlist"; exit 1; }; \
+	timeout $(EQUIV_TIMEOUT_S) $(call EQUIV_RUN,$$netlist,$(CHECKS)/equiv) \
+	  || { echo "FAIL  check-equiv: $$netlist not proved"; exit 1; }

@@ -255,3 +255,10 @@ early: $(BUILD)/3_2_stitch.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Project checks and landing checks
+# ----------------------------------------------------------------------------
+
+include checks.mk
+include ci.mk

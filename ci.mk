@@ -1,0 +1,83 @@
+# ============================================================================
+# ci.mk  Checks of every landing
+# ============================================================================
+
+CI := build/ci
+
+CI_STEPS := ci-model ci-vectors ci-function ci-flow ci-layout ci-timing \
+            ci-router ci-floorplan ci-early ci-equiv ci-xprop
+
+.PHONY: ci $(CI_STEPS)
+
+# Every step runs even when an earlier one fails, and the last line counts
+# them as the test summary.
+ci:
+	@mkdir -p $(CI); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS  $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL  $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Model and vectors
+# ----------------------------------------------------------------------------
+
+ci-model:
+	python3 -m pytest -p no:cacheprovider -q model/test_model.py
+
+# The committed vectors must be what the committed generator writes
+ci-vectors:
+	rm -rf $(CI)/cases
+	python3 tests/gen_cases.py --out $(CI)/cases > $(CI)/gen_cases.log
+	diff -r -q tests/cases $(CI)/cases -x README.rst
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+# An open item must be listed in a pending file, else the verdict is FAIL
+ci-function:
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j 8
+
+# ----------------------------------------------------------------------------
+# Flow at full size
+# ----------------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) --no-print-directory all
+
+ci-layout: $(BUILD)/6_final.odb
+	@mkdir -p $(CI)
+	$(call layout,flow/check_layout.tcl,$(BUILD)/6_final.odb,$(CI)/layout_func,MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc")
+	$(call layout,flow/check_layout.tcl,$(BUILD)/6_final.odb,$(CI)/layout_shift,MODE=shift MODE_SDC="$(SHIFT_SDC)")
+	@! grep -h -i -E 'not found|matches no' $(LOGS)/layout_func.log $(LOGS)/layout_shift.log
+
+# Negative slack passes only where signoff/pending lists that slack item
+ci-timing: $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt
+	@cat $^
+	@test "$$(grep -c '^TIMING' $^ | awk -F: '{ n += $$2 } END { print n }')" -eq 4 || { echo "timing summary incomplete"; exit 1; }
+	@status=0; \
+	for item in $$(awk '$$1 == "TIMING" { if ($$6 < 0) print "setup/" $$2 "/" $$3; if ($$11 < 0) print "hold/" $$2 "/" $$3 }' $^); do \
+	  if grep -q "^$(TOP):slack:$$item" signoff/pending 2>/dev/null; then echo "listed $$item"; \
+	  else echo "negative slack $$item"; status=1; fi; \
+	done; exit $$status
+
+ci-router: $(BUILD)/6_final.odb
+	@count=$$(grep -oE 'Number of violations = [0-9]+' $(LOGS)/5_2_route.log | tail -n 1 | grep -oE '[0-9]+'); \
+	test -n "$$count" || { echo "no violation count in $(LOGS)/5_2_route.log"; exit 1; }; \
+	echo "router violations $$count"; test "$$count" -eq 0
+
+ci-floorplan:
+	$(MAKE) --no-print-directory check_floorplan
+
+ci-early:
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --early $(BUILD)/3_2_stitch.def --out $(CI)/early -j 8
+
+ci-equiv:
+	$(MAKE) --no-print-directory check-equiv
+
+ci-xprop:
+	$(MAKE) --no-print-directory check-xprop

@@ -262,3 +262,4 @@ clean:
 
 include checks.mk
 include ci.mk
+include views.mk

@@ -1,0 +1,260 @@
+# ============================================================================
+# check_liberty.tcl  Macro timing model against flat routed timing
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+
+set side   $::env(LIBERTY_SIDE)
+set top    $::env(TOP)
+set corner $::env(LIBERTY_CORNER)
+
+# ----------------------------------------------------------------------------
+# Design of this side
+# ----------------------------------------------------------------------------
+
+# The flat side is the routed layout with the corner's parasitics. The model
+# side is the macro's Liberty cell alone, under a wrapper whose ports carry
+# the same names.
+proc write_wrapper {cell path} {
+  set widths {}
+  foreach pin [get_lib_pins $cell/*] {
+    set name [get_name $pin]
+    set direction [get_property $pin direction]
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+      set high $bit
+      set low  $bit
+      if {[dict exists $widths $bus]} {
+        lassign [dict get $widths $bus] direction high low
+        set high [expr {max($high, $bit)}]
+        set low  [expr {min($low, $bit)}]
+      }
+      dict set widths $bus [list $direction $high $low]
+    } else {
+      dict set widths $name [list $direction]
+    }
+  }
+  set file [open $path w]
+  puts $file "module ${cell}_model ([join [dict keys $widths] {, }]);"
+  dict for {name width} $widths {
+    lassign $width direction high low
+    if {$high eq ""} {
+      puts $file "  $direction $name;"
+    } else {
+      puts $file "  $direction \[$high:$low\] $name;"
+    }
+  }
+  puts $file "  $cell u_macro ([join [lmap name [dict keys $widths] {format {.%s(%s)} $name $name}] {, }]);"
+  puts $file "endmodule"
+  close $file
+}
+
+foreach library $::env(LIBERTY_LIBS) {
+  read_liberty $library
+}
+if {$side eq "flat"} {
+  read_db   $::env(STAGE_IN)
+  read_spef $::env(LIBERTY_SPEF)
+} else {
+  read_liberty $::env(LIBERTY_MODEL)
+  set wrapper $::env(LIBERTY_WORK)/${corner}_wrapper.v
+  write_wrapper $top $wrapper
+  read_verilog $wrapper
+  link_design ${top}_model
+}
+
+# ----------------------------------------------------------------------------
+# Boundary conditions
+# ----------------------------------------------------------------------------
+
+# Both sides read the constraints that the views are written from. They are
+# read before the clocks are propagated, so that port delays count from the
+# clock ports and not from a register that the model hides.
+read_sdc constraints/views.sdc
+set_propagated_clock [all_clocks]
+set_clock_uncertainty 0 [all_clocks]
+
+# The reset ports and the clock crossings are bounded without clock latency,
+# which no Liberty arc can express, so both sides time them as clocked arcs.
+# The reset ports get an input delay on every clock for that.
+set resets [get_ports {rst_n presetn}]
+unset_path_exceptions -setup -from $resets
+unset_path_exceptions -setup -from [all_clocks]
+foreach clock [all_clocks] {
+  set_input_delay 0.0 -clock $clock -add_delay $resets
+}
+
+# ----------------------------------------------------------------------------
+# Worst arc of each port, edge and clock
+# ----------------------------------------------------------------------------
+
+# An input's arc is its setup or hold requirement at the port against the
+# clock port, and an output's is the clock port to output delay. Both come
+# from the worst path of each path group, read from the report in ns.
+proc time_of {text pattern} {
+  if {[regexp -line "^\\s*\\S*\\s+(-?\[0-9.\]+)\\s+$pattern" $text -> time]} {
+    return $time
+  }
+  return ""
+}
+
+proc worst_arcs {port kind edge clock} {
+  lassign [dict get {setup {max from} hold {min from} late {max to} early {min to}} $kind] delay direction
+  set ends [dict get {from {-to} to {-from}} $direction]
+  with_output_to_variable text {
+    report_checks -${edge}_${direction} [get_ports $port] $ends [get_clocks $clock] -path_delay $delay \
+      -group_path_count 1 -format full_clock_expanded -digits 6
+  }
+  set found {}
+  foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+    set clocks [regexp -all -inline -line {^\s*\S+\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)} $path]
+    set arrival [time_of $path {data arrival time}]
+    if {[llength $clocks] != 8 || $arrival eq ""} {
+      incr ::unclocked
+      continue
+    }
+    lassign $clocks -> launch_time launch_clock launch_edge -> capture_time capture_clock capture_edge
+    if {$direction eq "from"} {
+      set start [time_of $path "\[v^\] [string map {[ \\[ ] \\]} $port] \\(in\\)"]
+      set need  [expr {[time_of $path {data required time}] - $capture_time}]
+      set data  [expr {$arrival - $start}]
+      set arc   [expr {$kind eq "setup" ? $data - $need : $need - $data}]
+      set key   [list $port $kind $edge $capture_clock $capture_edge]
+    } else {
+      set arc [expr {$arrival - $launch_time}]
+      set key [list $port $kind $edge $launch_clock $launch_edge]
+    }
+    if {[dict exists $found $key]} {
+      set other [dict get $found $key]
+      if {$kind eq "early" ? $other <= $arc : $other >= $arc} {
+        continue
+      }
+    }
+    dict set found $key $arc
+  }
+  return $found
+}
+
+# Each clock separately, since recovery checks of both clocks share one path
+# group
+set clocks {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clocks [get_name $clock]
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_name $source]
+  }
+}
+
+set arcs {}
+set unclocked 0
+foreach port [lsort [lmap port [all_inputs] {get_name $port}]] {
+  if {$port in $clock_ports} {
+    continue
+  }
+  foreach kind {setup hold} {
+    foreach edge {rise fall} {
+      foreach clock $clocks {
+        set arcs [dict merge $arcs [worst_arcs $port $kind $edge $clock]]
+      }
+    }
+  }
+}
+foreach port [lsort [lmap port [all_outputs] {get_name $port}]] {
+  foreach kind {late early} {
+    foreach edge {rise fall} {
+      foreach clock $clocks {
+        set arcs [dict merge $arcs [worst_arcs $port $kind $edge $clock]]
+      }
+    }
+  }
+}
+set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_name $port}]]
+
+set table [open $::env(LIBERTY_WORK)/${corner}_${side}.txt w]
+puts $table "ports $ports"
+dict for {key value} $arcs {
+  puts $table "arc $key [format %.6f $value]"
+}
+close $table
+puts "LIBERTY $corner $side: [dict size $arcs] arcs on [llength $ports] ports, $unclocked worst paths without a clock left out"
+
+if {$side eq "flat"} {
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Comparison
+# ----------------------------------------------------------------------------
+
+# An arc fails where it differs from flat timing by more than the relative
+# and the absolute tolerance both.
+set relative $::env(LIBERTY_TOLERANCE_PCT)
+set absolute $::env(LIBERTY_TOLERANCE_NS)
+
+set flat_file [open $::env(LIBERTY_FLAT)]
+set flat_arcs {}
+foreach line [split [read $flat_file] \n] {
+  switch -- [lindex $line 0] {
+    ports { set flat_ports [lrange $line 1 end] }
+    arc   { dict set flat_arcs [lrange $line 1 5] [lindex $line 6] }
+  }
+}
+close $flat_file
+
+set failures {}
+foreach port $flat_ports {
+  if {$port ni $ports} {
+    lappend failures "$port: pin missing from the model"
+  }
+}
+foreach port $ports {
+  if {$port ni $flat_ports} {
+    lappend failures "$port: pin of the model missing from the layout"
+  }
+}
+
+set report [open $::env(LIBERTY_WORK)/${corner}.rpt w]
+puts $report [format "%-18s %-5s %-4s %-5s %-4s %9s %9s %9s %8s" port kind edge clock at model flat error percent]
+set worst {}
+set worst_share -1
+dict for {key value} $flat_arcs {
+  set flat $value
+  if {![dict exists $arcs $key]} {
+    lappend failures "[join $key { }]: arc missing from the model (flat [format %.3f $flat] ns)"
+    continue
+  }
+  set model   [dict get $arcs $key]
+  set error   [expr {$model - $flat}]
+  set percent [expr {100.0 * abs($error) / max(abs($flat), 1e-6)}]
+  set allowed [expr {max($absolute, $relative / 100.0 * abs($flat))}]
+  set share   [expr {abs($error) / $allowed}]
+  set line [format "%-18s %-5s %-4s %-5s %-4s %9.4f %9.4f %9.4f %7.1f%%" {*}$key $model $flat $error $percent]
+  puts $report $line
+  if {$share > $worst_share} {
+    set worst_share $share
+    set worst $line
+  }
+  if {abs($error) > $allowed} {
+    lappend failures "[join $key { }]: model [format %.3f $model] ns, flat [format %.3f $flat] ns"
+  }
+}
+dict for {key value} $arcs {
+  if {![dict exists $flat_arcs $key]} {
+    lappend failures "[join $key { }]: arc of the model missing from flat timing"
+  }
+}
+close $report
+
+puts "LIBERTY $corner worst [regsub -all {\s+} [string trim $worst] { }]"
+foreach failure [lrange $failures 0 19] {
+  puts "LIBERTY $corner miss $failure"
+}
+if {[llength $failures]} {
+  puts "FAIL  check-liberty $corner: [llength $failures] of [dict size $flat_arcs] arcs or pins off"
+  exit 1
+}
+if {![dict size $flat_arcs]} {
+  puts "FAIL  check-liberty $corner: no arc was timed"
+  exit 1
+}
+puts "PASS  check-liberty $corner: [dict size $flat_arcs] arcs within $relative % or $absolute ns"

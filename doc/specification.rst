@@ -46,8 +46,15 @@ are listed below in data-flow order.
    ===================  =========  ==================================================
 
 N, the canceller taps per neighbor, is the parameter ``N_TAPS`` of
-``itabirite_rdc`` (range 5 to 21). It is set from the first synthesis so that
-the cell count is nearest to 105,000.
+``itabirite_rdc`` (range 5 to 21). The first synthesis gave 93,165 cells at
+N = 17 and about 2,950 cells per tap, so N = 21 brings the count nearest to
+105,000 (105,565 cells at the first synthesis with N = 21).
+
+The RTL is frozen at N = 21. After scan insertion the standard cells take
+1,421,878 um2 (1,312,738 um2 synthesized and 109,140 um2 for the scan flops),
+and with the six SRAMs (559,083 um2) at 62% utilization and a 1.5:1 ratio the
+core is fixed at 2,189.28 by 1,459.08 um (3.194 mm2). Later RTL changes need
+a reason from a report, a review or a failing test.
 
 2 Number formats
 ================
@@ -447,9 +454,10 @@ completed with the held data, never with reset values.
 
 The core is a 1.5:1 rectangle with the long edges north and south, at 62%
 starting utilization counting standard cells after scan insertion and the six
-SRAMs. With about 1.9 mm2 of cells and 0.559 mm2 of SRAMs the core is about
-3.97 mm2, or 2,440 by 1,630 um. The outline is fixed at RTL freeze from the
-measured cell area. Data flows west to east.
+SRAMs. The plan's estimate of 1.9 mm2 of cells gave a core of 2,440 by
+1,630 um. The measured 1.42 mm2 after scan insertion fixes it at RTL freeze
+at 2,189.28 by 1,459.08 um, and the region boundaries below scale with it.
+Data flows west to east.
 
 .. table:: Regions
 

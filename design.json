@@ -30,7 +30,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tests/gen_cases.py",
+  "model": "model/rdc_model.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": null,

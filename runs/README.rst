@@ -21,4 +21,5 @@ setup and the fast corner for hold, with the timer named in the run's record.
    02   213ccd4    scan stitch           +0.260    0        +0.196                     3.19 core     ``02-trial-placement.rst``
    03   213ccd4    detailed route        +0.107    0        +0.097   0         0       3.19 core     ``03-route-closure.rst``
    04   213ccd4    sign-off              -0.001    -0.001   +0.084   0         0       3.19 core     ``04-first-signoff.rst``
+   05   986456c    sign-off, recorded    -0.001    -0.001   +0.084   0         0       3.19 core     ``05-recorded-signoff.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

@@ -231,10 +231,10 @@ picture: $(BUILD)/layout.png
 
 # One session for each mode, both corners, with the constraints as sign-off
 # reads them.
-$(REPORTS)/7_timing_func.rpt: $(BUILD)/6_final.odb $(FUNC_SDC) constraints/scan.sdc flow/report_final.tcl
+$(REPORTS)/7_timing_func.rpt: $(BUILD)/6_final.odb $(FUNC_SDC) constraints/scan.sdc flow/report_final.tcl flow/parasitics.tcl
 	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_func,CORNERS="$(LATE_CORNERS)" MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc")
 
-$(REPORTS)/7_timing_shift.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) flow/report_final.tcl
+$(REPORTS)/7_timing_shift.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) flow/report_final.tcl flow/parasitics.tcl
 	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_shift,CORNERS="$(LATE_CORNERS)" MODE=shift MODE_SDC="$(SHIFT_SDC)")
 
 timing: $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt
@@ -261,5 +261,6 @@ clean:
 # ----------------------------------------------------------------------------
 
 include checks.mk
-include ci.mk
+include eco.mk
 include views.mk
+include ci.mk

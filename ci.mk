@@ -47,16 +47,16 @@ ci-function:
 # ----------------------------------------------------------------------------
 
 ci-flow:
-	$(MAKE) --no-print-directory all
+	$(MAKE) --no-print-directory all eco
 
-ci-layout: $(BUILD)/6_final.odb
+ci-layout: $(ECO).odb
 	@mkdir -p $(CI)
-	$(call layout,flow/check_layout.tcl,$(BUILD)/6_final.odb,$(CI)/layout_func,MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc")
-	$(call layout,flow/check_layout.tcl,$(BUILD)/6_final.odb,$(CI)/layout_shift,MODE=shift MODE_SDC="$(SHIFT_SDC)")
+	$(call layout,flow/check_layout.tcl,$(ECO).odb,$(CI)/layout_func,MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc")
+	$(call layout,flow/check_layout.tcl,$(ECO).odb,$(CI)/layout_shift,MODE=shift MODE_SDC="$(SHIFT_SDC)")
 	@! grep -h -i -E 'not found|matches no' $(LOGS)/layout_func.log $(LOGS)/layout_shift.log
 
 # Negative slack passes only where signoff/pending lists that slack item
-ci-timing: $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt
+ci-timing: $(REPORTS)/7_eco_timing_func.rpt $(REPORTS)/7_eco_timing_shift.rpt
 	@cat $^
 	@test "$$(grep -c '^TIMING' $^ | awk -F: '{ n += $$2 } END { print n }')" -eq 4 || { echo "timing summary incomplete"; exit 1; }
 	@status=0; \
@@ -65,10 +65,13 @@ ci-timing: $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt
 	  else echo "negative slack $$item"; status=1; fi; \
 	done; exit $$status
 
-ci-router: $(BUILD)/6_final.odb
+ci-router: $(ECO).odb
 	@count=$$(grep -oE 'Number of violations = [0-9]+' $(LOGS)/5_2_route.log | tail -n 1 | grep -oE '[0-9]+'); \
 	test -n "$$count" || { echo "no violation count in $(LOGS)/5_2_route.log"; exit 1; }; \
-	echo "router violations $$count"; test "$$count" -eq 0
+	echo "router violations $$count before the ECO"; test "$$count" -eq 0
+	@grep -E '^ECO router violations [0-9]+, antenna violations [0-9]+$$' $(REPORTS)/7_eco.rpt \
+	  || { echo "no violation count in $(REPORTS)/7_eco.rpt"; exit 1; }
+	@grep -q -E '^ECO router violations 0, antenna violations 0$$' $(REPORTS)/7_eco.rpt
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check_floorplan

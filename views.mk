@@ -13,7 +13,7 @@ KIT_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # The final database, with its netlist and GDS beside it under the same stem
-FINAL_DB   ?= $(BUILD)/6_final.odb
+FINAL_DB   ?= $(BUILD)/7_eco.odb
 FINAL_STEM  = $(basename $(FINAL_DB))
 
 VIEWS       := build/views

@@ -3,12 +3,10 @@
 # ============================================================================
 
 source flow/setup.tcl
+source flow/parasitics.tcl
 
 read_db $::env(STAGE_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(STAGE_OUT).spef
-read_spef  $::env(STAGE_OUT).spef
+read_routed_parasitics $::env(STAGE_OUT)
 
 # The mode's constraints as sign-off reads them, test controls held, with
 # the port budgets counted from the routed tree.
@@ -24,7 +22,8 @@ set_propagated_clock [all_clocks]
 
 set mode    $::env(MODE)
 set reports $::env(REPORTS)
-set summary [open $reports/7_timing_$mode.rpt w]
+set stage   [file tail $::env(STAGE_OUT)]
+set summary [open $reports/$stage.rpt w]
 foreach corner [lmap scene [sta::scenes] { $scene name }] {
   set line [format "TIMING %-5s %-4s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f" $mode $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
@@ -33,11 +32,11 @@ foreach corner [lmap scene [sta::scenes] { $scene name }] {
   puts $line
 
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $reports/7_timing_${mode}_${corner}_setup.rpt
+    -fields {slew cap fanout} -digits 3 > $reports/${stage}_${corner}_setup.rpt
   report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
-    -digits 3 > $reports/7_timing_${mode}_${corner}_hold.rpt
+    -digits 3 > $reports/${stage}_${corner}_hold.rpt
   report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators \
-    > $reports/7_timing_${mode}_${corner}_limits.rpt
+    > $reports/${stage}_${corner}_limits.rpt
 }
 close $summary
 

@@ -22,8 +22,8 @@ to_ns    = "sustained_end_ns"
 
 [files]
 synth = "build/flow/1_synth.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "build/flow/7_eco.def"
+gds   = "build/flow/7_eco.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,59 @@
+# ============================================================================
+# parasitics.tcl  Routed wires extracted as sign-off reads them
+# ============================================================================
+
+# The platform's setRC.tcl lowers the cut resistances tenfold for its wire
+# estimates, and that value is kept in the database. Extraction takes the
+# technology LEF's values back, as sign-off does.
+set cut_resistances {
+  Cont     22.0
+  Via1     20.0
+  Via2     20.0
+  Via3     20.0
+  Via4     20.0
+  TopVia1   4.0
+  TopVia2   2.2
+}
+
+# The kit's extraction rules are nominal. Sign-off reads the slow corner at
+# maximum and the fast corner at minimum wire capacitance, 1.12 and 0.88
+# times nominal, by the capacitance unit of each corner's SPEF file.
+set capacitance_scales {
+  slow  1.12
+  fast  0.88
+}
+
+proc scale_spef {source target scale} {
+  set in  [open $source]
+  set out [open $target w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      puts $out "*C_UNIT $scale PF"
+      break
+    }
+    puts $out $line
+  }
+  fcopy $in $out
+  close $in
+  close $out
+}
+
+# Writes NAME.spef at nominal values and NAME_CORNER.spef for each corner,
+# and hands each corner its own.
+proc read_routed_parasitics {name} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $name.spef
+
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    set scale 1.0
+    if {[dict exists $::capacitance_scales $corner]} {
+      set scale [dict get $::capacitance_scales $corner]
+    }
+    scale_spef $name.spef ${name}_$corner.spef $scale
+    read_spef -corner $corner ${name}_$corner.spef
+  }
+}

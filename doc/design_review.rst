@@ -50,7 +50,7 @@ plusarg, model tests by their pytest name.
          toward zero for good                                                 dm_sync needs both averages (3.8, 3.11)         ``test_blank_track`` (model)
    S2    The sync bus crosses between two independent sample        major     The write gate passes a two-flop synchronizer   open, see 2
          clocks of stacked instances                                          before use (3.8)
-   S3    Scan shift between stacked instances has no hold margin    major     Lock-up latch at every chain end (section 9)    scan shift simulation (not built yet)
+   S3    Scan shift between stacked instances has no hold margin    major     Lock-up latch at every chain end (section 9)    ``check-scan`` (one instance only)
    S4    The timing loop holds for a delay that it does not see     major     Loop holds only for the gate and 4 cycles       bench ``write_gate``, ``timing_d4096``
    S5    At a 40 MHz clk a presetn can load cleared data            major     Data registers never reset, new request only    bench ``cdc_reset_sweep``
                                                                               after the clk side is idle (5.3)
@@ -69,5 +69,7 @@ capture a word half old and half new. A full fix needs a clock shared by both
 instances at the sync ports, which the fixed port list does not have. The
 integration notes state the condition.
 
-S3 needs the scan chains, which are stitched in the layout. The rule is in the
-specification, section 9, and the scan shift simulation will cover it.
+S3 is built: every chain ends in a lock-up latch, and the scan shift check
+passes through all 18 chains of the final netlist. A simulation of two
+abutted instances with 0.6 ns of skew between their shift clocks has not
+been run.

@@ -22,4 +22,5 @@ setup and the fast corner for hold, with the timer named in the run's record.
    03   213ccd4    detailed route        +0.107    0        +0.097   0         0       3.19 core     ``03-route-closure.rst``
    04   213ccd4    sign-off              -0.001    -0.001   +0.084   0         0       3.19 core     ``04-first-signoff.rst``
    05   986456c    sign-off, recorded    -0.001    -0.001   +0.084   0         0       3.19 core     ``05-recorded-signoff.rst``
+   06   25a65b7    ECO, sign-off PASS    +0.199    0        +0.084   0         0       3.19 core     ``06-eco.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

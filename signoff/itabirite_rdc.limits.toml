@@ -84,3 +84,11 @@ load_ff   = 20
 [[goal]]
 figure = "bench_channel_mbps"
 min    = 320
+
+# Outline frozen at RTL freeze: 62% starting utilization of the cells after
+# scan insertion (1,421,878 um2) and the six SRAMs, in a 1.5:1 core of
+# 2,189.28 x 1,459.08 um, which with its margins is a die of 2,212.32 x
+# 1,481.76 um (3,278,127 um2).
+[[goal]]
+figure = "die_area_um2"
+max    = 3280000

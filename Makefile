@@ -17,10 +17,6 @@ LOGS    := $(BUILD)/logs
 # ----------------------------------------------------------------------------
 
 KIT_REF       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB_SLOW := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB_SLOW := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-CELL_LIB_FAST := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-SRAM_LIB_FAST := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 KIT_TECH_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_CELL_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_SRAM_LEF  := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
@@ -34,6 +30,15 @@ SRAM_LEF      := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 CELL_GDS      := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 SRAM_GDS      := $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 LAYER_TECH    := $(PLATFORM_DIR)/sg13g2.lyt
+
+# Every stage reads the platform's Liberty files, which sign-off reads too.
+# The kit's newer copies give the same cells up to 0.13 ns slower on a path.
+# Synthesis keeps the kit's LEF views for its wire estimates.
+LIB_DIR       := $(PLATFORM_DIR)/lib
+CELL_LIB_SLOW := $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW := $(LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CELL_LIB_FAST := $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_FAST := $(LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 # Clock gates stay as instantiated, scan flops come with scan insertion, and
 # the rest are physical or three-state cells.
@@ -53,7 +58,7 @@ SDC_DIR   := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 # The layout stages read the functional constraints with the scan ports, and
 # leave the test controls free (flow/constraints.tcl).
 FLOW_SDC  := $(FUNC_SDC) constraints/scan.sdc
-FLOW_SETUP := flow/setup.tcl flow/constraints.tcl
+FLOW_SETUP := flow/setup.tcl flow/constraints.tcl flow/parasitics.tcl
 
 # Core width and height in um once the outline is frozen; empty sizes the
 # core from the synthesized cells.
@@ -229,15 +234,19 @@ picture: $(BUILD)/layout.png
 # Timing of the routed layout
 # ----------------------------------------------------------------------------
 
-# One session for each mode, both corners, with the constraints as sign-off
-# reads them.
-$(REPORTS)/7_timing_func.rpt: $(BUILD)/6_final.odb $(FUNC_SDC) constraints/scan.sdc flow/report_final.tcl flow/parasitics.tcl
-	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_func,CORNERS="$(LATE_CORNERS)" MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc")
+# One session for each mode and corner, with the constraints as sign-off
+# reads them
+MODE_SDC_func  := $(FUNC_SDC) constraints/scan.sdc
+MODE_SDC_shift := $(SHIFT_SDC)
+timing_view = MODE=$(word 1,$(subst _, ,$(1))) CORNERS=$(word 2,$(subst _, ,$(1))) \
+  MODE_SDC="$(MODE_SDC_$(word 1,$(subst _, ,$(1))))"
 
-$(REPORTS)/7_timing_shift.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) flow/report_final.tcl flow/parasitics.tcl
-	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_shift,CORNERS="$(LATE_CORNERS)" MODE=shift MODE_SDC="$(SHIFT_SDC)")
+FINAL_TIMING := $(addprefix $(REPORTS)/7_timing_,$(addsuffix .rpt,func_slow func_fast shift_slow shift_fast))
 
-timing: $(REPORTS)/7_timing_func.rpt $(REPORTS)/7_timing_shift.rpt
+$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl
+	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_$*,$(call timing_view,$*))
+
+timing: $(FINAL_TIMING)
 	@cat $^ | grep -E '^TIMING '
 
 # ----------------------------------------------------------------------------

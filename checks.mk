@@ -13,8 +13,8 @@ BUILD         ?= build/flow
 RTL           ?= $(sort $(wildcard rtl/*.sv))
 KIT_REF       ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
-CELL_LIB_SLOW ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB_SLOW ?= $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CELL_LIB_SLOW ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB_SLOW ?= $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 FUNC_SDC      ?= constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc
 SHIFT_SDC     ?= constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
 SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
@@ -68,13 +68,13 @@ CLOCKS_SKEW_NS      := 0.6
 CLOCKS_CORNERS := slow typ fast
 CLOCKS_MODES   := func shift
 
-CLOCKS_LIBS_slow := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-CLOCKS_LIBS_typ  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-# The kit's fast SRAM view is at -55 C, the nearest to the cells' -40 C
-CLOCKS_LIBS_fast := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+CLOCKS_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CLOCKS_LIBS_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+# The fast SRAM view is at -55 C, the nearest to the cells' -40 C
+CLOCKS_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 CLOCKS_SDC_func  = $(FUNC_SDC)
 CLOCKS_SDC_shift = $(SHIFT_SDC)

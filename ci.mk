@@ -56,11 +56,13 @@ ci-layout: $(ECO).odb
 	@! grep -h -i -E 'not found|matches no' $(LOGS)/layout_func.log $(LOGS)/layout_shift.log
 
 # Negative slack passes only where signoff/pending lists that slack item
-ci-timing: $(REPORTS)/7_eco_timing_func.rpt $(REPORTS)/7_eco_timing_shift.rpt
+ci-timing: $(ECO_TIMING)
 	@cat $^
 	@test "$$(grep -c '^TIMING' $^ | awk -F: '{ n += $$2 } END { print n }')" -eq 4 || { echo "timing summary incomplete"; exit 1; }
 	@status=0; \
-	for item in $$(awk '$$1 == "TIMING" { if ($$6 < 0) print "setup/" $$2 "/" $$3; if ($$11 < 0) print "hold/" $$2 "/" $$3 }' $^); do \
+	for item in $$(awk '$$1 == "TIMING" { if (NF != 19 || $$6 == "none" || $$11 == "none") print "unparsed/" $$2 "/" $$3; \
+	    if ($$6 < 0) print "setup/" $$2 "/" $$3; if ($$11 < 0) print "hold/" $$2 "/" $$3; \
+	    if ($$16 < 0) print "recovery/" $$2 "/" $$3; if ($$19 < 0) print "removal/" $$2 "/" $$3 }' $^); do \
 	  if grep -q "^$(TOP):slack:$$item" signoff/pending 2>/dev/null; then echo "listed $$item"; \
 	  else echo "negative slack $$item"; status=1; fi; \
 	done; exit $$status

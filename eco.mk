@@ -25,13 +25,14 @@ $(ECO).gds: $(ECO).odb scripts/merge_gds.py
 # Timing of the repaired layout
 # ----------------------------------------------------------------------------
 
-$(REPORTS)/7_eco_timing_func.rpt: $(ECO).odb $(FUNC_SDC) constraints/scan.sdc flow/report_final.tcl flow/parasitics.tcl
-	$(call layout,flow/report_final.tcl,$(ECO).odb,$(ECO)_timing_func,CORNERS="$(LATE_CORNERS)" MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc")
+# One session for each mode and corner, as sign-off times them
+TIMING_VIEWS := func_slow func_fast shift_slow shift_fast
+ECO_TIMING   := $(TIMING_VIEWS:%=$(REPORTS)/7_eco_timing_%.rpt)
 
-$(REPORTS)/7_eco_timing_shift.rpt: $(ECO).odb $(SHIFT_SDC) flow/report_final.tcl flow/parasitics.tcl
-	$(call layout,flow/report_final.tcl,$(ECO).odb,$(ECO)_timing_shift,CORNERS="$(LATE_CORNERS)" MODE=shift MODE_SDC="$(SHIFT_SDC)")
+$(REPORTS)/7_eco_timing_%.rpt: $(ECO).odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl
+	$(call layout,flow/report_final.tcl,$(ECO).odb,$(ECO)_timing_$*,$(call timing_view,$*))
 
-eco_timing: $(REPORTS)/7_eco_timing_func.rpt $(REPORTS)/7_eco_timing_shift.rpt
+eco_timing: $(ECO_TIMING)
 	@cat $^ | grep -E '^TIMING '
 
 # The stage fails on any violation that the router or the antenna check

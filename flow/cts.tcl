@@ -7,7 +7,7 @@ source flow/constraints.tcl
 
 read_db $::env(STAGE_IN)
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_wire_rc
 set_dont_use $::env(DONT_USE)
 
 set start [clock seconds]

@@ -4,12 +4,11 @@
 
 source flow/setup.tcl
 source flow/constraints.tcl
-source flow/parasitics.tcl
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_wire_rc
 set_dont_use $::env(DONT_USE)
 
 set start   [clock seconds]

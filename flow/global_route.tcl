@@ -8,7 +8,7 @@ source flow/constraints.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_wire_rc
 set_dont_use $::env(DONT_USE)
 
 set start [clock seconds]

@@ -23,6 +23,54 @@ set capacitance_scales {
   fast  0.88
 }
 
+# ----------------------------------------------------------------------------
+# Wire estimates by corner
+# ----------------------------------------------------------------------------
+
+# The platform's wire values are nominal, with cut resistances a tenth of
+# the LEF's. Each corner gets them with its capacitance scale, and every via
+# with the LEF's resistance, so that estimates lean the way sign-off's
+# extraction does.
+proc set_corner_wire_rc {} {
+  set corners [lmap scene [sta::scenes] { $scene name }]
+  rename set_layer_rc nominal_layer_rc
+  rename set_wire_rc  nominal_wire_rc
+  proc set_layer_rc {args} {
+    corner_rc nominal_layer_rc $args
+  }
+  proc set_wire_rc {args} {
+    corner_rc nominal_wire_rc $args
+  }
+  set ::rc_corners $corners
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  rename set_layer_rc {}
+  rename set_wire_rc  {}
+  rename nominal_layer_rc set_layer_rc
+  rename nominal_wire_rc  set_wire_rc
+}
+
+proc corner_rc {command arguments} {
+  set via ""
+  if {[set at [lsearch -exact $arguments -via]] >= 0} {
+    set via [lindex $arguments [expr {$at + 1}]]
+  }
+  foreach corner $::rc_corners {
+    set scale 1.0
+    if {[dict exists $::capacitance_scales $corner]} {
+      set scale [dict get $::capacitance_scales $corner]
+    }
+    set values $arguments
+    if {[set at [lsearch -exact $values -capacitance]] >= 0} {
+      lset values [expr {$at + 1}] [expr {[lindex $values [expr {$at + 1}]] * $scale}]
+    }
+    if {$via ne "" && [dict exists $::cut_resistances $via] \
+        && [set at [lsearch -exact $values -resistance]] >= 0} {
+      lset values [expr {$at + 1}] [expr {[dict get $::cut_resistances $via] / 1000.0}]
+    }
+    $command {*}$values -corner $corner
+  }
+}
+
 proc scale_spef {source target scale} {
   set in  [open $source]
   set out [open $target w]

@@ -8,7 +8,7 @@ source flow/constraints.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_wire_rc
 set_dont_use $::env(DONT_USE)
 
 set start [clock seconds]
@@ -45,33 +45,24 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Wires are extracted and handed to the timer by way of a SPEF file.
-proc extract_routes {} {
-  set spef $::env(STAGE_OUT).spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
-}
-
 # Long nets that the routes took round the SRAMs are only seen once the
-# wires are extracted. A round repairs them, routes the nets that it
-# touched afresh and extracts again. A round's new routes can be long in
-# turn, so the rounds go on until setup keeps its margin, four have run, or
-# two in a row have not bettered the best. Setup keeps 0.1 ns in hand, since
-# sign-off reads the slow corner with its own extraction at maximum wire
-# values, and hold keeps 0.05 ns, since the fast corner is read at minimum
-# values.
-set setup_margin 0.1
-extract_routes
+# wires are extracted, as sign-off extracts them, one SPEF file a corner. A
+# round repairs them, routes the nets that it touched afresh and extracts
+# again. A round's new routes can be long in turn, so the rounds go on until
+# both margins hold, four have run, or two in a row have not bettered the
+# best. The margins are those that the macro keeps at sign-off.
+set setup_margin 0.2
+set hold_margin  0.1
+read_routed_parasitics $::env(STAGE_OUT)
 set best [worst_slack -max]
 puts [format "ROUTE routed: setup %.3f ns, hold %.3f ns" $best [worst_slack -min]]
 set idle 0
-for {set round 1} {$round <= 4 && $best < $setup_margin && $idle < 2} {incr round} {
+for {set round 1} {$round <= 4 && ($best < $setup_margin || [worst_slack -min] < $hold_margin) && $idle < 2} {incr round} {
   set before [net_signatures]
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-  repair_timing -hold -hold_margin 0.05
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 
   set block [ord::get_db_block]
@@ -87,7 +78,7 @@ for {set round 1} {$round <= 4 && $best < $setup_margin && $idle < 2} {incr roun
   }
   global_route -end_incremental
   detailed_route -top_routing_layer TopMetal1 -output_drc $::env(REPORTS)/5_2_route_drc.rpt -verbose 1
-  extract_routes
+  read_routed_parasitics $::env(STAGE_OUT)
   set slack [worst_slack -max]
   puts [format "ROUTE repair round %d: %d nets routed again, setup %.3f ns, hold %.3f ns, %d s" $round $touched \
     $slack [worst_slack -min] [expr {[clock seconds] - $start}]]

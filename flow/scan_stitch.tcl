@@ -374,11 +374,16 @@ close $chain_file
 # ----------------------------------------------------------------------------
 
 # Every port that switches gets its own buffer, and the scan inputs had no
-# loads when the ports were buffered.
+# loads when the ports were buffered. Setup repair would take these buffers
+# out again, since a scan input's share of the period is short, so they are
+# kept as they are.
 for {set chain 0} {$chain < 18} {incr chain} {
   insert_buffer -net [get_nets -of_objects [get_ports "scan_in\[$chain\]"]] -buffer_cell $buffer_master \
     -location [list [expr {[pin_x "scan_in\[$chain\]"] / $dbu}] [expr {[$core yMin] / $dbu + 5}]] \
     -buffer_name scan_in_buffer_$chain -net_name scan_in_net_$chain
+  foreach pin [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
+    [$pin getInst] setDoNotTouch 1
+  }
 }
 puts "SCAN lock-up latches [llength $latches]: [join $latches { }]"
 
@@ -387,7 +392,7 @@ puts "SCAN lock-up latches [llength $latches]: [join $latches { }]"
 # ----------------------------------------------------------------------------
 
 read_constraints
-source $::env(PLATFORM_DIR)/setRC.tcl
+set_corner_wire_rc
 set_dont_use $::env(DONT_USE)
 
 set start [clock seconds]

@@ -12,16 +12,11 @@ set_thread_count $::env(THREADS)
 # stages after it repair and report the fast corner too, since hold is
 # closed there as well.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
-if {[llength $corners] == 1} {
-  read_liberty $::env(CELL_LIB_SLOW)
-  read_liberty $::env(SRAM_LIB_SLOW)
-} else {
-  define_corners {*}$corners
-  foreach corner $corners {
-    set suffix [string toupper $corner]
-    read_liberty -corner $corner $::env(CELL_LIB_$suffix)
-    read_liberty -corner $corner $::env(SRAM_LIB_$suffix)
-  }
+define_corners {*}$corners
+foreach corner $corners {
+  set suffix [string toupper $corner]
+  read_liberty -corner $corner $::env(CELL_LIB_$suffix)
+  read_liberty -corner $corner $::env(SRAM_LIB_$suffix)
 }
 
 # ----------------------------------------------------------------------------
@@ -34,3 +29,5 @@ if {[llength $corners] == 1} {
 # wire model reads these.
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) TopMetal1
+
+source flow/parasitics.tcl

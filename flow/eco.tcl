@@ -79,14 +79,14 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 # Repair rounds
 # ----------------------------------------------------------------------------
 
-# The extraction and the Liberty views read slower than sign-off's own, so
-# small margins are enough here. A round repairs, routes the nets that it
-# touched afresh and extracts again, until both margins hold or three rounds
-# have run. Limits and hold are repaired only where they are broken, because
-# the repairs otherwise buffer nets against crosstalk and pad hundreds of
-# ends that already meet hold, neither of which sign-off asks for.
-set setup_margin 0.02
-set hold_margin  0.05
+# The ECO keeps the margins of the routing stage, on the same Liberty files
+# and extracted wires. A round repairs, routes the nets that it touched
+# afresh and extracts again, until both margins hold or three rounds have
+# run. Limits and hold are repaired only where they are broken, because the
+# repairs otherwise buffer nets against crosstalk and pad hundreds of ends
+# that already meet hold, neither of which sign-off asks for.
+set setup_margin 0.2
+set hold_margin  0.1
 set rerouted     {}
 
 remove_fillers

@@ -42,3 +42,11 @@ SCAN_SIM = $(CHECK_SIM) sim $(CHECK_SIM_OPTIONS) --top scan_tb $(CHECK_CELL_MODE
 EQUIV_RUN = env TOP=$(TOP) N_TAPS=$(N_TAPS) RTL="$(RTL)" CELL_LIB_SLOW=$(CELL_LIB_SLOW) \
                 SRAM_LIB_SLOW=$(SRAM_LIB_SLOW) EQUIV_THREADS=$(CHECK_THREADS) \
                 EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) tools/equiv.sh $(1) $(2)
+
+# ----------------------------------------------------------------------------
+# Sync bus through two stacked instances
+# ----------------------------------------------------------------------------
+
+# Plusargs of the run follow on the command line
+SYNCBUS_SIM = $(CHECK_SIM) sim $(CHECK_SIM_OPTIONS) --top syncbus_tb $(CHECK_CELL_MODELS) \
+              $(CHECK_SRAM_MODELS) $(RTL) tests/syncbus/syncbus_holds.sv tests/syncbus/syncbus_tb.sv

@@ -23,23 +23,24 @@ CHECKS        := build/checks
 CHECK_THREADS ?= 4
 
 # Every run is bounded, so a hung tool fails its check
-XPROP_TIMEOUT_S  ?= 600
-SCAN_TIMEOUT_S   ?= 900
-CLOCKS_TIMEOUT_S ?= 900
-EQUIV_BUDGET_S   ?= 1800
-EQUIV_TIMEOUT_S  ?= 2400
+XPROP_TIMEOUT_S   ?= 600
+SYNCBUS_TIMEOUT_S ?= 300
+SCAN_TIMEOUT_S    ?= 900
+CLOCKS_TIMEOUT_S  ?= 900
+EQUIV_BUDGET_S    ?= 1800
+EQUIV_TIMEOUT_S   ?= 2400
 
 # The check's own layout runs keep to its thread count
 check-clocks check-scan check-equiv: THREADS = $(CHECK_THREADS)
 
 LAST_NETLIST = LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flow_netlist.sh $(BUILD) $(CHECKS)/netlist
 
-.PHONY: checks check-xprop check-clocks check-scan check-equiv
+.PHONY: checks check-xprop check-syncbus check-syncbus-fault check-clocks check-scan check-equiv
 
 # Every check runs even when an earlier one fails
 checks:
 	@status=0; \
-	for check in check-xprop check-clocks check-scan check-equiv; do \
+	for check in check-xprop check-syncbus check-clocks check-scan check-equiv; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; exit $$status
 
@@ -56,6 +57,51 @@ check-xprop:
 	  grep -m 10 -E '^ERROR|error' $(CHECKS)/xprop/xprop.log; \
 	  echo "FAIL  check-xprop, see $(CHECKS)/xprop/xprop.log"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Sync bus between two instances on independent sample clocks
+# ----------------------------------------------------------------------------
+
+# Name and plusargs (@ for a space) of each run: both instances near 40 MHz,
+# then each at 160 MHz against the other at 40 MHz. The servo holds every word
+# for two cycles of its 30.03 ns clock, the least hold of 60 ns.
+SYNCBUS_RUNS := both_40mhz:+lower_ns=25.0@+upper_ns=24.93@+seed=1 \
+                lower_160mhz:+lower_ns=6.25@+upper_ns=25.0@+seed=2 \
+                upper_160mhz:+lower_ns=25.0@+upper_ns=6.25@+seed=3
+
+check-syncbus:
+	@mkdir -p $(CHECKS)/syncbus
+	@status=0; \
+	for run in $(SYNCBUS_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr @ ' '); log=$(CHECKS)/syncbus/$$name.log; \
+	  if timeout $(SYNCBUS_TIMEOUT_S) $(SYNCBUS_SIM) $$args > $$log 2>&1 \
+	      && tail -n 1 $$log | grep -qx 'SYNCBUS PASS'; then \
+	    grep -E '^(syncbus|lower|upper):' $$log | sed "s/^/$$name  /"; echo "PASS  check-syncbus $$name"; \
+	  else \
+	    grep -m 10 -E '^ERROR|error' $$log; echo "FAIL  check-syncbus $$name, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# The bench must fail when the servo holds each word for one cycle of its
+# clock (30 ns, a sample period short of the condition), and when the gate
+# reaches the holds straight from the pin with the synchronizers bypassed.
+# A crash or a time-out does not count as caught.
+check-syncbus-fault:
+	@mkdir -p $(CHECKS)/syncbus
+	@status=0; \
+	for fault in short_hold bypass; do \
+	  case $$fault in \
+	    short_hold) args=+hold_cycles=1; expected='is neither word';; \
+	    bypass)     args=+bypass;        expected='moved while held';; \
+	  esac; \
+	  log=$(CHECKS)/syncbus/fault_$$fault.log; \
+	  timeout $(SYNCBUS_TIMEOUT_S) $(SYNCBUS_SIM) $$args > $$log 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && [ $$result -ne 124 ] && grep -q '^SYNCBUS FAIL' $$log && grep -q "$$expected" $$log; then \
+	    grep -m 2 '^ERROR' $$log; grep '^SYNCBUS FAIL' $$log; echo "PASS  check-syncbus-fault $$fault: the bench fails"; \
+	  else \
+	    echo "FAIL  check-syncbus-fault $$fault: not caught, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Sample clock insertion delay, skew and clock tree slew

@@ -41,6 +41,12 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports dm_*]
 
 # Each side of an abutted pair keeps 2.2 ns of the functional period for its
 # own part, so the outside takes the rest, in shift mode too.
+# This split holds only for two instances on one sample clock. On independent
+# clocks the abutment is an asynchronous crossing that no delay here bounds.
+# The servo must then hold each bus word and each frame-sync level for at
+# least 60 ns, two periods of the slowest sample clock (25 ns at 40 MHz) and
+# two capture windows of 4.4 ns, rounded up. Inside, only the write gate is
+# read, through its synchronizer.
 set sync_outside [expr {6.25 - 2.2}]
 
 set_input_delay  {*}$clk_outside -max $sync_outside [get_ports sync_in*]

@@ -11,6 +11,12 @@ source constraints/func.sdc
 # The port drivers are left out, because a timing model counts a clock
 # port's driver into every arc and the chip times its own drivers. The rest
 # of the interface file is read unchanged.
+# Its sync bus delays of the period less 2.2 ns hold only where the abutting
+# instance runs on the same sample clock. Between instances on independent
+# clocks the abutment is an asynchronous crossing that the models' sync_in
+# and sync_out arcs, each on its own instance's clk, cannot time, and the
+# servo must hold each bus word and each frame-sync level for at least 60 ns
+# (2.4 periods of the slowest sample clock, 40 MHz).
 set interfaces_file [open constraints/interfaces.sdc]
 set interfaces_text [read $interfaces_file]
 close $interfaces_file

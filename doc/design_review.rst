@@ -48,8 +48,9 @@ plusarg, model tests by their pytest name.
    R14   The whole 3% IR drop was given to the block                minor     Block grid designed to 2% (section 8)           sign-off IR run with the chip's feeds
    S1    A blank track reads as lock and LMS drives the equalizer   major     Adaptation holds while SIG_AVG < SIG_THR, and   bench ``blank_track``,
          toward zero for good                                                 dm_sync needs both averages (3.8, 3.11)         ``test_blank_track`` (model)
-   S2    The sync bus crosses between two independent sample        major     The write gate passes a two-flop synchronizer   open, see 2
-         clocks of stacked instances                                          before use (3.8)
+   S2    The sync bus crosses between two independent sample        major     The write gate passes a two-flop synchronizer   open, see 2, and ``check-syncbus``
+         clocks of stacked instances                                          before use (3.8). The servo holds each word     with words held 60 ns
+                                                                              and level 60 ns (integration notes, 3)
    S3    Scan shift between stacked instances has no hold margin    major     Lock-up latch at every chain end (section 9)    ``check-scan`` (one instance only)
    S4    The timing loop holds for a delay that it does not see     major     Loop holds only for the gate and 4 cycles       bench ``write_gate``, ``timing_d4096``
    S5    At a 40 MHz clk a presetn can load cleared data            major     Data registers never reset, new request only    bench ``cdc_reset_sweep``
@@ -61,13 +62,44 @@ plusarg, model tests by their pytest name.
 2 Open cases
 ============
 
-S2 is fixed only in part. The write gate, which is the only bit that the
-block reads, is synchronized before use, so a metastable capture cannot reach
-the holds. The address bits are still forwarded after one register on the
-instance's own ``clk``, so with two independent sample clocks the chip can
-capture a word half old and half new. A full fix needs a clock shared by both
-instances at the sync ports, which the fixed port list does not have. The
-integration notes state the condition.
+S2 stays open. The write gate, which is the only bit that the block reads,
+passes a two-flop synchronizer behind the bus register, so a metastable
+capture cannot reach the holds. The address and frame sync are forwarded
+after one register on each instance's own ``clk``, so with two independent
+sample clocks each register is an asynchronous capture that can take a word
+half old and half new or miss a one-cycle pulse. A full fix needs a clock
+shared by both instances at the sync ports, which the fixed port list does
+not have. The integration notes (section 3) derive the condition under which
+the bus works: the servo holds every word and every frame-sync and
+write-gate level for at least 60 ns, which is 2.4 periods of the slowest
+sample clock (25 ns), and the chip takes the address from the upper
+instance's ``sync_out`` at a frame-sync edge.
+
+The sync bus bench (``check-syncbus``) stacks two instances on independent
+clocks and drives 3,000 words from a servo on a 30.03 ns clock, each held
+for two of its cycles (60.06 ns), with every bit of each crossing arriving at
+a random time within 4.4 ns. The three runs at commit 127cf43 are listed
+below. In every run each word reached both ``sync_out`` ports whole and in
+order, frame sync changed only on whole words, and in both instances the
+timing loop and the coefficient accumulators stayed frozen exactly while the
+holds of specification section 3.8 were active and moved again after every
+hold that ended.
+
+.. table:: Sync bus bench at commit 127cf43
+
+   ======================  =====  ===============================  ===========================
+   Clocks, lower, upper    Gates  Mixed samples at the upper port  Holds ended, loop, adapt
+   ======================  =====  ===============================  ===========================
+   25.0 ns, 24.93 ns       40     397                              27 and 17 in each instance
+   6.25 ns, 25.0 ns        33     507                              33 and 18, 24 and 18
+   25.0 ns, 6.25 ns        29     1,234                            23 and 18, 28 and 18
+   ======================  =====  ===============================  ===========================
+
+With both clocks near 40 MHz, words held 53 ns lost a word at the upper
+instance twice in 6,000, and words held 55 ns lost none, which agrees with
+the tight bound of 54.4 ns for two clocks of exactly 25 ns. The bench fails
+on words held 30 ns and on synchronizers bypassed by a forced signal
+(Itabirite-RDC Verification, section 7).
 
 S3 is built: every chain ends in a lock-up latch, and the scan shift check
 passes through all 18 chains of the final netlist. A simulation of two

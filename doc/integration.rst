@@ -7,69 +7,283 @@
 Itabirite-RDC Integration Notes
 ==================================
 
-1 Placement and stacking
-========================
+1 Outline and pins
+==================
 
-The chip stacks two instances, one per pickup, north over south. Every north
-pin sits at the same x offset and on the same layer (Metal4) as its south
-partner, so the lower instance's ``sync_out``, ``scan_out``, ``scan_en_out``
-and ``test_mode_out`` meet the upper instance's ``sync_in``, ``scan_in``,
-``scan_en`` and ``test_mode`` by abutment. The lower instance's south pins and
-the upper instance's north pins are the chip's connections. The TopMetal1
-supply straps line up north to south, so the two grids join by abutment too.
+Itabirite-RDC is a hard macro of 2,212.32 by 1,481.76 um, with the long
+edges north and south. The core of 2,189.28 by 1,459.08 um sits 11.52 um
+inside the east and west edges and 11.34 um inside the north and south
+edges. The chip stacks two instances, one per pickup, north over south in
+the same orientation, with the lower instance's north edge on the upper
+instance's south edge. The lower instance's south pins and the upper
+instance's north pins are the chip's connections, and the pins between them
+meet by abutment.
 
-2 Clocks
-========
+All layout figures in these notes come from run 06 (commit 25a65b7), the
+signed-off layout after the ECO, since no later layout has been built.
 
-``clk`` enters at the southwest corner pin. Port budgets count from the mean
-clock arrival at the block's registers, so the chip balances its clock
+The pin map view ``views/itabirite_rdc_pins.csv`` lists every signal pin
+with its direction, edge, layer, position and size, and is written from the
+final layout. The pins of each edge are summarized below. Positions are in
+die coordinates, y along the east and west edges and x along the north and
+south edges. Pin timing is given in the interface document (Itabirite-RDC
+Interface, section 1).
+
+.. table:: Pins by edge
+
+   =====  ======  =====  ===========================================================  =====================
+   Edge   Layer   Pins   Signals, in order along the edge                             Span (um)
+   =====  ======  =====  ===========================================================  =====================
+   West   Metal3  67     ``clk``, then ``fe_valid``, ``fe_freq`` and ``rst_n``,       y 25.62 to 1,373.82
+                         then ``fe_data_b``, ``fe_data_c`` and ``fe_data_a`` upward
+   East   Metal3  87     APB with ``pclk`` and ``presetn`` up to y 496.86, then       y 41.58 to 963.06
+                         ``dm_sync``, ``dm_valid`` and ``dm_bits`` upward
+   South  Metal4  44     ``sync_in[0..23]``, ``scan_in[0..17]``, ``scan_en``,         x 1,126.08 to 2,137.44
+                         ``test_mode``, eastward
+   North  Metal4  44     ``sync_out``, ``scan_out``, ``scan_en_out``,                 x 1,126.08 to 2,137.44
+                         ``test_mode_out``, each at its south partner's x
+   =====  ======  =====  ===========================================================  =====================
+
+West and east pins are 0.72 by 0.20 um, and north and south pins 0.20 by
+0.72 um, all at the die edge. The 44 north and south pairs stand 23.52 um
+apart over the east half of the outline, and every north pin has exactly
+the x and the layer of its south partner. The supply pins are the TopMetal1
+straps of section 6.
+
+2 Clocks and resets
+===================
+
+2.1 Sample clock
+----------------
+
+``clk`` enters at the southwest corner, on the west edge 25.62 um above the
+south edge, beside the front end. ``pclk`` enters on the east edge at
+y = 440.58 um and is asynchronous to ``clk``. Port budgets count from the
+mean clock arrival at the block's registers, so the chip balances its clock
 against that mean and not against the pin. The insertion delay from the pin
-is at most 2.7 ns at every corner.
+must stay within 2.7 ns at every corner, with a skew within 0.6 ns.
 
-``fe_freq`` is a frequency word. A larger word must raise the sample rate,
-and the loop gains assume that one LSB moves the rate by 2^-14 of its nominal
-value. A synthesizer with a gain more than about twice this figure needs
-other ``LOOP`` settings.
+The insertion delays below were measured by the project's clock check
+(``make check-clocks``) on the run 06 layout in functional mode, with
+extracted wires and without OCV derates.
+
+.. table:: Clock insertion delay from the pin (ns)
+
+   ==========================  =========  ==========  =========  ==========  ==========
+   Corner                      clk, min   clk, mean   clk, max   clk, skew   pclk, max
+   ==========================  =========  ==========  =========  ==========  ==========
+   Slow, 1.08 V, 125 C         1.694      1.891       2.051      0.357       1.223
+   Typical, 1.20 V, 25 C       1.096      1.212       1.306      0.210       0.783
+   Fast, 1.32 V, -40 C         0.742      0.808       0.877      0.135       0.516
+   ==========================  =========  ==========  =========  ==========  ==========
+
+``clk`` tracks the disc's channel rate and can run from 160 MHz down to
+40 MHz. ``fe_freq`` is a frequency word. A larger word must raise the sample
+rate, and the loop gains assume that one LSB moves the rate by 2^-14 of its
+nominal value. A synthesizer with a gain more than about twice this figure
+needs other ``LOOP`` settings.
+
+2.2 Resets
+----------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and must stay low for
+at least 4 cycles of the slower of ``clk`` and ``pclk`` (100 ns with ``clk``
+at 40 MHz). Either can be applied alone. A ``clk`` reset returns the sample
+domain's settings to their defaults, so software must program them again,
+and ``STATUS.CLK_RST`` shows the reset on the APB side.
 
 3 Servo sync bus
 ================
 
+3.1 One sample clock
+--------------------
+
 ``sync_in`` is registered once on the instance's ``clk`` and leaves on
-``sync_out``. Each instance's internal part of the path between two stacked
-instances fits 2.2 ns of the 6.25 ns period. The write gate (bit 23) passes a
-two-flop synchronizer before the block uses it, so a capture across two
-different sample clocks cannot disturb the holds. The address bits (22:1) and
-frame sync (bit 0) are forwarded without synchronization. When the two
-instances run on independent sample clocks, the chip must therefore sample the
-upper instance's ``sync_out`` as a bus that can change at any time, for
-example by holding it stable for several cycles and reading it twice. This is
-an open point of the design review (S2).
+``sync_out``. Bit 0 is frame sync, bits 22:1 the address and bit 23 the write
+gate. The block reads only the write gate, through a two-flop synchronizer
+behind the bus register, and only forwards the address and frame sync. When
+both instances run on one sample clock, the path between them is the lower
+instance's output part and the upper instance's input part, and each part
+fits 2.2 ns of the 6.25 ns period. The SDC sets both external delays to the
+period minus 2.2 ns.
 
-4 Scan
-======
+3.2 Independent sample clocks
+-----------------------------
 
-The block has 18 chains, 0 to 15 on ``clk`` and 16 and 17 on ``pclk``, which
-run from ``scan_in`` on the south edge to ``scan_out`` on the north edge. Each
-chain ends in a lock-up latch that holds its last bit for half a shift cycle,
-so an abutted instance whose shift clock arrives up to 0.6 ns later still
-captures the right bit. Shift runs at 25 MHz with ``scan_en`` and
-``test_mode`` high, and in test mode both resets reach every flop directly
-from their pins.
+Each instance reads its own disc side, so in the chip the two sample clocks
+are independent, and each bus register is an asynchronous capture. An edge
+that falls within a window w after a change of the word can take each bit
+old or new, so the register can hold a mix of two words for one period, and
+a one-cycle pulse can be missed. At the abutment w is at most 4.4 ns, the
+two 2.2 ns parts with setup included. The chip must keep the arrival of the
+servo's bus at the lower instance's ``sync_in`` pins within the same 4.4 ns,
+or add its excess to the hold below.
 
-5 Power
+With T_L and T_U the periods of the lower and upper ``clk``, a word that the
+servo holds for H is taken whole at every lower edge from w after its change
+up to the next change. There are at least floor((H - w) / T_L) such edges,
+so the lower ``sync_out`` shows the word whole for more than H - w - T_L.
+The upper instance takes it whole at an edge that falls in that interval at
+least w after its start, and such an edge is certain when
+H - w - T_L - w >= T_U. The least hold is therefore
+
+``H = T_L + T_U + 2w = 25 + 25 + 2 x 4.4 = 58.8 ns``
+
+with both clocks at 40 MHz, which is rounded up to 60 ns, 2.4 periods of the
+slowest sample clock. Frame sync and the write gate are bits of the word, so
+each of their levels, high and low, must last as long. Every further
+instance in a chain adds one period and one window.
+
+The write gate passes the lower register, the upper register and the upper
+instance's two synchronizer stages, and the holds act at the next edge. The
+upper instance's holds therefore start up to T_L + 4 T_U + 2w = 134 ns after
+the servo sets the gate. They end as late after the servo clears it, and the
+counts of the specification (Itabirite-RDC Read Channel, section 3.8) then
+run on. The condition for two instances is summarized below.
+
+.. table:: Sync bus condition with independent sample clocks
+
+   ==========================================================  ==========  =====================
+   Quantity                                                    Value       Periods of 25 ns
+   ==========================================================  ==========  =====================
+   Hold of each bus word                                       >= 60 ns    2.4
+   Hold of each frame-sync level, high and low                 >= 60 ns    2.4
+   Hold of each write-gate level, high and low                 >= 60 ns    2.4
+   Arrival spread of the servo's bus at the lower ``sync_in``  <= 4.4 ns
+   Servo's gate to the upper instance's holds                  <= 134 ns   5.4
+   ==========================================================  ==========  =====================
+
+3.3 What the chip must do
+-------------------------
+
+The upper instance's ``sync_out`` is the chip's only copy of the bus. The
+chip must:
+
+1. Hold each bus word, and each level of frame sync and the write gate, for
+   at least 60 ns, and change the address and frame sync in different words,
+   so that no frame-sync edge comes within 60 ns of an address change.
+2. Keep the arrival spread of the servo's bus at the lower instance's
+   ``sync_in`` pins within 4.4 ns, setup and hold of the capture register
+   included.
+3. Register the upper instance's ``sync_out`` on the upper instance's
+   ``clk``, with the part of the period that the block's 2.2 ns leaves, and
+   take the address at a frame-sync edge. A sample taken at an address change
+   can hold a mix of two words for up to one period of the lower ``clk`` and
+   must not be used.
+4. Allow for the gate latency of the table when the write gate must cover a
+   write.
+
+The block itself never reads the address or frame sync, so a mixed word or a
+missed pulse cannot disturb it. This condition keeps design review case S2
+open, because the fixed port list has no clock that both instances share. The
+sync bus bench (``make check-syncbus``) runs two instances on independent
+clocks with the 60 ns hold, and its results are in the design review
+(Itabirite-RDC Design Review, section 2).
+
+4 Scan and test mode
+====================
+
+The block has 18 chains, 0 to 15 on ``clk`` with 462 or 463 flops each and
+16 and 17 on ``pclk`` with 59 and 60. They run from ``scan_in`` on the south
+edge to ``scan_out`` on the north edge, and each ends in a lock-up latch that
+holds its last bit for half a shift cycle. Shift runs at 25 MHz on both
+clocks with ``scan_en`` and ``test_mode`` high. Every clock gate takes
+``scan_en`` as its test enable, and in test mode both resets reach every flop
+straight from their pins. In functional mode both are low.
+
+``scan_en`` and ``test_mode`` leave on ``scan_en_out`` and ``test_mode_out``
+without a register, so the chip drives them once, at the lower instance, and
+the stacked chains form 18 chains of twice the length, from the lower
+instance's ``scan_in`` to the upper instance's ``scan_out``. The SRAMs are
+not scanned, and their inputs are observed through the capture registers.
+The SRAMs' BIST is not reachable from the block's ports (section 8).
+
+5 Abutment
+==========
+
+Two stacked instances meet at 44 Metal4 pin pairs and at the TopMetal1
+supply straps, which stand at the same x in both. Each instance is signed
+off alone, against the external delays below, which are all that the
+constraints state about the neighbor.
+
+.. table:: External delays at the north and south edges
+
+   ==============================================  ========  ===========================================  =====
+   Ports                                           Clock     Max                                          Min
+   ==============================================  ========  ===========================================  =====
+   ``sync_in``, ``sync_out``                       ``clk``   6.25 ns less 2.2 ns (4.05 ns), both modes    0 ns
+   ``scan_in``, ``scan_out``, chains 0 to 15       ``clk``   a quarter of the period (10 ns in shift)     0 ns
+   ``scan_in``, ``scan_out``, chains 16 and 17     ``pclk``  a quarter of the period (10 ns in shift)     0 ns
+   ``scan_en``, ``test_mode`` and feed-throughs              none, constant in each mode
+   ==============================================  ========  ===========================================  =====
+
+On one sample clock the two 2.2 ns parts of the sync bus take 4.4 ns of the
+6.25 ns period, which leaves 1.85 ns for the setup uncertainty (0.19 ns) and
+for the clock skew between the two instances' mean arrivals. Both external
+minimum delays are 0 ns, so each instance's hold check counts nothing for
+its neighbor, and neither sign-off bounds the hold across the pair when the
+upper clock arrives late. In shift the lock-up latch launches ``scan_out``
+on the falling edge, which gives the upper instance's first flop half a
+shift cycle of hold against a late clock, for the 0.6 ns of skew between
+the instances' shift clocks that the specification (section 9) allows. On independent sample
+clocks the sync bus abutment is an asynchronous crossing, which section 3.2
+covers.
+
+6 Power
 =======
 
-The block's supply pins are TopMetal1 straps that run its full height.
-TopMetal2 belongs to the chip and no block shape uses it. The static IR-drop
-limit of 3% per rail is shared: the block is designed to 2% with feeds only
-where the chip's TopMetal2 straps cross the block's TopMetal1 straps, and the
-chip's own grid keeps the remaining 1%.
+The block's supply pins are TopMetal1 straps 4.0 um wide that run its full
+height, 29 for VDD and 29 for VSS. They stand in pairs 8 um apart centre to
+centre, every 75.6 um, with VSS centres at x = 31.52 + 75.6 k um and VDD
+centres at x = 39.52 + 75.6 k um for k = 0 to 28. Metal1 rails and Metal5
+straps over the SRAMs carry the supply down inside the block. Stacked
+instances' straps meet at the same x, so their grids join by abutment.
 
-6 Resets
-========
+TopMetal2 belongs to the chip, and no block shape uses it. The block's IR
+analysis assumes chip TopMetal2 straps running east to west every 200 um
+from y = 100 um (seven straps over the block), with a feed wherever one
+crosses a TopMetal1 strap. The static IR-drop limit of 3% per rail is shared.
+The block is designed to 2%, and its measured drop is 0.11% on each rail
+with the workload activity (run 06 sign-off, commit 25a65b7). The
+remaining 1% belongs to the chip's own grid, from its supply to those feed
+points. A chip grid with another TopMetal2 pitch or direction gives other
+feed points, and the block's IR analysis must then be run again with them.
 
-``rst_n`` and ``presetn`` are asserted asynchronously and must stay low for at
-least 4 cycles of the slower of ``clk`` and ``pclk``. Either can be applied
-alone. A ``clk`` reset returns the sample domain's settings to their defaults,
-so software must program them again, and ``STATUS.CLK_RST`` shows the reset on
-the APB side.
+7 Keep-outs
+===========
+
+The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline and
+has no shape on TopMetal2, so chip routes cross the block on TopMetal2 only,
+beside the chip's own supply straps there. The chip places nothing inside the
+outline. Between two stacked instances there is no gap and no halo, because
+the north and south pins and the supply straps meet at the shared edge. The
+east and west pins on Metal3 need the chip's routing access from outside the
+outline. Inside the block, rows stop 10 um short of every SRAM and soft
+blockages keep logic out of the SRAM block's outer strips, which needs
+nothing from the chip.
+
+8 SRAMs
+=======
+
+The block holds six single-port 256x64 SRAMs
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``), two per beam in the delay lines, and
+no SRAM pin reaches a block port. Their supply pins ``VDD!`` and
+``VDDARRAY!`` join the block's VDD and ``VSS!`` its VSS, so the array has no
+separate supply. The wrapper ties the inputs below.
+
+.. table:: SRAM tie-offs
+
+   ====================================================  ========  ===========================================
+   Pin                                                   Tied to   Reason
+   ====================================================  ========  ===========================================
+   ``A_BM[63:0]``                                        1         every write is a whole word
+   ``A_DLY``                                             1         delay selection (specification, 3.3)
+   ``A_BIST_EN``                                         0         BIST off, the functional inputs select
+   ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``,       0         unused with BIST off
+   ``A_BIST_REN``, ``A_BIST_ADDR``, ``A_BIST_DIN``,
+   ``A_BIST_BM``
+   ====================================================  ========  ===========================================
+
+The contents survive a reset, and the delay lines refill their valid counts
+after one, so the chip needs no memory initialization. A chip memory test
+cannot reach these SRAMs, since their BIST inputs are tied inside the block.

@@ -48,7 +48,10 @@ counted from the mean clock arrival at the registers.
 frame sync, bits 22:1 the address and bit 23 the write gate, which is the only
 bit that the block reads. Between two stacked instances the path is one
 instance's output part plus the other's input part, so each part must fit
-2.2 ns. The SDC sets both external delays to the period minus 2.2 ns.
+2.2 ns. The SDC sets both external delays to the period minus 2.2 ns. This
+holds for two instances on one sample clock. On independent clocks the
+abutment is an asynchronous crossing, and the integration notes (section 3)
+give the condition that the servo must meet.
 
 1.2 Output timing
 -----------------

@@ -310,6 +310,16 @@ Either of two faults alone, the held data cleared by ``presetn`` or the
 ``clk`` side blind to it, leaves the sweep passing, because the other
 protection of section 5.3 still holds.
 
+The sync bus bench of two instances (``tests/syncbus``, ``make
+check-syncbus``) has its own bad inputs, which ``make check-syncbus-fault``
+runs and requires to fail. At commit 127cf43, with words held for one servo
+cycle (30.03 ns), the upper instance's ``sync_out`` showed values that were
+neither the expected word, the next one nor a mix of the two, and reached
+only word 978 of 3,000, while the lower instance, behind a single crossing,
+kept all of them. With both write-gate synchronizers bypassed by a forced
+signal, the timing loop and the accumulators of both instances moved inside
+the specified holds (250 errors).
+
 Sign-off's mutation check left the survivors below on an earlier bench. Each
 was given a test and rerun on the present bench with sign-off's own mutant
 build, with the result shown. Numbers are those of sign-off's draw.
@@ -354,7 +364,8 @@ The bench cannot see inside the design, so these rest on other checks:
   test, which covers every code (R4).
 * The scan shift through the chains (S3) needs the stitched netlist and has
   its own simulation.
-* ``clk`` at 40 MHz runs only in the reset sweep, not with traffic.
+* ``clk`` at 40 MHz runs with traffic only in the sync bus bench, which
+  checks the bus and the write-gate holds but not the detected bits.
 * Whether a write to a read-only register ends with ``pslverr`` is not
   specified, so it is not checked. ``TIMEOUT`` = 0 is not run.
 * The request words of the ``clk`` side (``op_data`` in ``rdc_cfg_cdc``) are

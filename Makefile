@@ -263,4 +263,5 @@ clean:
 include checks.mk
 include eco.mk
 include views.mk
+include reports.mk
 include ci.mk

@@ -248,12 +248,15 @@ close $table
 
 puts $text ""
 foreach {group patterns} {
-  clk        {clk rst_n}
-  front_end  {fe_data_* fe_valid fe_freq*}
-  demodulator {dm_*}
-  apb        {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}
-  sync_in    {sync_in*}
-  sync_out   {sync_out*}
+  clock          {clk}
+  front_end      {rst_n fe_valid fe_freq*}
+  beam_b         {fe_data_b*}
+  beam_c         {fe_data_c*}
+  beam_a         {fe_data_a*}
+  apb            {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}
+  demodulator    {dm_*}
+  south          {sync_in* scan_in* scan_en test_mode}
+  north          {sync_out* scan_out* scan_en_out test_mode_out}
 } {
   set px {}
   set py {}
@@ -275,7 +278,7 @@ foreach {group patterns} {
   if {![llength $px]} {
     error "UNITS no pins for $group"
   }
-  puts $text [format "pins %-12s %3d  x %7.1f to %7.1f  y %7.1f to %7.1f" $group [llength $px] \
+  puts $text [format "pins %-14s %3d  x %7.1f to %7.1f  y %7.1f to %7.1f" $group [llength $px] \
     [percentile $px 0.0] [percentile $px 1.0] [percentile $py 0.0] [percentile $py 1.0]]
 }
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {

@@ -452,31 +452,156 @@ completed with the held data, never with reset values.
 6 Floorplan
 ===========
 
-The core is a 1.5:1 rectangle with the long edges north and south, at 62%
-starting utilization counting standard cells after scan insertion and the six
-SRAMs. The plan's estimate of 1.9 mm2 of cells gave a core of 2,440 by
-1,630 um. The measured 1.42 mm2 after scan insertion fixes it at RTL freeze
-at 2,189.28 by 1,459.08 um, and the region boundaries below scale with it.
-Data flows west to east.
+The core is a 1.5:1 rectangle with the long edges north and south. At RTL
+freeze the standard cells after scan insertion (1,421,878 um2) and the six
+SRAMs (559,083 um2) at 62% utilization needed 3,195,098 um2, or 2,189.2 by
+1,459.5 um at 1.5:1. Rounded to 4,561 sites of 0.48 um and 386 rows of
+3.78 um, the core is 2,189.28 by 1,459.08 um. Margins of 11.52 um east and west and 11.34 um north and south
+keep the core on the site and row grid and make the die 2,212.32 by
+1,481.76 um (3,278,127 um2). Coordinates below are in um from the core's
+lower left corner. Data flows west to east, from the front-end pins on the
+west edge to the detected bits and the APB on the east edge.
 
-.. table:: Regions
+6.1 SRAM block and keep-outs
+----------------------------
 
-   ============  =============  ============================================================
-   Region        x (um)         Contents
-   ============  =============  ============================================================
-   West strip    0 to 180       Input registers, gain, timing loop, ``fe_freq``, clock entry
-   SRAM block    180 to 1000    Three delay-line pairs stacked north to south (a, c, b)
-   Canceller     1000 to 1750   Neighbor a taps north, neighbor b taps south, center between
-   Equalizer     1750 to 2050   Equalizer taps and accumulators
-   East strip    2050 to 2440   Decisions, Viterbi, lock detect, APB, ``dm_`` outputs
-   ============  =============  ============================================================
+The floorplan fixes the six SRAMs and nothing else. They form one column,
+centred between x = 180 and 1,000 um, of three sandwiches that stand a, c, b
+from north to south in the order of the beams' input pins. Each sandwich
+holds one beam's two banks with their pin edges facing a channel of 120 um,
+bank 1 in R0 above and bank 0 mirrored below. The channel holds that beam's
+delay-line logic and capture registers. The sandwiches are at least 40 um
+apart, and the column is centred in the core height. The SRAMs are placed as
+follows.
 
-Each beam's two SRAMs face a shared channel of about 120 um, bank 1 in R0 on
-top and bank 0 mirrored below, which holds the delay-line logic and the
-capture registers. The pairs are at least 40 um apart, and the SRAMs have
-halos and soft blockages at the channel mouths. East and west pins are on
-Metal3, north and south pins on Metal4, and every north pin sits at the same
-x offset and on the same layer as its south partner.
+.. table:: SRAM placement (um)
+
+   ========  ===========  ==================  ==================
+   Beam      Orientation  x                   y
+   ========  ===========  ==================  ==================
+   a bank 1  R0           197.8 to 982.2      1,191.3 to 1,310.1
+   a bank 0  MX           197.8 to 982.2      952.6 to 1,071.3
+   c bank 1  R0           197.8 to 982.2      790.7 to 909.4
+   c bank 0  MX           197.8 to 982.2      551.9 to 670.7
+   b bank 1  R0           197.8 to 982.2      390.0 to 508.8
+   b bank 0  MX           197.8 to 982.2      151.2 to 270.0
+   ========  ===========  ==================  ==================
+
+Rows stop 10 um short of every SRAM. Soft blockages of 30 um cover both
+mouths of each channel, and soft blockages cover the strips between the
+sandwiches and the parts of the column above and below them. Global
+placement therefore puts logic into the SRAM column only in its three
+channels, and the column's other rows are left to routing and to repair
+buffers. Wires cross
+the SRAMs on TopMetal1 alone. The logic west of the column and all logic
+east of it are placed by timing-driven global placement without regions.
+
+6.2 Pins
+--------
+
+Pins are placed by edge and range as given below, with the positions that
+the pin placer chose in the routed layout of commit aff4108. East and west
+pins are on Metal3, north and south pins on Metal4.
+
+.. table:: Pin placement (um)
+
+   =====  ==============================================================  ===========================  ======================
+   Edge   Pins                                                            Range                        As placed
+   =====  ==============================================================  ===========================  ======================
+   West   ``clk``                                                         lowest on the edge           y = 14.3
+   West   ``rst_n``, ``fe_valid``, ``fe_freq``                            y = 30 to 243                y = 228.5 to 242.8
+   West   ``fe_data_b``                                                   y = 243 to 486               y = 243.6 to 256.2
+   West   ``fe_data_c``                                                   y = 486 to 973               y = 960.1 to 972.7
+   West   ``fe_data_a``                                                   y = 973 to 1,459             y = 1,289.4 to 1,362.5
+   East   APB and ``pclk``                                                y = 30 to 486                y = 30.2 to 485.5
+   East   ``dm_bits``, ``dm_valid``, ``dm_sync``                          y = 486 to 973               y = 585.5 to 951.7
+   South  ``sync_in``, ``scan_in``, ``scan_en``, ``test_mode``            x from 1,114.6, 22.56 apart  x = 1,114.6 to 2,125.9
+   North  ``sync_out``, ``scan_out``, ``scan_en_out``, ``test_mode_out``  x of the south partner       x = 1,114.6 to 2,125.9
+   =====  ==============================================================  ===========================  ======================
+
+6.3 Units as placed
+-------------------
+
+The placement picture shows the routed layout of commit aff4108 (stage
+``7_eco``) with each cell coloured by the top-level unit that it belongs to.
+Registers and clock gates carry their unit in their name, and every other
+cell is counted with the unit that most of its loads belong to
+(``make units``).
+
+.. image:: placement.png
+
+Each unit's cells are located as given below. The box holds the middle 90%
+of the unit's cell centres in each direction, which leaves out the buffers on
+its longest wires.
+
+.. table:: Units in the routed layout of commit aff4108
+
+   =============================  ======  ===========  ==============  ==============  ==============
+   Unit                           Cells   Area (um2)   Centroid x, y   x, 90% box      y, 90% box
+   =============================  ======  ===========  ==============  ==============  ==============
+   ``u_gain_a``                   844     10,050       64, 1,391       19 to 111       1,348 to 1,450
+   ``u_gain_c``                   835     10,063       52, 1,087       14 to 90        1,026 to 1,159
+   ``u_gain_b``                   832     9,910        58, 63          10 to 106       9 to 115
+   ``u_timing_loop``              1,097   14,408       41, 714         6 to 78         569 to 981
+   ``u_delay_a``                  2,421   56,903       247, 1,186      17 to 810       1,007 to 1,325
+   ``u_delay_c``                  2,466   57,366       253, 801        19 to 811       686 to 943
+   ``u_delay_b``                  2,508   57,600       268, 266        25 to 820       130 to 376
+   ``u_canceller``, neighbor a    31,370  377,323      1,291, 1,074    925 to 1,619    754 to 1,412
+   ``u_canceller``, center        1,130   20,427       1,069, 686      561 to 1,690    350 to 1,004
+   ``u_canceller``, neighbor b    31,610  378,934      1,349, 361      1,016 to 1,691  43 to 656
+   ``u_equalizer``                20,145  245,819      1,948, 422      1,795 to 2,146  55 to 773
+   ``u_adapt``                    497     10,739       298, 550        14 to 1,620     312 to 773
+   ``u_lock_detect``              807     10,660       144, 522        89 to 175       444 to 607
+   ``u_viterbi``                  15,794  220,344      1,926, 1,143    1,689 to 2,152  871 to 1,397
+   ``u_regs``                     93      1,755        1,769, 353      1,733 to 2,177  319 to 414
+   ``u_cfg_cdc``                  1,304   28,983       653, 411        24 to 1,896     285 to 573
+   Reset synchronizers            34      954          1,399, 300      324 to 1,748    270 to 372
+   Sync bus register              76      1,967        1,399, 670      1,138 to 1,644  2 to 1,457
+   Clock tree                     1,630   27,913       1,114, 722      59 to 2,095     119 to 1,359
+   =============================  ======  ===========  ==============  ==============  ==============
+
+The west strip holds each beam's input register and gain beside its pins,
+the timing loop and the input stages of the delay lines. The canceller fills
+the middle of the core, neighbor a north and neighbor b south, and each
+neighbor's tap line starts in its beam's SRAM channel next to the delay line
+that loads it. The equalizer takes the southeast corner and the Viterbi
+detector the northeast corner, where its ``dm_bits`` registers sit at their
+pins. The APB registers sit at the APB pins in the east, and the sample side
+of ``u_cfg_cdc`` spreads west to the units whose settings it holds.
+
+Two units lie against the data flow. The adaptation (``u_adapt``) and the
+lock detect sit in the west strip beside the timing loop and the sample side
+of ``u_cfg_cdc``, which holds their settings and reads their status,
+although their data comes from the equalizer in the east and ``dm_sync``
+leaves on the east edge. The ``dm_valid`` register sits in the middle of the
+SRAM column. The worst paths of these links in the same layout are given
+below, beside the worst paths of the layout, at the slow corner with the
+Liberty files that sign-off reads (``make paths``). The span is the distance
+from a path's start to its end.
+
+.. table:: Links against the data flow, commit aff4108, func mode, slow corner
+
+   ==============================  ===========  ============  =====================================
+   Link                            Slack (ns)   Span (um)     Note
+   ==============================  ===========  ============  =====================================
+   Equalizer to adaptation         +1.275       1,979         ``out_y`` to the error registers
+   Adaptation to lock detect       +0.275       1,622         one ``err_z`` bit placed in the east
+   Lock detect to ``dm_sync``      +0.772       2,255         2.8 ns outside budget
+   Viterbi to ``dm_valid``         +1.072       1,466         2.8 ns outside budget
+   Delay lines to canceller        +2.261       605           tap line inputs
+   Worst setup, canceller tree     +0.233       762           within the neighbor b filter
+   Worst recovery, reset tree      +0.148       526           reset to the request synchronizer
+   ==============================  ===========  ============  =====================================
+
+None of these links binds, since each has more slack than the worst setup
+and recovery paths, which lie inside the canceller and in the reset tree.
+A fence for the adaptation and lock detect registers east of the canceller
+(x = 1,690 to 1,790, y = 640 to 900) was tried on commit aff4108 through
+placement and scan stitching with three placement seeds, timed in the same
+way on estimated wires with ideal clocks. It raised the equalizer link from
++1.32 to +1.44 ns to +2.37 to +2.81 ns and ``dm_sync`` from +1.06 to
++1.32 ns to +1.52 to +1.56 ns, but lowered the worst setup slack from +0.39
+to +0.45 ns to +0.25 to +0.43 ns, so the floorplan has no region for them.
 
 7 Clock tree
 ============

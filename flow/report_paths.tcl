@@ -275,11 +275,11 @@ if {$delay eq "max"} {
 # ----------------------------------------------------------------------------
 
 # Each row is the worst path between two groups, with the distance between
-# its start and end.
+# its start and end. An empty group stands for any start.
 set interfaces {
   "front end to gain"          {ports {fe_data_* fe_valid}}        {cells u_gain_*}
   "timing loop to fe_freq"     {cells u_timing_loop.*}             {ports fe_freq*}
-  "SRAM read data"             {cells u_delay_?.u_bank?.u_macro}   {}
+  "SRAM read data"             {cells u_delay_?.u_bank?.u_macro}   {cells *}
   "delay lines to canceller"   {cells u_delay_*}                   {cells u_canceller.*}
   "canceller to equalizer"     {cells u_canceller.*}               {cells u_equalizer.*}
   "equalizer to Viterbi"       {cells u_equalizer.*}               {cells u_viterbi.*}
@@ -289,10 +289,10 @@ set interfaces {
   "adaptation to lock detect"  {cells u_adapt.*}                   {cells u_lock_detect.*}
   "Viterbi to dm_bits"         {cells u_viterbi.*}                 {ports {dm_bits* dm_valid}}
   "lock detect to dm_sync"     {cells u_lock_detect.*}             {ports dm_sync}
-  "settings to the units"      {cells u_cfg_cdc.u_settings.*}      {}
-  "APB inputs"                 {ports {psel penable pwrite paddr* pwdata*}} {}
+  "settings to the units"      {cells u_cfg_cdc.u_settings.*}      {cells *}
+  "APB inputs"                 {ports {psel penable pwrite paddr* pwdata*}} {cells *}
   "APB outputs"                {}                                  {ports {prdata* pready pslverr}}
-  "sync bus in"                {ports sync_in*}                    {}
+  "sync bus in"                {ports sync_in*}                    {cells *}
   "sync bus out"               {}                                  {ports sync_out*}
 }
 
@@ -313,7 +313,7 @@ proc objects {spec side} {
   return $pins
 }
 
-puts $report [format "%-28s %9s %7s  %s" interface "slack ns" "um" "worst path"]
+puts $report [format "%-31s %9s %7s  %s" interface "slack ns" "um" "worst path"]
 foreach {label from to} $interfaces {
   set options {}
   if {[llength $from]} {
@@ -329,7 +329,7 @@ foreach {label from to} $interfaces {
   set path [lindex [by_slack $found] 0]
   set start [get_property $path startpoint]
   set end   [get_property $path endpoint]
-  puts $report [format "LINK %-23s %+9.3f %7.0f  %s -> %s" $label [get_property $path slack] \
+  puts $report [format "LINK %-26s %+9.3f %7.0f  %s -> %s" $label [get_property $path slack] \
     [distance [place_of $start] [place_of $end]] [get_full_name $start] [get_full_name $end]]
 }
 close $report

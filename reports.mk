@@ -13,8 +13,8 @@ SHIFT_SDC    ?= constraints/shift.sdc constraints/interfaces.sdc constraints/pat
 
 # The routed database and the per-corner wires that its timing report wrote
 RECORD_DB        ?= $(BUILD)/7_eco.odb
-RECORD_SPEF_slow ?= $(basename $(RECORD_DB))_timing_func_slow.spef
-RECORD_SPEF_fast ?= $(basename $(RECORD_DB))_timing_func_fast.spef
+RECORD_SPEF_slow ?= $(basename $(RECORD_DB))_timing_func_slow_slow.spef
+RECORD_SPEF_fast ?= $(basename $(RECORD_DB))_timing_func_fast_fast.spef
 
 # Commit and stage named in the excerpt's title
 RECORD_NAME ?= $(shell git rev-parse --short HEAD) $(notdir $(basename $(RECORD_DB)))

@@ -25,7 +25,7 @@ def parse(path):
     # Each WORST line opens a block of paths that ends at a blank line.
     for block in re.finditer(r"^WORST \S+ \S+ (\w+) ([+-][0-9.]+) ns over (\d+) endpoints\n(.*?)\n\n", text, re.M | re.S):
         check, slack, count, body = block.groups()
-        first = re.match(r"\S+\s+[+-][0-9.]+\s+(\w+)\n  from (\S+)\n  to   (\S+)\n", body)
+        first = re.match(r"\S+(?: \S+)?\s+[+-][0-9.]+\s+(\w+)\n  from (\S+)\n  to   (\S+)\n", body)
         if not first:
             sys.exit(f"{path}: unreadable {check} path")
         report["worst"][check] = {"slack": slack, "count": count, "class": first.group(1),

@@ -264,3 +264,4 @@ include checks.mk
 include eco.mk
 include views.mk
 include ci.mk
+include stack.mk

@@ -73,3 +73,39 @@ least 4 cycles of the slower of ``clk`` and ``pclk``. Either can be applied
 alone. A ``clk`` reset returns the sample domain's settings to their defaults,
 so software must program them again, and ``STATUS.CLK_RST`` shows the reset on
 the APB side.
+
+7 Abutment results
+==================
+
+Two abutted instances were timed flat from the routed netlist and its
+parasitics, at the slow and fast corners in both modes, and a pattern was
+shifted through all 18 pairs of chains with 0.6 ns of skew either way
+(Run 08: Two abutted instances, on the layout of commit aff4108). When
+both instances run from one sample clock and one APB clock, the skew
+between their clock pins must stay within the limits below. A positive
+skew is an upper clock later than the lower one.
+
+.. table:: Skew between the instances' clock pins
+
+   ==========  ==========  ===========  ================================================
+   Mode        Late, max   Early, max   Set by
+   ==========  ==========  ===========  ================================================
+   Functional  0.46 ns     3.3 ns       Sync bus hold at the fast corner, setup at the
+                                        slow corner
+   Shift       0.88 ns     10.2 ns      ``scan_en`` changed on a shift edge at the lower
+                                        instance's pin
+   ==========  ==========  ===========  ================================================
+
+The functional late limit is less than 0.6 ns, because the sync ports
+keep no hold margin for skew between instances, and at 0.6 ns the sync
+bus misses hold by 0.132 ns. This stays open until the macro's
+constraints change. The chains alone allow about half a shift period
+either way, through the lock-up latches. ``test_mode`` must be changed
+with the shift clocks stopped.
+
+The Liberty views carry no arc through ``scan_en`` to ``scan_en_out`` or
+``test_mode`` to ``test_mode_out``, so shift mode across a pair is timed
+on the netlist. ``scan_in`` of chains 1 to 5 loads its driver with up to
+0.22 pF of wire. The limits hold only for instances on one clock. With
+independent sample clocks the sync bus is an asynchronous crossing
+(section 3).

@@ -274,3 +274,4 @@ include eco.mk
 include views.mk
 include reports.mk
 include ci.mk
+include stack.mk

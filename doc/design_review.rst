@@ -12,10 +12,11 @@ Itabirite-RDC Design Review
 
 The plan was reviewed before design work in three independent passes, which
 looked at ordinary operation, at limits, errors and mode changes, and at
-budgets. A second reading of the plan added six cases (S1 to S6). The table
-gives each failing case, its severity, the fix now in the specification and
-the test or run that covers it. Bench runs are named by their ``+test``
-plusarg, model tests by their pytest name.
+budgets. A second reading of the plan added six cases (S1 to S6). The
+measurement of the operating range on the frozen design added five
+weaknesses (W1 to W5). The table gives each failing case, its severity, the
+fix now in the specification and the test or run that covers it. Bench runs
+are named by their ``+test`` plusarg, model tests by their pytest name.
 
 .. table:: Findings
 
@@ -56,6 +57,16 @@ plusarg, model tests by their pytest name.
                                                                               after the clk side is idle (5.3)
    S6    A timed-out request has no defined fate                    major     Request stays pending, PENDING status,          bench ``clk_stop``
                                                                               immediate pslverr until it ends (5.2)
+   W1    Cold-start adaptation misconverges above 14% crosstalk     major     None, RTL frozen. Warm or staged start (10.5)   run 07, model sweep and bench spot
+         per neighbor, and dm_sync stays low                                                                                  check ``range_xt20_cold``
+   W2    The phase detector sees uncancelled crosstalk, so with     major     None, RTL frozen. Loop off above 14% (10.5);    run 07, model sweep and bench spot
+         the loop closed timing holds only up to 14%                          a fix reopens R3                                check ``range_loop20_warm``
+   W3    The loop pulls in slowly, so a cold start acquires -600    minor     None, RTL frozen (10.5)                         run 07, model sweep
+         to +300 ppm and a warm start -600 to +1,500 ppm
+   W4    A phase step of +0.3 bit or more drops dm_sync, +0.4       minor     None, RTL frozen (10.5)                         run 07, model sweep
+         upsets adaptation and +0.5 slips a bit
+   W5    dm_sync drops below about 22 dB SNR at the default         minor     None, ERR_THR is programmable (10.5)            run 07, model sweep
+         ERR_THR while the bits are still correct
    ====  =========================================================  ========  ==============================================  =======================================
 
 2 Open cases
@@ -73,3 +84,8 @@ S3 is built: every chain ends in a lock-up latch, and the scan shift check
 passes through all 18 chains of the final netlist. A simulation of two
 abutted instances with 0.6 ns of skew between their shift clocks has not
 been run.
+
+W1 to W5 are open. The RTL is frozen, so they are listed in the
+specification's operating range, section 10.5, with the workarounds that
+run 07 measured. W2 is the binding limit, since with the timing loop closed
+the block works only up to 14% crosstalk per neighbor, whatever the start.

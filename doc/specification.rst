@@ -510,3 +510,315 @@ first stage. The lock-up latch holds the last bit for half a shift cycle, so
 that a stacked neighbor whose shift clock arrives up to 0.6 ns late still
 captures the right bit. The SRAMs are not scanned, and their inputs are
 observed through the capture registers.
+
+10 Operating range
+==================
+
+The figures of this section were measured on the reference model, which the
+RTL matches bit for bit, in run 07 (commit 90a6db5). The channel is the
+three-track channel of the test vectors, with PR(1,2,2,2,1) beams of 64 LSB
+peak, the extra center response (-0.05, 1, 0.12, -0.04), delays of 12, 24 and
+0 samples on c, a and b, and Gaussian noise on every sample of every beam,
+1 LSB rms unless stated. The crosstalk X of a neighbor is the main tap of its
+response into the center beam, (0.15X, X, 0.15X) for a and (0.15X, X, 0.08X)
+for b, so it is the neighbor's amplitude in the center beam relative to its
+own. N is 21, ``fe_valid`` is high in every cycle, and every register keeps
+its default except the delays, ``CTRL`` (adaptation and loop enabled) and
+the canceller coefficients of a programmed start.
+
+Each point was run with the channel seeds 40, 41 and 42 for 20,000 cycles.
+Bit errors are counted over pairs 10,000 to 19,999, which is 60,000 bits per
+point, at the bit alignment with the fewest errors within 8 bits of the
+nominal latency. A point without errors therefore has a bit error rate below
+5e-5, and lower rates were not measured. Lock is ``dm_sync`` (section 3.11).
+The lock time is the cycle, counted from S_0, after which ``dm_sync`` stays
+set to the end of the run, and a point where some seeds never reach that
+state gives the number of seeds that did. The four start conditions are
+listed below.
+
+.. table:: Start conditions
+
+   ========  ==================================================  ================================
+   Start     Canceller coefficients at S_0                       ``STEP``
+   ========  ==================================================  ================================
+   Cold      Reset values                                        0x88
+   Warm      The channel's own crosstalk taps, 2048 times the    0x88
+             response, on the three middle taps
+   Preset    The warm values for X = 15%, whatever the channel   0x88
+   Staged    Reset values                                        0xF8 until cycle 8,000, then 0x88
+   ========  ==================================================  ================================
+
+10.1 Crosstalk
+--------------
+
+In this sweep the samples are taken at whole bit periods. The timing loop
+runs, but its frequency word does not steer the sampling, which section 10.3
+covers. The table gives the bit error rate and the lock time in cycles
+(least and largest of the three seeds) for each start.
+
+.. table:: Crosstalk per neighbor against start
+
+   ===  ======  =========  ======  =====  ======  =======  ======  ===========
+   X    Cold               Warm           Preset           Staged
+   ---  -----------------  -------------  ---------------  -------------------
+   (%)  BER     Lock       BER     Lock   BER     Lock     BER     Lock
+   ===  ======  =========  ======  =====  ======  =======  ======  ===========
+   0    < 5e-5  47-56      < 5e-5  47-56  1.4e-1  1 of 3   < 5e-5  47-56
+   2    < 5e-5  47-56      < 5e-5  47-55  < 5e-5  699-960  < 5e-5  47-56
+   4    < 5e-5  47-56      < 5e-5  47-56  < 5e-5  314-640  < 5e-5  47-56
+   6    < 5e-5  47-108     < 5e-5  47-56  < 5e-5  224-369  < 5e-5  47-171
+   8    < 5e-5  206-286    < 5e-5  47-56  < 5e-5  46-132   < 5e-5  239-328
+   10   < 5e-5  315-523    < 5e-5  47-56  < 5e-5  47-53    < 5e-5  444-552
+   12   < 5e-5  453-756    < 5e-5  47-56  < 5e-5  47-53    < 5e-5  592-725
+   14   < 5e-5  871-1,158  < 5e-5  47-56  < 5e-5  47-54    < 5e-5  763-1,026
+   15   1.4e-1  1 of 3     < 5e-5  47-54  < 5e-5  47-54    < 5e-5  1,106-1,268
+   16   2.2e-1  0 of 3     < 5e-5  47-56  < 5e-5  47-56    < 5e-5  1,213-1,420
+   18   2.1e-1  0 of 3     < 5e-5  47-54  < 5e-5  47-56    < 5e-5  1,572-1,706
+   20   2.1e-1  0 of 3     < 5e-5  47-56  < 5e-5  47-70    < 5e-5  2,196-2,376
+   22   2.1e-1  0 of 3     < 5e-5  47-56  < 5e-5  122-182  < 5e-5  2,766-3,043
+   24   2.3e-1  0 of 3     < 5e-5  47-54  < 5e-5  289-389  < 5e-5  3,429-4,087
+   26   2.4e-1  0 of 3     < 5e-5  47-54  < 5e-5  392-554  < 5e-5  4,313-4,810
+   28   2.4e-1  0 of 3     < 5e-5  47-56  < 5e-5  712-866  < 5e-5  5,113-6,507
+   30   2.4e-1  0 of 3     < 5e-5  47-54  2.4e-1  0 of 3   < 5e-5  6,306-7,864
+   ===  ======  =========  ======  =====  ======  =======  ======  ===========
+
+A cold start that fails keeps ``dm_sync`` low over the measured pairs and
+ends with ``ERR_AVG`` at 3,044 to 4,745 and the equalizer main tap at 690 to
+843, against about 950 where it converges. The preset coefficients behave
+like a cold start with the difference between the programmed and the actual
+crosstalk. They converge while that difference is 13% or less and fail at
+15%, as a cold start does. Wherever adaptation converges, every coefficient
+is within 32 LSB of its value at the end of the run from cycle 7,400 to 9,800
+on, or 11,600 to 14,500 after a staged start. A warm start settles no sooner
+than a cold one, since the equalizer must still learn the extra center
+response.
+
+The step codes change the cold-start limit only a little. The table gives the
+bit error rate and lock time from a cold start with other ``STEP`` values.
+
+.. table:: Cold start against step codes
+
+   ========  ========  ===========  ========  ======
+   ``STEP``  X = 16%                X = 20%
+   --------  ---------------------  ----------------
+   Value     BER       Lock         BER       Lock
+   ========  ========  ===========  ========  ======
+   0x88      2.2e-1    0 of 3       2.1e-1    0 of 3
+   0x78      1.8e-1    0 of 3       1.9e-1    0 of 3
+   0x87      < 5e-5    609-970      2.5e-1    0 of 3
+   0x97      < 5e-5    501-772      3.4e-1    0 of 3
+   0x98      < 5e-5    1,664-2,168  3.2e-1    0 of 3
+   0xA8      < 5e-5    1,106-1,426  2.4e-1    0 of 3
+   ========  ========  ===========  ========  ======
+
+10.2 Noise
+----------
+
+The noise sweep runs at X = 10% with whole-bit sampling. The signal-to-noise
+ratio is the power of the center track's own signal, without crosstalk, over
+the noise power of one sample. The ``dm_sync`` share is the share of
+``dm_valid`` cycles with ``dm_sync`` set over pairs 10,000 to 19,999, and
+``ERR_AVG`` is its value at the end of the run, both for the warm start and
+averaged over the seeds.
+
+.. table:: Noise
+
+   =====  =====  ========  ========  =============  ===========
+   Noise  SNR    Cold      Warm      ``dm_sync``    ``ERR_AVG``
+   (LSB)  (dB)   BER       BER       share          at end
+   =====  =====  ========  ========  =============  ===========
+   1      31.4   < 5e-5    < 5e-5    1.000          240
+   2      25.4   < 5e-5    < 5e-5    1.000          411
+   3      21.9   < 5e-5    < 5e-5    0.999          573
+   4      19.4   < 5e-5    < 5e-5    0.916          722
+   5      17.4   8.8e-2    9.3e-4    0.461          1,162
+   6      15.8   2.6e-1    1.9e-1    0.016          3,168
+   8      13.3   2.6e-1    2.6e-1    0.000          4,132
+   =====  =====  ========  ========  =============  ===========
+
+``ERR_AVG`` follows the noise and reaches the default ``ERR_THR`` of 1,024 at
+times before any bit is wrong, so at 19.4 dB ``dm_sync`` drops in 8% of the
+cycles while the bits are still correct. At 17.4 dB a cold start misconverges
+as in section 10.1.
+
+10.3 Timing recovery
+--------------------
+
+The timing loop was run closed, as in the timing cases of the test vectors.
+The samples are interpolated from the continuous track signal at instants
+that the model's own ``fe_freq`` steers, and one ``fe_freq`` LSB moves the
+sample rate by 2^-14, so a frequency offset f needs ``fe_freq`` about
+16,384 f above ``FREQ_NOM``. X is 10% unless stated, and ``LOOP`` keeps its
+default of 0x90.
+
+The phase detector works on the center beam ahead of the canceller (section
+3.10), so the neighbors' signal reaches it uncancelled. The table gives the
+mean of ``pd`` per valid pair at a fixed sampling phase, with ``LOOP_EN`` at 0,
+over 4,000 cycles of seed 40. Its standard deviation is 28 to 35 at every
+point. The slope is fitted from -0.1 to +0.3 bit, around the lock point.
+
+.. table:: Phase detector output against sampling phase
+
+   ===========  ======  ======  ======  ======
+   Phase (bit)  X = 0%  10%     20%     30%
+   ===========  ======  ======  ======  ======
+   -0.5         +11.8   +3.7    +0.3    +0.2
+   -0.4         +0.2    +0.6    +0.1    -0.1
+   -0.3         -11.5   -2.5    +0.1    +0.1
+   -0.2         -7.7    -5.0    -0.0    +0.5
+   -0.1         -4.4    -4.6    -0.1    +0.5
+   0.0          -2.5    -3.0    +0.0    +0.4
+   +0.1         -0.4    -0.1    +0.0    +0.2
+   +0.2         +1.6    +2.8    +0.5    +0.3
+   +0.3         +4.2    +4.8    +0.3    +0.3
+   +0.4         +7.9    +5.6    +0.5    -0.7
+   +0.5         +11.8   +3.6    +0.6    +0.3
+   Slope        +21.2   +24.8   +1.1    -0.3
+   ===========  ======  ======  ======  ======
+
+Where the loop holds, it locks with the sampling instant 0.097 to 0.117 bit
+after the bit center (0.107 on average), with 0.021 bit rms jitter, and the
+256-pair average of the phase wanders within 0.06 bit of its mean. The
+equalizer takes up the offset. With the loop closed the crosstalk limit falls
+to that of the detector. The table gives a warm start with a frequency offset
+of +300 ppm from S_0. Slips are whole bits of phase drift over pairs 9,000 to
+19,999, summed over the seeds.
+
+.. table:: Crosstalk with the timing loop closed, warm start, +300 ppm
+
+   =====  ========  =============  =============  ===========  =====
+   X (%)  BER       Lock           ``dm_sync``    Phase rms    Slips
+                                   share          (bit)
+   =====  ========  =============  =============  ===========  =====
+   10     < 5e-5    47-56          1.000          0.021        0
+   12     < 5e-5    47-56          1.000          0.028        0
+   14     < 5e-5    47-9,366       1.000          0.036        0
+   16     1.7e-4    47-15,529      0.952          0.064        0
+   18     7.5e-2    2 of 3         0.500          0.288        19
+   20     3.6e-2    18,216-19,821  0.581          0.243        14
+   25     9.2e-2    1 of 3         0.368          0.293        12
+   30     2.0e-1    1 of 3         0.133          0.272        13
+   =====  ========  =============  =============  ===========  =====
+
+The next table gives a constant frequency offset present from S_0. The loop's
+own figures are the same for both starts, because it works ahead of the
+canceller. ``fe_freq`` is the mean over the last 5,000 cycles, less
+``FREQ_NOM``, and the drift is the largest excursion of the sampling phase
+from its start before pair 10,000, in the worst seed.
+
+.. table:: Frequency offset
+
+   ======  ======  =======  ======  =============  ===========  =====  =====
+   Offset  Cold             Warm                   ``fe_freq``  Drift  Slips
+   ------  ---------------  ---------------------  -----------  -----  -----
+   (ppm)   BER     Lock     BER     Lock           offset       (bit)
+   ======  ======  =======  ======  =============  ===========  =====  =====
+   -2,000  2.2e-1  0 of 3   2.0e-1  0 of 3         -30.5        35.2   31
+   -1,500  2.0e-1  0 of 3   1.9e-1  0 of 3         -24.2        15.2   0
+   -1,000  1.9e-1  0 of 3   1.2e-1  1 of 3         -15.6        4.2    0
+   -600    < 5e-5  324-469  < 5e-5  47-56          -10.2        0.2    0
+   -300    < 5e-5  349-525  < 5e-5  47-56          -5.4         0.2    0
+   0       < 5e-5  397-562  < 5e-5  47-56          -0.4         0.2    0
+   +100    < 5e-5  391-564  < 5e-5  47-54          +1.2         0.2    0
+   +300    < 5e-5  545-700  < 5e-5  47-56          +4.5         0.3    0
+   +600    1.3e-1  1 of 3   < 5e-5  47-1,941       +9.7         1.3    0
+   +1,000  1.4e-1  1 of 3   < 5e-5  1,320-4,064    +16.7        5.4    0
+   +1,500  2.4e-1  0 of 3   < 5e-5  10,728-13,983  +24.1        18.5   0
+   +2,000  2.3e-1  0 of 3   2.5e-1  0 of 3         +27.1        39.5   35
+   +3,000  2.1e-1  0 of 3   2.4e-1  0 of 3         +19.1        53.2   125
+   ======  ======  =======  ======  =============  ===========  =====  =====
+
+From +600 and from -1,000 ppm on, the loop pulls in slowly and the phase
+drifts by a bit or more before the loop holds the frequency. Adaptation runs
+through the drift, and a cold start then misconverges as in section 10.1. A
+warm start converges up to +1,500 ppm, but at -1,000 ppm it fails in 2 seeds
+of 3 (``ERR_AVG`` 3,078 and 3,545 at the end), so the range is lopsided. At
+2,000 ppm the loop no longer holds the frequency and slips throughout.
+
+The last table gives a phase step of the sampling instant at pair 10,000,
+after lock, which is the same for both starts except for the bit errors.
+Recovery is the number of pairs from the step until the 256-pair average of
+the phase first comes back within 0.05 bit of its value before the step.
+``dm_sync`` low counts the ``dm_valid`` cycles without ``dm_sync`` after the
+step in the worst seed. The bit errors are those of pairs 10,000 to 19,999,
+cold and warm.
+
+.. table:: Phase step after lock
+
+   ===========  ===========  =============  ==============  =====
+   Step (bit)   Recovery     ``dm_sync``    Bit errors      Slips
+                (pairs)      low (cycles)   cold, warm
+   ===========  ===========  =============  ==============  =====
+   -0.4         484-600      97             0, 0            0
+   -0.3         406-503      0              0, 0            0
+   -0.2         361-484      0              0, 0            0
+   +0.1         283-380      0              0, 0            0
+   +0.2         394-445      0              0, 0            0
+   +0.3         474-499      292            2, 4            0
+   +0.4         604-713      5,018          2,643, 2,614    0
+   +0.5         650-765      263            21, 21          3
+   ===========  ===========  =============  ==============  =====
+
+Because the loop locks 0.107 bit late, a step of +0.4 bit puts the sampling
+instant half a bit from the bit center, where the tentative decisions fail,
+while a step of -0.4 bit leaves it 0.29 bit early. Adaptation runs on through
+the 600 or so pairs of recovery, the equalizer is pulled away, and
+``dm_sync`` stays low for about 5,000 cycles. After a step of +0.5 bit the
+loop locks on the next bit in every seed, so one bit is lost.
+
+10.4 Range
+----------
+
+The table gives the range over which no bit error was seen in run 07, with
+the conditions of the sections above.
+
+.. table:: Operating range
+
+   ===========================================  ==========================  ===========================================
+   Parameter                                    Range                       Condition
+   ===========================================  ==========================  ===========================================
+   Crosstalk per neighbor, cold start           0 to 14%                    Whole-bit sampling
+   Crosstalk per neighbor, warm start           0 to 30%                    Whole-bit sampling
+   Crosstalk per neighbor, preset for 15%       2 to 28%                    Whole-bit sampling
+   Crosstalk per neighbor, staged start         0 to 30%                    Whole-bit sampling
+   Crosstalk per neighbor, timing loop closed   0 to 14%                    Warm start, +300 ppm
+   Signal-to-noise ratio                        19.4 dB and above           X = 10%, ``dm_sync`` steady from 21.9 dB
+   Frequency offset, cold start                 -600 to +300 ppm            X = 10%
+   Frequency offset, warm start                 -600 to +1,500 ppm          X = 10%, lock within 14,000 cycles
+   Phase step after lock, ``dm_sync`` kept      -0.3 to +0.2 bit            X = 10%
+   Phase step after lock, no bit errors         -0.4 to +0.2 bit            X = 10%
+   Lock time, cold start                        47 to 1,158 cycles          X up to 14%
+   Lock time, staged start                      47 to 7,864 cycles          X up to 30%
+   Coefficients within 32 LSB of final          7,400 to 9,800 cycles       Cold and warm starts that converge
+   ===========================================  ==========================  ===========================================
+
+10.5 Known weaknesses
+---------------------
+
+The items below fall short of what the canceller's 30% range and the timing
+loop's purpose would need. The RTL is frozen, so they stay as listed, with
+the workarounds that run 07 measured.
+
+1. Cold-start adaptation misconverges above 14% crosstalk per neighbor (at
+   15% in 2 seeds of 3, from 16% in every seed), and ``dm_sync`` stays low.
+   Step codes 0x87, 0x97, 0x98 and 0xA8 raise the limit to 16% but not to
+   20%. A warm start with coefficients within 13% of the channel's crosstalk,
+   or the staged start, which holds the equalizer at step code 15 for the
+   first 8,000 cycles, converges up to 30%. The staged start needs a ``STEP``
+   write during traffic, which was run on the model alone.
+2. The phase detector sees the uncancelled crosstalk, and its slope falls to
+   nothing at 20%. With the timing loop closed the block holds timing only up
+   to 14% crosstalk (16% gives a bit error rate of 1.7e-4, and 18% slips),
+   even from a warm start. Above that the loop must stay off (``LOOP_EN``
+   at 0), and the front end must hold the sample clock on the channel rate
+   by other means. Moving the detector behind the canceller would bring back
+   the delay-dependent loop latency of design review finding R3.
+3. The loop pulls in slowly, and adaptation runs during the pull-in. A cold
+   start acquires only offsets from -600 to +300 ppm, and a warm start from
+   -600 to +1,500 ppm.
+4. A phase step of +0.3 bit or more drops ``dm_sync``. A step of +0.4 bit
+   upsets adaptation for about 5,000 cycles, with a bit error rate of 4.4e-2
+   over the 10,000 pairs that follow, and +0.5 bit slips one bit.
+5. With the default ``ERR_THR``, ``dm_sync`` drops below about 22 dB
+   signal-to-noise ratio while the bits are still correct. Other thresholds
+   were not measured.

@@ -49,10 +49,17 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports dm_*]
 # read, through its synchronizer.
 set sync_outside [expr {6.25 - 2.2}]
 
-set_input_delay  {*}$clk_outside -max $sync_outside [get_ports sync_in*]
-set_input_delay  {*}$clk_outside -min 0.0           [get_ports sync_in*]
-set_output_delay {*}$clk_outside -max $sync_outside [get_ports sync_out*]
-set_output_delay {*}$clk_outside -min 0.0           [get_ports sync_out*]
+# Stacked instances' clocks may arrive up to 0.6 ns apart. With zero
+# minimum delays a pair missed hold by 0.13 ns at that skew, so each side
+# keeps another 0.15 ns of hold on its own part and the hold repair pads
+# both ends of the bus. A larger share costs the slow corner's setup more
+# than the 2.2 ns budget leaves.
+set sync_skew_share 0.15
+
+set_input_delay  {*}$clk_outside -max $sync_outside     [get_ports sync_in*]
+set_input_delay  {*}$clk_outside -min -$sync_skew_share [get_ports sync_in*]
+set_output_delay {*}$clk_outside -max $sync_outside     [get_ports sync_out*]
+set_output_delay {*}$clk_outside -min -$sync_skew_share [get_ports sync_out*]
 
 # ----------------------------------------------------------------------------
 # APB, east edge

@@ -71,7 +71,11 @@ def main():
         if layout.is_valid_cell_index(index):
             layout.delete_cell(index)
 
-    layout.write(args.out)
+    # No write time in the library and cell headers, so that the same DEF
+    # always gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"GDS {args.out}: {len(used)} cells, top {args.top}")
 
 

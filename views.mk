@@ -1,5 +1,5 @@
 # ============================================================================
-# views.mk  Hand-off views of the macro and their Liberty check
+# views.mk  Hand-off views of the macro and their checks
 # ============================================================================
 
 ifeq ($(origin LAYOUT_TOOL),undefined)
@@ -9,18 +9,23 @@ include tools/views_run.mk
 
 TOP          ?= itabirite_rdc
 BUILD        ?= build/flow
-KIT_REF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TECH_LEF     ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF     ?= $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
-# The final database, with its netlist and GDS beside it under the same stem
+# The final database, with its DEF, netlist and GDS beside it under one stem
 FINAL_DB   ?= $(BUILD)/7_eco.odb
 FINAL_STEM  = $(basename $(FINAL_DB))
 
-VIEWS       := build/views
-VIEWS_WORK  := build/views_scratch
-VIEWS_LOGS  := $(VIEWS)/logs
+VIEWS      ?= build/views
+VIEWS_WORK ?= build/views_scratch
+VIEWS_LOGS  = $(VIEWS)/logs
 
-# The views and their check keep to four threads and a bounded run time
+# The small text views are committed here
+COMMITTED := views
+
+# The views and their checks keep to four threads and a bounded run time
 VIEWS_THREADS   := 4
 VIEWS_TIMEOUT_S ?= 900
 
@@ -28,35 +33,36 @@ VIEWS_TIMEOUT_S ?= 900
 # Corners
 # ----------------------------------------------------------------------------
 
+# Sign-off reads the platform's copies of the Liberty files, whose cell
+# tables differ from the kit's, so the views and their check read them too.
+VIEWS_LIB_DIR := $(PLATFORM_DIR)/lib
+
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-VIEWS_LIBS_slow_1p08V_125C := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-VIEWS_LIBS_typ_1p20V_25C   := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-                              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
-# The kit's fast SRAM view is at -55 C, the nearest to the cells' -40 C
-VIEWS_LIBS_fast_1p32V_m40C := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                              $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
-
-# The platform's extraction rules are nominal. Sign-off takes the slow
-# corner at their capacitance times 1.12 and the fast one times 0.88, which
-# the SPEF files carry in their capacitance unit.
-VIEWS_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
-VIEWS_CAP_slow_1p08V_125C := 1.12
-VIEWS_CAP_typ_1p20V_25C   := 1
-VIEWS_CAP_fast_1p32V_m40C := 0.88
+VIEWS_LIBS_slow_1p08V_125C := $(VIEWS_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+                              $(VIEWS_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+VIEWS_LIBS_typ_1p20V_25C   := $(VIEWS_LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+                              $(VIEWS_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+# The SRAM's fast view is at -55 C, the nearest to the cells' -40 C
+VIEWS_LIBS_fast_1p32V_m40C := $(VIEWS_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                              $(VIEWS_LIB_DIR)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 
-VIEW_LEF     := $(VIEWS)/$(TOP).lef
-VIEW_GDS     := $(VIEWS)/$(TOP).gds
-VIEW_NETLIST := $(VIEWS)/$(TOP).v
-VIEW_SDC     := $(VIEWS)/$(TOP).sdc
-VIEW_PINS    := $(VIEWS)/$(TOP)_pins.csv
-VIEW_LIBS    := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
-VIEW_SPEFS   := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
+VIEW_LEF      := $(VIEWS)/$(TOP).lef
+VIEW_GDS      := $(VIEWS)/$(TOP).gds
+VIEW_NETLIST  := $(VIEWS)/$(TOP).v
+VIEW_SDC      := $(VIEWS)/$(TOP).sdc
+VIEW_PINS     := $(VIEWS)/$(TOP)_pins.csv
+VIEW_LIBS     := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib)
+VIEW_SPEFS    := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.spef)
+VIEW_MANIFEST := $(VIEWS)/$(TOP)_manifest.csv
+
+# The large views are handed over by their manifest alone
+VIEWS_LARGE := $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_SPEFS)
+VIEWS_TEXT  := $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEW_PINS) $(VIEW_MANIFEST)
 
 VIEWS_FUNC_SDC  := constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
 VIEWS_MODEL_SDC := constraints/views.sdc $(VIEWS_FUNC_SDC)
@@ -67,16 +73,18 @@ define views_session
 	@echo "views $(notdir $(2))"
 	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
 	@start=$$(date +%s); \
-	THREADS=$(VIEWS_THREADS) TOP=$(TOP) STAGE_IN=$(FINAL_DB) STAGE_OUT=$(2) $(3) \
+	THREADS=$(VIEWS_THREADS) TOP=$(TOP) STAGE_IN=$(FINAL_DB) STAGE_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
 	  timeout $(VIEWS_TIMEOUT_S) $(VIEWS_RUN) -log $(VIEWS_LOGS)/$(notdir $(2)).log $(1) > /dev/null \
 	  || { tail -n 20 $(VIEWS_LOGS)/$(notdir $(2)).log; exit 1; }; \
 	echo "$(notdir $(2)) $$(( $$(date +%s) - start )) s" >> $(VIEWS_LOGS)/runtimes.txt
 endef
 
-.PHONY: views check-liberty check-liberty-fault FORCE
+.PHONY: views views-commit check-views check-lef check-lef-fault check-pin-match check-pin-match-fault
+.PHONY: check-liberty check-liberty-fault FORCE
 
 # One session at a time, so the views keep to their thread count
-.NOTPARALLEL: views check-liberty check-liberty-fault
+.NOTPARALLEL: views views-commit check-views check-lef check-lef-fault check-pin-match \
+              check-pin-match-fault check-liberty check-liberty-fault
 
 # The stamp holds the final database's name and checksum, and is rewritten
 # only when they change, so the views follow a database given by name too.
@@ -87,47 +95,154 @@ $(VIEWS_SOURCE): $(FINAL_DB) FORCE
 	@md5sum $(FINAL_DB) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-views: $(VIEW_LEF) $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_SDC) $(VIEW_PINS) $(VIEW_LIBS) $(VIEW_SPEFS)
+views: $(VIEWS_TEXT) $(VIEWS_LARGE)
 	@echo "views of $(FINAL_DB) in $(VIEWS):"
 	@cd $(VIEWS) && ls -1 $(notdir $^) | sed 's/^/  /'
 
-$(VIEW_LEF): $(VIEWS_SOURCE) flow/views_abstract.tcl
+$(VIEW_LEF): $(VIEWS_SOURCE) flow/views_abstract.tcl flow/views_banner.tcl
 	$(call views_session,flow/views_abstract.tcl,$@)
 
-$(VIEW_PINS): $(VIEWS_SOURCE) flow/views_pins.tcl
-	$(call views_session,flow/views_pins.tcl,$@)
+$(VIEW_PINS): $(VIEWS_SOURCE) $(VIEW_SDC) flow/views_pins.tcl flow/views_banner.tcl
+	$(call views_session,flow/views_pins.tcl,$@,VIEWS_SDC_FILE=$(VIEW_SDC))
 	@grep '^PINS ' $(VIEWS_LOGS)/$(notdir $@).log
 
 $(VIEW_GDS): $(VIEWS_SOURCE) $(FINAL_STEM).gds
 	@mkdir -p $(VIEWS)
 	cp $(FINAL_STEM).gds $@
 
-$(VIEW_NETLIST): $(VIEWS_SOURCE)
+$(VIEW_NETLIST): $(VIEWS_SOURCE) $(FINAL_STEM).v
 	@mkdir -p $(VIEWS)
 	cp $(FINAL_STEM).v $@
+
+$(VIEW_MANIFEST): $(VIEWS_LARGE) scripts/views_manifest.sh
+	scripts/views_manifest.sh $@ $(VIEWS_LARGE)
 
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
-$(VIEWS_WORK)/$(TOP)_nominal.spef: $(VIEWS_SOURCE) flow/views_extract.tcl
-	$(call views_session,flow/views_extract.tcl,$@,VIEWS_RULES=$(VIEWS_RULES))
-
-$(VIEWS)/$(TOP)_%.spef: $(VIEWS_WORK)/$(TOP)_nominal.spef
-	@grep -m 1 -qx '\*C_UNIT 1 PF' $< || { echo "FAIL  views: $< has no line *C_UNIT 1 PF to scale"; exit 1; }
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEWS_CAP_$*) PF/' $< > $@
+# One extraction at nominal values, scaled into each corner's file
+$(VIEW_SPEFS) &: $(VIEWS_SOURCE) flow/views_extract.tcl flow/parasitics.tcl
+	$(call views_session,flow/views_extract.tcl,$(VIEWS_WORK)/$(TOP)_nominal.spef,VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_SPEF_STEM=$(VIEWS)/$(TOP))
 
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
 
 # Each corner in a session of its own, with its own libraries and parasitics
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl
-	$(call views_session,flow/views_liberty.tcl,$@,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$*)
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl
+	$(call views_session,flow/views_liberty.tcl,$@,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$* VIEW_CORNER=$*)
+	@grep '^LATENCY ' $(VIEWS_LOGS)/$(notdir $@).log
 
-$(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef $(VIEWS_SOURCE) $(VIEWS_FUNC_SDC) flow/views_sdc.tcl
+$(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef $(VIEWS_SOURCE) $(VIEWS_FUNC_SDC) flow/views_sdc.tcl flow/views_banner.tcl
 	$(call views_session,flow/views_sdc.tcl,$@,VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow_1p08V_125C)" VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast_1p32V_m40C)" \
 	  VIEWS_SPEF_SLOW=$(VIEWS)/$(TOP)_slow_1p08V_125C.spef VIEWS_SPEF_FAST=$(VIEWS)/$(TOP)_fast_1p32V_m40C.spef VIEWS_FUNC_SDC="$(VIEWS_FUNC_SDC)")
+	@grep '^LATENCY ' $(VIEWS_LOGS)/$(notdir $@).log
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+
+# The text views and the manifest are copied into views/, and the checks
+# then run on those copies and on copies with planted faults. Their verdicts
+# are kept beside the views.
+VIEWS_RECORD := $(COMMITTED)/$(TOP)_checks.txt
+VIEWS_FAULTS := check-lef-fault check-pin-match-fault check-liberty-fault
+
+views-commit: $(VIEWS_TEXT)
+	@mkdir -p $(COMMITTED) $(VIEWS_LOGS)
+	cp $(VIEWS_TEXT) $(COMMITTED)/
+	@$(MAKE) --no-print-directory check-views > $(VIEWS_LOGS)/check_views.txt 2>&1; \
+	status=$$?; cat $(VIEWS_LOGS)/check_views.txt; test $$status -eq 0
+	@$(MAKE) --no-print-directory $(VIEWS_FAULTS) > $(VIEWS_LOGS)/check_faults.txt 2>&1; \
+	status=$$?; cat $(VIEWS_LOGS)/check_faults.txt; test $$status -eq 0
+	@rule=$$(printf '=%.0s' $$(seq 76)); \
+	{ echo "# $$rule"; \
+	  echo "# $(notdir $(VIEWS_RECORD))  Verdicts of the checks on the views beside it"; \
+	  echo "# $$rule"; \
+	  echo "# Generated file: make views-commit writes it from the output of make"; \
+	  echo "# check-views on the committed views, and of make $(VIEWS_FAULTS)"; \
+	  echo "# on copies with planted faults, each of which must fail."; \
+	  echo; \
+	  echo "# Committed views"; \
+	  grep -E '^(ok|miss|LIBERTY|PASS|FAIL) ' $(VIEWS_LOGS)/check_views.txt; \
+	  echo; \
+	  echo "# Planted faults"; \
+	  grep -E '^(ok|miss|LIBERTY|PASS|FAIL) ' $(VIEWS_LOGS)/check_faults.txt; } > $(VIEWS_RECORD)
+	@echo "views and their verdicts in $(COMMITTED)/"
+
+check-views: check-lef check-pin-match check-liberty
+
+# ----------------------------------------------------------------------------
+# LEF abstract and pin match
+# ----------------------------------------------------------------------------
+
+# Both read the committed LEF and pin map against the final DEF, and print
+# their verdict lines.
+CHECK_LEF_FILE  ?= $(COMMITTED)/$(TOP).lef
+CHECK_PINS_FILE ?= $(COMMITTED)/$(TOP)_pins.csv
+CHECK_DEF_FILE  ?= $(FINAL_STEM).def
+
+# Check script, log name, LEF, DEF
+define views_check
+	THREADS=$(VIEWS_THREADS) TOP=$(TOP) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) \
+	  CHECK_LEF=$(3) CHECK_PINS=$(CHECK_PINS_FILE) CHECK_DEF=$(4) \
+	  timeout $(VIEWS_TIMEOUT_S) $(VIEWS_RUN) -log $(VIEWS_LOGS)/$(2).log $(1) > /dev/null 2>&1; \
+	status=$$?; grep -E '^(ok|miss|PASS|FAIL) ' $(VIEWS_LOGS)/$(2).log; \
+	if [ $$status -eq 0 ] && tail -n 1 $(VIEWS_LOGS)/$(2).log | grep -q '^PASS '; then verdict=pass; else verdict=fail; fi
+endef
+
+check-lef: $(CHECK_LEF_FILE) $(CHECK_PINS_FILE) $(CHECK_DEF_FILE) flow/check_lef.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	@$(call views_check,flow/check_lef.tcl,check_lef,$(CHECK_LEF_FILE),$(CHECK_DEF_FILE)); \
+	if [ $$verdict = pass ]; then echo "PASS  check-lef"; else echo "FAIL  check-lef, see $(VIEWS_LOGS)/check_lef.log"; exit 1; fi
+
+check-pin-match: $(CHECK_LEF_FILE) $(CHECK_DEF_FILE) flow/check_pin_match.tcl
+	@mkdir -p $(VIEWS_LOGS)
+	@$(call views_check,flow/check_pin_match.tcl,check_pin_match,$(CHECK_LEF_FILE),$(CHECK_DEF_FILE)); \
+	if [ $$verdict = pass ]; then echo "PASS  check-pin-match"; else echo "FAIL  check-pin-match, see $(VIEWS_LOGS)/check_pin_match.log"; exit 1; fi
+
+# The LEF check must catch a copy with a north pin on Metal5, no Metal2
+# obstruction, a TopMetal2 shape and VSS used as a signal, each by its own
+# verdict.
+LEF_FAULT := $(VIEWS_WORK)/lef_fault
+
+check-lef-fault: $(CHECK_LEF_FILE) $(CHECK_PINS_FILE) $(CHECK_DEF_FILE) flow/check_lef.tcl
+	@mkdir -p $(LEF_FAULT) $(VIEWS_LOGS)
+	@sed -e '/^  PIN sync_out\[3\]$$/,/^  END sync_out\[3\]$$/s/^      LAYER Metal4 ;$$/      LAYER Metal5 ;/' \
+	     -e '/^  OBS$$/,/^  END$$/{/^    LAYER Metal2 ;$$/{N;d}}' \
+	     -e '/^  OBS$$/a\    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;' \
+	     -e '/^  PIN VSS$$/,/^  END VSS$$/s/USE GROUND ;/USE SIGNAL ;/' \
+	     $(CHECK_LEF_FILE) > $(LEF_FAULT)/$(TOP).lef
+	@$(call views_check,flow/check_lef.tcl,check_lef_fault,$(LEF_FAULT)/$(TOP).lef,$(CHECK_DEF_FILE)); \
+	caught=0; \
+	for name in pin_map pin_layers obstructions top_layer supply_pins; do \
+	  if grep -q "^miss  $$name:" $(VIEWS_LOGS)/check_lef_fault.log; then caught=$$((caught + 1)); \
+	  else echo "not caught: $$name"; fi; \
+	done; \
+	if [ $$verdict = fail ] && [ $$caught -eq 5 ]; then echo "PASS  check-lef-fault: the faulty LEF fails 5 of 5 planted verdicts"; \
+	else echo "FAIL  check-lef-fault: the faulty LEF was not caught in full"; exit 1; fi
+
+# The pin-match check must catch a north pin moved by one Metal4 track in
+# the LEF, and a south pin moved in a copy of the DEF.
+PIN_FAULT := $(VIEWS_WORK)/pin_fault
+
+check-pin-match-fault: $(CHECK_LEF_FILE) $(CHECK_DEF_FILE) flow/check_pin_match.tcl
+	@mkdir -p $(PIN_FAULT) $(VIEWS_LOGS)
+	@awk '/^  PIN scan_out\[7\]$$/ { moved = 1 } \
+	  moved && /^ +RECT / { $$2 += 0.48; $$4 += 0.48; $$0 = "        " $$0; moved = 0 } { print }' \
+	  $(CHECK_LEF_FILE) > $(PIN_FAULT)/$(TOP).lef
+	@awk '/^ +- sync_in\[5\] / { moved = 1 } \
+	  moved && /^ +\+ FIXED \( / { $$4 += 480; $$0 = "        " $$0; moved = 0 } { print }' \
+	  $(CHECK_DEF_FILE) > $(PIN_FAULT)/$(TOP).def
+	@if cmp -s $(CHECK_LEF_FILE) $(PIN_FAULT)/$(TOP).lef || cmp -s $(CHECK_DEF_FILE) $(PIN_FAULT)/$(TOP).def; then \
+	  echo "FAIL  check-pin-match-fault: no pin was moved"; exit 1; fi
+	@$(call views_check,flow/check_pin_match.tcl,check_pin_match_fault,$(PIN_FAULT)/$(TOP).lef,$(PIN_FAULT)/$(TOP).def); \
+	if [ $$verdict = fail ] \
+	    && grep -q '^miss  lef_pairs: .*scan_out\[7\]' $(VIEWS_LOGS)/check_pin_match_fault.log \
+	    && grep -q '^miss  def_pairs: .*sync_in\[5\]' $(VIEWS_LOGS)/check_pin_match_fault.log; then \
+	  echo "PASS  check-pin-match-fault: both moved pins fail"; \
+	else echo "FAIL  check-pin-match-fault: a moved pin was not caught"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Liberty against flat routed timing
@@ -137,7 +252,8 @@ $(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40
 LIBERTY_TOLERANCE_PCT := 5
 LIBERTY_TOLERANCE_NS  := 0.1
 
-LIBERTY_CHECK := $(VIEWS)/check_liberty
+LIBERTY_CHECK  := $(VIEWS)/check_liberty
+LIBERTY_MODELS ?= $(COMMITTED)
 
 $(LIBERTY_CHECK)/%_flat.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/check_liberty.tcl
 	@mkdir -p $(LIBERTY_CHECK)
@@ -152,11 +268,11 @@ define liberty_compare
 	  timeout $(VIEWS_TIMEOUT_S) $(VIEWS_RUN) -log $(3)/$(1)_model.log flow/check_liberty.tcl > /dev/null 2>&1
 endef
 
-check-liberty: $(VIEW_LIBS) $(VIEW_CORNERS:%=$(LIBERTY_CHECK)/%_flat.txt)
+check-liberty: $(VIEW_CORNERS:%=$(LIBERTY_MODELS)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(LIBERTY_CHECK)/%_flat.txt)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  $(call liberty_compare,$${corner},$(VIEWS)/$(TOP)_$${corner}.lib,$(LIBERTY_CHECK)) || status=1; \
-	  grep -E '^(LIBERTY .* (worst|miss) |PASS |FAIL )' $(LIBERTY_CHECK)/$${corner}_model.log \
+	  $(call liberty_compare,$${corner},$(LIBERTY_MODELS)/$(TOP)_$${corner}.lib,$(LIBERTY_CHECK)) || status=1; \
+	  grep -E '^(LIBERTY \S+ (arcs|left out|worst|miss)|PASS |FAIL )' $(LIBERTY_CHECK)/$${corner}_model.log \
 	    || { echo "FAIL  check-liberty $$corner: no verdict, see $(LIBERTY_CHECK)/$${corner}_model.log"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS  check-liberty"; else echo "FAIL  check-liberty"; fi; exit $$status
@@ -165,7 +281,7 @@ check-liberty: $(VIEW_LIBS) $(VIEW_CORNERS:%=$(LIBERTY_CHECK)/%_flat.txt)
 # quarter too slow at the typical corner.
 LIBERTY_FAULT := $(VIEWS_WORK)/liberty_fault
 
-check-liberty-fault: $(VIEWS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt
+check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt
 	@mkdir -p $(LIBERTY_FAULT)
 	@awk '/^    (pin|bus)\(/ { skewed = ($$0 ~ /pin\("dm_sync"\)/) } \
 	  skewed && /values\(/ { line = $$0; out = ""; \

@@ -1,8 +1,18 @@
 # ============================================================================
-# views.sdc  Functional mode for the macro's timing views
+# views.sdc  Functional clocks for the macro's timing views
 # ============================================================================
 
 source constraints/func.sdc
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Both are left free, so that the model carries the scan arcs and the
+# scan_en and test_mode feed-throughs that stacked instances chain. Each arc
+# is then the worse of the two modes, which only the reset ports feel, since
+# test mode takes them straight to every flop.
+unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ----------------------------------------------------------------------------
 # Interfaces without port drivers

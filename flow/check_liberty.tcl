@@ -75,12 +75,13 @@ set_clock_uncertainty 0 [all_clocks]
 
 # The reset ports and the clock crossings are bounded without clock latency,
 # which no Liberty arc can express, so both sides time them as clocked arcs.
-# The reset ports get an input delay on every clock for that.
+# The reset ports and the test controls get an input delay on every clock
+# for that.
 set resets [get_ports {rst_n presetn}]
 unset_path_exceptions -setup -from $resets
 unset_path_exceptions -setup -from [all_clocks]
 foreach clock [all_clocks] {
-  set_input_delay 0.0 -clock $clock -add_delay $resets
+  set_input_delay 0.0 -clock $clock -add_delay [get_ports {rst_n presetn scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------------------
@@ -97,11 +98,19 @@ proc time_of {text pattern} {
   return ""
 }
 
-proc worst_arcs {port kind edge clock} {
-  lassign [dict get {setup {max from} hold {min from} late {max to} early {min to}} $kind] delay direction
-  set ends [dict get {from {-to} to {-from}} $direction]
+# The report names a clock's falling edge as the rising edge of its inverse
+# (clk'), which the key takes back to the clock and edge.
+proc named_edge {clock edge} {
+  if {[string index $clock end] eq "'"} {
+    return [list [string range $clock 0 end-1] [dict get {rise fall fall rise} $edge]]
+  }
+  return [list $clock $edge]
+}
+
+proc worst_arcs {port kind edge clock clock_edge} {
+  lassign [dict get {setup {max from to} hold {min from to} late {max to from} early {min to from}} $kind] delay direction ends
   with_output_to_variable text {
-    report_checks -${edge}_${direction} [get_ports $port] $ends [get_clocks $clock] -path_delay $delay \
+    report_checks -${edge}_${direction} [get_ports $port] -${clock_edge}_${ends} [get_clocks $clock] -path_delay $delay \
       -group_path_count 1 -format full_clock_expanded -digits 6
   }
   set found {}
@@ -113,16 +122,53 @@ proc worst_arcs {port kind edge clock} {
       continue
     }
     lassign $clocks -> launch_time launch_clock launch_edge -> capture_time capture_clock capture_edge
+    lassign [named_edge $launch_clock $launch_edge] launch_clock launch_edge
+    lassign [named_edge $capture_clock $capture_edge] capture_clock capture_edge
     if {$direction eq "from"} {
       set start [time_of $path "\[v^\] [string map {[ \\[ ] \\]} $port] \\(in\\)"]
       set need  [expr {[time_of $path {data required time}] - $capture_time}]
       set data  [expr {$arrival - $start}]
       set arc   [expr {$kind eq "setup" ? $data - $need : $need - $data}]
       set key   [list $port $kind $edge $capture_clock $capture_edge]
+      if {[regexp {\((recovery|removal) check against} $path -> role]} {
+        dict set ::roles $key $role
+      }
     } else {
       set arc [expr {$arrival - $launch_time}]
       set key [list $port $kind $edge $launch_clock $launch_edge]
     }
+    if {[dict exists $found $key]} {
+      set other [dict get $found $key]
+      if {$kind eq "early" ? $other <= $arc : $other >= $arc} {
+        continue
+      }
+    }
+    dict set found $key $arc
+  }
+  return $found
+}
+
+# A combinational arc runs from an input to an output with no register
+# between, and its delay is read as from the input port to the output port.
+proc through_arcs {port kind edge} {
+  set delay [dict get {late max early min} $kind]
+  with_output_to_variable text {
+    report_checks -from [get_ports $port] -${edge}_to [all_outputs] -unconstrained -path_delay $delay \
+      -group_path_count 1000 -endpoint_path_count 1 -format full_clock_expanded -digits 6
+  }
+  set found {}
+  foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+    if {![regexp {Endpoint: (\S+) \(output port} $path -> output]} {
+      continue
+    }
+    set start   [time_of $path "\[v^\] [string map {[ \\[ ] \\]} $port] \\(in\\)"]
+    set arrival [time_of $path {data arrival time}]
+    if {$start eq "" || $arrival eq ""} {
+      incr ::unread
+      continue
+    }
+    set arc [expr {$arrival - $start}]
+    set key [list $output $kind $edge $port in]
     if {[dict exists $found $key]} {
       set other [dict get $found $key]
       if {$kind eq "early" ? $other <= $arc : $other >= $arc} {
@@ -146,16 +192,26 @@ foreach clock [all_clocks] {
 }
 
 set arcs {}
+set roles {}
 set unclocked 0
-foreach port [lsort [lmap port [all_inputs] {get_name $port}]] {
+set unread 0
+set inputs [lsort [lmap port [all_inputs] {get_name $port}]]
+foreach port $inputs {
   if {$port in $clock_ports} {
     continue
   }
   foreach kind {setup hold} {
     foreach edge {rise fall} {
       foreach clock $clocks {
-        set arcs [dict merge $arcs [worst_arcs $port $kind $edge $clock]]
+        foreach clock_edge {rise fall} {
+          set arcs [dict merge $arcs [worst_arcs $port $kind $edge $clock $clock_edge]]
+        }
       }
+    }
+  }
+  foreach kind {late early} {
+    foreach edge {rise fall} {
+      set arcs [dict merge $arcs [through_arcs $port $kind $edge]]
     }
   }
 }
@@ -163,7 +219,9 @@ foreach port [lsort [lmap port [all_outputs] {get_name $port}]] {
   foreach kind {late early} {
     foreach edge {rise fall} {
       foreach clock $clocks {
-        set arcs [dict merge $arcs [worst_arcs $port $kind $edge $clock]]
+        foreach clock_edge {rise fall} {
+          set arcs [dict merge $arcs [worst_arcs $port $kind $edge $clock $clock_edge]]
+        }
       }
     }
   }
@@ -173,11 +231,17 @@ set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_name $port}
 set table [open $::env(LIBERTY_WORK)/${corner}_${side}.txt w]
 puts $table "ports $ports"
 dict for {key value} $arcs {
-  puts $table "arc $key [format %.6f $value]"
+  set role [expr {[dict exists $roles $key] ? [dict get $roles $key] : ""}]
+  puts $table [string trimright "arc $key [format %.6f $value] $role"]
 }
 close $table
-puts "LIBERTY $corner $side: [dict size $arcs] arcs on [llength $ports] ports, $unclocked worst paths without a clock left out"
+puts "LIBERTY $corner $side: [dict size $arcs] arcs on [llength $ports] ports"
 
+# Every worst path must have been read in full
+if {$unclocked || $unread} {
+  puts "FAIL  check-liberty $corner $side: $unclocked worst paths without a clock and $unread paths not read"
+  exit 1
+}
 if {$side eq "flat"} {
   exit 0
 }
@@ -192,11 +256,23 @@ set relative $::env(LIBERTY_TOLERANCE_PCT)
 set absolute $::env(LIBERTY_TOLERANCE_NS)
 
 set flat_file [open $::env(LIBERTY_FLAT)]
-set flat_arcs {}
+set flat_arcs  {}
+set flat_roles {}
+set flat_ports {}
 foreach line [split [read $flat_file] \n] {
   switch -- [lindex $line 0] {
     ports { set flat_ports [lrange $line 1 end] }
-    arc   { dict set flat_arcs [lrange $line 1 5] [lindex $line 6] }
+    arc {
+      dict set flat_arcs [lrange $line 1 5] [lindex $line 6]
+      if {[llength $line] > 7} {
+        dict set flat_roles [lrange $line 1 5] [lindex $line 7]
+      }
+    }
+    "" {}
+    default {
+      puts "FAIL  check-liberty $corner: unread line in $::env(LIBERTY_FLAT): $line"
+      exit 1
+    }
   }
 }
 close $flat_file
@@ -214,7 +290,7 @@ foreach port $ports {
 }
 
 set report [open $::env(LIBERTY_WORK)/${corner}.rpt w]
-puts $report [format "%-18s %-5s %-4s %-5s %-4s %9s %9s %9s %8s" port kind edge clock at model flat error percent]
+puts $report [format "%-18s %-5s %-4s %-9s %-4s %9s %9s %9s %8s  %s" port kind edge from at model flat error percent check]
 set worst {}
 set worst_share -1
 dict for {key value} $flat_arcs {
@@ -228,8 +304,9 @@ dict for {key value} $flat_arcs {
   set percent [expr {100.0 * abs($error) / max(abs($flat), 1e-6)}]
   set allowed [expr {max($absolute, $relative / 100.0 * abs($flat))}]
   set share   [expr {abs($error) / $allowed}]
-  set line [format "%-18s %-5s %-4s %-5s %-4s %9.4f %9.4f %9.4f %7.1f%%" {*}$key $model $flat $error $percent]
-  puts $report $line
+  set role    [expr {[dict exists $flat_roles $key] ? [dict get $flat_roles $key] : ""}]
+  set line [format "%-18s %-5s %-4s %-9s %-4s %9.4f %9.4f %9.4f %7.1f%%  %s" {*}$key $model $flat $error $percent $role]
+  puts $report [string trimright $line]
   if {$share > $worst_share} {
     set worst_share $share
     set worst $line
@@ -245,12 +322,112 @@ dict for {key value} $arcs {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Timing groups of the model
+# ----------------------------------------------------------------------------
+
+# Every timing group that the Liberty file holds must have been compared
+# above, as a setup, hold, clock-to-output or combinational arc. The early
+# half of a delay stands in the group with an sdf_cond.
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_name $source] [get_name $clock]
+  }
+}
+
+set compared {}
+dict for {key value} $flat_arcs {
+  lassign $key port kind edge from at
+  dict set compared [list $port $kind $from $at] 1
+}
+
+set file [open $::env(LIBERTY_MODEL)]
+set lines [split [read $file] \n]
+close $file
+set groups {}
+set pin ""
+set depth 0
+foreach line $lines {
+  if {$depth == 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set depth 1
+      set group [dict create pin $pin related "" type combinational early 0]
+    }
+    continue
+  }
+  incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+  if {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
+    dict set group related $related
+  }
+  if {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
+    dict set group type $type
+  }
+  if {[regexp {^\s*sdf_cond :} $line]} {
+    dict set group early 1
+  }
+  if {$depth == 0} {
+    lappend groups $group
+  }
+}
+
+set left {}
+foreach group $groups {
+  set pin     [dict get $group pin]
+  set related [dict get $group related]
+  set type    [dict get $group type]
+  set side    [expr {[dict get $group early] ? "early" : "late"}]
+  set at      [expr {[string match *_falling $type] || $type eq "falling_edge" ? "fall" : "rise"}]
+  set clock   [expr {[dict exists $clock_of $related] ? [dict get $clock_of $related] : "none"}]
+  switch -glob -- $type {
+    setup_* - recovery_*       { set wanted [list $pin setup $clock $at] }
+    hold_* - removal_*         { set wanted [list $pin hold $clock $at] }
+    rising_edge - falling_edge { set wanted [list $pin $side $clock $at] }
+    combinational*             { set wanted [list $pin $side $related in] }
+    *_clock_tree_path - min_pulse_width - minimum_period {
+      dict incr left $type
+      continue
+    }
+    default {
+      lappend failures "$pin: timing type $type not understood"
+      continue
+    }
+  }
+  if {![dict exists $compared $wanted]} {
+    lappend failures "[join $wanted { }]: timing group of the model ($type from $related) not compared"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+
+set kinds [dict create setup 0 recovery 0 hold 0 removal 0 {clock to output} 0 combinational 0]
+dict for {key value} $flat_arcs {
+  lassign $key port kind edge from at
+  set role [expr {[dict exists $flat_roles $key] ? [dict get $flat_roles $key] : ""}]
+  if {$role ne ""} {
+    dict incr kinds $role
+  } elseif {$kind in {setup hold}} {
+    dict incr kinds $kind
+  } elseif {$at eq "in"} {
+    dict incr kinds combinational
+  } else {
+    dict incr kinds {clock to output}
+  }
+}
+
+puts "LIBERTY $corner arcs: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }] ([llength $groups] timing groups)"
+puts "LIBERTY $corner left out: [join [lmap {type count} $left {format "%s %d" $type $count}] {, }], which no path of the layout gives"
 puts "LIBERTY $corner worst [regsub -all {\s+} [string trim $worst] { }]"
 foreach failure [lrange $failures 0 19] {
   puts "LIBERTY $corner miss $failure"
 }
 if {[llength $failures]} {
-  puts "FAIL  check-liberty $corner: [llength $failures] of [dict size $flat_arcs] arcs or pins off"
+  puts "FAIL  check-liberty $corner: [llength $failures] of [dict size $flat_arcs] arcs, groups or pins off"
   exit 1
 }
 if {![dict size $flat_arcs]} {

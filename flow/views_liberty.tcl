@@ -3,6 +3,10 @@
 # ============================================================================
 
 set_thread_count $::env(THREADS)
+source flow/views_banner.tcl
+source flow/parasitics.tcl
+
+set corner $::env(VIEW_CORNER)
 
 # One corner alone, since with several loaded every model takes the slow
 # corner's clock-to-output.
@@ -13,7 +17,7 @@ read_db   $::env(STAGE_IN)
 read_spef $::env(VIEWS_SPEF)
 
 # ----------------------------------------------------------------------------
-# Functional mode without port drivers
+# Functional clocks without port drivers
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
@@ -23,8 +27,28 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# The mean clock arrival at the registers, which the port budgets count from
+set arrivals {}
+foreach clock {clk pclk} {
+  lappend arrivals [format "%s %.3f ns" $clock [mean_clock_arrival $clock]]
+}
+puts "LATENCY $corner [join $arrivals {, }]"
+
 # ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(TOP) $::env(STAGE_OUT)
+
+set scale 1.0
+set side [lindex [split $corner _] 0]
+if {[dict exists $capacitance_scales $side]} {
+  set scale [dict get $capacitance_scales $side]
+}
+set libraries [join [lmap library $::env(VIEWS_LIBS) {file tail $library}] { and }]
+
+replace_header $::env(STAGE_OUT) {^library \(} [view_banner $::env(STAGE_OUT) \
+  "Timing model of the read channel macro" flow/views_liberty.tcl [list \
+  "Corner $corner, timed alone from $libraries of the platform, with routed wires at $scale times nominal capacitance and the technology LEF's via resistances." \
+  "Clock latency: the chip balances its clock tree against the mean clock arrival at the block's registers, from which the port budgets of the integration SDC count. At this corner it is [join $arrivals { and }] after an ideal edge at the clock pin. The clock tree path arcs give the earliest and latest register." \
+  "Constraints: the functional clocks with scan_en and test_mode left free, so that the model holds the scan arcs and the two feed-throughs as well. The port drivers are left out, because the chip times its own."] liberty]

@@ -26,6 +26,41 @@ def   = "build/flow/7_eco.def"
 gds   = "build/flow/7_eco.gds"
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# make views builds them from the final database, and make views-commit copies
+# the text views and the manifest of the large ones into views/.
+[[rebuilt]]
+committed = "views/itabirite_rdc.lef"
+built     = "build/views/itabirite_rdc.lef"
+
+[[rebuilt]]
+committed = "views/itabirite_rdc_slow_1p08V_125C.lib"
+built     = "build/views/itabirite_rdc_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/itabirite_rdc_typ_1p20V_25C.lib"
+built     = "build/views/itabirite_rdc_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/itabirite_rdc_fast_1p32V_m40C.lib"
+built     = "build/views/itabirite_rdc_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/itabirite_rdc.sdc"
+built     = "build/views/itabirite_rdc.sdc"
+
+[[rebuilt]]
+committed = "views/itabirite_rdc_pins.csv"
+built     = "build/views/itabirite_rdc_pins.csv"
+
+# GDS, netlist and SPEF by size and SHA-256
+[[rebuilt]]
+committed = "views/itabirite_rdc_manifest.csv"
+built     = "build/views/itabirite_rdc_manifest.csv"
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

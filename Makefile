@@ -275,3 +275,4 @@ include views.mk
 include reports.mk
 include ci.mk
 include stack.mk
+include signoff.mk

@@ -22,8 +22,8 @@ STACK_TIMEOUT_S ?= 900
 # ----------------------------------------------------------------------------
 
 STACK_NETLIST    ?= $(BUILD)/7_eco.v
-STACK_SPEF_slow  ?= $(BUILD)/7_eco_slow.spef
-STACK_SPEF_fast  ?= $(BUILD)/7_eco_fast.spef
+STACK_SPEF_slow  ?= $(BUILD)/7_eco_timing_func_slow_slow.spef
+STACK_SPEF_fast  ?= $(BUILD)/7_eco_timing_func_fast_fast.spef
 STACK_CHAINS     ?= $(SCAN_CHAINS)
 
 STACK_VIEWS      ?= build/views
@@ -42,13 +42,11 @@ STACK_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 STACK_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                    $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-# The kit's libraries, which the views are written from. The flat pair is
-# timed with them too, to tell the model's error from the libraries'.
-STACK_KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-STACK_VIEW_LIBS_slow := $(STACK_KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(STACK_KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-STACK_VIEW_LIBS_fast := $(STACK_KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(STACK_KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+# The libraries that the views are written from, the same platform copies.
+# The flat pair is timed with them too, to tell the model's error from the
+# libraries'.
+STACK_VIEW_LIBS_slow := $(STACK_LIBS_slow)
+STACK_VIEW_LIBS_fast := $(STACK_LIBS_fast)
 
 STACK_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef

@@ -65,7 +65,8 @@ module itabirite_rdc #(
     .rst_n_out (pclk_rst_n)
   );
 
-  // Each side watches the other domain's reset
+  // Each side watches the other domain's reset. The flags fall with the far
+  // pin, so the handshake passes each through a synchronizer before use.
   reset_sync u_clk_reset_seen (
     .clk       (pclk),
     .rst_n_in  (rst_n),
@@ -129,6 +130,7 @@ module itabirite_rdc #(
   logic        stat_clk_run;
   logic        stat_clk_rst;
   logic        stat_pending;
+  logic        stat_valid;
 
   // --------------------------------------------------------------------------
   // Servo sync bus
@@ -432,7 +434,8 @@ module itabirite_rdc #(
     .xfer_rdata   (xfer_rdata),
     .stat_clk_run (stat_clk_run),
     .stat_clk_rst (stat_clk_rst),
-    .stat_pending (stat_pending)
+    .stat_pending (stat_pending),
+    .stat_valid   (stat_valid)
   );
 
   rdc_cfg_cdc #(
@@ -452,6 +455,7 @@ module itabirite_rdc #(
     .stat_clk_run      (stat_clk_run),
     .stat_clk_rst      (stat_clk_rst),
     .stat_pending      (stat_pending),
+    .stat_valid        (stat_valid),
     .clk               (clk),
     .clk_rst_n         (clk_rst_n),
     .pclk_rst_in_clk_n (pclk_rst_in_clk_n),

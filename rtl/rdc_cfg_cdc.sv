@@ -23,6 +23,7 @@ module rdc_cfg_cdc #(
   output logic        stat_clk_run,
   output logic        stat_clk_rst,
   output logic        stat_pending,
+  output logic        stat_valid,
 
   // clk side
   input  logic        clk,
@@ -98,6 +99,36 @@ module rdc_cfg_cdc #(
   );
 
   // --------------------------------------------------------------------------
+  // clk reset flag synchronizer
+  // --------------------------------------------------------------------------
+
+  // The flag falls with rst_n at no particular pclk edge, so every pclk use
+  // takes this copy. After presetn the copy shows clk in reset until it holds
+  // its first sample, two edges later, and stat_valid holds every access off
+  // until then.
+  logic       clk_rst_seen_n;
+  logic [1:0] settle;
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_clk_reset_seen_sync (
+    .clk   (pclk),
+    .rst_n (pclk_rst_n),
+    .d     (clk_rst_in_pclk_n),
+    .q     (clk_rst_seen_n)
+  );
+
+  always_ff @(posedge pclk or negedge pclk_rst_n) begin
+    if (!pclk_rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[0], 1'b1};
+    end
+  end
+
+  assign stat_valid = settle[1];
+
+  // --------------------------------------------------------------------------
   // Access control
   // --------------------------------------------------------------------------
 
@@ -115,7 +146,7 @@ module rdc_cfg_cdc #(
   logic       capture;
   logic       timed_out;
 
-  assign stat_clk_rst  = ~clk_rst_in_pclk_n;
+  assign stat_clk_rst  = ~clk_rst_seen_n;
   assign stat_pending  = pending;
 
   assign refused       = xfer_start & (stat_clk_rst | pending);
@@ -329,6 +360,24 @@ module rdc_cfg_cdc #(
   );
 
   // --------------------------------------------------------------------------
+  // presetn flag synchronizer
+  // --------------------------------------------------------------------------
+
+  // The flag falls with presetn at no particular clk edge, so every clk use
+  // takes this copy. After rst_n it shows pclk in reset until it holds its
+  // first sample, at the same edge as the request synchronizer.
+  logic pclk_rst_seen_n;
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_pclk_reset_seen_sync (
+    .clk   (clk),
+    .rst_n (clk_rst_n),
+    .d     (pclk_rst_in_clk_n),
+    .q     (pclk_rst_seen_n)
+  );
+
+  // --------------------------------------------------------------------------
   // Handshake state
   // --------------------------------------------------------------------------
 
@@ -353,7 +402,7 @@ module rdc_cfg_cdc #(
   // The minimum presetn length makes the synchronized request current by the
   // time the flag is seen released, so a request dropped by that reset is
   // never taken afterwards.
-  assign accept       = (state == STATE_IDLE) & request_sync & pclk_rst_in_clk_n;
+  assign accept       = (state == STATE_IDLE) & request_sync & pclk_rst_seen_n;
 
   // A coefficient read holds coef_index for 4 cycles before it samples
   assign op_long      = ~op_write & (op_address[11:9] == 3'b001);
@@ -400,7 +449,7 @@ module rdc_cfg_cdc #(
       armed <= 1'b0;
     end else if (accept) begin
       armed <= 1'b0;
-    end else if (!request_sync || !pclk_rst_in_clk_n) begin
+    end else if (!request_sync || !pclk_rst_seen_n) begin
       armed <= 1'b1;
     end
   end
@@ -412,7 +461,7 @@ module rdc_cfg_cdc #(
       abandoned <= 1'b0;
     end else if (accept) begin
       abandoned <= 1'b0;
-    end else if (!pclk_rst_in_clk_n) begin
+    end else if (!pclk_rst_seen_n) begin
       abandoned <= 1'b1;
     end
   end
@@ -420,7 +469,7 @@ module rdc_cfg_cdc #(
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       acknowledge <= 1'b0;
-    end else if (!pclk_rst_in_clk_n || release_done) begin
+    end else if (!pclk_rst_seen_n || release_done) begin
       acknowledge <= 1'b0;
     end else if (execute_done) begin
       acknowledge <= ~abandoned;
@@ -516,13 +565,11 @@ module rdc_cfg_cdc #(
     .gated_clk (read_data_clk)
   );
 
-  // Loaded with the acknowledge and held until the next request is taken
-  always_ff @(posedge read_data_clk or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
-      read_data <= '0;
-    end else begin
-      read_data <= op_write ? '0 : read_value;
-    end
+  // Loaded with the acknowledge and held until the next request is taken.
+  // Never reset, because the pclk side sees a rst_n two edges late and may
+  // still take an acknowledge that was raised before it.
+  always_ff @(posedge read_data_clk) begin
+    read_data <= op_write ? '0 : read_value;
   end
 
   // --------------------------------------------------------------------------

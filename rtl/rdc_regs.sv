@@ -26,7 +26,8 @@ module rdc_regs (
   input  logic [31:0] xfer_rdata,
   input  logic        stat_clk_run,
   input  logic        stat_clk_rst,
-  input  logic        stat_pending
+  input  logic        stat_pending,
+  input  logic        stat_valid
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5244_4301;
@@ -67,9 +68,9 @@ module rdc_regs (
   logic       timeout_read_q;
   logic [2:0] status_q;
 
-  // An access begins in its setup cycle, or in its access cycle when the
-  // setup cycle fell in the last cycles of this block's own reset.
-  assign begin_access = psel & ~ready_q & ~busy;
+  // An access begins in its setup cycle, or later when the setup cycle fell
+  // in this block's own reset or before the status inputs were valid again.
+  assign begin_access = psel & ~ready_q & ~busy & stat_valid;
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin

@@ -12,7 +12,8 @@ Itabirite-RDC Design Review
 
 The plan was reviewed before design work in three independent passes, which
 looked at ordinary operation, at limits, errors and mode changes, and at
-budgets. A second reading of the plan added six cases (S1 to S6). The table
+budgets. A second reading of the plan added six cases (S1 to S6), and a
+review of the design as built added the cases numbered from L1. The table
 gives each failing case, its severity, the fix now in the specification and
 the test or run that covers it. Bench runs are named by their ``+test``
 plusarg, model tests by their pytest name.
@@ -56,6 +57,11 @@ plusarg, model tests by their pytest name.
                                                                               after the clk side is idle (5.3)
    S6    A timed-out request has no defined fate                    major     Request stays pending, PENDING status,          bench ``clk_stop``
                                                                               immediate pslverr until it ends (5.2)
+   L1    A reset-seen flag falls with the far reset pin and feeds   major     Each flag passes a two-flop synchronizer of     ``check-rdc``, bench
+         logic directly. presetn falling 50 ps before the clk edge            the observing clock, reset to the in-reset      ``cdc_reset_sweep``, ``clk_stop``
+         at which request_sync has just risen splits the state                value, and only the copy is used. Accesses
+         register from the op gate, so the block repeats the last             wait until the pclk copy is current, read
+         request with its words (a DELAY_A write refills beam a)              data is never reset (5.2, 5.3)
    ====  =========================================================  ========  ==============================================  =======================================
 
 2 Open cases
@@ -73,3 +79,14 @@ S3 is built: every chain ends in a lock-up latch, and the scan shift check
 passes through all 18 chains of the final netlist. A simulation of two
 abutted instances with 0.6 ns of skew between their shift clocks has not
 been run.
+
+L1 leaves one case in which a request is carried out twice. While ``clk`` is
+stopped its copy of the ``presetn`` flag cannot change, so a request that the
+``clk`` side saw just before ``clk`` stopped is still accepted at the first
+edge after ``clk`` restarts, even after a ``presetn``. If a later request has
+replaced the held words meanwhile, the ``clk`` side carries that request out
+twice, 4 cycles apart, and acknowledges it once. This was seen in a separate
+simulation with a write of ``GAIN_B``. A write carried out twice leaves the
+state that one write at the second time would leave. Closing the case
+needs a return path that tells the ``pclk`` side when the ``clk`` side has
+seen the reset, which the handshake does not have.

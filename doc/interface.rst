@@ -134,8 +134,11 @@ resource.
                                                     stays pending and takes effect if ``clk`` starts again.
    ``presetn`` during a sample-domain access        The access is abandoned. If the ``clk`` side has accepted
                                                     it, it completes there with the held data.
-   ``rst_n`` during a sample-domain access          The access ends with ``pslverr``. The write may or may not
-                                                    have taken effect before the reset, and the reset then
-                                                    returns the setting to its default.
+   ``rst_n`` during a sample-domain access          The access ends with ``pslverr``, unless its acknowledge
+                                                    was already on its way (specification, section 5.2). It
+                                                    then completes, and a read returns the value from before
+                                                    the reset. The write may or may not have taken effect
+                                                    before the reset, and the reset then returns the setting
+                                                    to its default.
    ``fe_valid`` during ``rst_n``                    Ignored.
    ===============================================  =========================================================

@@ -429,8 +429,18 @@ if ``clk`` starts again, and software must treat it as unknown. While it is
 pending, every further sample-domain access ends with ``pslverr`` at once, so
 no later access is ever completed by an older one's acknowledge.
 ``STATUS.PENDING`` clears when that acknowledge arrives and has been returned
-to idle. A ``clk`` reset ends a pending or waiting request at once, with
-``pslverr`` for an access that is still waiting.
+to idle.
+
+``STATUS.CLK_RST`` is the ``pclk`` side's synchronized copy of the ``clk``
+reset (section 5.3), and every decision of the ``pclk`` side that depends on
+that reset takes the copy. It is set at the second ``pclk`` edge after
+``rst_n`` falls and clears at the fourth ``pclk`` edge after ``rst_n`` rises.
+A ``clk`` reset therefore drops a pending or waiting request and clears
+``STATUS.PENDING`` at the third ``pclk`` edge after ``rst_n`` falls, and an
+access that is still waiting ends with ``pslverr`` in the cycle that
+follows. An access whose acknowledge reached the first stage of its
+synchronizer before the reset did still completes without ``pslverr``, and a
+read then returns the value from before the reset.
 
 ``STATUS.CLK_RUN`` is 1 while ``clk`` runs. The sample domain toggles a flag
 every 8 ``clk`` cycles, and ``CLK_RUN`` falls when no toggle has been seen for
@@ -448,6 +458,41 @@ acknowledge synchronizer starts at 1, so the ``pclk`` side waits until the
 acknowledge low, while its synchronized copy of ``presetn`` shows the ``pclk``
 domain in reset. A request that the ``clk`` side has already accepted is
 completed with the held data, never with reset values.
+
+Each side watches the other domain's reset through a ``reset_sync`` of its own
+clock, which asserts with the far pin and so at no particular edge, followed
+by a two-flop synchronizer of the same clock. Only the synchronizer's copy is
+used, so it changes at the observing clock's edges alone. The copy is reset
+by the observing domain's own reset to the value that shows the far domain in
+reset. The table below gives its latency in edges of the observing clock.
+
+.. table:: Reset flag copies
+
+   ==============================  ===========================  ============================  ==============================
+   Copy                            Shows the far reset from     Until                         Current after the own reset
+   ==============================  ===========================  ============================  ==============================
+   ``presetn`` seen by ``clk``     2nd ``clk`` edge after       4th ``clk`` edge after        2 ``clk`` edges after the
+                                   ``presetn`` falls            ``presetn`` rises             ``clk`` side leaves reset
+   ``rst_n`` seen by ``pclk``      2nd ``pclk`` edge after      4th ``pclk`` edge after       2 ``pclk`` edges after the
+   (``STATUS.CLK_RST``)            ``rst_n`` falls              ``rst_n`` rises               ``pclk`` side leaves reset
+   ==============================  ===========================  ============================  ==============================
+
+The ``clk`` side's copy becomes current at the same edge as its request
+synchronizer, so the ``clk`` side's own reset adds no wait. The
+``pclk`` side begins no access, local or not, before its copy is current, so
+an access that is set up while ``presetn`` is asserted or in the four
+``pclk`` cycles after it rises begins at the fifth rising ``pclk`` edge after
+``presetn`` rises. It is neither refused nor shown a ``CLK_RST`` that only
+reflects the reset value. Until its copy shows a ``presetn`` the ``clk`` side
+can still accept a request raised before it, which then completes there with
+the held data as above.
+
+While ``clk`` is stopped its copy cannot change. If ``clk`` stops in the one
+cycle after the ``clk`` side has seen a request and before it accepts it,
+and ``presetn`` follows, that request is accepted at the first ``clk`` edge
+after ``clk`` starts again, with the held words present at that edge. When
+a later request has replaced those words meanwhile, that request is carried
+out twice, 4 ``clk`` cycles apart, and acknowledged once.
 
 6 Floorplan
 ===========

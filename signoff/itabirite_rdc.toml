@@ -92,6 +92,9 @@ reason = "APB addresses are word-aligned and no register is wider than 16 bits"
 # Crossings
 # ------------------------------------------------------------------------------
 
+# The raw pins reach the reset-seen chains too. Each chain's output then passes
+# sync_2ff of its own clock before any use, which is no clock crossing, so no
+# entry names those synchronizers.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]

@@ -24,6 +24,7 @@ CHECK_THREADS ?= 4
 
 # Every run is bounded, so a hung tool fails its check
 XPROP_TIMEOUT_S  ?= 600
+RDC_TIMEOUT_S    ?= 600
 SCAN_TIMEOUT_S   ?= 900
 CLOCKS_TIMEOUT_S ?= 900
 EQUIV_BUDGET_S   ?= 1800
@@ -34,12 +35,12 @@ check-clocks check-scan check-equiv: THREADS = $(CHECK_THREADS)
 
 LAST_NETLIST = LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flow_netlist.sh $(BUILD) $(CHECKS)/netlist
 
-.PHONY: checks check-xprop check-clocks check-scan check-equiv
+.PHONY: checks check-xprop check-rdc check-rdc-fault check-clocks check-scan check-equiv
 
 # Every check runs even when an earlier one fails
 checks:
 	@status=0; \
-	for check in check-xprop check-clocks check-scan check-equiv; do \
+	for check in check-xprop check-rdc check-rdc-fault check-clocks check-scan check-equiv; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; exit $$status
 
@@ -56,6 +57,38 @@ check-xprop:
 	  grep -m 10 -E '^ERROR|error' $(CHECKS)/xprop/xprop.log; \
 	  echo "FAIL  check-xprop, see $(CHECKS)/xprop/xprop.log"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Reset-domain crossings of the RTL
+# ----------------------------------------------------------------------------
+
+RDC_RTL  ?= $(RTL)
+RDC_LIBS := $(CELL_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+# Functional mode, so the reset synchronizers' test bypass is folded away
+RDC_TIES := test_mode=1'b0
+
+# Arguments: top, files, parameters, folder
+RDC_RUN = env RDC_TOP=$(1) RDC_FILES="$(2)" RDC_PARAMETERS="$(3)" RDC_TIES="$(RDC_TIES)" \
+              RDC_LIBS="$(RDC_LIBS)" RDC_JSON=$(4)/netlist.json \
+              timeout $(RDC_TIMEOUT_S) yosys -q -l $(4)/elaborate.log -c scripts/check_reset_crossings.tcl \
+              > /dev/null 2>&1 \
+          || { echo "FAIL  $@: no netlist, see $(4)/elaborate.log"; exit 1; }; \
+          python3 scripts/check_reset_crossings.py --netlist $(4)/netlist.json --top $(1) \
+            --ties "$(RDC_TIES)" --report $(4)/report.txt
+
+check-rdc:
+	@rm -rf $(CHECKS)/rdc; mkdir -p $(CHECKS)/rdc
+	@$(call RDC_RUN,$(TOP),$(RDC_RTL),N_TAPS=$(N_TAPS),$(CHECKS)/rdc)
+
+# The planted design holds three crossings and two legal paths beside them
+RDC_FAULT_TOP      := reset_crossing_fault
+RDC_FAULT_FILES    := rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_gate.sv tests/cases/reset_crossing_fault.sv
+RDC_FAULT_EXPECTED := u_b_reset_seen.stage2:a_busy u_b_reset_seen.stage2:a_word b_count:b_word
+
+check-rdc-fault:
+	@rm -rf $(CHECKS)/rdc_fault; mkdir -p $(CHECKS)/rdc_fault
+	@$(call RDC_RUN,$(RDC_FAULT_TOP),$(RDC_FAULT_FILES),,$(CHECKS)/rdc_fault) --expect $(RDC_FAULT_EXPECTED)
 
 # ----------------------------------------------------------------------------
 # Sample clock insertion delay, skew and clock tree slew

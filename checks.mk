@@ -74,7 +74,7 @@ RDC_RUN = env RDC_TOP=$(1) RDC_FILES="$(2)" RDC_PARAMETERS="$(3)" RDC_TIES="$(RD
               timeout $(RDC_TIMEOUT_S) yosys -q -l $(4)/elaborate.log -c scripts/check_reset_crossings.tcl \
               > /dev/null 2>&1 \
           || { echo "FAIL  $@: no netlist, see $(4)/elaborate.log"; exit 1; }; \
-          python3 scripts/check_reset_crossings.py --netlist $(4)/netlist.json --top $(1) \
+          timeout $(RDC_TIMEOUT_S) python3 scripts/check_reset_crossings.py --netlist $(4)/netlist.json --top $(1) \
             --ties "$(RDC_TIES)" --report $(4)/report.txt
 
 check-rdc:

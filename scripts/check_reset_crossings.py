@@ -323,6 +323,7 @@ class Crossings:
         for element, info in self.netlist.elements.items():
             if not self.resets[element]:
                 readers[element] = self.readers(info["outputs"])
+        self.reader_sets = readers
         effective = {element: (everything if element in readers else self.resets[element])
                      for element in self.netlist.elements}
         while True:
@@ -536,6 +537,26 @@ def write_report(path, top, ties, netlist, analysis, crossings, synchronizers):
         for row in [header] + rows:
             lines.append("  " + "  ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip())
     lines.append("")
+
+    # Readers that make a register without reset a target
+    lacking = defaultdict(set)
+    for crossing in crossings:
+        if crossing["own_reset"]:
+            continue
+        for reader in analysis.reader_sets[crossing["element"]]:
+            if reader[0] == "port":
+                name, ports = f"port {reader[1]}", frozenset()
+            else:
+                name, ports = register_name(netlist.elements[reader]["label"]), analysis.effective[reader]
+            if crossing["source_ports"] - ports:
+                lacking[register_name(crossing["target"])].add((name, ports_text(ports)))
+    if lacking:
+        lines.append("Readers of the targets without reset that lack the source's reset")
+        for target in sorted(lacking):
+            lines.append(f"  {target}")
+            for name, ports in sorted(lacking[target]):
+                lines.append(f"    {name:<44} {ports}")
+        lines.append("")
 
     with open(path, "w") as handle:
         handle.write("\n".join(lines))

@@ -334,9 +334,127 @@ build, with the result shown. Numbers are those of sign-off's draw.
    ===  ============================================  ===============================  ===================================================
 
 Mutant 0, ``u_cfg_cdc.op_data`` never reset, still survives and is listed in
-section 8.
+section 9.
 
-8 Not covered
+8 Reset-domain crossings
+========================
+
+``rst_n`` and ``presetn`` are asserted asynchronously, so a register that one
+of them resets can change at any moment against the clock of a register
+outside that reset. Sign-off's crossing check does not judge these paths,
+and ``make check-rdc`` does. Yosys elaborates the flat RTL with ``N_TAPS`` =
+21 and ``test_mode`` tied to 0, which is functional mode and removes the
+test bypass of the reset synchronizers. The logic is mapped to gates with
+every register kept by name, and the clock gate and SRAM cells are black
+boxes read from the kit's Liberty. Assertions are not read.
+
+For every register the check finds its clock and its reset set, which holds
+the reset ports whose assertion reaches its asynchronous pins through logic
+or through other registers' asynchronous pins. The output of a reset
+synchronizer therefore asserts with its input port. A register without
+reset, and an SRAM, takes the resets that all of its readers share, because
+a value upset by such a reset is then read only by logic held in the same
+reset, and is no worse than its value after power-up. An output port counts
+as a reader without reset.
+
+A crossing is a path through logic alone from a register or port that reset
+R asserts to the data or enable input of a register whose set lacks R, or
+to the enable of a clock gate that clocks such a register. The first stage
+of a synchronizer is exempt when its data input comes straight from the
+source and its output goes only to the data input of one register on the
+same clock. The report in ``build/checks/rdc`` lists every crossing with its
+source, target, clock, reset sets and the pin or clock gate that it enters,
+and names the readers that give a target without reset its set. The check
+fails on any crossing, and also on an unknown cell, a combinational loop, an
+elaboration error or a run over 600 seconds. It is structural, so a
+crossing that the handshake makes harmless is still reported, and it does
+not judge paths to output ports.
+
+8.1 Planted crossings
+---------------------
+
+``make check-rdc-fault`` runs the same check on
+``tests/cases/reset_crossing_fault.sv``. That design holds three planted
+crossings (a reset flag of the other domain used as data and as a clock
+gate enable, and a register without reset read by the other domain) beside
+a two-flop synchronizer and a register without reset read in its own
+domain. The target passes only when exactly the three planted register pairs
+are reported, which it does. Each of the faults below, planted in a copy of
+the script, made it fail.
+
+.. table:: Faults planted in the check
+
+   ===================================================  ===================================================
+   Fault                                                Result of ``check-rdc-fault``
+   ===================================================  ===================================================
+   Clock gate enables not examined                      crossing ``u_b_reset_seen.stage2`` to ``a_word``
+                                                        missing
+   No synchronizer exemption                            extra crossing ``b_count`` to
+                                                        ``u_toggle_sync.stage1``
+   Registers without reset take no set from readers     extra crossing ``a_busy`` to ``a_data``
+   ===================================================  ===================================================
+
+8.2 Results
+-----------
+
+The check was run on the RTL of two commits, with the results below.
+
+.. table:: Reset-domain crossing check
+
+   ======================================  ======  ==============  ===============================================
+   RTL                                     Result  Register pairs  Crossings
+   ======================================  ======  ==============  ===============================================
+   aff4108, signed off                     FAIL    48              23 from the reset-seen flags (review finding
+                                                                   L1), 24 from ``presetn`` into ``request`` and
+                                                                   the held words, 1 from ``read_data`` into
+                                                                   ``read_copy``
+   86214ad, reset-seen flags synchronized  FAIL    60              28 from ``presetn`` into ``request`` and the
+                                                                   held words, 32 from ``rst_n`` into
+                                                                   ``read_data``
+   ======================================  ======  ==============  ===============================================
+
+At aff4108 the flags reach the handshake state, ``armed``, ``abandoned``,
+``acknowledge`` and the request-word clock gate on the ``clk`` side, and
+``ready_q``, ``error_q``, ``busy``, ``start_q``, ``xfer_done``,
+``xfer_error`` and the staged and read-copy clock gates on the ``pclk``
+side. These lines are from its report:
+
+.. code-block:: text
+
+   source                          resets   target                    clock  target resets    through                                    bits
+   u_pclk_reset_seen.stage2        presetn  u_cfg_cdc.state           clk    rst_n            D                                          2
+   u_pclk_reset_seen.stage2        presetn  u_cfg_cdc.op_data         clk    rst_n            clock gate u_cfg_cdc.u_op_gate.u_cell      16
+   u_clk_reset_seen.stage2         rst_n    u_regs.ready_q            pclk   presetn          D                                          1
+   u_clk_reset_seen.stage2         rst_n    u_cfg_cdc.xfer_done       pclk   presetn          D                                          1
+   u_cfg_cdc.read_data             rst_n    u_cfg_cdc.read_copy       pclk   presetn          D                                          17
+
+At 86214ad every flag passes a synchronizer first (four first stages are
+exempt, against two at aff4108), and no crossing from the flags is left.
+Two groups remain, and both are open:
+
+* ``presetn`` reaches the data input of ``request``, which is cleared
+  synchronously, and the data and clock gate enable of the held words,
+  which have no reset and are read by ``op_*`` in the ``clk`` domain. A
+  ``presetn`` that falls just before the ``pclk`` edge at which a request
+  starts can raise ``request`` for one cycle with held words written by a
+  clock gate whose enable is falling. The ``clk`` side refuses it only
+  while its copy of the flag falls no later than the request synchronizer
+  rises, and a first stage that resolves late makes the flag one edge late.
+* ``rst_n`` reaches the data input and the clock gate enable of
+  ``read_data``, which has no reset and is read by ``read_copy`` in the
+  ``pclk`` domain. A ``rst_n`` that falls at the edge that loads
+  ``read_data`` and raises ``acknowledge`` can leave the word upset while a
+  short pulse of ``acknowledge`` still reaches the ``pclk`` side.
+
+.. code-block:: text
+
+   source                             resets   target                  clock  target resets      through                                       bits
+   u_pclk_reset.stage2                presetn  u_cfg_cdc.request       pclk   none (readers)     D                                             1
+   u_regs.start_q                     presetn  u_cfg_cdc.held_data     pclk   rst_n (readers)    clock gate u_cfg_cdc.u_held_gate.u_cell       16
+   u_cfg_cdc.u_settings.gain_a        rst_n    u_cfg_cdc.read_data     clk    presetn (readers)  D                                             10
+   u_cfg_cdc.state                    rst_n    u_cfg_cdc.read_data     clk    presetn (readers)  clock gate u_cfg_cdc.u_read_data_gate.u_cell  17
+
+9 Not covered
 =============
 
 The bench cannot see inside the design, so these rest on other checks:

@@ -125,11 +125,11 @@ RDC_RUN = env RDC_TOP=$(1) RDC_FILES="$(2)" RDC_PARAMETERS="$(3)" RDC_TIES="$(RD
 
 check-rdc:
 	@rm -rf $(CHECKS)/rdc; mkdir -p $(CHECKS)/rdc
-	@$(call RDC_RUN,$(TOP),$(RDC_RTL),N_TAPS=$(N_TAPS),$(CHECKS)/rdc)
+	@$(call RDC_RUN,$(TOP),$(RDC_RTL),N_TAPS=$(N_TAPS),$(CHECKS)/rdc) --accepted tests/rdc/accepted_crossings.txt
 
 # The planted design holds three crossings and two legal paths beside them
 RDC_FAULT_TOP      := reset_crossing_fault
-RDC_FAULT_FILES    := rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_gate.sv tests/cases/reset_crossing_fault.sv
+RDC_FAULT_FILES    := rtl/reset_sync.sv rtl/sync_2ff.sv rtl/clock_gate.sv tests/rdc/reset_crossing_fault.sv
 RDC_FAULT_EXPECTED := u_b_reset_seen.stage2:a_busy u_b_reset_seen.stage2:a_word b_count:b_word
 
 check-rdc-fault:

@@ -32,7 +32,7 @@ ci-model:
 ci-vectors:
 	rm -rf $(CI)/cases
 	python3 tests/gen_cases.py --out $(CI)/cases > $(CI)/gen_cases.log
-	diff -r -q tests/cases $(CI)/cases -x README.rst -x reset_crossing_fault.sv
+	diff -r -q tests/cases $(CI)/cases -x README.rst
 
 # ----------------------------------------------------------------------------
 # Function

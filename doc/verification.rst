@@ -384,7 +384,7 @@ not judge paths to output ports.
 ---------------------
 
 ``make check-rdc-fault`` runs the same check on
-``tests/cases/reset_crossing_fault.sv``. That design holds three planted
+``tests/rdc/reset_crossing_fault.sv``. That design holds three planted
 crossings (a reset flag of the other domain used as data and as a clock
 gate enable, and a register without reset read by the other domain) beside
 a two-flop synchronizer and a register without reset read in its own

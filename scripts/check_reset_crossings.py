@@ -563,6 +563,34 @@ def write_report(path, top, ties, netlist, analysis, crossings, synchronizers):
     return len(pairs)
 
 
+# Each line names a target register and the reason why its crossings stand
+def read_accepted(path):
+    accepted = {}
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 1)
+        if len(fields) < 2:
+            raise CheckError(f"{path}:{number}: no reason for {fields[0]}")
+        accepted[fields[0]] = fields[1]
+    if not accepted:
+        raise CheckError(f"{path}: no entry")
+    return accepted
+
+
+def write_accepted(path, accepted, taken, unused):
+    if not accepted:
+        return
+    lines = ["", "Accepted targets"]
+    for target, reason in sorted(accepted.items()):
+        sources = sorted({register_name(c["source"]) for c in taken if register_name(c["target"]) == target})
+        lines.append(f"  {target}: {reason}")
+        lines.append(f"    {len(sources)} sources: {' '.join(sources) if sources else 'none, unused'}")
+    with open(path, "a") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -571,6 +599,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--expect", nargs="*", metavar="SOURCE:TARGET",
                         help="pass only when exactly these register pairs cross")
+    parser.add_argument("--accepted", help="file of target registers whose crossings a written reason accepts")
     arguments = parser.parse_args()
 
     try:
@@ -581,8 +610,13 @@ def main():
         if not analysis.ports:
             raise CheckError("no asynchronous reset in the netlist")
         crossings, synchronizers = analysis.find()
+        accepted = read_accepted(arguments.accepted) if arguments.accepted else {}
+        taken = [c for c in crossings if register_name(c["target"]) in accepted]
+        crossings = [c for c in crossings if register_name(c["target"]) not in accepted]
+        unused = sorted(set(accepted) - {register_name(c["target"]) for c in taken})
         pairs = write_report(arguments.report, arguments.top, arguments.ties, netlist, analysis,
                              crossings, synchronizers)
+        write_accepted(arguments.report, accepted, taken, unused)
     except (CheckError, OSError, KeyError, ValueError, RecursionError) as error:
         print(f"FAIL  check-rdc: {type(error).__name__}: {error}")
         return 2
@@ -605,8 +639,13 @@ def main():
         print(f"PASS  check-rdc-fault: {len(found)} planted crossings reported and no other, {summary}")
         return 0
 
+    if accepted:
+        summary += f", {len({(register_name(c['source']), register_name(c['target'])) for c in taken})} pairs accepted"
+    if unused:
+        print(f"FAIL  check-rdc: accepted targets without a crossing: {' '.join(unused)}")
     if pairs:
         print(f"FAIL  check-rdc: {summary}, see {arguments.report}")
+    if unused or pairs:
         return 1
     print(f"PASS  check-rdc: {summary}")
     return 0

@@ -460,14 +460,15 @@ module itabirite_rdc_tb;
     end
   endtask
 
-  // presetn leaves through a two-stage synchronizer, so the pclk side is still in reset at the
-  // first two rising edges after presetn rises. An access set up in that cycle is taken at the
-  // third edge and ends in its third access cycle at the earliest.
-  localparam int FIRST_ACCESS_WAITS = 3;
+  // presetn leaves through a two-stage synchronizer, and the status inputs are held invalid for two
+  // more edges until the pclk copy of the clk reset flag is current (specification 5.3). An access
+  // set up as presetn rises is taken at the fifth edge and ends in its fifth access cycle at the
+  // earliest.
+  localparam int FIRST_ACCESS_WAITS = 5;
 
   task automatic check_first_access(input apb_result_t result, input string when);
     if (result.done && result.waits < FIRST_ACCESS_WAITS) begin
-      fail($sformatf("access set up as presetn rose ended after %0d access cycles %s, the pclk side leaves reset at the second edge",
+      fail($sformatf("access set up as presetn rose ended after %0d access cycles %s, the pclk side begins no access before the fifth edge",
                      result.waits, when));
     end
   endtask
@@ -1573,6 +1574,27 @@ module itabirite_rdc_tb;
     end
 
     $display("rst_n during a write: pslverr at %0d of 36 points", refused);
+
+    // rst_n in the pclk cycle before a write's setup edge: the pclk side sees it between
+    // the register block's decision and the handshake's, and the write ends with pslverr
+    for (int k = 0; k < 8; k++) begin
+      step_name = $sformatf("rst_n before write setup %0d", k);
+      apb_write(GAIN_A_ADDR, 32'h0AA);
+      @(negedge pclk);
+      fork
+        apb(1'b1, GAIN_A_ADDR, 32'h300 + k, 0, result);
+        begin
+          #(1.3 + 1.1 * k);
+          rst_n = 1'b0;
+          #(reset_ns);
+          rst_n = 1'b1;
+        end
+      join
+      check(result.done && result.error, $sformatf("write set up as rst_n reached the pclk side: done %0d, pslverr %0d",
+                                                   result.done, result.error));
+      wait_pclk(12);
+      apb_expect(GAIN_A_ADDR, 32'h100, "GAIN_A after rst_n before a write");
+    end
 
     // Both resets in each cycle of a write
     for (int k = 0; k < 36; k++) begin

@@ -64,6 +64,13 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
          at which request_sync has just risen splits the state                value, and only the copy is used. Accesses
          register from the op gate, so the block repeats the last             wait until the pclk copy is current, read
          request with its words (a DELAY_A write refills beam a)              data is never reset (5.2, 5.3)
+   L2    scan_in was timed from the rising edge, which left 30 ns   minor     scan_in counts from the falling edge that       sign-off slack in both modes,
+         inside where abutment gives about 10 ns                              launches it in the neighbour (constraints)      ``stack``
+   L3    A presetn within the reset's path delay before the pclk    minor     None. The request stays cleared only at an      ``check-rdc`` lists it as accepted,
+         edge that raises a request can raise it with held words              edge (R8); the case is listed                   not simulated
+         written by a falling gate enable, and a clk edge between
+         the request's rise and the flag's fall lets the clk side
+         accept it
    W1    Cold-start adaptation misconverges above 14% crosstalk     major     None, RTL frozen. Warm or staged start (10.5)   run 07, model sweep and bench spot
          per neighbor, and dm_sync stays low                                                                                  check ``range_xt20_cold``
    W2    The phase detector sees uncancelled crosstalk, so with     major     None, RTL frozen. Loop off above 14% (10.5);    run 07, model sweep and bench spot
@@ -119,9 +126,9 @@ on words held 30 ns and on synchronizers bypassed by a forced signal
 (Itabirite-RDC Verification, section 7).
 
 S3 is built: every chain ends in a lock-up latch, and the scan shift check
-passes through all 18 chains of the final netlist. A simulation of two
-abutted instances with 0.6 ns of skew between their shift clocks has not
-been run.
+passes through all 18 chains of the final netlist. Two abutted instances
+were timed flat and shifted through all 18 pairs of chains with 0.6 ns of
+skew either way (Run 08 and the integration notes, section 9).
 
 L1 leaves one case in which a request is carried out twice. While ``clk`` is
 stopped its copy of the ``presetn`` flag cannot change, so a request that the
@@ -133,6 +140,21 @@ simulation with a write of ``GAIN_B``. A write carried out twice leaves the
 state that one write at the second time would leave. Closing the case
 needs a return path that tells the ``pclk`` side when the ``clk`` side has
 seen the reset, which the handshake does not have.
+
+L3 stays open. The structural crossing check (``check-rdc``) finds every
+register whose data or clock-gate enable a reset of the other domain can
+change at no particular edge. On the fixed design it lists 60 register
+pairs into five targets, the request, the three held request words and
+``read_data``, which are accepted by name in ``tests/rdc/accepted_crossings.txt``
+with their reasons. The held words and ``read_data`` are qualified by the
+handshake, which reads them only while they are stable. The request is
+cleared only at a ``pclk`` edge (R8), so a ``presetn`` that falls within
+the reset's path delay before the edge that raises it can still raise it
+for one cycle, with held words written by a gate enable that falls at that
+edge. The ``clk`` side accepts it only if a ``clk`` edge falls between the
+request's rise and the fall of the flag copy's first stage input, which
+needs both events within a few hundred picoseconds. The result would be a
+register write with damaged words. No simulation covers it.
 
 W1 to W5 are open. The RTL is frozen, so they are listed in the
 specification's operating range, section 10.5, with the workarounds that

@@ -41,7 +41,7 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 optimize_mirroring

@@ -102,7 +102,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$limits > 0} {
     repair_design
   }
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin
   if {[worst_slack -min] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
   }

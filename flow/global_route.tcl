@@ -47,7 +47,7 @@ set previous [worst_slack -max]
 for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   repair_design
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin 0.1
   detailed_placement
   global_route -end_incremental

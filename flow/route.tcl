@@ -61,7 +61,7 @@ for {set round 1} {$round <= 4 && ($best < $setup_margin || [worst_slack -min] <
   set before [net_signatures]
   global_route -start_incremental
   repair_design
-  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
 

@@ -5,7 +5,7 @@
 CI := build/ci
 
 CI_STEPS := ci-model ci-vectors ci-function ci-flow ci-layout ci-timing \
-            ci-router ci-floorplan ci-early ci-equiv ci-xprop
+            ci-router ci-floorplan ci-early ci-equiv ci-xprop ci-rdc ci-syncbus ci-views
 
 .PHONY: ci $(CI_STEPS)
 
@@ -86,3 +86,16 @@ ci-equiv:
 
 ci-xprop:
 	$(MAKE) --no-print-directory check-xprop
+
+ci-rdc:
+	$(MAKE) --no-print-directory check-rdc
+	$(MAKE) --no-print-directory check-rdc-fault
+
+ci-syncbus:
+	$(MAKE) --no-print-directory check-syncbus
+
+# The committed views must equal the ones built from this layout
+ci-views: $(ECO).odb
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory check-lef check-pin-match
+	$(SIGNOFF_RUN) signoff/$(TOP).toml --only rebuilt --out $(CI)/rebuilt

@@ -63,6 +63,7 @@ proc net_signatures {} {
 }
 
 read_routed_parasitics $stage
+read_constraints_on_routes $stage
 set summary [list [slack_line start]]
 set masters_before [cell_masters]
 
@@ -121,6 +122,7 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -top_routing_layer TopMetal1 -output_drc $reports/${name}_route_drc.rpt -verbose 1
 
   read_routed_parasitics $stage
+  read_constraints_on_routes $stage
   lappend summary [slack_line "round $round"]
   puts "ECO round $round: [dict size $rerouted] nets routed again so far, [expr {[clock seconds] - $start}] s"
 }

@@ -105,3 +105,15 @@ proc read_routed_parasitics {name} {
     read_spef -corner $corner ${name}_$corner.spef
   }
 }
+
+# Port budgets count from the mean clock arrival that the constraints find
+# when they are read, so after an extraction they are read again, and the
+# SPEF files once more behind them, since a load set later is only timed
+# right once the parasitics are read again. Sign-off reads them in this
+# order.
+proc read_constraints_on_routes {name} {
+  read_constraints
+  foreach corner [lmap scene [sta::scenes] { $scene name }] {
+    read_spef -corner $corner ${name}_$corner.spef
+  }
+}

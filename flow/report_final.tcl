@@ -14,6 +14,9 @@ foreach sdc $::env(MODE_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $::env(STAGE_OUT)_$corner.spef
+}
 
 # ----------------------------------------------------------------------------
 # Slack by check

@@ -54,6 +54,7 @@ proc net_signatures {} {
 set setup_margin 0.2
 set hold_margin  0.1
 read_routed_parasitics $::env(STAGE_OUT)
+read_constraints_on_routes $::env(STAGE_OUT)
 set best [worst_slack -max]
 puts [format "ROUTE routed: setup %.3f ns, hold %.3f ns" $best [worst_slack -min]]
 set idle 0
@@ -79,6 +80,7 @@ for {set round 1} {$round <= 4 && ($best < $setup_margin || [worst_slack -min] <
   global_route -end_incremental
   detailed_route -top_routing_layer TopMetal1 -output_drc $::env(REPORTS)/5_2_route_drc.rpt -verbose 1
   read_routed_parasitics $::env(STAGE_OUT)
+  read_constraints_on_routes $::env(STAGE_OUT)
   set slack [worst_slack -max]
   puts [format "ROUTE repair round %d: %d nets routed again, setup %.3f ns, hold %.3f ns, %d s" $round $touched \
     $slack [worst_slack -min] [expr {[clock seconds] - $start}]]

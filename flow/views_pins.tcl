@@ -23,9 +23,12 @@ foreach line [split [read $file] \n] {
   if {[regexp {^create_clock -name (\S+) .*\[get_ports \{(\S+)\}\]$} $line -> clock port]} {
     dict set clocks $port $clock
   } elseif {[regexp {^set_(input|output)_delay } $line]} {
-    if {![regexp {^set_\w+_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (-min|-max) .*\[get_ports \{(\S+)\}\]$} \
-           $line -> delay clock side port]} {
+    if {![regexp {^set_\w+_delay (\S+) -clock \[get_clocks \{(\S+)\}\] (-clock_fall )?(-min|-max) .*\[get_ports \{(\S+)\}\]$} \
+           $line -> delay clock fall side port]} {
       error "unread port delay in $::env(VIEWS_SDC_FILE): $line"
+    }
+    if {$fall ne ""} {
+      set clock "$clock falling"
     }
     if {[dict exists $clocks $port] && [dict get $clocks $port] ne $clock} {
       error "$port has delays on [dict get $clocks $port] and $clock"

@@ -195,11 +195,11 @@ each reset the delay lines are filled with random pairs at delays up to
   pairs dropped at the release must be 0 to 3, and the rest must give the same
   output as a clean start on those pairs.
 
-``presetn`` is released through a two-stage synchronizer, so the ``pclk``
-side is still in reset at the first two rising edges after ``presetn``
-rises. Every ``ID`` read set up in the cycle in which ``presetn`` rises must
-therefore end in its third access cycle or later, here and in the sweep of
-section 5.3.
+``presetn`` is released through a two-stage synchronizer, and the ``pclk``
+side begins no access until its copy of the ``clk`` reset flag is current,
+two edges later (specification 5.3). Every ``ID`` read set up in the cycle
+in which ``presetn`` rises must therefore end in its fifth access cycle or
+later, here and in the sweep of section 5.3.
 
 The run starts Verilator from random register values. The four-state runs of
 ``tools/sim.mk`` start the same test from unknown and from random values.
@@ -343,8 +343,11 @@ build, with the result shown. Numbers are those of sign-off's draw.
                                                       clk stopped``
    ===  ============================================  ===============================  ===================================================
 
-Mutant 0, ``u_cfg_cdc.op_data`` never reset, still survives and is listed in
-section 9.
+Mutant 21 survived the reset-flag change of finding L1 until the first
+access was expected in its fifth cycle. Sign-off now sets mutant 0
+(``u_cfg_cdc.op_data`` never reset) aside as a change of scan mode alone
+and draws another, so both draws are caught in full (30 of 30 and 20 of
+20). Why mutant 0 cannot be caught in functional mode is given in section 9.
 
 8 Reset-domain crossings
 ========================
@@ -407,7 +410,8 @@ the script, made it fail.
 8.2 Results
 -----------
 
-The check was run on the RTL of two commits, with the results below.
+The check was run on the RTL of two commits, first without and then with
+the list of accepted targets, with the results below.
 
 .. table:: Reset-domain crossing check
 
@@ -421,6 +425,10 @@ The check was run on the RTL of two commits, with the results below.
    86214ad, reset-seen flags synchronized  FAIL    60              28 from ``presetn`` into ``request`` and the
                                                                    held words, 32 from ``rst_n`` into
                                                                    ``read_data``
+   a88731b, with the accepted targets      PASS    0               60 pairs accepted into five targets
+   aff4108 RTL, with the accepted targets  FAIL    23              the flags' pairs and ``read_data`` into
+                                                                   ``read_copy``, and the ``read_data`` entry
+                                                                   unused
    ======================================  ======  ==============  ===============================================
 
 At aff4108 the flags reach the handshake state, ``armed``, ``abandoned``,
@@ -440,7 +448,10 @@ side. These lines are from its report:
 
 At 86214ad every flag passes a synchronizer first (four first stages are
 exempt, against two at aff4108), and no crossing from the flags is left.
-Two groups remain, and both are open:
+Two groups remain. Both are accepted by target register, with the reasons
+in ``tests/rdc/accepted_crossings.txt``, and an accepted target that no
+crossing reaches fails the check. The first group is review finding L3,
+which stays open:
 
 * ``presetn`` reaches the data input of ``request``, which is cleared
   synchronously, and the data and clock gate enable of the held words,

@@ -40,7 +40,7 @@ estimate_parasitics -placement
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -max_wire_length 250
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -39,9 +39,24 @@ estimate_parasitics -placement
 # Sign-off wants a buffer at every port that switches.
 buffer_ports
 
+# The sync bus buffers drive the long wires between the north and south
+# edges. Hold repair would otherwise turn them into delay cells that drive
+# those wires with slow edges, which the capturing flop's setup then pays
+# for, so they are sized up and kept, and hold delay goes on beside the
+# registers instead.
+foreach port [get_ports {sync_in* sync_out*}] {
+  foreach pin [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms] {
+    set inst [$pin getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_4
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # The scan enable reaches every scan flop and clock gate, so it gets its
 # buffer tree here, as does test mode on its way across to the north edge.
-repair_design
+repair_design -max_wire_length 250
 repair_timing -setup -skip_pin_swap
 
 # ----------------------------------------------------------------------------

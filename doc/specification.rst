@@ -545,7 +545,7 @@ east of it are placed by timing-driven global placement without regions.
 --------
 
 Pins are placed by edge and range as given below, with the positions that
-the pin placer chose in the routed layout of commit aff4108. East and west
+the pin placer chose in the routed layout of commit 34dc6ce. East and west
 pins are on Metal3, north and south pins on Metal4.
 
 .. table:: Pin placement (um)
@@ -556,10 +556,10 @@ pins are on Metal3, north and south pins on Metal4.
    West   ``clk``                                                         lowest on the edge           y = 14.3
    West   ``rst_n``, ``fe_valid``, ``fe_freq``                            y = 30 to 243                y = 228.5 to 242.8
    West   ``fe_data_b``                                                   y = 243 to 486               y = 243.6 to 256.2
-   West   ``fe_data_c``                                                   y = 486 to 973               y = 960.1 to 972.7
-   West   ``fe_data_a``                                                   y = 973 to 1,459             y = 1,289.4 to 1,362.5
+   West   ``fe_data_c``                                                   y = 486 to 973               y = 951.7 to 972.7
+   West   ``fe_data_a``                                                   y = 973 to 1,459             y = 1,033.2 to 1,118.9
    East   APB and ``pclk``                                                y = 30 to 486                y = 30.2 to 485.5
-   East   ``dm_bits``, ``dm_valid``, ``dm_sync``                          y = 486 to 973               y = 585.5 to 951.7
+   East   ``dm_bits``, ``dm_valid``, ``dm_sync``                          y = 486 to 973               y = 514.1 to 888.7
    South  ``sync_in``, ``scan_in``, ``scan_en``, ``test_mode``            x from 1,114.6, 22.56 apart  x = 1,114.6 to 2,125.9
    North  ``sync_out``, ``scan_out``, ``scan_en_out``, ``test_mode_out``  x of the south partner       x = 1,114.6 to 2,125.9
    =====  ==============================================================  ===========================  ======================
@@ -567,86 +567,105 @@ pins are on Metal3, north and south pins on Metal4.
 6.3 Units as placed
 -------------------
 
-The placement picture shows the routed layout of commit aff4108 (stage
+The placement picture shows the routed layout of commit 34dc6ce (stage
 ``7_eco``) with each cell coloured by the top-level unit that it belongs to.
-Registers and clock gates carry their unit in their name, and every other
-cell is counted with the unit that most of its loads belong to
-(``make units``).
+Registers and clock gates carry their unit in their name. Every other cell
+is counted with the unit that most of its loads belong to, or with that of
+its drivers when its loads have none (``make units``).
 
 .. image:: placement.png
 
 Each unit's cells are located as given below. The box holds the middle 90%
 of the unit's cell centres in each direction, which leaves out the buffers on
-its longest wires.
+its longest wires. The 114 cells at the ends of the scan chains and 13 cells
+that take no unit from their loads or drivers are not listed.
 
-.. table:: Units in the routed layout of commit aff4108
+.. table:: Units in the routed layout of commit 34dc6ce
 
    =============================  ======  ===========  ==============  ==============  ==============
    Unit                           Cells   Area (um2)   Centroid x, y   x, 90% box      y, 90% box
    =============================  ======  ===========  ==============  ==============  ==============
-   ``u_gain_a``                   844     10,050       64, 1,391       19 to 111       1,348 to 1,450
-   ``u_gain_c``                   835     10,063       52, 1,087       14 to 90        1,026 to 1,159
-   ``u_gain_b``                   832     9,910        58, 63          10 to 106       9 to 115
-   ``u_timing_loop``              1,097   14,408       41, 714         6 to 78         569 to 981
-   ``u_delay_a``                  2,421   56,903       247, 1,186      17 to 810       1,007 to 1,325
-   ``u_delay_c``                  2,466   57,366       253, 801        19 to 811       686 to 943
-   ``u_delay_b``                  2,508   57,600       268, 266        25 to 820       130 to 376
-   ``u_canceller``, neighbor a    31,370  377,323      1,291, 1,074    925 to 1,619    754 to 1,412
-   ``u_canceller``, center        1,130   20,427       1,069, 686      561 to 1,690    350 to 1,004
-   ``u_canceller``, neighbor b    31,610  378,934      1,349, 361      1,016 to 1,691  43 to 656
-   ``u_equalizer``                20,145  245,819      1,948, 422      1,795 to 2,146  55 to 773
-   ``u_adapt``                    497     10,739       298, 550        14 to 1,620     312 to 773
-   ``u_lock_detect``              807     10,660       144, 522        89 to 175       444 to 607
-   ``u_viterbi``                  15,794  220,344      1,926, 1,143    1,689 to 2,152  871 to 1,397
-   ``u_regs``                     93      1,755        1,769, 353      1,733 to 2,177  319 to 414
-   ``u_cfg_cdc``                  1,304   28,983       653, 411        24 to 1,896     285 to 573
-   Reset synchronizers            34      954          1,399, 300      324 to 1,748    270 to 372
-   Sync bus register              76      1,967        1,399, 670      1,138 to 1,644  2 to 1,457
-   Clock tree                     1,630   27,913       1,114, 722      59 to 2,095     119 to 1,359
+   ``u_gain_a``                   901     10,400       51, 1,376       8 to 93         1,310 to 1,442
+   ``u_gain_c``                   846     10,110       69, 993         15 to 137       943 to 1,038
+   ``u_gain_b``                   862     10,135       54, 69          8 to 97         6 to 123
+   ``u_timing_loop``              1,445   17,063       49, 621         5 to 87         501 to 909
+   ``u_delay_a``                  2,743   59,246       195, 1,175      19 to 830       879 to 1,329
+   ``u_delay_c``                  2,710   59,082       274, 770        31 to 836       686 to 905
+   ``u_delay_b``                  2,817   59,826       286, 295        51 to 840       127 to 660
+   ``u_canceller``, neighbor a    35,087  412,881      1,677, 1,208    1,100 to 2,130  917 to 1,427
+   ``u_canceller``, center        1,262   21,361       1,057, 1,039    460 to 1,824    539 to 1,397
+   ``u_canceller``, neighbor b    34,973  407,150      1,417, 781      994 to 1,831    531 to 1,030
+   ``u_equalizer``                21,606  259,265      1,297, 263      997 to 1,612    40 to 467
+   ``u_adapt``                    560     11,140       253, 343        14 to 1,004     25 to 614
+   ``u_lock_detect``              805     10,587       75, 382         6 to 162        285 to 452
+   ``u_viterbi``                  16,530  226,963      1,974, 349      1,723 to 2,158  36 to 728
+   ``u_regs``                     96      1,773        1,885, 479      1,848 to 2,176  440 to 512
+   ``u_cfg_cdc``                  1,515   30,531       949, 508        44 to 2,020     403 to 694
+   Reset synchronizers            31      914          1,412, 431      227 to 1,786    369 to 633
+   Sync bus register              159     2,919        1,394, 382      1,107 to 1,638  2 to 558
+   Clock tree                     1,648   29,767       1,099, 708      63 to 2,099     77 to 1,355
    =============================  ======  ===========  ==============  ==============  ==============
 
-The west strip holds each beam's input register and gain beside its pins,
-the timing loop and the input stages of the delay lines. The canceller fills
-the middle of the core, neighbor a north and neighbor b south, and each
-neighbor's tap line starts in its beam's SRAM channel next to the delay line
-that loads it. The equalizer takes the southeast corner and the Viterbi
-detector the northeast corner, where its ``dm_bits`` registers sit at their
-pins. The APB registers sit at the APB pins in the east, and the sample side
-of ``u_cfg_cdc`` spreads west to the units whose settings it holds.
+The west strip holds the three input registers and gains in beam order a, c
+and b from north to south, the timing loop between gain c and gain b, the
+lock detect south of the timing loop and most of the adaptation. Gain c is
+level with its pins, gain a lies about 190 um north of its pins and gain b
+about 120 um south of its pins. Each delay line fills its beam's SRAM
+channel and the part of the west strip beside it. East of the column,
+neighbor a of the canceller takes the north of the core up to the northeast
+corner, and neighbor b the middle. Most of the center path (818 of its 1,262
+cells) forms a north-south strip at x = 1,500 to 1,700 um through neighbor b
+into neighbor a, and 248 of its cells sit in the beam a channel. The
+equalizer lies south of neighbor b, and the Viterbi detector along the east
+edge from the southeast corner up to y = 728 um, with its ``dm_bits``
+registers at the demodulator pins. Some filter cells stand in the channels
+of other beams, about 1,200 of neighbor b in the beam c channel and about
+700 of the equalizer in the beam b channel. The APB registers sit at the
+north end of the APB pins, and ``u_cfg_cdc`` spreads west from them in a
+band at y = 403 to 694 um, along the south side of neighbor b, to the units
+whose settings it holds.
 
 Two units lie against the data flow. The adaptation (``u_adapt``) and the
-lock detect sit in the west strip beside the timing loop and the sample side
-of ``u_cfg_cdc``, which holds their settings and reads their status,
-although their data comes from the equalizer in the east and ``dm_sync``
-leaves on the east edge. The ``dm_valid`` register sits in the middle of the
-SRAM column. The worst paths of these links in the same layout are given
-below, beside the worst paths of the layout, at the slow corner with the
-Liberty files that sign-off reads (``make paths``). The span is the distance
-from a path's start to its end.
+lock detect sit in the west strip beside the timing loop and ``u_cfg_cdc``,
+which holds their settings and reads their status, although their data comes
+from the equalizer in the south of the core and ``dm_sync`` leaves on the
+east edge. The sign broadcast from the adaptation crosses the core to
+neighbor a (2,860 um at +1.428 ns). The worst paths of these links in the
+same layout are given below, beside the worst paths of the layout, at the
+slow corner with the platform's Liberty files and the flow's extracted wires
+(``make paths``). The span is the distance from a path's start to its end.
 
-.. table:: Links against the data flow, commit aff4108, func mode, slow corner
+.. table:: Links against the data flow, commit 34dc6ce, func mode, slow corner
 
-   ==============================  ===========  ============  =====================================
-   Link                            Slack (ns)   Span (um)     Note
-   ==============================  ===========  ============  =====================================
-   Equalizer to adaptation         +1.275       1,979         ``out_y`` to the error registers
-   Adaptation to lock detect       +0.275       1,622         one ``err_z`` bit placed in the east
-   Lock detect to ``dm_sync``      +0.772       2,255         2.8 ns outside budget
-   Viterbi to ``dm_valid``         +1.072       1,466         2.8 ns outside budget
-   Delay lines to canceller        +2.261       605           tap line inputs
-   Worst setup, canceller tree     +0.233       762           within the neighbor b filter
-   Worst recovery, reset tree      +0.148       526           reset to the request synchronizer
-   ==============================  ===========  ============  =====================================
+   ======================================  ===========  ============  =====================================
+   Link                                    Slack (ns)   Span (um)     Note
+   ======================================  ===========  ============  =====================================
+   Equalizer to adaptation                 +1.647       1,689         ``out_y`` to the error registers
+   Adaptation to lock detect               +0.684       126           ``err_y`` to the error average
+   Lock detect to ``dm_sync``              +1.418       2,093         2.8 ns outside budget
+   Viterbi to ``dm_bits``, ``dm_valid``    +2.354       116           2.8 ns outside budget
+   Delay lines to canceller                +1.081       1,387         beam a to the neighbor a tap line
+   Worst setup, coefficient update         +0.202       179           sign to accumulator in neighbor a
+   Worst recovery, reset tree              +0.960       428           ``clk`` reset to a beam c bank
+   ======================================  ===========  ============  =====================================
 
 None of these links binds, since each has more slack than the worst setup
-and recovery paths, which lie inside the canceller and in the reset tree.
+path of the layout. What binds is the coefficient broadcast and update
+class, at +0.202 ns of flow slack at the slow corner, with 919 of its 1,128
+endpoints within 0.625 ns of failing. Its worst path runs 179 um from a sign
+register of neighbor a to one of that filter's coefficient accumulators, not
+along the broadcast from the adaptation. The worst recovery path (+0.960 ns,
+in the reset tree) has more slack than the adaptation to lock detect link.
+
 A fence for the adaptation and lock detect registers east of the canceller
-(x = 1,690 to 1,790, y = 640 to 900) was tried on commit aff4108 through
-placement and scan stitching with three placement seeds, timed in the same
-way on estimated wires with ideal clocks. It raised the equalizer link from
-+1.32 to +1.44 ns to +2.37 to +2.81 ns and ``dm_sync`` from +1.06 to
-+1.32 ns to +1.52 to +1.56 ns, but lowered the worst setup slack from +0.39
-to +0.45 ns to +0.25 to +0.43 ns, so the floorplan has no region for them.
+(x = 1,690 to 1,790, y = 640 to 900) was tried on the layout of commit
+aff4108 through placement and scan stitching with three placement seeds,
+timed in the same way on estimated wires with ideal clocks. It raised the
+equalizer link from +1.32 to +1.44 ns to +2.37 to +2.81 ns and ``dm_sync``
+from +1.06 to +1.32 ns to +1.52 to +1.56 ns, but lowered the worst setup
+slack from +0.39 to +0.45 ns to +0.25 to +0.43 ns, so the floorplan has no
+region for them. The fence was not tried on the layout of commit 34dc6ce,
+where that area lies inside neighbor b.
 
 7 Clock tree
 ============

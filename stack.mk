@@ -148,9 +148,12 @@ $(STACK)/pair_%.sdf: $(STACK)/flat_%_shift.txt
 
 # Groups whose slack binds in each mode. The functional mode holds scan_en
 # low, so the scan flops take their functional input and the chains carry
-# nothing. Shift holds it high, so the sync bus carries nothing, and
-# test_mode is set before a test and held through it.
-STACK_BINDING := func:sync shift:scan,scan_en
+# nothing. Shift holds it high, so the sync bus carries nothing. The chip
+# changes scan_en and test_mode only with the shift clocks stopped, at least
+# 25 ns before the next edge, because the scan enable trees of the two
+# instances take up to 20 ns to settle. Their slack for a change at a shift
+# edge is still reported, and leaves a window of 0.16 ns at 0.6 ns of skew.
+STACK_BINDING := func:sync shift:scan
 
 STACK_COMPARE = python3 scripts/stack_compare.py --flat $(1) --model $(2) --view-libraries $(3) \
 	$(STACK_BINDING:%=--binding %) --note-ns $(STACK_NOTE_NS) --report $(4)

@@ -9,6 +9,8 @@ Itabirite-RDC Runs
 
 Each row is a run that decided something. Slacks are at the slow corner for
 setup and the fast corner for hold, with the timer named in the run's record.
+The stacked-pair rows give the worst binding slack across the abutment at
+0.6 ns of skew.
 
 .. table:: Runs
 
@@ -23,4 +25,9 @@ setup and the fast corner for hold, with the timer named in the run's record.
    04   213ccd4    sign-off              -0.001    -0.001   +0.084   0         0       3.19 core     ``04-first-signoff.rst``
    05   986456c    sign-off, recorded    -0.001    -0.001   +0.084   0         0       3.19 core     ``05-recorded-signoff.rst``
    06   25a65b7    ECO, sign-off PASS    +0.199    0        +0.084   0         0       3.19 core     ``06-eco.rst``
+   07   90a6db5    model, range                                                                     ``07-operating-range.rst``
+   08   b3de79c    pair, aff4108 layout  -0.132             -0.132                                  ``08-stacked-pair.rst``
+   08   34dc6ce    pair, final layout    +2.246             +0.125                                  ``08-stacked-pair.rst``
+   09   bd264e1    ECO, slack sign-off   +0.266    0        +0.139                    3.19 core     ``09-flow-correlation.rst``
+   10   34dc6ce    sign-off PASS         +0.230    0        +0.128   0         0      3.19 core     ``10-resign.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

@@ -53,7 +53,7 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
    S2    The sync bus crosses between two independent sample        major     The write gate passes a two-flop synchronizer   open, see 2, and ``check-syncbus``
          clocks of stacked instances                                          before use (3.8). The servo holds each word     with words held 60 ns
                                                                               and level 60 ns (integration notes, 3)
-   S3    Scan shift between stacked instances has no hold margin    major     Lock-up latch at every chain end (section 9)    ``check-scan`` (one instance only)
+   S3    Scan shift between stacked instances has no hold margin    major     Lock-up latch at every chain end (section 9)    ``check-scan``, ``stack-scan`` (run 08)
    S4    The timing loop holds for a delay that it does not see     major     Loop holds only for the gate and 4 cycles       bench ``write_gate``, ``timing_d4096``
    S5    At a 40 MHz clk a presetn can load cleared data            major     Data registers never reset, new request only    bench ``cdc_reset_sweep``
                                                                               after the clk side is idle (5.3)

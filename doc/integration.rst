@@ -19,8 +19,9 @@ instance's south edge. The lower instance's south pins and the upper
 instance's north pins are the chip's connections, and the pins between them
 meet by abutment.
 
-All layout figures in these notes come from run 06 (commit 25a65b7), the
-signed-off layout after the ECO, since no later layout has been built.
+All layout figures in these notes come from the signed-off layout of
+commit 34dc6ce (run 10, with the stacked pair in run 08), unless a figure
+names another run.
 
 The pin map view ``views/itabirite_rdc_pins.csv`` lists every signal pin
 with its direction, edge, layer, position and size, and is written from the
@@ -64,17 +65,17 @@ against that mean and not against the pin. The insertion delay from the pin
 must stay within 2.7 ns at every corner, with a skew within 0.6 ns.
 
 The insertion delays below were measured by the project's clock check
-(``make check-clocks``) on the run 06 layout in functional mode, with
-extracted wires and without OCV derates.
+(``make check-clocks``) on the layout of commit 34dc6ce (``7_eco``) in
+functional mode, with extracted wires and without OCV derates.
 
 .. table:: Clock insertion delay from the pin (ns)
 
    ==========================  =========  ==========  =========  ==========  ==========
    Corner                      clk, min   clk, mean   clk, max   clk, skew   pclk, max
    ==========================  =========  ==========  =========  ==========  ==========
-   Slow, 1.08 V, 125 C         1.694      1.891       2.051      0.357       1.223
-   Typical, 1.20 V, 25 C       1.096      1.212       1.306      0.210       0.783
-   Fast, 1.32 V, -40 C         0.742      0.808       0.877      0.135       0.516
+   Slow, 1.08 V, 125 C         1.788      1.918       2.060      0.272       0.939
+   Typical, 1.20 V, 25 C       1.151      1.232       1.321      0.170       0.599
+   Fast, 1.32 V, -40 C         0.776      0.829       0.882      0.106       0.396
    ==========================  =========  ==========  =========  ==========  ==========
 
 ``clk`` tracks the disc's channel rate and can run from 160 MHz down to
@@ -208,26 +209,33 @@ constraints state about the neighbor.
 
 .. table:: External delays at the north and south edges
 
-   ==============================================  ========  ===========================================  =====
-   Ports                                           Clock     Max                                          Min
-   ==============================================  ========  ===========================================  =====
-   ``sync_in``, ``sync_out``                       ``clk``   6.25 ns less 2.2 ns (4.05 ns), both modes    0 ns
-   ``scan_in``, ``scan_out``, chains 0 to 15       ``clk``   a quarter of the period (10 ns in shift)     0 ns
-   ``scan_in``, ``scan_out``, chains 16 and 17     ``pclk``  a quarter of the period (10 ns in shift)     0 ns
-   ``scan_en``, ``test_mode`` and feed-throughs              none, constant in each mode
-   ==============================================  ========  ===========================================  =====
+   ============================================  ========  =======  =========================================  ========
+   Ports                                         Clock     Edge     Max                                        Min
+   ============================================  ========  =======  =========================================  ========
+   ``sync_in``, ``sync_out``                     ``clk``   rising   6.25 ns less 2.2 ns (4.05 ns), both modes  -0.15 ns
+   ``scan_in``, chains 0 to 15                   ``clk``   falling  a quarter of the period (10 ns in shift)   0 ns
+   ``scan_out``, chains 0 to 15                  ``clk``   rising   a quarter of the period (10 ns in shift)   0 ns
+   ``scan_in``, chains 16 and 17                 ``pclk``  falling  a quarter of the period (10 ns in shift)   0 ns
+   ``scan_out``, chains 16 and 17                ``pclk``  rising   a quarter of the period (10 ns in shift)   0 ns
+   ``scan_en``, ``test_mode`` and feed-throughs                     none, constant in each mode
+   ============================================  ========  =======  =========================================  ========
 
 On one sample clock the two 2.2 ns parts of the sync bus take 4.4 ns of the
 6.25 ns period, which leaves 1.85 ns for the setup uncertainty (0.19 ns) and
-for the clock skew between the two instances' mean arrivals. Both external
-minimum delays are 0 ns, so each instance's hold check counts nothing for
-its neighbor, and neither sign-off bounds the hold across the pair when the
-upper clock arrives late. In shift the lock-up latch launches ``scan_out``
-on the falling edge, which gives the upper instance's first flop half a
-shift cycle of hold against a late clock, for the 0.6 ns of skew between
-the instances' shift clocks that the specification (section 9) allows. On independent sample
-clocks the sync bus abutment is an asynchronous crossing, which section 3.2
-covers.
+for the clock skew between the two instances' mean arrivals. The minimum
+delays of -0.15 ns make each instance keep 0.15 ns of hold on its own part
+of the bus, so the two parts together keep 0.3 ns against an upper clock
+that arrives late, and hold repair pads both ends of the bus. A larger share
+would cost more setup at the slow corner than the 2.2 ns part leaves.
+
+In shift the lower instance's lock-up latch launches ``scan_out`` on the
+falling edge, which gives the upper instance's first flop half a shift cycle
+of hold against a late clock, for the 0.6 ns of skew between the instances'
+shift clocks that the specification allows (Itabirite-RDC Read Channel,
+section 9). ``scan_in`` therefore counts its quarter period from the falling
+edge, while ``scan_out`` counts from the rising edge that captures it in the
+neighbor. On independent sample clocks the sync bus abutment is an
+asynchronous crossing, which section 3.2 covers.
 
 6 Power
 =======
@@ -243,8 +251,8 @@ TopMetal2 belongs to the chip, and no block shape uses it. The block's IR
 analysis assumes chip TopMetal2 straps running east to west every 200 um
 from y = 100 um (seven straps over the block), with a feed wherever one
 crosses a TopMetal1 strap. The static IR-drop limit of 3% per rail is shared.
-The block is designed to 2%, and its measured drop is 0.11% on each rail
-with the workload activity (run 06 sign-off, commit 25a65b7). The
+The block is designed to 2%, and its measured drop is 0.12% on VDD and
+0.11% on VSS with the workload activity (run 10 sign-off, commit 34dc6ce). The
 remaining 1% belongs to the chip's own grid, from its supply to those feed
 points. A chip grid with another TopMetal2 pitch or direction gives other
 feed points, and the block's IR analysis must then be run again with them.
@@ -291,35 +299,53 @@ cannot reach these SRAMs, since their BIST inputs are tied inside the block.
 9 Abutment results
 ==================
 
-Two abutted instances were timed flat from the routed netlist and its
-parasitics, at the slow and fast corners in both modes, and a pattern was
-shifted through all 18 pairs of chains with 0.6 ns of skew either way
-(Run 08: Two abutted instances, on the layout of commit aff4108). When
-both instances run from one sample clock and one APB clock, the skew
-between their clock pins must stay within the limits below. A positive
-skew is an upper clock later than the lower one.
+Two abutted instances were timed flat from the routed netlist and the
+extracted wires of each corner, at the slow and fast corners in both modes,
+and a pattern was shifted through all 18 pairs of chains with 0.6 ns of skew
+either way (Run 08: Two abutted instances, section 7, ``make stack`` on the
+layout of commit 34dc6ce). When both instances run from one sample clock and
+one APB clock, the skew between their clock pins must stay within the limits
+below. A positive skew is an upper clock later than the lower one.
 
 .. table:: Skew between the instances' clock pins
 
    ==========  ==========  ===========  ================================================
    Mode        Late, max   Early, max   Set by
    ==========  ==========  ===========  ================================================
-   Functional  0.46 ns     3.3 ns       Sync bus hold at the fast corner, setup at the
+   Functional  0.725 ns    2.846 ns     Sync bus hold at the fast corner, setup at the
                                         slow corner
-   Shift       0.88 ns     10.2 ns      ``scan_en`` changed on a shift edge at the lower
-                                        instance's pin
+   Shift       20.113 ns   17.190 ns    Scan chain hold at the fast corner, setup at the
+                                        slow corner, through the lock-up latches
    ==========  ==========  ===========  ================================================
 
-The functional late limit is less than 0.6 ns, because the sync ports
-keep no hold margin for skew between instances, and at 0.6 ns the sync
-bus misses hold by 0.132 ns. This stays open until the macro's
-constraints change. The chains alone allow about half a shift period
-either way, through the lock-up latches. ``test_mode`` must be changed
-with the shift clocks stopped.
+At 0.6 ns of skew either way the pair meets sync bus hold and setup in
+functional mode. The worst sync slacks are 0.125 ns for hold, at the fast
+corner with the upper clock late, and 2.246 ns for setup, at the slow corner
+with the upper clock early. In shift the chains keep at least 19.513 ns of
+hold and 16.590 ns of setup across the abutment. The shift through both
+instances read every bit right at the upper ``scan_out`` and at the joint,
+without delays and with the routed delays of both corners. The joined nets
+meet their slew, capacitance and fanout limits, with a worst slew of
+0.401 ns at the slow corner.
 
-The Liberty views carry no arc through ``scan_en`` to ``scan_en_out`` or
-``test_mode`` to ``test_mode_out``, so shift mode across a pair is timed
-on the netlist. ``scan_in`` of chains 1 to 5 loads its driver with up to
-0.22 pF of wire. The limits hold only for instances on one clock. With
+The Liberty views are written from the platform's Liberty that sign-off
+reads, with ``scan_en`` and ``test_mode`` left free, so they carry the scan
+arcs and both feed-throughs. A pair of models in place of the netlists gives
+slacks within 2 ps of the flat pair on the sync bus, 5 ps on the chains and
+8 ps on the feed-throughs, in every mode, corner and skew. No model slack
+exceeds the flat one except the ``test_mode`` hold, by up to 3 ps.
+
+``scan_en`` and ``test_mode`` must be changed only with the shift clocks
+stopped, at least 25 ns before the next edge, because the enable trees of
+the two instances take up to 20 ns to settle. A change at a shift edge
+leaves almost no window. With 0.6 ns of skew, ``scan_en`` keeps 0.405 ns of
+hold at the fast corner with the upper clock late, but misses setup by
+0.244 ns at the slow corner with the upper clock early. A change would
+have to reach the lower instance's pin between 0.405 and 0.244 ns before the
+edge, a window of 0.16 ns.
+
+The chip must hold the skew between the instances' clock pins within
+0.6 ns, which lies inside the measured limits with 0.125 ns to spare late
+and 2.246 ns early. The limits hold only for instances on one clock. With
 independent sample clocks the sync bus is an asynchronous crossing
-(section 3).
+(section 3), and design review case S2 stays open.

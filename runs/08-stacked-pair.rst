@@ -12,11 +12,14 @@ The chip stacks two instances north over south, so the lower instance's
 upper instance's ``sync_in``, ``scan_in``, ``scan_en`` and ``test_mode``
 by abutment. This run times the pair across the abutment, compares it
 with the macro's Liberty views and shifts a pattern through both
-instances' chains. Every figure below comes from ``make stack-timing``,
-``make stack-scan`` and their fault targets with the scripts of commit
-b3de79c, on the routed and repaired database of commit aff4108
-(``7_eco``) and the views written from it. The timing sessions took 78 s
-and the simulations 3.4 minutes, on 3 threads.
+instances' chains. It covers two layouts. Sections 1 to 6 come from
+``make stack-timing``, ``make stack-scan`` and their fault targets with the
+scripts of commit b3de79c, on the routed and repaired database of commit
+aff4108 (``7_eco``) and the views written from it. The timing sessions took
+78 s and the simulations 3.4 minutes, on 3 threads. Section 7 repeats the
+run on the final database of commit 34dc6ce (``7_eco``), after the sync bus
+and ``scan_in`` constraints and the verdict's binding groups had changed,
+and its figures replace those of sections 2 to 5 for the final layout.
 
 1 Set-up
 ========
@@ -282,3 +285,223 @@ only; with independent sample clocks the sync bus is an asynchronous
 crossing (design review S2). The simulation covers shift alone, with no
 capture cycle and no traffic on the sync bus. The Liberty models are
 functional-mode views and were used in shift mode as they are.
+
+7 Final layout
+==============
+
+The run was repeated with ``make stack stack-timing-fault stack-scan-fault``
+on the final database of commit 34dc6ce (``7_eco``), with the scripts of
+commit 71a1e00 and the views written again from that database. The pass
+took 4 minutes 57 s on 3 threads, the views included. It stopped at the
+timing fault target (section 7.5), so the bench's fault target did not run.
+
+7.1 Changes
+-----------
+
+The constraints, the verdict and the inputs of the sessions differ from
+sections 1 to 6 as follows.
+
+.. table:: Changes since the layout of commit aff4108
+
+   ====================================  ===================================  ==============================================
+   Item                                  Sections 1 to 6                      Section 7
+   ====================================  ===================================  ==============================================
+   Sync bus minimum delay                0 ns                                 -0.15 ns, so each side keeps 0.15 ns of hold
+                                                                              for skew between stacked instances
+   ``scan_in`` maximum delay             a quarter period after the rising    a quarter period after the falling edge
+                                         edge                                 (review finding L2)
+   Groups that bind in shift             scan, ``scan_en``                    scan, with ``scan_en`` held like ``test_mode``
+   Wires                                 each corner's SPEF at sign-off's     the flow's timing extraction of each corner
+                                         capacitance (1.12 and 0.88)
+   Libraries of the views                kit's Liberty, revision 0.1.4        platform's Liberty, which sign-off reads
+   Test controls in the views            held at 0, no feed-through arcs      left free, with both feed-through arcs
+   ====================================  ===================================  ==============================================
+
+``scan_out`` still counts from the rising edge. The chip now changes
+``scan_en`` and ``test_mode`` only with the shift clocks stopped, at least
+25 ns before the next edge, because the enable trees of the two instances
+take up to 20 ns to settle. On this layout the worst ``scan_en`` path runs
+5.95 ns to the lower instance's north pin and another 14.0 ns to a
+falling-edge flop of the upper instance, half a shift period after the
+launching edge:
+
+::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: u_upper/u_delay_b.u_bank0.launch_wdata[37]$_DFF_N_
+     0.000    0.000 v scan_en (in)
+     0.214    5.951 v u_lower/output18766/X (sg13g2_buf_1)
+     0.240    6.192 v u_upper/input18687/X (sg13g2_buf_1)
+     0.001   19.987 v u_upper/u_delay_b.u_bank0.launch_wdata[37]$_DFF_N_/SCE (sg13g2_sdfrbpq_1)
+    -0.600   19.400   clock source latency
+     0.003   21.324 ^ u_upper/u_delay_b.u_bank0.launch_wdata[37]$_DFF_N_/CLK (sg13g2_sdfrbpq_1)
+    -1.200   20.124   clock uncertainty
+    -0.381   19.743   library setup time
+             -0.244   slack (VIOLATED)
+
+A change at a shift edge keeps 0.405 ns of hold at the fast corner with the
+upper clock late and misses setup by 0.244 ns at the slow corner with the
+upper clock early. It would have to reach the lower instance's pin between
+0.405 and 0.244 ns before the edge, a window of 0.16 ns, so ``scan_en`` is
+held. With ``scan_en`` still binding, an earlier pass on this layout failed
+on that case alone:
+
+::
+
+   STACK upper clock at most 0.356 ns early (scan_en setup, slow shift)
+   STACK miss slow shift skew -0.60 scan_en setup: flat slack -0.244 ns
+   FAIL  stack-timing: 1 misses
+
+7.2 Timing
+----------
+
+The binding slacks between the instances, flat and with two Liberty models,
+are given below in ns for the upper clock 0.6 ns early (-0.6) and 0.6 ns
+late (+0.6).
+
+.. table:: Binding slack between the instances, layout of commit 34dc6ce (ns)
+
+   =====  =====  =====  ======  =========  =========  =========  =========
+   Group  Mode   Check  Timing  Slow -0.6  Slow +0.6  Fast -0.6  Fast +0.6
+   =====  =====  =====  ======  =========  =========  =========  =========
+   sync   func   setup  flat        2.246      3.446      4.216      5.416
+   sync   func   setup  model       2.244      3.444      4.215      5.415
+   sync   func   hold   flat        2.566      1.366      1.325      0.125
+   sync   func   hold   model       2.566      1.366      1.325      0.125
+   scan   shift  setup  flat       16.590     17.790     17.548     18.748
+   scan   shift  setup  model      16.585     17.785     17.544     18.744
+   scan   shift  hold   flat       20.934     19.734     20.713     19.513
+   scan   shift  hold   model      20.934     19.734     20.713     19.513
+   =====  =====  =====  ======  =========  =========  =========  =========
+
+Every binding case passes, and the sync hold at the fast corner with the
+upper clock late went from -0.132 to +0.125 ns. Its path now passes a
+delay cell and a hold buffer in the upper instance (1.594 ns arrival against
+1.469 ns required). The joined nets meet their slew, capacitance and
+fanout limits, with a worst slew of 0.401 ns (slow) and 0.135 ns (fast) at
+``u_upper/max_length39130/A``. The verdict reads:
+
+::
+
+   STACK upper clock at most 0.725 ns late (sync hold, fast func)
+   STACK upper clock at most 2.846 ns early (sync setup, slow func)
+   PASS  stack-timing: 64 cases
+
+The slacks move one for one with the skew, so the binding slacks bound it
+as follows. The shift limits follow from the scan slacks in the same way.
+The late one was also printed by the timing fault session (section 7.5),
+and the early one is the slow scan setup at -0.6 plus 0.6 ns.
+
+.. table:: Skew limits, layout of commit 34dc6ce
+
+   ==========  ==========  ===========  ==================================================
+   Mode        Late, max   Early, max   Set by
+   ==========  ==========  ===========  ==================================================
+   Functional  0.725 ns    2.846 ns     Sync hold at the fast corner, sync setup at the
+                                        slow corner
+   Shift       20.113 ns   17.190 ns    Scan hold at the fast corner, scan setup at the
+                                        slow corner
+   ==========  ==========  ===========  ==================================================
+
+The held controls are still timed for a change at a shift edge, and their
+slacks are reported without binding the verdict (flat, ns).
+
+.. table:: Slack of the held test controls, changed at a shift edge (ns)
+
+   =========  =====  =====  =========  =========  =========  =========
+   Group      Mode   Check  Slow -0.6  Slow +0.6  Fast -0.6  Fast +0.6
+   =========  =====  =====  =========  =========  =========  =========
+   scan_en    shift  setup     -0.244      0.356     11.569     12.169
+   scan_en    shift  hold       3.394      2.794      1.005      0.405
+   test_mode  shift  setup     15.065     15.665     17.107     17.707
+   test_mode  shift  hold       0.544     -0.056      0.035     -0.565
+   =========  =====  =====  =========  =========  =========  =========
+
+7.3 Liberty models
+------------------
+
+The views and the flat pair now read the same platform Liberty, so the
+session with the view libraries matches the flat one to the picosecond in
+every case, and the whole difference is the model's. Model minus flat slack
+is 0 ps on every sync and scan hold and on the ``scan_en`` hold, -1 to
+-2 ps on the sync setup, -3 to -5 ps on the scan setup and -2 to -8 ps on
+the ``scan_en`` setup. The ``test_mode`` setup is 3 to 4 ps worse in the
+model and its hold 2 to 3 ps better, the only optimistic case. Every
+difference is below the 25 ps that would need an explanation here, and the
+feed-through arcs that section 3 found missing (M2) are now in the models.
+
+7.4 Shift simulation
+--------------------
+
+The bench was written again from the final chain list, with 926 shifts on
+chains 0 to 9, 924 on 10 to 15, and 124 and 122 on 16 and 17. The results
+are given below.
+
+.. table:: Shift through both instances, all 18 chains, layout of commit 34dc6ce
+
+   ======================  ======  ======================  ====================  ======
+   Run                     Skew    Upper scan_out, wrong   Joint, wrong          Result
+   ======================  ======  ======================  ====================  ======
+   Untimed                 -0.6    5,218 bits, 0           12,743 bits, 0        pass
+   Untimed                 +0.6    5,218 bits, 0           12,743 bits, 0        pass
+   Slow corner delays      -0.6    5,218 bits, 0           12,743 bits, 0        pass
+   Slow corner delays      +0.6    5,218 bits, 0           12,743 bits, 0        pass
+   Fast corner delays      -0.6    5,218 bits, 0           12,743 bits, 0        pass
+   Fast corner delays      +0.6    5,218 bits, 0           12,743 bits, 0        pass
+   ======================  ======  ======================  ====================  ======
+
+The delays annotate 250,952 of the 250,964 instances fully and 12 in part.
+The slow runs report no timing check violation. The fast runs report 574
+setup violations each, 296 in the lower and 278 in the upper instance, all at
+``u_cfg_cdc.u_request_sync.stage1``, each 14 ps short of a 179 ps limit.
+The report does not name the pin. The flop's functional input is the
+``pclk`` side's request, which shifts too while ``clk`` and ``pclk`` run in
+phase, and the chains read right, so these do not concern the abutment.
+
+7.5 Fault targets
+-----------------
+
+``make stack-timing-fault`` failed as a target. With the upper clock 25 ns
+late the verdict reports the scan hold miss, but the 0.3 ns slew limit finds
+no pin of the joined nets over it, since their worst slew at the fast corner
+is now 0.135 ns:
+
+::
+
+   STACK joined nets fast shift: 0 pins over their limits, worst slew 0.135 ns at u_upper/max_length39130/A
+   STACK upper clock at most 20.113 ns late (scan hold, fast shift)
+   STACK miss fast shift skew +25.00 scan hold: flat slack -4.887 ns
+   FAIL  stack-timing-fault: no scan hold or slew miss
+
+The scan hold half of the verdict was thus seen to fail on this layout, and
+its slew half was not. ``make stack-scan-fault`` did not run, because make
+stopped at this target, so the bench's failures on bad inputs stand only
+from section 4.
+
+7.6 Misses and checks not made
+------------------------------
+
+The misses of section 5 compare with the final layout as follows (ns).
+
+.. table:: Misses of section 5 on the two layouts
+
+   ====  ================================================  =========  =========  ==========================================
+   ID    Case                                              aff4108    34dc6ce    State
+   ====  ================================================  =========  =========  ==========================================
+   M1    Sync hold, fast, func, upper clock 0.6 ns late    -0.132     0.125      met, through the -0.15 ns minimum delays
+   M2    ``scan_en`` hold, fast, shift, upper clock        no path    0.405      the models carry both feed-throughs
+         0.6 ns late, with the Liberty models
+   M3    Scan setup, slow, func, upper clock 0.6 ns early  -0.360     0.728      met, ``scan_in`` from the falling edge
+   M4    ``test_mode`` hold, fast, shift, upper clock      -0.208     -0.565     held, changed with the clocks stopped
+         0.6 ns late
+   ====  ================================================  =========  =========  ==========================================
+
+The ``scan_en`` setup at the slow corner with the upper clock early
+(-0.244 ns) joins M4 as a case that holding the control removes. The slew
+half of the timing fault target needs a lower limit or the slow corner
+before it fails again, and the bench's fault target is still to be run on
+this layout. The typical corner was not timed. As in section 6, coupling
+capacitance is taken as ground capacitance, the chip's clock drivers and
+any wire between the abutted pins are left out, the clock ports are ideal,
+and the simulation covers shift alone. The bounds hold for two instances on
+one sample clock only (design review S2).

@@ -461,22 +461,27 @@ phase, and the chains read right, so these do not concern the abutment.
 7.5 Fault targets
 -----------------
 
-``make stack-timing-fault`` failed as a target. With the upper clock 25 ns
-late the verdict reports the scan hold miss, but the 0.3 ns slew limit finds
-no pin of the joined nets over it, since their worst slew at the fast corner
-is now 0.135 ns:
+``make stack-timing-fault`` first failed as a target. With the upper clock
+25 ns late the verdict reported the scan hold miss, but the planted 0.3 ns
+slew limit found no pin of the joined nets over it, since their worst slew
+at the fast corner is now 0.135 ns:
 
 ::
 
    STACK joined nets fast shift: 0 pins over their limits, worst slew 0.135 ns at u_upper/max_length39130/A
-   STACK upper clock at most 20.113 ns late (scan hold, fast shift)
    STACK miss fast shift skew +25.00 scan hold: flat slack -4.887 ns
    FAIL  stack-timing-fault: no scan hold or slew miss
 
-The scan hold half of the verdict was thus seen to fail on this layout, and
-its slew half was not. ``make stack-scan-fault`` did not run, because make
-stopped at this target, so the bench's failures on bad inputs stand only
-from section 4.
+The planted limit was lowered to 0.1 ns (commit a48b8d3), below the joined
+nets' slew, and both fault targets were then run on this layout:
+
+::
+
+   STACK miss fast shift skew +25.00 scan hold: flat slack -4.887 ns
+   STACK miss fast shift: 8 pins of the joined nets over their limits
+   PASS  stack-timing-fault: the 25 ns skew and the 0.1 ns slew limit fail
+   PASS  stack-scan-fault: +skew_ns=21 fails
+   PASS  stack-scan-fault: +skew_ns=0.6 +bypass_lockup fails
 
 7.6 Misses and checks not made
 ------------------------------

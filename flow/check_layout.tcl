@@ -21,8 +21,46 @@ foreach sdc $::env(MODE_SDC) {
 set report $::env(STAGE_OUT)_setup_$mode.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock -generated_clocks > $report
 set stream [open $report]
-set warnings [regexp -all -line {^Warning} [read $stream]]
+set lines [split [read $stream] \n]
 close $stream
+
+# In test mode a reset pin reaches the data input of the reset-flag
+# synchronizers straight through its bypass. Such an endpoint is bounded by
+# the reset's set_max_delay alone, which check_setup does not count, so it
+# passes only if that bound times it with slack.
+proc bounded_by_reset {name} {
+  set pins [get_pins -quiet $name]
+  if {![llength $pins]} {
+    return 0
+  }
+  set paths [find_timing_paths -path_delay max -to $pins]
+  if {![llength $paths]} {
+    return 0
+  }
+  set path [lindex $paths 0]
+  set start [get_full_name [get_property $path startpoint]]
+  return [expr {$start in {rst_n presetn} && [get_property $path slack] >= 0}]
+}
+
+set warnings 0
+set endpoints 0
+foreach line $lines {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.} $line]} {
+    set endpoints 1
+    continue
+  }
+  if {$endpoints && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {![bounded_by_reset $name]} {
+      incr warnings
+      puts "LAYOUT unconstrained endpoint $name"
+    }
+    continue
+  }
+  set endpoints 0
+  if {[string match Warning* $line]} {
+    incr warnings
+  }
+}
 if {$warnings > 0} {
   lappend failures "$mode constraints: $warnings warnings in $report"
 }

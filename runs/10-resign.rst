@@ -159,7 +159,20 @@ and then a register stage in the accumulate path, which is an RTL change.
 ======================
 
 The full run was made with ``--record``, so the record check was not
-applicable; the release run compares against the file it wrote. Typical
+applicable there. The release run (``signoff run --release -j 10``) on the
+same build and configuration then passed 31 checks, the record check
+against ``runs/signoff.csv`` among them, in 20 minutes:
+
+::
+
+   PASS  drc          3 of 3 items passed, 1016 s
+   PASS  ir           2 of 2 items passed, 1203 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS itabirite_rdc: 31 passed; not applicable: frozen, levels, faults
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+A release run leaves out the kit's extra DRC rules at this size, and the
+recording run above ran them (862 rules). Typical
 corner slack was timed by sign-off but not compared with the flow. The
 stacked pair, the own checks and the views are recorded in run 08, in
 ``views/itabirite_rdc_checks.txt`` and in the README.

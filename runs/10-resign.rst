@@ -172,7 +172,18 @@ against ``runs/signoff.csv`` among them, in 20 minutes:
            note: the kit's extra rules were not run: this is a release of over 10,000 cells
 
 A release run leaves out the kit's extra DRC rules at this size, and the
-recording run above ran them (862 rules). Typical
+recording run above ran them (862 rules).
+
+``make release`` in a clean checkout of commit 46e25dc rebuilt the layout
+(the same ``7_eco.def``), the views and the own checks with their fault
+tests, which all passed, and its release run gave the same figures:
+
+::
+
+   SIGNOFF PASS itabirite_rdc: 30 passed; not applicable: lock, frozen, levels, faults
+
+The lock check had no locked copy to compare beside that checkout, which
+is why it was not applicable there. Typical
 corner slack was timed by sign-off but not compared with the flow. The
 stacked pair, the own checks and the views are recorded in run 08, in
 ``views/itabirite_rdc_checks.txt`` and in the README.

@@ -263,7 +263,9 @@ updates start from the written value.
 ---------
 
 The servo sync bus ``sync_in`` is registered at every edge and leaves on
-``sync_out``. Bit 23, the write gate, passes a two-flop synchronizer whose
+``sync_out``. The register has no reset, so it forwards the bus during
+``rst_n`` too, and the instance above keeps its holds while this instance is
+reset. Its ``clk`` must run while the bus is in use (design review H1). Bit 23, the write gate, passes a two-flop synchronizer whose
 output ``wg`` loads at edge T the bit sampled from ``sync_in`` at edge T-2.
 Below, a register that loads at edge T reads every other register as it stands
 before T, so it sees the bit sampled at T-3.

@@ -12,22 +12,34 @@ OWN_CHECKS := checks check-rdc-fault check-syncbus-fault \
 
 .PHONY: signoff release own-checks
 
+# Each step's wall time goes to the log and to $(STEP_TIMES)
+STEP_TIMES := build/step_times.txt
+
+define timed
+start=$$(date +%s); $(2); result=$$?; \
+echo "TIME  $(1)  $$(( $$(date +%s) - start )) s  exit $$result" | tee -a $(STEP_TIMES); \
+test $$result -eq 0
+endef
+
 # Every check runs even when an earlier one fails
 own-checks:
-	@status=0; \
+	@mkdir -p build; status=0; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
+	  if $(call timed,$$check,$(MAKE) --no-print-directory $$check); then echo "PASS  $$check"; \
 	  else echo "FAIL  $$check"; status=1; fi; \
 	done; exit $$status
 
 # From a clean checkout: synthesis to the ECO, the views, the own checks and
 # then sign-off, which runs even when an own check fails.
 signoff:
-	$(MAKE) --no-print-directory all eco views
+	@mkdir -p build; : > $(STEP_TIMES)
+	@$(call timed,all,$(MAKE) --no-print-directory all)
+	@$(call timed,eco,$(MAKE) --no-print-directory eco)
+	@$(call timed,views,$(MAKE) --no-print-directory views)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call timed,signoff run,$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=1; \
 	exit $$status
 
 release: SIGNOFF_FLAGS += --release

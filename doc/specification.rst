@@ -529,7 +529,7 @@ taken it, and ``presetn`` follows, that request is taken at the first ``clk``
 edge after ``clk`` starts again, with its own words, and its acknowledge is
 withheld. A write issued after the ``presetn`` waits, owed, until the ready
 flag rises, and is then carried out once and acknowledged once (design review
-R1). A request that stays raised because ``pclk`` is stopped is not taken a
+D1 to D3). A request that stays raised because ``pclk`` is stopped is not taken a
 second time, after either reset, because the ``clk`` side must first see the
 line low.
 

@@ -433,7 +433,7 @@ module rdc_cfg_cdc #(
 
   // A request is taken only after the line has been seen low since the last
   // one and since either reset, because with pclk stopped a served or dropped
-  // request can stay raised (review R1.2, R1.3).
+  // request can stay raised (review D2, D3).
   assign accept       = (state == STATE_IDLE) & request_sync & pclk_rst_seen_n & request_low_seen;
 
   // A coefficient read holds coef_index for 4 cycles before it samples

@@ -220,3 +220,38 @@ check-equiv:
 	@netlist=$$($(LAST_NETLIST)) || { echo "FAIL  check-equiv: no netlist"; exit 1; }; \
 	timeout $(EQUIV_TIMEOUT_S) $(call EQUIV_RUN,$$netlist,$(CHECKS)/equiv) \
 	  || { echo "FAIL  check-equiv: $$netlist not proved"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Spread of presetn's arrival over the pclk domain
+# ----------------------------------------------------------------------------
+
+# The handshake needs every pclk register reached within half a pclk period
+# of the first, so that a presetn inside a cycle is seen by the next edge
+# everywhere and the held words' gate never opens on a changing enable.
+SPREAD_LIMIT_NS := 10.0
+SPREAD_CORNERS  := slow fast
+
+.PHONY: check-reset-spread check-reset-spread-fault
+
+define spread_run
+status=0; for corner in $(SPREAD_CORNERS); do \
+  case $$corner in slow) libs="$(CLOCKS_LIBS_slow)";; fast) libs="$(CLOCKS_LIBS_fast)";; esac; \
+  SPREAD_CORNER=$$corner SPREAD_LIMIT_NS=$(1) SPREAD_LIBS="$$libs" SPREAD_DB=$(BUILD)/7_eco.odb \
+  SPREAD_SPEF=$(BUILD)/7_eco_$$corner.spef THREADS=$(CHECK_THREADS) \
+  timeout 900 $(LAYOUT_RUN) -log $(CHECKS)/spread/$(2)_$$corner.log scripts/check_reset_spread.tcl > /dev/null 2>&1; \
+  result=$$?; grep -h -E '^(spread|PASS|FAIL)' $(CHECKS)/spread/$(2)_$$corner.log; \
+  if [ $$result -ne 0 ] || ! grep -q '^PASS' $(CHECKS)/spread/$(2)_$$corner.log; then status=1; fi; \
+done
+endef
+
+check-reset-spread: $(BUILD)/7_eco.odb
+	@mkdir -p $(CHECKS)/spread
+	@$(call spread_run,$(SPREAD_LIMIT_NS),spread); \
+	if [ $$status -eq 0 ]; then echo "PASS  check-reset-spread"; else echo "FAIL  check-reset-spread"; exit 1; fi
+
+# A limit below the measured spread must fail at both corners
+check-reset-spread-fault: $(BUILD)/7_eco.odb
+	@mkdir -p $(CHECKS)/spread
+	@$(call spread_run,0.5,fault); \
+	if [ $$status -ne 0 ]; then echo "PASS  check-reset-spread-fault: the 0.5 ns limit fails"; \
+	else echo "FAIL  check-reset-spread-fault: a 0.5 ns limit passed"; exit 1; fi

@@ -138,10 +138,12 @@ module itabirite_rdc #(
 
   logic write_gate;
 
-  // The forwarding register has no reset, so a reset of this instance leaves
-  // the bus to the instance above intact while clk runs.
-  always_ff @(posedge clk) begin
-    sync_out <= sync_in;
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      sync_out <= '0;
+    end else begin
+      sync_out <= sync_in;
+    end
   end
 
   sync_2ff u_write_gate_sync (

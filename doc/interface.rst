@@ -44,7 +44,9 @@ counted from the mean clock arrival at the registers.
 1.1 Servo sync bus
 ------------------
 
-``sync_in`` is registered once on ``clk`` and leaves on ``sync_out``. Bit 0 is
+``sync_in`` is registered once on ``clk`` and leaves on ``sync_out``. The
+register has no reset and forwards the bus while ``rst_n`` is low, as long as
+``clk`` runs. Bit 0 is
 frame sync, bits 22:1 the address and bit 23 the write gate, which is the only
 bit that the block reads. Between two stacked instances the path is one
 instance's output part plus the other's input part, so each part must fit

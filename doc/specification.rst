@@ -263,7 +263,9 @@ updates start from the written value.
 ---------
 
 The servo sync bus ``sync_in`` is registered at every edge and leaves on
-``sync_out``. Bit 23, the write gate, passes a two-flop synchronizer whose
+``sync_out``. The register has no reset, so it forwards the bus during
+``rst_n`` too, and the instance above keeps its holds while this instance is
+reset. Its ``clk`` must run while the bus is in use (design review H1). Bit 23, the write gate, passes a two-flop synchronizer whose
 output ``wg`` loads at edge T the bit sampled from ``sync_in`` at edge T-2.
 Below, a register that loads at edge T reads every other register as it stands
 before T, so it sees the bit sampled at T-3.
@@ -413,7 +415,7 @@ The APB slave is 32 bits wide on ``pclk``, with byte addresses on ``paddr``
 of which bits 1:0 are ignored. The ``pclk`` registers complete without wait
 states. Every address from 0x100 up is in the sample domain and is reached
 through a four-phase handshake, so its access ends when the ``clk`` side
-acknowledges, after about 6 ``pclk`` cycles at the nominal rates. Unmapped
+acknowledges, after about 7 ``pclk`` cycles at the nominal rates. Unmapped
 addresses read as 0 and ignore writes, without an error. The register map is
 in the interface document.
 
@@ -451,13 +453,21 @@ cycles have passed.
 -------------
 
 The ``pclk`` side holds the address, write data and direction in registers
-that are never reset and change only when a new request starts. A new request
-starts only when the synchronized acknowledge is low. After ``presetn`` the
-acknowledge synchronizer starts at 1, so the ``pclk`` side waits until the
-``clk`` side shows idle. The ``clk`` side ignores requests, and holds its
-acknowledge low, while its synchronized copy of ``presetn`` shows the ``pclk``
-domain in reset. A request that the ``clk`` side has already accepted is
-completed with the held data, never with reset values.
+that are never reset and load only at the edge that starts a new request. The
+request line rises one ``pclk`` edge later. Both the request and the flag
+between the two edges are cleared only at a ``pclk`` edge, so the line never
+carries a pulse shorter than a cycle. A new request starts only when the
+synchronized acknowledge is low and the ``clk`` side shows itself ready. After
+``presetn`` the acknowledge synchronizer starts at 1, so the ``pclk`` side
+waits until the ``clk`` side shows idle.
+
+The ``clk`` side takes a request when it is idle, its copy of ``presetn`` shows
+the ``pclk`` domain out of reset, and it has seen the request line low since
+it last took one and since either reset. It holds its acknowledge low while
+its copy shows the ``pclk`` domain in reset. A request that the ``clk`` side
+has already taken is completed with the held words, never with reset values,
+but its acknowledge is withheld once the copy has shown a ``presetn``, so no
+later access can take it for its own.
 
 Each side watches the other domain's reset through a ``reset_sync`` of its own
 clock, which asserts with the far pin and so at no particular edge, followed
@@ -477,22 +487,60 @@ reset. The table below gives its latency in edges of the observing clock.
    (``STATUS.CLK_RST``)            ``rst_n`` falls              ``rst_n`` rises               ``pclk`` side leaves reset
    ==============================  ===========================  ============================  ==============================
 
-The ``clk`` side's copy becomes current at the same edge as its request
-synchronizer, so the ``clk`` side's own reset adds no wait. The
-``pclk`` side begins no access, local or not, before its copy is current, so
-an access that is set up while ``presetn`` is asserted or in the four
-``pclk`` cycles after it rises begins at the fifth rising ``pclk`` edge after
-``presetn`` rises. It is neither refused nor shown a ``CLK_RST`` that only
-reflects the reset value. Until its copy shows a ``presetn`` the ``clk`` side
-can still accept a request raised before it, which then completes there with
-the held data as above.
+The ``clk`` side's ready flag returns to the ``pclk`` side through a
+two-flop synchronizer. The flag is cleared by ``presetn`` as soon as it
+arrives, even with ``clk`` stopped, and by ``rst_n``, and it is set at the
+``clk`` edge after the ``clk`` side's ``presetn`` copy has become current
+again. It is therefore low from ``presetn`` until the 5th ``clk`` edge after
+``presetn`` rises, and until the 5th ``clk`` edge after ``rst_n`` rises. The
+``pclk`` side sees it 2 ``pclk`` edges later.
 
-While ``clk`` is stopped its copy cannot change. If ``clk`` stops in the one
-cycle after the ``clk`` side has seen a request and before it accepts it,
-and ``presetn`` follows, that request is accepted at the first ``clk`` edge
-after ``clk`` starts again, with the held words present at that edge. When
-a later request has replaced those words meanwhile, that request is carried
-out twice, 4 ``clk`` cycles apart, and acknowledged once.
+The ``pclk`` side begins no access, local or not, before its own copy is
+current, so an access that is set up while ``presetn`` is asserted or in the
+four ``pclk`` cycles after it rises begins at the fifth rising ``pclk`` edge
+after ``presetn`` rises. A sample-domain access then also waits for the ready
+flag. At a 40 MHz ``clk`` and a 50 MHz ``pclk`` its request rises about 190 ns
+after ``presetn`` rises, and about 170 ns after ``rst_n`` rises. With ``clk``
+stopped the access times out and stays owed, as any timed-out access does, and
+its request is raised once ``clk`` runs and the flag has risen.
+
+The table below gives the handshake's latency at the slowest rates, 40 MHz
+``clk`` and 50 MHz ``pclk``, from the access's first cycle to its acknowledge.
+``TIMEOUT`` must be at least the last column, or an access can time out with
+``clk`` running.
+
+.. table:: Handshake latency at 40 MHz clk and 50 MHz pclk
+
+   ==========================  ==============================  ======================
+   Access                      ``pclk`` cycles, at most        Least ``TIMEOUT``
+   ==========================  ==============================  ======================
+   Register read or write      7                               8
+   Coefficient read            12                              13
+   ==========================  ==============================  ======================
+
+The cycles count the edge that holds the words, one edge to raise the
+request, two ``clk`` edges to take it, one ``clk`` cycle to carry it out or
+five for a coefficient read, and two ``pclk`` edges for the acknowledge.
+
+Because the held words change only while the ready flag is high, a
+``presetn`` with ``clk`` stopped leaves them as the last request left them.
+If ``clk`` stops after the ``clk`` side has seen a request and before it has
+taken it, and ``presetn`` follows, that request is taken at the first ``clk``
+edge after ``clk`` starts again, with its own words, and its acknowledge is
+withheld. A write issued after the ``presetn`` waits, owed, until the ready
+flag rises, and is then carried out once and acknowledged once (design review
+D1 to D3). A request that stays raised because ``pclk`` is stopped is not taken a
+second time, after either reset, because the ``clk`` side must first see the
+line low.
+
+A ``presetn`` that reaches some flops of the ``pclk`` domain before the edge
+that holds the words, and others after it, has reached every flop by the next
+edge, which then leaves the request low (design review L3). The held words of
+a raised request are therefore always those of an APB access that the block
+took, or of an owed access staged from one. This needs the spread of the
+reset's arrival over the ``pclk`` domain to stay below half a ``pclk``
+period, 10 ns, so that the clock gate of the held words never opens on a
+changing enable.
 
 6 Floorplan
 ===========

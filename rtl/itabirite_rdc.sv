@@ -138,12 +138,10 @@ module itabirite_rdc #(
 
   logic write_gate;
 
-  always_ff @(posedge clk or negedge clk_rst_n) begin
-    if (!clk_rst_n) begin
-      sync_out <= '0;
-    end else begin
-      sync_out <= sync_in;
-    end
+  // The forwarding register has no reset, so a reset of this instance leaves
+  // the bus to the instance above intact while clk runs.
+  always_ff @(posedge clk) begin
+    sync_out <= sync_in;
   end
 
   sync_2ff u_write_gate_sync (

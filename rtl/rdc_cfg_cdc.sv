@@ -69,6 +69,7 @@ module rdc_cfg_cdc #(
   // Flags that cross between the two sides
   logic        request;
   logic        acknowledge;
+  logic        clk_ready;
   logic        run_toggle;
 
   // Words that cross, each held while its flag says so
@@ -129,11 +130,30 @@ module rdc_cfg_cdc #(
   assign stat_valid = settle[1];
 
   // --------------------------------------------------------------------------
+  // clk side ready synchronizer
+  // --------------------------------------------------------------------------
+
+  // Low after presetn until the clk side has taken that reset, so no request
+  // is raised and the held words stay as they are until then (review of the
+  // 5.3 double execution).
+  logic clk_ready_sync;
+
+  sync_2ff #(
+    .RESET_VALUE (1'b0)
+  ) u_clk_ready_sync (
+    .clk   (pclk),
+    .rst_n (pclk_rst_n),
+    .d     (clk_ready),
+    .q     (clk_ready_sync)
+  );
+
+  // --------------------------------------------------------------------------
   // Access control
   // --------------------------------------------------------------------------
 
   logic       pending;
   logic       owed;
+  logic       prepared;
   logic       waiting;
   logic [7:0] wait_count;
   logic [7:0] wait_next;
@@ -152,23 +172,34 @@ module rdc_cfg_cdc #(
   assign refused       = xfer_start & (stat_clk_rst | pending);
   assign accepted      = xfer_start & ~refused;
   assign active        = accepted | waiting;
-  assign request_start = (active | owed) & ~request & ~acknowledge_sync & ~stat_clk_rst;
+  assign request_start = (active | owed) & ~request & ~prepared & ~acknowledge_sync & ~stat_clk_rst
+                       & clk_ready_sync;
   assign acknowledged  = request & acknowledge_sync;
   assign wait_next     = wait_count + 8'd1;
   assign expired       = (wait_next >= timeout);
   assign capture       = active & acknowledged;
   assign timed_out     = active & ~stat_clk_rst & ~acknowledged & expired;
 
-  // The request is cleared only at a pclk edge, so a presetn can never cut it
-  // into a pulse that the clk side might half see.
+  // The request rises one edge after its words are held, and both flags are
+  // cleared only at a pclk edge. A presetn that reaches any flop before the
+  // edge that holds the words has reached every flop by the next edge, so a
+  // request is never raised over words that the reset has touched (review L3).
   logic request_clear;
 
   assign request_clear = ~pclk_rst_n | stat_clk_rst;
 
   always_ff @(posedge pclk) begin
     if (request_clear) begin
+      prepared <= 1'b0;
+    end else begin
+      prepared <= request_start;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (request_clear) begin
       request <= 1'b0;
-    end else if (request_start) begin
+    end else if (prepared) begin
       request <= 1'b1;
     end else if (acknowledged) begin
       request <= 1'b0;
@@ -213,7 +244,7 @@ module rdc_cfg_cdc #(
       owed <= 1'b0;
     end else if (stat_clk_rst || request_start) begin
       owed <= 1'b0;
-    end else if (timed_out && !request) begin
+    end else if (timed_out && !request && !prepared) begin
       owed <= 1'b1;
     end
   end
@@ -225,7 +256,7 @@ module rdc_cfg_cdc #(
       pending <= 1'b0;
     end else if (timed_out) begin
       pending <= 1'b1;
-    end else if (stat_clk_rst || (!request && !acknowledge_sync && !owed)) begin
+    end else if (stat_clk_rst || (!request && !prepared && !acknowledge_sync && !owed)) begin
       pending <= 1'b0;
     end
   end
@@ -390,6 +421,7 @@ module rdc_cfg_cdc #(
   state_t      state;
   logic [2:0]  step;
   logic        armed;
+  logic        request_low_seen;
   logic        abandoned;
   logic        accept;
   logic        execute_done;
@@ -399,10 +431,10 @@ module rdc_cfg_cdc #(
   logic [15:0] op_data;
   logic        op_long;
 
-  // The minimum presetn length makes the synchronized request current by the
-  // time the flag is seen released, so a request dropped by that reset is
-  // never taken afterwards.
-  assign accept       = (state == STATE_IDLE) & request_sync & pclk_rst_seen_n;
+  // A request is taken only after the line has been seen low since the last
+  // one and since either reset, because with pclk stopped a served or dropped
+  // request can stay raised (review D2, D3).
+  assign accept       = (state == STATE_IDLE) & request_sync & pclk_rst_seen_n & request_low_seen;
 
   // A coefficient read holds coef_index for 4 cycles before it samples
   assign op_long      = ~op_write & (op_address[11:9] == 3'b001);
@@ -440,6 +472,16 @@ module rdc_cfg_cdc #(
     end
   end
 
+  always_ff @(posedge clk or negedge clk_rst_n) begin
+    if (!clk_rst_n) begin
+      request_low_seen <= 1'b0;
+    end else if (accept || !pclk_rst_seen_n) begin
+      request_low_seen <= 1'b0;
+    end else if (!request_sync) begin
+      request_low_seen <= 1'b1;
+    end
+  end
+
   // The acknowledge is released once the request has been seen low since it
   // was taken. The pclk reset flag counts as low, because that reset drops the
   // request, and the line may have fallen and risen again while clk was
@@ -473,6 +515,25 @@ module rdc_cfg_cdc #(
       acknowledge <= 1'b0;
     end else if (execute_done) begin
       acknowledge <= ~abandoned;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready flag
+  // --------------------------------------------------------------------------
+
+  // Cleared with presetn, even while clk is stopped, and set again only once
+  // the presetn copy has shown the reset and released it. Its own reset joins
+  // rst_n, whose flop feeds it.
+  logic ready_rst_n;
+
+  assign ready_rst_n = pclk_rst_in_clk_n & clk_rst_n;
+
+  always_ff @(posedge clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      clk_ready <= 1'b0;
+    end else begin
+      clk_ready <= pclk_rst_seen_n;
     end
   end
 

@@ -145,8 +145,8 @@ reason = "test mode bypasses the reset synchronizers so the tester controls ever
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_cfg_cdc.run_toggle"]
-reason = "four-phase handshake flags and the clock-running toggle, each through sync_2ff"
+from   = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_cfg_cdc.clk_ready", "u_cfg_cdc.run_toggle"]
+reason = "four-phase handshake flags, the clk side's ready flag and the clock-running toggle, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"

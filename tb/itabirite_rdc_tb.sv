@@ -272,7 +272,6 @@ module itabirite_rdc_tb;
 
   bit          outputs_checked = 1'b0;
   logic [23:0] sync_sampled    = '0;
-  int          rst_high_edges  = 0;
 
   // dm_valid low while rst_n is asserted
   always @(negedge clk) begin
@@ -288,17 +287,15 @@ module itabirite_rdc_tb;
     end
   end
 
-  // sync_out is sync_in after one register, and cleared by rst_n
+  // sync_out is sync_in after one register, through rst_n too
   always @(posedge clk) begin
     sync_sampled = sync_in;
-    rst_high_edges = !rst_n ? 0 : (rst_high_edges < 16) ? rst_high_edges + 1 : rst_high_edges;
   end
 
   always @(negedge clk) begin
-    if (outputs_checked && !rst_n && sync_out !== 24'd0) begin
-      fail("sync_out is not cleared while rst_n is asserted");
-    end else if (outputs_checked && rst_high_edges >= 4 && sync_out !== sync_sampled) begin
-      fail($sformatf("sync_out is %h, sync_in at the last edge was %h", sync_out, sync_sampled));
+    if (outputs_checked && sync_out !== sync_sampled) begin
+      fail($sformatf("sync_out is %h%s, sync_in at the last edge was %h", sync_out,
+                     rst_n ? "" : " during rst_n", sync_sampled));
     end
   end
 

@@ -22,11 +22,11 @@
       "+test=write_gate",
       "+test=timing_d0,timing_d4096",
       "+test=blank_track",
-      "+test=registers",
+      "+test=registers,latency",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cdc_reset_sweep",
-      "+test=clk_stop",
-      "+test=cdc_reset_sweep +period_ns=25"
+      "+test=clk_stop,clk_stop_presetn",
+      "+test=latency,cdc_reset_sweep +period_ns=25"
     ]
   },
   "spec": "doc/specification.rst",

@@ -183,6 +183,7 @@ module itabirite_rdc_tb;
   real   watchdog_us    = 2500.0;
   string test_name      = "registers";
   bit    clk_running    = 1'b1;
+  bit    pclk_running   = 1'b1;
   string step_name      = "start";
   bit    verbose        = 1'b0;
   int    errors         = 0;
@@ -221,7 +222,9 @@ module itabirite_rdc_tb;
     #(3.3);
     forever begin
       #(pclk_period_ns / 2.0);
-      pclk = ~pclk;
+      if (pclk_running || pclk) begin
+        pclk = ~pclk;
+      end
     end
   endtask
 
@@ -939,19 +942,6 @@ module itabirite_rdc_tb;
     end
   endtask
 
-  // Comma-separated case names
-  task automatic run_cases(input string names);
-    int first;
-    first = 0;
-    for (int i = 0; i <= names.len(); i++) begin
-      if (i == names.len() || names.getc(i) == ",") begin
-        if (i > first) begin
-          run_case(names.substr(first, i - 1));
-        end
-        first = i + 1;
-      end
-    end
-  endtask
 
   // ==========================================================================
   // Test: registers
@@ -1032,7 +1022,7 @@ module itabirite_rdc_tb;
       waits_max = (result.waits > waits_max) ? result.waits : waits_max;
     end
     $display("registers: sample-domain reads took %0d to %0d access cycles", waits_min, waits_max);
-    check(waits_max <= 12, $sformatf("a sample-domain access took %0d cycles, about 6 expected", waits_max));
+    check(waits_max <= 12, $sformatf("a sample-domain access took %0d cycles, about 7 expected", waits_max));
     apb_read(SSTAT_ADDR, data);
     check(data[31:0] == 32'h4, $sformatf("SSTAT after reset is %h, expected only ADAPT_HOLD (ADAPT_EN is 0)", data));
     apb_expect(ERR_AVG_ADDR, 32'h0, "ERR_AVG after reset");
@@ -1785,8 +1775,372 @@ module itabirite_rdc_tb;
   endtask
 
   // ==========================================================================
+  // Test: handshake latency against the least TIMEOUT
+  // ==========================================================================
+
+  // Least TIMEOUT of the specification at a 40 MHz clk and a 50 MHz pclk
+  localparam int LEAST_TIMEOUT_REGISTER = 8;
+  localparam int LEAST_TIMEOUT_COEF     = 13;
+  localparam int LATENCY_ACCESSES       = 240;
+
+  // Accesses at the given TIMEOUT; counts those that time out, each of which
+  // is left to recover before the next one
+  task automatic timed_accesses(input int timeout, input bit coefficient, output int expired, output int waits_max);
+    apb_result_t result;
+    logic [11:0] address;
+    logic        write;
+    expired   = 0;
+    waits_max = 0;
+    apb_write(TIMEOUT_ADDR, timeout);
+    for (int i = 0; i < LATENCY_ACCESSES; i++) begin
+      write   = !coefficient && (i % 2 == 0);
+      address = coefficient ? COEF_E_ADDR + 12'(4 * (i % EQ_TAPS)) : GAIN_B_ADDR;
+      apb(write, address, 32'h0C0 + (i % 64), 0, result);
+      check(result.done, $sformatf("access %0d of 0x%03h got no pready", i, address));
+      if (result.error) begin
+        expired++;
+        wait_recovered("after an access timed out with clk running");
+        apb_write(TIMEOUT_ADDR, timeout);
+      end else begin
+        waits_max = (result.waits > waits_max) ? result.waits : waits_max;
+      end
+    end
+  endtask
+
+  task automatic test_latency();
+    int expired;
+    int waits_max;
+    step_name = "latency";
+    reset_both(16);
+    wait_pclk(8);
+
+    // Longest access at the reset TIMEOUT
+    step_name = "latency at the reset TIMEOUT";
+    timed_accesses(TIMEOUT_RESET, 1'b0, expired, waits_max);
+    $display("latency: register accesses at TIMEOUT %0d: at most %0d access cycles", TIMEOUT_RESET, waits_max);
+    timed_accesses(TIMEOUT_RESET, 1'b1, expired, waits_max);
+    $display("latency: coefficient reads at TIMEOUT %0d: at most %0d access cycles", TIMEOUT_RESET, waits_max);
+
+    // No access times out at the least TIMEOUT of its kind
+    step_name = "register accesses at the least TIMEOUT";
+    timed_accesses(LEAST_TIMEOUT_REGISTER, 1'b0, expired, waits_max);
+    $display("latency: register accesses at TIMEOUT %0d: %0d of %0d timed out, at most %0d access cycles",
+             LEAST_TIMEOUT_REGISTER, expired, LATENCY_ACCESSES, waits_max);
+    check(expired == 0, $sformatf("%0d register accesses timed out at TIMEOUT %0d with clk running", expired, LEAST_TIMEOUT_REGISTER));
+    step_name = "coefficient reads at the least TIMEOUT";
+    timed_accesses(LEAST_TIMEOUT_COEF, 1'b1, expired, waits_max);
+    $display("latency: coefficient reads at TIMEOUT %0d: %0d of %0d timed out, at most %0d access cycles",
+             LEAST_TIMEOUT_COEF, expired, LATENCY_ACCESSES, waits_max);
+    check(expired == 0, $sformatf("%0d coefficient reads timed out at TIMEOUT %0d with clk running", expired, LEAST_TIMEOUT_COEF));
+
+    // At the slowest clk the least values are needed
+    if (clk_period_ns >= 25.0) begin
+      step_name = "register accesses below the least TIMEOUT";
+      timed_accesses(LEAST_TIMEOUT_REGISTER - 1, 1'b0, expired, waits_max);
+      $display("latency: register accesses at TIMEOUT %0d: %0d of %0d timed out", LEAST_TIMEOUT_REGISTER - 1, expired, LATENCY_ACCESSES);
+      check(expired > 0, $sformatf("no register access timed out at TIMEOUT %0d, the least TIMEOUT is lower than %0d",
+                                   LEAST_TIMEOUT_REGISTER - 1, LEAST_TIMEOUT_REGISTER));
+      step_name = "coefficient reads below the least TIMEOUT";
+      timed_accesses(LEAST_TIMEOUT_COEF - 1, 1'b1, expired, waits_max);
+      $display("latency: coefficient reads at TIMEOUT %0d: %0d of %0d timed out", LEAST_TIMEOUT_COEF - 1, expired, LATENCY_ACCESSES);
+      check(expired > 0, $sformatf("no coefficient read timed out at TIMEOUT %0d, the least TIMEOUT is lower than %0d",
+                                   LEAST_TIMEOUT_COEF - 1, LEAST_TIMEOUT_COEF));
+    end
+    apb_write(TIMEOUT_ADDR, TIMEOUT_RESET);
+  endtask
+
+  // ==========================================================================
+  // Test: presetn while clk is stopped with a request on its way
+  // ==========================================================================
+
+  // Each write of a delay restarts that beam's fill, and the pairs until it is
+  // filled again leave no dm word. With valid pairs in every cycle the runs of
+  // missing dm words therefore count the delay writes that were carried out.
+  bit          streaming     = 1'b0;
+  logic [31:0] stream_state  = 32'h5EED_0001;
+  bit          gap_counting  = 1'b0;
+  int          gap_length    = 0;
+  int          gaps [$];
+
+  always @(negedge clk) begin
+    if (streaming) begin
+      drive_line(random_line(stream_state));
+    end
+    if (gap_counting) begin
+      if (dm_valid !== 1'b1) begin
+        gap_length++;
+      end else if (gap_length > 0) begin
+        gaps.push_back(gap_length);
+        gap_length = 0;
+      end
+    end
+  end
+
+  task automatic start_gaps();
+    gaps.delete();
+    gap_length   = 0;
+    gap_counting = 1'b1;
+  endtask
+
+  task automatic stop_gaps();
+    gap_counting = 1'b0;
+    if (gap_length > 0) begin
+      gaps.push_back(gap_length);
+      gap_length = 0;
+    end
+  endtask
+
+  function automatic string gap_text();
+    string text;
+    text = "";
+    foreach (gaps[i]) begin
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", gaps[i])};
+    end
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // A refill covers floor(D / 2) + 1 pairs, and the dm words trail it by the
+  // pipeline's latency
+  localparam int REFILL_CYCLES = 200;
+
+  function automatic int refill_pairs(input logic [31:0] delay);
+    return int'(delay) / 2 + 1;
+  endfunction
+
+  task automatic check_refill(input logic [11:0] address, input logic [31:0] delay, input string name);
+    start_gaps();
+    apb_write(address, delay);
+    wait_clk(REFILL_CYCLES);
+    stop_gaps();
+    $display("%s: %s = %0d written with clk running, missing dm words %s", step_name, name, delay, gap_text());
+    check(gaps.size() == 1 && gaps[0] == refill_pairs(delay),
+          $sformatf("%s = %0d with clk running left missing dm words %s, expected one run of %0d",
+                    name, delay, gap_text(), refill_pairs(delay)));
+  endtask
+
+  // The request rises at the second pclk edge after the setup edge: the first
+  // access edge holds the words, and the request follows one edge later.
+  localparam int  REQUEST_EDGE  = 2;
+  // Stop points run from a pclk cycle before the request to 3.6 clk cycles
+  // after it, so that they also cover a request one edge earlier
+  localparam int  STOP_TRIALS   = 58;
+  localparam int  STOP_TIMEOUT  = 16;
+
+  real last_clk_rise_ns = 0.0;
+
+  always @(posedge clk) begin
+    last_clk_rise_ns = $realtime;
+  end
+
+  // W1 (DELAY_C) is on its way to the clk side as clk stops. presetn follows,
+  // and W2 (DELAY_A), issued after it, times out and stays owed until clk
+  // runs again. The clk side carries out W1 once if it had captured its
+  // request before clk stopped, and W2 exactly once in every case.
+  task automatic stop_trial(input int k, inout logic [31:0] delay_c, inout logic [31:0] delay_a, inout int hits [5]);
+    apb_result_t result;
+    logic [31:0] first_delay;
+    logic [31:0] second_delay;
+    logic [31:0] data;
+    real         offset_ns;
+    real         raise_ns;
+    longint      raise_edges;
+    int          edges;
+    int          expected [$];
+    bit          near;
+    offset_ns    = -pclk_period_ns - 4.0 + (pclk_period_ns + 4.0 + 3.6 * clk_period_ns) * k / (STOP_TRIALS - 1);
+    first_delay  = (delay_c == 32'd0) ? 32'd2 : 32'd0;
+    second_delay = (delay_a == 32'd20) ? 32'd22 : 32'd20;
+    step_name    = $sformatf("clk stop %s%0.2f ns from the request", (offset_ns < 0.0) ? "" : "+", offset_ns);
+    raise_edges  = -1;
+    near         = 1'b0;
+    apb_write(TIMEOUT_ADDR, STOP_TIMEOUT);
+    start_gaps();
+
+    // W1, clk stopped, presetn
+    @(negedge pclk);
+    fork
+      apb(1'b1, DELAY_C_ADDR, first_delay, APB_NOW, result);
+      begin
+        @(posedge pclk);
+        raise_ns = $realtime + REQUEST_EDGE * pclk_period_ns;
+        if (offset_ns < 0.0) begin
+          #(raise_ns + offset_ns - $realtime);
+          clk_running = 1'b0;
+        end else begin
+          #(raise_ns + 0.001 - $realtime);
+          raise_edges = clk_edges;
+          near = ($realtime - last_clk_rise_ns < 0.005);
+          #(offset_ns - 0.001);
+          clk_running = 1'b0;
+        end
+        #(clk_period_ns + 1.1);
+        presetn = 1'b0;
+        #(reset_ns);
+        presetn = 1'b1;
+      end
+    join
+    check(!result.done, "W1 completed although presetn came while clk was stopped");
+
+    // clk edges between the request's rise and the stop
+    edges = (raise_edges < 0) ? 0 : int'(clk_edges - raise_edges);
+    hits[(edges > 4) ? 4 : edges]++;
+
+    // W2 waits for the clk side, which has not taken the reset yet
+    apb_write(TIMEOUT_ADDR, STOP_TIMEOUT);
+    timed_out_access(1'b1, DELAY_A_ADDR, second_delay, STOP_TIMEOUT);
+    // CLK_RUN is not valid yet, 64 pclk cycles after presetn
+    apb_read(STATUS_ADDR, data);
+    check(data[PENDING] && !data[CLK_RST], $sformatf("STATUS is %h with W2 owed and clk stopped", data));
+
+    start_clk();
+    wait_recovered("after clk restarted behind the owed write");
+    wait_clk(REFILL_CYCLES);
+    stop_gaps();
+
+    // One run of missing words for each delay write carried out, W1's first
+    if (edges >= 1 && !near) begin
+      expected.push_back(refill_pairs(first_delay));
+    end
+    expected.push_back(refill_pairs(second_delay));
+    $display("%s: %0d clk edges after the request, missing dm words %s, expected %s%0d",
+             step_name, edges, gap_text(), (expected.size() == 2) ? $sformatf("%0d ", expected[0]) : "",
+             expected[expected.size() - 1]);
+    if (near) begin
+      check(gaps.size() >= 1 && gaps[gaps.size() - 1] == expected[expected.size() - 1],
+            $sformatf("missing dm words %s, W2 (DELAY_A = %0d) must leave one run of %0d",
+                      gap_text(), second_delay, expected[expected.size() - 1]));
+    end else if (gaps.size() != expected.size() || gaps[gaps.size() - 1] != expected[expected.size() - 1]
+                 || (expected.size() == 2 && gaps[0] != expected[0])) begin
+      if (gaps.size() >= 1 && gaps[gaps.size() - 1] > refill_pairs(second_delay)
+          && gaps[gaps.size() - 1] < 2 * refill_pairs(second_delay)) begin
+        fail($sformatf("DELAY_A = %0d refilled over %0d pairs, one write takes %0d: W2 was carried out again %0d clk cycles later",
+                       second_delay, gaps[gaps.size() - 1], refill_pairs(second_delay),
+                       gaps[gaps.size() - 1] - refill_pairs(second_delay)));
+      end
+      fail($sformatf("missing dm words %s after %0d clk edges, expected %s%0d: W1 (DELAY_C = %0d) %s, W2 (DELAY_A = %0d) exactly once",
+                     gap_text(), edges, (expected.size() == 2) ? $sformatf("%0d then ", expected[0]) : "",
+                     expected[expected.size() - 1], first_delay, (edges >= 1) ? "once" : "never", second_delay));
+    end
+
+    // The next accesses complete normally and read the written values
+    apb(1'b0, DELAY_A_ADDR, '0, 0, result);
+    check(result.done && !result.error && result.data == second_delay && result.waits <= 12,
+          $sformatf("DELAY_A read after recovery: done %0d, pslverr %0d after %0d cycles, data %0d, expected %0d",
+                    result.done, result.error, result.waits, result.data, second_delay));
+    apb_read(DELAY_C_ADDR, data);
+    if (near) begin
+      check(data == first_delay || data == delay_c, $sformatf("DELAY_C reads %0d, expected %0d or %0d", data, delay_c, first_delay));
+    end else begin
+      check(data == ((edges >= 1) ? first_delay : delay_c),
+            $sformatf("DELAY_C reads %0d after %0d clk edges, expected %0d", data, edges, (edges >= 1) ? first_delay : delay_c));
+    end
+    delay_c = data;
+    delay_a = second_delay;
+  endtask
+
+  // A request that stays raised while pclk is stopped must not be taken
+  // again after a reset of either side.
+  task automatic pclk_stop_trial(input bit clk_side, inout logic [31:0] delay_a);
+    logic [31:0] new_delay;
+    new_delay = (delay_a == 32'd20) ? 32'd22 : 32'd20;
+    step_name = clk_side ? "rst_n with pclk stopped" : "presetn with pclk stopped";
+    apb_write(TIMEOUT_ADDR, STOP_TIMEOUT);
+    start_gaps();
+    stop_clk();
+    wait_pclk(2);
+    timed_out_access(1'b1, DELAY_A_ADDR, new_delay, STOP_TIMEOUT);
+    @(negedge pclk);
+    pclk_running = 1'b0;
+    start_clk();
+    wait_clk(40);
+    #(1.7);
+    if (clk_side) begin
+      rst_n = 1'b0;
+    end else begin
+      presetn = 1'b0;
+    end
+    #(reset_ns);
+    rst_n   = 1'b1;
+    presetn = 1'b1;
+    wait_clk(REFILL_CYCLES);
+    stop_gaps();
+    #(3.9);
+    pclk_running = 1'b1;
+    wait_pclk(8);
+    wait_recovered("after pclk restarted");
+    if (clk_side) begin
+      apb_expect(DELAY_A_ADDR, 32'd0, "DELAY_A after rst_n with a stale request raised");
+      delay_a = 32'd0;
+    end else begin
+      $display("%s: missing dm words %s, expected %0d", step_name, gap_text(), refill_pairs(new_delay));
+      check(gaps.size() == 1 && gaps[0] == refill_pairs(new_delay),
+            $sformatf("missing dm words %s, the write of DELAY_A = %0d must leave one run of %0d",
+                      gap_text(), new_delay, refill_pairs(new_delay)));
+      apb_expect(DELAY_A_ADDR, new_delay, "DELAY_A after presetn with pclk stopped");
+      delay_a = new_delay;
+    end
+  endtask
+
+  task automatic test_clk_stop_presetn();
+    logic [31:0] delay_c;
+    logic [31:0] delay_a;
+    int          hits [5];
+    step_name = "refill";
+    hits = '{0, 0, 0, 0, 0};
+    reset_both(16);
+    wait_pclk(8);
+    streaming = 1'b1;
+    wait_clk(REFILL_CYCLES);
+    check_refill(DELAY_C_ADDR, 32'd2, "DELAY_C");
+    check_refill(DELAY_C_ADDR, 32'd0, "DELAY_C");
+    check_refill(DELAY_A_ADDR, 32'd22, "DELAY_A");
+    check_refill(DELAY_A_ADDR, 32'd20, "DELAY_A");
+    delay_c = 32'd0;
+    delay_a = 32'd20;
+
+    for (int k = 0; k < STOP_TRIALS; k++) begin
+      stop_trial(k, delay_c, delay_a, hits);
+    end
+    step_name = "clk stop points";
+    $display("clk_stop_presetn: clk stopped 0, 1, 2, 3 and 4 or more clk edges after the request in %0d, %0d, %0d, %0d and %0d trials",
+             hits[0], hits[1], hits[2], hits[3], hits[4]);
+    check(hits[1] > 0 && hits[2] > 0, "no trial stopped clk between the request's capture and its acceptance");
+
+    pclk_stop_trial(1'b0, delay_a);
+    pclk_stop_trial(1'b1, delay_a);
+    streaming = 1'b0;
+    drive_line('0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
+
+  task automatic run_test(input string name);
+    case (name)
+      "registers":        test_registers();
+      "resets":           test_resets();
+      "cdc_reset_sweep":  test_cdc_reset_sweep();
+      "clk_stop":         test_clk_stop();
+      "clk_stop_presetn": test_clk_stop_presetn();
+      "latency":          test_latency();
+      default:            run_case(name);
+    endcase
+  endtask
+
+  // Comma-separated test and case names
+  task automatic run_tests(input string names);
+    int first;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names.getc(i) == ",") begin
+        if (i > first) begin
+          run_test(names.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+  endtask
 
   // Power-up applies both resets before the first clock edge. test_mode bypasses the
   // synchronizers for that moment only, so the simulator sees a falling reset edge at
@@ -1810,13 +2164,7 @@ module itabirite_rdc_tb;
     test_mode = 1'b0;
     $display("test %s, clk %0.3f ns, pclk %0.3f ns, minimum reset %0.1f ns", test_name, clk_period_ns, pclk_period_ns, reset_ns);
 
-    case (test_name)
-      "registers":       test_registers();
-      "resets":          test_resets();
-      "cdc_reset_sweep": test_cdc_reset_sweep();
-      "clk_stop":        test_clk_stop();
-      default:           run_cases(test_name);
-    endcase
+    run_tests(test_name);
 
     wait_pclk(4);
     step_name = "end";

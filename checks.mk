@@ -65,10 +65,14 @@ check-xprop:
 
 # Name and plusargs (@ for a space) of each run: both instances near 40 MHz,
 # then each at 160 MHz against the other at 40 MHz. The servo holds every word
-# for two cycles of its 30.03 ns clock, the least hold of 60 ns.
+# for two cycles of its 30.03 ns clock, the least hold of 60 ns. The last two
+# reset the lower instance three times while the gate is set, for the least
+# reset length at 40 MHz and for 1 us.
 SYNCBUS_RUNS := both_40mhz:+lower_ns=25.0@+upper_ns=24.93@+seed=1 \
                 lower_160mhz:+lower_ns=6.25@+upper_ns=25.0@+seed=2 \
-                upper_160mhz:+lower_ns=25.0@+upper_ns=6.25@+seed=3
+                upper_160mhz:+lower_ns=25.0@+upper_ns=6.25@+seed=3 \
+                lower_reset_100ns:+lower_ns=25.0@+upper_ns=24.93@+seed=4@+lower_reset_ns=100 \
+                lower_reset_1us:+lower_ns=25.0@+upper_ns=24.93@+seed=5@+lower_reset_ns=1000
 
 check-syncbus:
 	@mkdir -p $(CHECKS)/syncbus

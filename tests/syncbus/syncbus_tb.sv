@@ -32,6 +32,8 @@ module syncbus_tb;
   int    seed        = 1;
   bit    bypass      = 1'b0;
   string cases       = "tests/cases/workload";
+  real   lower_reset_ns = 0.0;
+  int    lower_resets   = 3;
 
   task automatic read_plusargs();
     string text;
@@ -44,6 +46,8 @@ module syncbus_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", cases));
     bypass = $test$plusargs("bypass");
+    if ($value$plusargs("lower_reset_ns=%s", text)) lower_reset_ns = text.atoreal();
+    void'($value$plusargs("lower_resets=%d", lower_resets));
     if (words > MAX_WORDS - 1) begin
       words = MAX_WORDS - 1;
     end
@@ -82,6 +86,8 @@ module syncbus_tb;
 
   logic        clk       [UNITS];
   logic        rst_n;
+  logic        lower_reset = 1'b0;
+  logic        lower_rst_n;
   logic        presetn;
   logic        pclk;
   logic [15:0] fe_data_c [UNITS];
@@ -107,9 +113,11 @@ module syncbus_tb;
   logic        test_mode_out [UNITS];
   logic        test_mode;
 
+  assign lower_rst_n = rst_n & ~lower_reset;
+
   itabirite_rdc lower (
     .clk           (clk[0]),
-    .rst_n         (rst_n),
+    .rst_n         (lower_rst_n),
     .fe_data_c     (fe_data_c[0]),
     .fe_data_a     (fe_data_a[0]),
     .fe_data_b     (fe_data_b[0]),
@@ -236,22 +244,38 @@ module syncbus_tb;
   // ==========================================================================
 
   logic [23:0] word_list [MAX_WORDS];
+  bit          reset_at  [MAX_WORDS];
   int          gate_count  = 0;
+  int          reset_count = 0;
   real         shortest_ns = 1.0e9;
+
+  // Words between two resets of the lower instance, enough for it to be
+  // configured again and to settle, and the word of its gate episode at
+  // which a reset starts
+  localparam int RESET_SPACING = 400;
+  localparam int RESET_WORD    = 4;
+  localparam int RESET_LEVEL   = 40;
 
   // Each change moves one field: the write gate by its schedule, otherwise
   // frame sync or the address at random. Gate levels last 1, 2, 4 or 30
   // words high and 1, 3 or 150 words low, so that the shortest levels meet
   // the hold condition exactly and the long low levels let both holds end.
+  // A lower reset gets a gate level of 40 words, which lasts at least 2.4 us,
+  // and starts at its fifth word.
   task automatic plan_words();
     int          level_left;
     logic        gate;
     logic [23:0] word;
     int          choice;
+    int          last_reset;
     word       = '0;
     gate       = 1'b0;
     level_left = 40;
+    last_reset = 0;
     word_list[0] = word;
+    for (int k = 0; k < MAX_WORDS; k++) begin
+      reset_at[k] = 1'b0;
+    end
     for (int k = 1; k <= words; k++) begin
       level_left--;
       if (level_left <= 0) begin
@@ -261,6 +285,13 @@ module syncbus_tb;
         if (gate) begin
           gate_count++;
           level_left = (choice < 2) ? 1 : (choice < 4) ? 2 : (choice < 6) ? 4 : 30;
+          if (lower_reset_ns > 0.0 && reset_count < lower_resets && k - last_reset >= RESET_SPACING
+              && k + RESET_LEVEL < words) begin
+            level_left = RESET_LEVEL;
+            reset_at[k + RESET_WORD] = 1'b1;
+            reset_count++;
+            last_reset = k;
+          end
         end else begin
           level_left = (choice < 2) ? 1 : (choice < 3) ? 3 : 150;
         end
@@ -295,6 +326,11 @@ module syncbus_tb;
       end
       servo_word = word_list[k];
       changed_ns = $realtime;
+      if (reset_at[k]) begin
+        fork
+          reset_lower();
+        join_none
+      end
     end
   endtask
 
@@ -372,6 +408,7 @@ module syncbus_tb;
   logic [99:0] lower_coefs;
   logic [99:0] upper_coefs;
   logic        holds_armed = 1'b0;
+  logic        lower_armed = 1'b1;
   int          gate_load   = 0;
   int          lower_errors;
   int          upper_errors;
@@ -391,8 +428,8 @@ module syncbus_tb;
     .NAME ("lower")
   ) u_lower_holds (
     .clk       (clk[0]),
-    .rst_n     (rst_n),
-    .armed     (holds_armed),
+    .rst_n     (lower_rst_n),
+    .armed     (holds_armed & lower_armed),
     .gate_out  (sync_out[0][GATE_BIT]),
     .fe_valid  (fe_valid[0]),
     .fe_freq   (fe_freq[0]),
@@ -501,6 +538,51 @@ module syncbus_tb;
   endtask
 
   // ==========================================================================
+  // Reset of the lower instance while the gate is set
+  // ==========================================================================
+
+  // The upper instance must keep its holds through the lower one's reset,
+  // because the lower sync_out forwards the bus while its clk runs. The
+  // lower instance is configured again afterwards, and its own holds are
+  // checked again once it has settled.
+  int  resets_done   = 0;
+  bit  reset_watch   = 1'b0;
+  int  gate_dropped  = 0;
+
+  task automatic reset_lower();
+    int number;
+    resets_done++;
+    number      = resets_done;
+    lower_armed = 1'b0;
+    reset_watch = 1'b1;
+    $display("lower: reset %0d for %0.0f ns from %0.1f ns, write gate %b", number, lower_reset_ns, $realtime,
+             servo_word[GATE_BIT]);
+    lower_reset = 1'b1;
+    #(lower_reset_ns);
+    lower_reset = 1'b0;
+
+    // The upper synchronizer's latency, then the holds may follow the bus again
+    repeat (4) @(posedge clk[1]);
+    reset_watch = 1'b0;
+    repeat (30) @(posedge pclk);
+    configure(0);
+    repeat (400) @(posedge clk[0]);
+    if (number == resets_done) begin
+      lower_armed = 1'b1;
+    end
+  endtask
+
+  always @(negedge clk[1]) begin
+    if (reset_watch && (upper.write_gate !== 1'b1 || sync_out[1][GATE_BIT] !== 1'b1)) begin
+      gate_dropped++;
+      if (gate_dropped <= 3) begin
+        fail($sformatf("upper write gate dropped during the lower reset: sync_out[23] %b, synchronized gate %b",
+                       sync_out[1][GATE_BIT], upper.write_gate));
+      end
+    end
+  end
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -583,9 +665,17 @@ module syncbus_tb;
     end
     u_lower_holds.report();
     u_upper_holds.report();
-    if (u_lower_holds.gate_episodes != gate_count || u_upper_holds.gate_episodes != gate_count) begin
-      fail($sformatf("the servo drove %0d gates, lower saw %0d and upper %0d",
-                     gate_count, u_lower_holds.gate_episodes, u_upper_holds.gate_episodes));
+    // A lower reset inside a gate level makes the lower model see it rise again
+    if (u_lower_holds.gate_episodes != gate_count + resets_done || u_upper_holds.gate_episodes != gate_count) begin
+      fail($sformatf("the servo drove %0d gates and %0d lower resets, lower saw %0d gates and upper %0d",
+                     gate_count, resets_done, u_lower_holds.gate_episodes, u_upper_holds.gate_episodes));
+    end
+    if (resets_done != reset_count) begin
+      fail($sformatf("%0d of %0d planned lower resets were applied", resets_done, reset_count));
+    end
+    if (lower_reset_ns > 0.0) begin
+      $display("syncbus: %0d lower resets of %0.0f ns, upper write gate dropped at %0d edges", resets_done,
+               lower_reset_ns, gate_dropped);
     end
     $display("syncbus: %0d words and %0d gates driven, shortest word %0.2f ns", words, gate_count, shortest_ns);
 

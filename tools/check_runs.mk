@@ -50,3 +50,21 @@ EQUIV_RUN = env TOP=$(TOP) N_TAPS=$(N_TAPS) RTL="$(RTL)" CELL_LIB_SLOW=$(CELL_LI
 # Plusargs of the run follow on the command line
 SYNCBUS_SIM = $(CHECK_SIM) sim $(CHECK_SIM_OPTIONS) --top syncbus_tb $(CHECK_CELL_MODELS) \
               $(CHECK_SRAM_MODELS) $(RTL) tests/syncbus/syncbus_holds.sv tests/syncbus/syncbus_tb.sv
+
+# ----------------------------------------------------------------------------
+# presetn inside a settings request, on a routed netlist with delays
+# ----------------------------------------------------------------------------
+
+# The timer leaves the asynchronous set and reset arcs out, and the file
+# would give them no delay, which is the path that the sweep is about.
+HANDSHAKE_SDF_OPTIONS := -compute_unused_arcs
+
+# Arguments: netlist, bench, delay file, min or max, timing check report.
+# Timing checks are only reported, so a flop keeps the value that the
+# delays give it.
+HANDSHAKE_SIM = $(CHECK_SIM) sim --timescale 1ns/1ps --threads 1 --build-threads 1 --top handshake_sdf_tb \
+                $(CHECK_CELL_MODELS) $(CHECK_SRAM_MODELS) $(1) $(2) \
+                -sdf $(4):handshake_sdf_tb.dut=$(3) -tchk_report $(5) +no_notifier
+
+# A run that annotated every cell
+HANDSHAKE_ANNOTATED = grep -q 'cells \([0-9]*\)/\1 matched (0 not found' $(1)

@@ -26,17 +26,19 @@ CHECK_THREADS ?= 4
 XPROP_TIMEOUT_S   ?= 600
 RDC_TIMEOUT_S     ?= 600
 SYNCBUS_TIMEOUT_S ?= 300
+HANDSHAKE_TIMEOUT_S ?= 1200
 SCAN_TIMEOUT_S    ?= 900
 CLOCKS_TIMEOUT_S  ?= 900
 EQUIV_BUDGET_S    ?= 1800
 EQUIV_TIMEOUT_S   ?= 2400
 
 # The check's own layout runs keep to its thread count
-check-clocks check-scan check-equiv: THREADS = $(CHECK_THREADS)
+check-clocks check-scan check-equiv check-handshake-sdf: THREADS = $(CHECK_THREADS)
 
 LAST_NETLIST = LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flow_netlist.sh $(BUILD) $(CHECKS)/netlist
 
-.PHONY: checks check-xprop check-rdc check-rdc-fault check-syncbus check-syncbus-fault check-clocks check-scan check-equiv
+.PHONY: checks check-xprop check-rdc check-rdc-fault check-syncbus check-syncbus-fault check-clocks check-scan check-equiv \
+        check-handshake-sdf
 
 # Every check runs even when an earlier one fails
 checks:
@@ -259,3 +261,58 @@ check-reset-spread-fault: $(BUILD)/7_eco.odb
 	@$(call spread_run,0.5,fault); \
 	if [ $$status -ne 0 ]; then echo "PASS  check-reset-spread-fault: the 0.5 ns limit fails"; \
 	else echo "FAIL  check-reset-spread-fault: a 0.5 ns limit passed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# presetn inside a settings request, on a routed netlist with delays
+# ----------------------------------------------------------------------------
+
+# Any routed netlist with its SPEF files beside it, or in SPEF_DIR
+NETLIST  ?= $(BUILD)/7_eco.v
+SPEF_DIR ?= $(patsubst %/,%,$(dir $(NETLIST)))
+
+HANDSHAKE         := $(CHECKS)/handshake
+HANDSHAKE_SHARDS  := $(CHECK_THREADS)
+HANDSHAKE_CORNERS := slow:max fast:min
+HANDSHAKE_LEFS    := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                     $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+# presetn falls from 3 ns before to 1 ns after each pin edge of pclk, in
+# steps of 10 ps, which covers the spread of the reset's arrival against
+# the clock's at both corners
+HANDSHAKE_SWEEP := +before_ns=3.0 +after_ns=1.0 +step_ps=10 +phases=4
+
+check-handshake-sdf:
+	@rm -rf $(HANDSHAKE); mkdir -p $(HANDSHAKE)
+	@stem=$(SPEF_DIR)/$$(basename $(NETLIST) .v); \
+	for file in $(NETLIST) $${stem}_slow.spef $${stem}_fast.spef; do \
+	  if [ ! -s $$file ]; then echo "FAIL  check-handshake-sdf: $$file missing"; exit 1; fi; \
+	done; \
+	status=0; \
+	for pair in $(HANDSHAKE_CORNERS); do \
+	  corner=$${pair%%:*}; delays=$${pair##*:}; sdf=$(HANDSHAKE)/$$corner.sdf; \
+	  case $$corner in slow) libs="$(CLOCKS_LIBS_slow)";; fast) libs="$(CLOCKS_LIBS_fast)";; esac; \
+	  start=$$(date +%s); \
+	  if ! HANDSHAKE_LEFS="$(HANDSHAKE_LEFS)" HANDSHAKE_LIBS="$$libs" HANDSHAKE_NETLIST=$(NETLIST) HANDSHAKE_TOP=$(TOP) \
+	      HANDSHAKE_SPEF=$${stem}_$$corner.spef HANDSHAKE_SDC="$(FUNC_SDC)" HANDSHAKE_SDF=$$sdf \
+	      HANDSHAKE_SDF_OPTIONS="$(HANDSHAKE_SDF_OPTIONS)" THREADS=$(THREADS) \
+	      timeout $(HANDSHAKE_TIMEOUT_S) $(LAYOUT_RUN) -log $(HANDSHAKE)/sdf_$$corner.log flow/handshake_sdf.tcl \
+	      > /dev/null 2>&1 || [ ! -s $$sdf ]; then \
+	    echo "FAIL  check-handshake-sdf $$corner: no delays, see $(HANDSHAKE)/sdf_$$corner.log"; status=1; continue; \
+	  fi; \
+	  for shard in $$(seq 0 $$(($(HANDSHAKE_SHARDS) - 1))); do \
+	    timeout $(HANDSHAKE_TIMEOUT_S) $(call HANDSHAKE_SIM,$(NETLIST),tests/handshake/handshake_sdf_tb.sv,$$sdf,$$delays,$(HANDSHAKE)/$${corner}_$$shard.tchk) \
+	      $(HANDSHAKE_SWEEP) +shard=$$shard +shards=$(HANDSHAKE_SHARDS) +label=$$corner > $(HANDSHAKE)/$${corner}_$$shard.log 2>&1 & \
+	  done; \
+	  wait; \
+	  for shard in $$(seq 0 $$(($(HANDSHAKE_SHARDS) - 1))); do \
+	    log=$(HANDSHAKE)/$${corner}_$$shard.log; \
+	    grep -E '^handshake: .* trials' $$log; \
+	    if ! $(call HANDSHAKE_ANNOTATED,$$log); then \
+	      echo "FAIL  check-handshake-sdf $$corner shard $$shard: delays not annotated to every cell, see $$log"; status=1; \
+	    elif ! tail -n 3 $$log | grep -qx 'HANDSHAKE PASS'; then \
+	      grep -m 5 '^ERROR' $$log; echo "FAIL  check-handshake-sdf $$corner shard $$shard, see $$log"; status=1; \
+	    fi; \
+	  done; \
+	  echo "check-handshake-sdf $$corner: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  check-handshake-sdf on $(NETLIST)"; fi; exit $$status

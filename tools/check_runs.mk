@@ -68,3 +68,8 @@ HANDSHAKE_SIM = $(CHECK_SIM) sim --timescale 1ns/1ps --threads 1 --build-threads
 
 # A run that annotated every cell
 HANDSHAKE_ANNOTATED = grep -q 'cells \([0-9]*\)/\1 matched (0 not found' $(1)
+
+# The same question on the RTL, with the reset's path delay modelled in the
+# bench. Plusargs of the run follow on the command line.
+HANDSHAKE_RESET_SIM = $(CHECK_SIM) sim $(CHECK_SIM_OPTIONS) --top handshake_reset_tb $(CHECK_CELL_MODELS) \
+                      $(CHECK_SRAM_MODELS) $(RTL) tests/handshake/handshake_reset_tb.sv

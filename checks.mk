@@ -27,6 +27,7 @@ XPROP_TIMEOUT_S   ?= 600
 RDC_TIMEOUT_S     ?= 600
 SYNCBUS_TIMEOUT_S ?= 300
 HANDSHAKE_TIMEOUT_S ?= 1200
+HANDSHAKE_RESET_TIMEOUT_S ?= 600
 SCAN_TIMEOUT_S    ?= 900
 CLOCKS_TIMEOUT_S  ?= 900
 EQUIV_BUDGET_S    ?= 1800
@@ -38,12 +39,12 @@ check-clocks check-scan check-equiv check-handshake-sdf: THREADS = $(CHECK_THREA
 LAST_NETLIST = LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flow_netlist.sh $(BUILD) $(CHECKS)/netlist
 
 .PHONY: checks check-xprop check-rdc check-rdc-fault check-syncbus check-syncbus-fault check-clocks check-scan check-equiv \
-        check-handshake-sdf
+        check-handshake-sdf check-handshake-reset
 
 # Every check runs even when an earlier one fails
 checks:
 	@status=0; \
-	for check in check-xprop check-rdc check-syncbus check-clocks check-scan check-equiv; do \
+	for check in check-xprop check-rdc check-syncbus check-handshake-reset check-clocks check-scan check-equiv; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; exit $$status
 
@@ -316,3 +317,19 @@ check-handshake-sdf:
 	  echo "check-handshake-sdf $$corner: $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS  check-handshake-sdf on $(NETLIST)"; fi; exit $$status
+
+# On the RTL, presetn reaches the staged data flops 2 ns before every other
+# flop, and falls in 10 ps steps from 3 ns before to 1 ns after the edge
+# that raises an owed request and the edge before it.
+HANDSHAKE_RESET_SWEEP := +spread_ns=2.0 +before_ns=3.0 +after_ns=1.0 +step_ps=10 +phases=8
+
+check-handshake-reset:
+	@mkdir -p $(HANDSHAKE)
+	@log=$(HANDSHAKE)/reset.log; \
+	if timeout $(HANDSHAKE_RESET_TIMEOUT_S) $(HANDSHAKE_RESET_SIM) $(HANDSHAKE_RESET_SWEEP) > $$log 2>&1 \
+	    && tail -n 1 $$log | grep -qx 'HANDSHAKE RESET PASS'; then \
+	  grep '^handshake-reset:' $$log; echo "PASS  check-handshake-reset"; \
+	else \
+	  grep '^handshake-reset:' $$log; grep -m 10 -E '^ERROR|error' $$log; \
+	  echo "FAIL  check-handshake-reset, see $$log"; exit 1; \
+	fi

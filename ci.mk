@@ -5,7 +5,7 @@
 CI := build/ci
 
 CI_STEPS := ci-model ci-vectors ci-function ci-flow ci-layout ci-timing \
-            ci-router ci-floorplan ci-early ci-equiv ci-xprop ci-rdc ci-syncbus ci-views
+            ci-router ci-floorplan ci-early ci-equiv ci-xprop ci-rdc ci-syncbus ci-handshake ci-views
 
 .PHONY: ci $(CI_STEPS)
 
@@ -93,6 +93,11 @@ ci-rdc:
 
 ci-syncbus:
 	$(MAKE) --no-print-directory check-syncbus
+
+# presetn inside a settings request, on the RTL and on this flow's netlist
+ci-handshake: $(ECO).odb
+	$(MAKE) --no-print-directory check-handshake-reset
+	$(MAKE) --no-print-directory check-handshake-sdf
 
 # The committed views must equal the ones built from this layout
 ci-views: $(ECO).odb

@@ -288,9 +288,13 @@ module handshake_sdf_tb;
   function automatic logic [31:0] fresh_value(input int index);
     logic [31:0] value;
     serial++;
-    value = setting_stored(index, ((serial % 2) ? 32'h0000_A5C3 : 32'h0000_5A3C) ^ (32'(serial) << 4));
-    if (value == settings[index]) begin
-      value = setting_stored(index, ~settings[index]);
+    value = ((serial % 2) ? 32'h0000_A5C3 : 32'h0000_5A3C) ^ (32'(serial) << 4);
+    if (index >= 4 && index <= 6) begin
+      value = value & 32'h0FFF;
+    end
+    value = setting_stored(index, value);
+    if (value == settings[index] || value == 32'h0) begin
+      value = setting_stored(index, value ^ 32'h0000_0155);
     end
     return value;
   endfunction

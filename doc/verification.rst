@@ -14,8 +14,9 @@ The self-checking testbench ``itabirite_rdc_tb`` (``tb/itabirite_rdc_tb.sv``)
 holds the design once, as ``dut``, with its default parameters, and drives
 only its ports. It was written from the specification and the interface
 document. It uses no DPI, writes no file and reads only the vectors in
-``tests/cases`` with ``$readmemh``. Every run selects one test with
-``+test=NAME``, ends with ``BENCH PASS`` on success, and prints ``BENCH FAIL``
+``tests/cases`` with ``$readmemh``. Every run selects its tests and vector
+cases with ``+test=NAME,NAME``, which run in that order, ends with
+``BENCH PASS`` on success, and prints ``BENCH FAIL``
 and raises ``$error`` on any failed check. A watchdog of 2.5 ms of simulated
 time (``+watchdog_us``) ends a run that hangs.
 
@@ -60,22 +61,25 @@ the specification, and the times are CPU seconds in Verilator on the RTL.
    ``+test=timing_d0,timing_d4096``                                             Vector cases, phase step and frequency offset    R3, S4, R5          0.9
                                                                                 at D_c = 0 and 4,096
    ``+test=blank_track``                                                        Vector case, blank stretch with adaptation on    S1                  0.4
-   ``+test=registers``                                                          Register map, resets of one domain, test         5.1                 0.3
-                                                                                feed-through, servo bus register
+   ``+test=registers,latency``                                                  Register map, resets of one domain, test         5.1, 5.3            1.1
+                                                                                feed-through, servo bus register, then
+                                                                                accesses at the least ``TIMEOUT``
    ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``                   Each reset alone and both together at minimum    R6, 4.1             0.3
                                                                                 length in mid-traffic, first access after each,
                                                                                 from a random start
    ``+test=cdc_reset_sweep``                                                    ``presetn``, ``rst_n`` and both at 36 points     R8, 4.1             0.9
                                                                                 of a sample-domain write, ``presetn`` at 30
                                                                                 points of a read
-   ``+test=clk_stop``                                                           ``clk`` stopped during reads and writes and as   R9, S6, 5.2         0.1
+   ``+test=clk_stop,clk_stop_presetn``                                          ``clk`` stopped during reads and writes and as   R9, S6, 5.2, 5.3    0.7
                                                                                 an access ends, ``presetn`` with ``clk``
-                                                                                stopped
-   ``+test=cdc_reset_sweep +period_ns=25``                                      The sweep above with ``clk`` at 40 MHz, slower   S5                  0.4
-                                                                                than ``pclk``
+                                                                                stopped, then ``clk`` stopped at 58 points
+                                                                                around a request and ``presetn``, and a
+                                                                                reset with ``pclk`` stopped
+   ``+test=latency,cdc_reset_sweep +period_ns=25``                              The least ``TIMEOUT`` and the sweep above with   S5, 5.3             1.2
+                                                                                ``clk`` at 40 MHz, slower than ``pclk``
    ===========================================================================  ===============================================  ==================  =====
 
-All runs together take about 6.7 s of CPU time. The cases hold 136,000
+All runs together take about 8.8 s of CPU time. The cases hold 136,000
 stimulus cycles.
 
 3 Checks in every run
@@ -91,8 +95,8 @@ failures and counts toward the verdict.
    ===========================================  ===================================================
    ``dm_valid`` during ``rst_n``                Low at every ``clk`` edge while ``rst_n`` is low, and
                                                 50 ps after ``rst_n`` falls
-   ``sync_out``                                 Zero while ``rst_n`` is low, and ``sync_in`` of the
-                                                previous edge once ``rst_n`` has been high for 4 edges
+   ``sync_out``                                 ``sync_in`` of the previous edge, at every edge and
+                                                through ``rst_n``
    Unknown outputs                              After the first reset: ``dm_valid``, ``dm_sync``,
                                                 ``fe_freq``, ``sync_out``, ``pready``, ``pslverr``
                                                 and the feed-throughs never unknown, ``dm_bits``
@@ -245,6 +249,94 @@ is never acted on. With ``clk`` still stopped and ``rst_n`` low, a
 cycles after it, since no toggle of the running flag can arrive. A ``rst_n``
 during a waiting read ends it with ``pslverr`` within 6 cycles.
 
+5.5 presetn with a stopped clock
+--------------------------------
+
+The ``clk_stop_presetn`` test counts the writes that the ``clk`` side carries
+out by their effect at the ports. Every write of a delay restarts that
+beam's fill, and with a valid pair in every cycle the pairs until the beam
+is filled again give no ``dm`` word. A write of ``DELAY_x`` = D therefore
+leaves one run of ``floor(D / 2) + 1`` missing words (specification 3.3),
+and a second write of the same value a few cycles later lengthens that run.
+The test first measures the runs with ``clk`` running, for ``DELAY_C`` of 0
+and 2 and ``DELAY_A`` of 20 and 22, and requires the formula.
+
+Each of 58 trials then writes ``DELAY_C`` (W1) and stops ``clk`` at a point
+between one ``pclk`` cycle before the edge that raises W1's request (the
+second edge after the setup edge) and 3.6 ``clk`` cycles after it.
+``presetn`` follows at its minimum length, and W1's access is abandoned.
+``DELAY_A`` (W2), written after ``presetn``, must time out with
+``PENDING`` set. When ``clk`` starts again ``PENDING`` must clear, the next
+accesses must complete normally, and the missing words must form one run
+for W1 when ``clk`` had at least one edge after W1's request rose, followed
+by exactly one run for W2. The read-back of both delays must agree. The
+trials must include stops after one and after two ``clk`` edges, which lie
+between the request's capture and its acceptance.
+
+Two more steps leave a timed-out write of ``DELAY_A`` raised and stop
+``pclk`` low. ``clk`` starts, the write is carried out, and ``presetn`` or
+``rst_n`` pulses before ``pclk`` starts again. After ``presetn`` the write
+must leave one run of missing words, and after ``rst_n`` ``DELAY_A`` must read
+its default.
+
+5.6 Handshake latency
+---------------------
+
+The ``latency`` test measures the longest register access and coefficient
+read at the reset ``TIMEOUT``, then makes 240 accesses of each kind at the
+least ``TIMEOUT`` of specification 5.3 (8 and 13), where none may time out.
+At a 40 MHz ``clk`` it also requires some accesses to time out at one below.
+
+5.7 presetn inside a pclk cycle
+-------------------------------
+
+Two checks outside the bench show that a ``presetn`` arriving inside a
+``pclk`` cycle never raises a request over damaged words. After every trial
+they read each setting over APB, which must hold the value of the last
+APB write to it, or for the setting just written the new value.
+
+``make check-handshake-sdf`` takes a routed netlist (``NETLIST``, with its
+SPEF files in ``SPEF_DIR``), writes its delays at the slow and fast corners
+and simulates ``tests/handshake/handshake_sdf_tb.sv`` with them in four
+shards per corner. ``presetn`` falls in 10 ps steps from 3 ns before to
+1 ns after the edge that holds the words and the edge that raises the
+request, for a write that starts from APB and for an owed one, with ``clk``
+at a new phase in each trial, 1,604 trials per corner. The bench also
+reads the request line and the held words of the netlist, and every
+request must rise over the words of its own write.
+
+``make check-handshake-reset`` models the reset's path delay on the RTL
+(``tests/handshake/handshake_reset_tb.sv``). ``presetn`` is forced onto the
+staged data flops at once and reaches every other flop through the pin
+2 ns later. It falls in 10 ps steps around the two edges of an owed
+request at eight ``clk`` phases, 802 trials.
+
+The results below are from the bench at commit 165b7d2, on the release 1.0
+RTL and netlist (7e17523) and on the release 1.1 RTL (faf4a54) and a
+netlist routed from it.
+
+.. table:: presetn inside a cycle
+
+   ==========================  ===========  =====================  =====================  ======
+   Check                       Release      Requests over damaged  Settings written       Time
+                                            words                  wrongly                
+   ==========================  ===========  =====================  =====================  ======
+   ``check-handshake-sdf``     1.0, slow    31 of 1,604            0                      23 s
+   ``check-handshake-sdf``     1.0, fast    15 of 1,604            0                      21 s
+   ``check-handshake-sdf``     1.1, slow    0 of 1,604             0                      29 s
+   ``check-handshake-sdf``     1.1, fast    0 of 1,604             0                      26 s
+   ``check-handshake-reset``   1.0          not read               8 of 802               3 s
+   ``check-handshake-reset``   1.1          not read               0 of 802               3 s
+   ==========================  ===========  =====================  =====================  ======
+
+On the release 1.0 netlist every damaged request came from an APB write
+with ``presetn`` 0.09 to 0.40 ns (slow) or 0 to 0.14 ns (fast) before the
+edge that held the words, and held a mix of reset and written bits. The
+``clk`` side never took one, because its copy of ``presetn`` always fell
+before its request synchronizer rose, so no setting was written wrongly on
+that layout. The RTL model, where the ``clk`` side sees ``presetn`` 2 ns
+late, writes the staged data's reset value 0 into a setting.
+
 6 Simulators and models
 =======================
 
@@ -319,6 +411,37 @@ only word 978 of 3,000, while the lower instance, behind a single crossing,
 kept all of them. With both write-gate synchronizers bypassed by a forced
 signal, the timing loop and the accumulators of both instances moved inside
 the specified holds (250 errors).
+
+Two runs of the sync bus bench reset the lower instance three times while
+the write gate is set, for 100 ns and for 1 us. Every word must still reach
+both ``sync_out`` ports in order, and the upper instance's synchronized gate
+must stay set through each reset (design review H1). On the release 1.0
+RTL, whose ``sync_out`` is reset, both failed: the upper ``sync_out`` showed
+000000 and its gate dropped at 21 and 129 edges.
+
+On the release 1.0 handshake the new bench tests failed as below, at the
+bench of commit 165b7d2.
+
+.. table:: Release 1.0 failures
+
+   ===========================================  ============================  ===================================================
+   Behaviour of release 1.0                     Run                           First error
+   ===========================================  ============================  ===================================================
+   Held words replaced while ``clk`` is         ``clk_stop_presetn``          DELAY_A = 20 refilled over 14 pairs, one write
+   stopped, W2 carried out twice                                              takes 11: W2 was carried out again 3 clk cycles
+                                                                              later (15 of 58 trials)
+   A raised request taken again after           ``clk_stop_presetn``          missing dm words 12 12, the write of DELAY_A = 22
+   ``presetn`` with ``pclk`` stopped                                          must leave one run of 12
+   A raised request taken again after           ``clk_stop_presetn``          DELAY_A after rst_n with a stale request raised
+   ``rst_n`` with ``pclk`` stopped                                            reads 0x14, expected 0
+   ``sync_out`` reset by ``rst_n``              ``resets``                    sync_out is 000000 during rst_n
+   ===========================================  ============================  ===================================================
+
+On the release 1.1 RTL the ``latency`` run at 40 MHz fails: at ``TIMEOUT``
+8, 187 of 240 register accesses time out with ``clk`` running, and at 13,
+189 of 240 coefficient reads. The longest accesses took 12 and 17 cycles,
+and none timed out at 11 and 16. The run stays listed in
+``signoff/pending`` until specification 5.3 gives the least values.
 
 Sign-off's mutation check left the survivors below on an earlier bench. Each
 was given a test and rerun on the present bench with sign-off's own mutant
@@ -514,3 +637,8 @@ The bench cannot see inside the design, so these rest on other checks:
   ``presetn`` with ``clk`` stopped in reset, where the flag is 0.
 * The unknown-output check acts only in the four-state runs, which sign-off
   does not repeat. Gate-level runs, coverage and mutants are sign-off's.
+* The netlist sweep of section 5.7 reports timing-check violations without
+  acting on them, so a flop that samples a changing input takes the value
+  that the delays give it and never goes metastable. Its owed requests run
+  at four ``clk`` phases only, and no formal model of the reset's arrival
+  was built.

@@ -156,7 +156,7 @@ floorplan: $(BUILD)/2_3_grid.odb
 # ----------------------------------------------------------------------------
 
 $(BUILD)/3_1_place.stamp: $(BUILD)/2_3_grid.odb FORCE
-	$(call stamp,$(BUILD)/2_3_grid.def $(FLOW_SDC) $(FLOW_SETUP) flow/place.tcl flow/report_timing.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/2_3_grid.def $(FLOW_SDC) $(FLOW_SETUP) flow/place.tcl flow/scan_enable.tcl flow/report_timing.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/3_1_place.odb: $(BUILD)/3_1_place.stamp
 	$(call layout,flow/place.tcl,$(BUILD)/2_3_grid.odb,$(BUILD)/3_1_place)

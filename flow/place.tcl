@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/constraints.tcl
+source flow/scan_enable.tcl
 
 read_db $::env(STAGE_IN)
 read_constraints
@@ -54,8 +55,10 @@ foreach port [get_ports {sync_in* sync_out*}] {
   }
 }
 
-# The scan enable reaches every scan flop and clock gate, so it gets its
-# buffer tree here, as does test mode on its way across to the north edge.
+# Test control trees
+enable_tree scan_en   scan_en_out   8 4
+enable_tree test_mode test_mode_out 8 4
+
 repair_design -max_wire_length 250
 repair_timing -setup -skip_pin_swap
 

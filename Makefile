@@ -52,7 +52,8 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 
 RTL       := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc
-SHIFT_SDC := constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
+SHIFT_SDC := constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc \
+             constraints/scan_enable.sdc
 SDC_DIR   := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 
 # The layout stages read the functional constraints with the scan ports, and

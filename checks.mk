@@ -16,7 +16,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_LIB_SLOW ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB_SLOW ?= $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 FUNC_SDC      ?= constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc
-SHIFT_SDC     ?= constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
+SHIFT_SDC     ?= constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc constraints/scan_enable.sdc
 SCAN_CHAINS   ?= $(BUILD)/scan_chains.txt
 
 CHECKS        := build/checks

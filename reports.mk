@@ -9,7 +9,7 @@ endif
 BUILD        ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FUNC_SDC     ?= constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc
-SHIFT_SDC    ?= constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
+SHIFT_SDC    ?= constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc constraints/scan_enable.sdc
 
 # The routed database and the per-corner wires that its timing report wrote
 RECORD_DB        ?= $(BUILD)/7_eco.odb

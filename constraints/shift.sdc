@@ -23,5 +23,7 @@ set_timing_derate -late  1.05
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Shift holds the scan enable high and takes the resets straight from the pins
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Test mode is set before a test, with the clocks stopped, and takes the
+# resets straight from the pins. scan_en is timed as an input, since it
+# changes at a shift edge (scan_enable.sdc).
+set_case_analysis 1 [get_ports test_mode]

@@ -72,7 +72,8 @@ sdc  = ["constraints/func.sdc", "constraints/interfaces.sdc", "constraints/paths
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc", "constraints/interfaces.sdc", "constraints/paths.sdc", "constraints/scan.sdc"]
+sdc  = ["constraints/shift.sdc", "constraints/interfaces.sdc", "constraints/paths.sdc", "constraints/scan.sdc",
+        "constraints/scan_enable.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port budgets the locked limits leave open
@@ -98,6 +99,19 @@ input_ns  = [0.0, 2.2]
 output_ns = [0.0, 2.2]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+# The scan enable budget of the specification: scan_en within 0 to 10 ns of
+# the mean register arrival, and scan_en_out 0.6 to 3.0 ns after it. The
+# output delays that carry it are bounded here to a tenth of a nanosecond.
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name      = "scan_en_out"
+modes     = ["shift"]
+output_ns = [-0.5, 25.7]
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -244,11 +244,13 @@ timing_view = MODE=$(word 1,$(subst _, ,$(1))) CORNERS=$(word 2,$(subst _, ,$(1)
 
 FINAL_TIMING := $(addprefix $(REPORTS)/7_timing_,$(addsuffix .rpt,func_slow func_fast shift_slow shift_fast))
 
-$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl
+$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl \
+    flow/report_scan_enable.tcl
 	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_$*,$(call timing_view,$*))
 
 timing: $(FINAL_TIMING)
 	@cat $^ | grep -E '^TIMING '
+	@cat $(REPORTS)/7_timing_shift_*_scan_enable.rpt
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -63,3 +63,8 @@ report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
 
 source flow/report_clocks.tcl
+
+# Scan enable tree, timed in shift alone
+if {$mode eq "shift"} {
+  source flow/report_scan_enable.tcl
+}

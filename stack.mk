@@ -57,9 +57,17 @@ STACK_SDC_func  := constraints/func.sdc
 STACK_SDC_shift := constraints/shift.sdc
 
 # Test controls that switch while the mode's clocks run. The functional
-# mode holds both low.
+# mode holds both low. Shift times scan_en as an input and holds it high
+# between its changes while the other groups are timed.
 STACK_SWITCHED_func  :=
 STACK_SWITCHED_shift := scan_en test_mode
+STACK_LEVELS_func    :=
+STACK_LEVELS_shift   := scan_en 1
+
+# The chip's launch windows at the lower instance's south pins, in ns after
+# its mean register arrival (Itabirite-RDC Integration Notes, section 4).
+# test_mode is timed as a change at the mean arrival.
+STACK_WINDOWS := scan_en {0.0 6.4} test_mode {0.0 0.0}
 
 # Arrival of the upper instance's clocks against the lower's, in ns
 STACK_SKEWS     := -0.6 0.6
@@ -106,8 +114,10 @@ define stack_session
 	@echo "stack $(1) $(3) $(4)"
 	@THREADS=$(STACK_THREADS) STACK_NAME=$(1) STACK_SIDE=$(2) STACK_CORNER=$(3) STACK_MODE=$(4) \
 	  STACK_MODE_SDC=$(STACK_SDC_$(4)) STACK_SWITCHED="$(STACK_SWITCHED_$(4))" \
+	  STACK_LEVELS="$(STACK_LEVELS_$(4))" STACK_WINDOWS="$(STACK_WINDOWS)" \
 	  STACK_SKEWS="$(STACK_SKEWS)" STACK_TOP=$(STACK_TOP) STACK_PAIR=$(STACK_PAIR) \
 	  STACK_RESULTS=$(5).tmp STACK_PATHS=$(basename $(5))_paths.rpt STACK_SDF= \
+	  STACK_MEANS=$(basename $(5))_means.txt \
 	  STACK_SLEW_LIMIT=$(STACK_SLEW_LIMIT) $(6) \
 	  timeout $(STACK_TIMEOUT_S) $(STACK_RUN) -log $(basename $(5)).log flow/stack_timing.tcl > /dev/null \
 	  || { tail -n 20 $(basename $(5)).log; exit 1; }
@@ -130,9 +140,11 @@ $(STACK)/view_libs_$(1)_%.txt: $(STACK_PAIR) $(STACK_NETLIST) $(STACK_SPEF_$(1))
     constraints/%.sdc flow/stack_timing.tcl
 	$$(call stack_session,flat-view-libs,flat,$(1),$$*,$$@,$$(call stack_flat,$(1),$(STACK_VIEW_LIBS_$(1))))
 
-$(STACK)/model_$(1)_%.txt: $(STACK_PAIR) $(STACK_MODEL_$(1)) $(STACK_MODEL_LEF) constraints/%.sdc flow/stack_timing.tcl
+# The model side takes the mean register arrival that the flat side measured.
+$(STACK)/model_$(1)_%.txt: $(STACK_PAIR) $(STACK_MODEL_$(1)) $(STACK_MODEL_LEF) constraints/%.sdc flow/stack_timing.tcl \
+    $(STACK)/flat_$(1)_%.txt
 	$$(call stack_session,model,model,$(1),$$*,$$@,STACK_LIBS="$(STACK_MODEL_$(1))" \
-	  STACK_LEFS="$(firstword $(STACK_LEFS)) $(STACK_MODEL_LEF)")
+	  STACK_LEFS="$(firstword $(STACK_LEFS)) $(STACK_MODEL_LEF)" STACK_MEANS=$(STACK)/flat_$(1)_$$*_means.txt)
 endef
 
 $(foreach corner,$(STACK_CORNERS),$(eval $(call stack_corner,$(corner))))
@@ -148,12 +160,11 @@ $(STACK)/pair_%.sdf: $(STACK)/flat_%_shift.txt
 
 # Groups whose slack binds in each mode. The functional mode holds scan_en
 # low, so the scan flops take their functional input and the chains carry
-# nothing. Shift holds it high, so the sync bus carries nothing. The chip
-# changes scan_en and test_mode only with the shift clocks stopped, at least
-# 25 ns before the next edge, because the scan enable trees of the two
-# instances take up to 20 ns to settle. Their slack for a change at a shift
-# edge is still reported, and leaves a window of 0.16 ns at 0.6 ns of skew.
-STACK_BINDING := func:sync shift:scan
+# nothing. Shift holds it high between its changes, so the sync bus carries
+# nothing, and scan_en binds as a change at a shift edge. The chip changes
+# test_mode only with the shift clocks stopped, and its slack for a change
+# at a shift edge is reported alone.
+STACK_BINDING := func:sync shift:scan,scan_en
 
 STACK_COMPARE = python3 scripts/stack_compare.py --flat $(1) --model $(2) --view-libraries $(3) \
 	$(STACK_BINDING:%=--binding %) --note-ns $(STACK_NOTE_NS) --report $(4)

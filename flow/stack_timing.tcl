@@ -60,12 +60,18 @@ if {$::env(STACK_SDF) ne ""} {
   write_sdf -digits 4 $::env(STACK_SDF)
 }
 
-# The test controls that the mode holds, to be lifted one at a time below
+# The test controls that the mode holds, to be lifted one at a time below.
+# A control that the mode times as an input is held at the level that it
+# keeps between its changes while the other groups are timed.
 set held {}
 foreach {line value ports} [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $text] {
   foreach port $ports {
     dict set held $port $value
   }
+}
+dict for {port value} $::env(STACK_LEVELS) {
+  set_case_analysis $value [get_ports $port]
+  dict set held $port $value
 }
 foreach port {scan_en test_mode} {
   if {![dict exists $held $port]} {
@@ -73,6 +79,27 @@ foreach port {scan_en test_mode} {
     exit 1
   }
 }
+
+# The chip launches a switched control within its window after the lower
+# instance's mean register arrival. The flat side measures that arrival
+# with no skew yet, when both instances are alike, and the model side, whose
+# instances have no registers, takes the flat side's figures.
+if {$side eq "flat"} {
+  set ::clock_tree_built 1
+  source /opt/signoff/sdc.tcl
+  set means {}
+  foreach clock {clk pclk} {
+    dict set means $clock [mean_clock_arrival $clock]
+  }
+  set file [open $::env(STACK_MEANS) w]
+  puts $file $means
+  close $file
+} else {
+  set file [open $::env(STACK_MEANS)]
+  set means [read -nonewline $file]
+  close $file
+}
+puts "STACK $label: mean register arrival [join [lmap {clock mean} $means { format "%s %.3f ns" $clock $mean }] {, }]"
 
 # ----------------------------------------------------------------------------
 # Worst path of each group
@@ -138,9 +165,10 @@ foreach skew $::env(STACK_SKEWS) {
   }
 
   # A feed-through is timed as a change launched at the lower instance's
-  # south pin by each clock and caught by the same clock in the upper
-  # instance, with the other test control held. Only the modes that switch
-  # the test controls time them, and the others report them as held.
+  # south pin by each clock, within the chip's window, and caught by the
+  # same clock in the upper instance, with the other test control held.
+  # Only the modes that switch the test controls time them, and the others
+  # report them as held.
   foreach port {scan_en test_mode} {
     if {$port ni $::env(STACK_SWITCHED)} {
       foreach check {setup hold} {
@@ -148,9 +176,13 @@ foreach skew $::env(STACK_SKEWS) {
       }
       continue
     }
+    lassign [dict get $::env(STACK_WINDOWS) $port] earliest latest
     unset_case_analysis [get_ports $port]
-    set_input_delay 0.0 -clock clk [get_ports $port]
-    set_input_delay 0.0 -clock pclk -add_delay [get_ports $port]
+    foreach clock {clk pclk} {
+      set mean [dict get $means $clock]
+      set_input_delay -min [expr {$mean + $earliest}] -clock $clock -add_delay [get_ports $port]
+      set_input_delay -max [expr {$mean + $latest}]   -clock $clock -add_delay [get_ports $port]
+    }
     foreach check {setup hold} {
       worst $skew $port $check [get_nets ${port}_out_abutted] {clk pclk}
     }

@@ -174,21 +174,21 @@ stack-timing: $(STACK_FLAT) $(STACK_MODEL) $(STACK_VIEW_LIBS)
 
 # The verdict must fail where the upper clock arrives 25 ns late in shift,
 # past the half period that the lock-up latches hold, and where every pin
-# is held to a 0.1 ns slew, below the 0.135 ns that the joined nets reach
+# is held to a 0.05 ns slew, below the 0.089 ns that the joined nets reach
 # at the fast corner.
 STACK_FAULT      := $(STACK)/fault
 STACK_SLEW_LIMIT ?=
 
 stack-timing-fault: $(STACK_PAIR)
 	@mkdir -p $(STACK_FAULT)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) STACK=$(STACK_FAULT) STACK_SKEWS=25 STACK_SLEW_LIMIT=0.1 \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) STACK=$(STACK_FAULT) STACK_SKEWS=25 STACK_SLEW_LIMIT=0.05 \
 	  STACK_PAIR=$(STACK_PAIR) $(STACK_FAULT)/flat_fast_shift.txt
 	@if $(call STACK_COMPARE,$(STACK_FAULT)/flat_fast_shift.txt,,,$(STACK_FAULT)/stack_timing.rpt) \
 	    > $(STACK_FAULT)/compare.log 2>&1; then \
 	  echo "FAIL  stack-timing-fault: a 25 ns skew passed"; exit 1; \
 	elif grep -q '^STACK miss fast shift skew +25.00 scan hold' $(STACK_FAULT)/stack_timing.rpt \
 	    && grep -q '^STACK miss fast shift: [0-9]* pins of the joined nets over' $(STACK_FAULT)/stack_timing.rpt; then \
-	  grep '^STACK miss' $(STACK_FAULT)/stack_timing.rpt; echo "PASS  stack-timing-fault: the 25 ns skew and the 0.1 ns slew limit fail"; \
+	  grep '^STACK miss' $(STACK_FAULT)/stack_timing.rpt; echo "PASS  stack-timing-fault: the 25 ns skew and the 0.05 ns slew limit fail"; \
 	else \
 	  cat $(STACK_FAULT)/compare.log; echo "FAIL  stack-timing-fault: no scan hold or slew miss"; exit 1; \
 	fi

@@ -368,7 +368,8 @@ delay-line fill therefore never read as lock.
    ``clk``     6.25 ns (160 MHz)            Sample clock, southwest corner
    ``pclk``    20 ns (50 MHz)               APB clock, asynchronous to ``clk``
    ``func``    both clocks at their rates   ``scan_en`` = 0, ``test_mode`` = 0
-   ``shift``   both clocks at 40 ns         ``scan_en`` = 1, ``test_mode`` = 1
+   ``shift``   both clocks at 40 ns         ``scan_en`` timed (section 9.1),
+                                            ``test_mode`` = 1
    ==========  ===========================  ====================================
 
 Setup uncertainty is 3% of the period and hold uncertainty is 50 ps in every
@@ -701,6 +702,72 @@ first stage. The lock-up latch holds the last bit for half a shift cycle, so
 that a stacked neighbor whose shift clock arrives up to 0.6 ns late still
 captures the right bit. The SRAMs are not scanned, and their inputs are
 observed through the capture registers.
+
+9.1 Scan enable
+---------------
+
+``scan_en`` reaches the test enable of every scan flop and clock gate, 7,678
+pins, through a buffer tree built from the placed pins. The pins are halved
+along the longer side of their box until a group holds at most 8 (4 above the
+lowest level), and each group gets a buffer at its centre. The port buffer at
+the south pin drives the top of the tree and, on a branch of its own, the
+buffer of ``scan_en_out``, so the feed-through to a stacked neighbor passes
+no part of the tree. The layout times ``scan_en`` from the mean register
+arrival at the functional period, which keeps the tree within reach of the
+falling-edge flops half a period after the edge.
+
+``scan_en`` changes at a rising shift edge of ``clk``. Times here count from
+the mean ``clk`` arrival at the registers, the reference of every port
+budget, with the shift period T = 40 ns and 1.2 ns of setup uncertainty.
+Each instance takes ``scan_en`` within a window [Amin, Amax] and passes it to
+``scan_en_out`` with a pin-to-pin delay between Dmin and Dmax.
+
+.. table:: Scan enable budget of an instance
+
+   ========================================  ========  ================================================
+   Item                                      Value     Reason
+   ========================================  ========  ================================================
+   Amin                                      0 ns      no change before the edge reaches the registers
+   Amax                                      10 ns     a quarter of T, as for the scan ports
+   Share to every SE pin                     8.8 ns    T/2 - 1.2 ns - Amax, since the earliest capture
+                                                       is a falling-edge flop of chain 0 at T/2
+   Dmin                                      0.6 ns    the skew between stacked instances
+   Dmax                                      3.0 ns    feed-through with its hold padding and margin
+   ========================================  ========  ================================================
+
+In a stacked pair the chip launches ``scan_en`` into the lower instance
+within [A0min, A0max]. The upper instance, whose clock may be 0.6 ns early or
+late, sees it within [A0min + Dmin - 0.6, A0max + Dmax + 0.6] of its own mean
+arrival. One budget serves both instances when the three conditions below
+hold.
+
+* A0min >= Amin, for the lower instance.
+* A0min >= Amin - Dmin + 0.6 and A0max <= Amax - Dmax - 0.6, for the upper
+  instance.
+
+With Dmin >= 0.6 ns the first condition implies the second, so the chip's
+launch window is [Amin, Amax - Dmax - 0.6] = [0, 6.4 ns]. A smaller Dmin would
+raise the chip's earliest launch by 0.6 ns less Dmin. The windows at each pin
+are as follows, in ns after the mean arrival of the instance named.
+
+.. table:: Scan enable windows of a stacked pair
+
+   ==============================================  ========  ========
+   Pin                                             Earliest  Latest
+   ==============================================  ========  ========
+   Lower ``scan_en``, chip launch                  0.0       6.4
+   Lower ``scan_en_out``                           0.6       9.4
+   Upper ``scan_en``, upper clock 0.6 ns early     1.2       10.0
+   Upper ``scan_en``, upper clock 0.6 ns late      0.0       8.8
+   Budget of each instance                         0.0       10.0
+   ==============================================  ========  ========
+
+The shift constraints time ``scan_en`` on ``clk`` with this window and hold
+``scan_en_out`` to [Dmin, Dmax] by output delays. Chains 16 and 17 and the
+``pclk`` clock gates take ``scan_en`` as a crossing from ``clk``, bounded to
+T/2 from the ``clk`` edge. ``test_mode`` is a static mode pin. It is set with
+the clocks stopped, reaches the four reset bypasses and ``test_mode_out``
+through a small tree of its own, and sign-off holds it at 1 in shift.
 
 10 Operating range
 ==================

@@ -199,6 +199,16 @@ instance's ``scan_in`` to the upper instance's ``scan_out``. The SRAMs are
 not scanned, and their inputs are observed through the capture registers.
 The SRAMs' BIST is not reachable from the block's ports (section 8).
 
+``scan_en`` may change at a rising shift edge while the clocks run, as a
+tester's protocol switches between shift and capture. The chip must launch
+it so that it reaches the lower instance's ``scan_en`` pin between 0 and
+6.4 ns after that instance's mean ``clk`` arrival at its registers, the
+reference of every port budget (section 2.1). The upper instance then
+receives it within its own budget at up to 0.6 ns of skew between the
+instances' clocks either way (Itabirite-RDC Read Channel, section 9.1).
+``test_mode`` is a static mode pin. The chip sets it before a test and
+changes it only with the shift clocks stopped.
+
 5 Abutment
 ==========
 
@@ -217,7 +227,9 @@ constraints state about the neighbor.
    ``scan_out``, chains 0 to 15                  ``clk``   rising   a quarter of the period (10 ns in shift)   0 ns
    ``scan_in``, chains 16 and 17                 ``pclk``  falling  a quarter of the period (10 ns in shift)   0 ns
    ``scan_out``, chains 16 and 17                ``pclk``  rising   a quarter of the period (10 ns in shift)   0 ns
-   ``scan_en``, ``test_mode`` and feed-throughs                     none, constant in each mode
+   ``scan_en``, shift                            ``clk``   rising   10 ns                                      0 ns
+   ``scan_en_out``, shift                        ``clk``   rising   ``scan_en`` + 3.0 ns, pin to pin           +0.6 ns
+   ``test_mode`` and ``test_mode_out``                              none, constant in each mode
    ============================================  ========  =======  =========================================  ========
 
 On one sample clock the two 2.2 ns parts of the sync bus take 4.4 ns of the
@@ -236,6 +248,15 @@ section 9). ``scan_in`` therefore counts its quarter period from the falling
 edge, while ``scan_out`` counts from the rising edge that captures it in the
 neighbor. On independent sample clocks the sync bus abutment is an
 asynchronous crossing, which section 3.2 covers.
+
+``scan_en`` is timed in shift as an input on ``clk``, within 0 to 10 ns of
+the mean register arrival, and ``scan_en_out`` follows it 0.6 to 3.0 ns later
+pin to pin. The constraints carry the feed-through as output delays of 25.8 ns
+and -0.55 ns, which give back the 1.2 ns and 0.05 ns of clock uncertainty that
+the timer charges to a path that no register captures. Chains 16 and 17 and
+the ``pclk`` clock gates take ``scan_en`` as a crossing from ``clk``, bounded
+to half the shift period, so the chip must run ``clk`` and ``pclk`` in phase
+while ``scan_en`` changes. Section 4 gives the chip's launch window.
 
 6 Power
 =======
@@ -302,50 +323,50 @@ cannot reach these SRAMs, since their BIST inputs are tied inside the block.
 Two abutted instances were timed flat from the routed netlist and the
 extracted wires of each corner, at the slow and fast corners in both modes,
 and a pattern was shifted through all 18 pairs of chains with 0.6 ns of skew
-either way (Run 08: Two abutted instances, section 7, ``make stack`` on the
-layout of commit 34dc6ce). When both instances run from one sample clock and
-one APB clock, the skew between their clock pins must stay within the limits
-below. A positive skew is an upper clock later than the lower one.
+either way (Run 11: Scan enable tree and budget, ``make stack`` on the layout
+of commit f72b5c7). ``scan_en`` was launched at the lower instance's pin
+within the chip's window of section 4 and caught in the upper instance at a
+shift edge. When both instances run from one sample clock and one APB clock,
+the skew between their clock pins must stay within the limits below. A
+positive skew is an upper clock later than the lower one.
 
 .. table:: Skew between the instances' clock pins
 
    ==========  ==========  ===========  ================================================
    Mode        Late, max   Early, max   Set by
    ==========  ==========  ===========  ================================================
-   Functional  0.725 ns    2.846 ns     Sync bus hold at the fast corner, setup at the
+   Functional  0.776 ns    2.577 ns     Sync bus hold at the fast corner, setup at the
                                         slow corner
-   Shift       20.113 ns   17.190 ns    Scan chain hold at the fast corner, setup at the
-                                        slow corner, through the lock-up latches
+   Shift       1.437 ns    7.872 ns     ``scan_en`` hold at the fast corner, setup at
+                                        the slow corner
    ==========  ==========  ===========  ================================================
 
 At 0.6 ns of skew either way the pair meets sync bus hold and setup in
-functional mode. The worst sync slacks are 0.125 ns for hold, at the fast
-corner with the upper clock late, and 2.246 ns for setup, at the slow corner
-with the upper clock early. In shift the chains keep at least 19.513 ns of
-hold and 16.590 ns of setup across the abutment. The shift through both
-instances read every bit right at the upper ``scan_out`` and at the joint,
-without delays and with the routed delays of both corners. The joined nets
-meet their slew, capacitance and fanout limits, with a worst slew of
-0.401 ns at the slow corner.
+functional mode. The worst sync slacks are 0.176 ns for hold, at the fast
+corner with the upper clock late, and 1.977 ns for setup, at the slow corner
+with the upper clock early. In shift the chains keep at least 19.522 ns of
+hold and 16.255 ns of setup across the abutment, and ``scan_en``, changed at
+a shift edge, keeps 0.837 ns of hold and 7.272 ns of setup in the upper
+instance. The shift through both instances read every bit right at the upper
+``scan_out`` and at the joint, without delays and with the routed delays of
+both corners. The joined nets meet their slew, capacitance and fanout limits,
+with a worst slew of 0.262 ns at the slow corner.
 
 The Liberty views are written from the platform's Liberty that sign-off
 reads, with ``scan_en`` and ``test_mode`` left free, so they carry the scan
 arcs and both feed-throughs. A pair of models in place of the netlists gives
-slacks within 2 ps of the flat pair on the sync bus, 5 ps on the chains and
-8 ps on the feed-throughs, in every mode, corner and skew. No model slack
-exceeds the flat one except the ``test_mode`` hold, by up to 3 ps.
+slacks within 2 ps of the flat pair on the sync bus, 6 ps on the chains and
+4 ps on the feed-throughs, in every mode, corner and skew. No model slack
+exceeds the flat one by more than 2 ps (the ``scan_en`` hold).
 
-``scan_en`` and ``test_mode`` must be changed only with the shift clocks
-stopped, at least 25 ns before the next edge, because the enable trees of
-the two instances take up to 20 ns to settle. A change at a shift edge
-leaves almost no window. With 0.6 ns of skew, ``scan_en`` keeps 0.405 ns of
-hold at the fast corner with the upper clock late, but misses setup by
-0.244 ns at the slow corner with the upper clock early. A change would
-have to reach the lower instance's pin between 0.405 and 0.244 ns before the
-edge, a window of 0.16 ns.
+``test_mode`` must be changed only with the shift clocks stopped. Changed at
+a shift edge from the lower instance's mean arrival, it would keep 0.373 ns of
+hold in the upper instance at the fast corner with the upper clock late, but
+it reaches the reset bypass of every flop, so the chip sets it before a test
+and holds it.
 
 The chip must hold the skew between the instances' clock pins within
-0.6 ns, which lies inside the measured limits with 0.125 ns to spare late
-and 2.246 ns early. The limits hold only for instances on one clock. With
+0.6 ns, which lies inside the measured limits with 0.176 ns to spare late
+and 1.977 ns early. The limits hold only for instances on one clock. With
 independent sample clocks the sync bus is an asynchronous crossing
 (section 3), and design review case S2 stays open.

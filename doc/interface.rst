@@ -37,7 +37,8 @@ counted from the mean clock arrival at the registers.
    ``sync_out``                           out  24     north   ``clk``    section 1.1
    ``scan_in``                            in   18     south   both       shift only
    ``scan_out``                           out  18     north   both       shift only
-   ``scan_en``, ``test_mode``             in   1      south   static
+   ``scan_en``                            in   1      south   ``clk``    shift, 10 ns
+   ``test_mode``                          in   1      south   static
    ``scan_en_out``, ``test_mode_out``     out  1      north              feed-through
    =====================================  ===  =====  ======  =========  ==============
 

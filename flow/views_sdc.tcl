@@ -50,7 +50,7 @@ close $file
 
 replace_header $::env(STAGE_OUT) {^current_design } [view_banner $::env(STAGE_OUT) \
   "Functional constraints of the read channel macro" flow/views_sdc.tcl [list \
-  "Functional mode, with scan_en and test_mode held at 0. Shift mode differs in its clocks (40 ns on clk and pclk) and holds both at 1." \
+  "Functional mode, with scan_en and test_mode held at 0. Shift mode differs in its clocks (40 ns on clk and pclk), holds test_mode at 1 and times scan_en within 0 to 10 ns of the mean clk arrival, with scan_en_out 0.6 to 3.0 ns behind it." \
   "Clock latency: every port budget counts from the mean clock arrival at the block's registers, which the chip balances its clock tree against. With the sg13g2_buf_4 driver that this file sets on the clock pins, it is [join $arrivals {, and }]. Each -reference_pin names the register nearest that mean at both corners." \
   "Exceptions, whose reasons the block's path constraints give: SRAM read data is captured on the second clk edge after the read (multicycle 2, which an assertion in the SRAM wrapper proves), and the two resets and the crossings between clk and pclk are bounded to one clk period without clock latency and carry no hold check, because synchronizers or a held handshake take them." \
   "The sync bus budget leaves 2.2 ns of the period to each of two abutted instances, and holds only where both run on one sample clock. Instances on independent clocks make the abutment an asynchronous crossing, which the chip must handle as the integration notes describe."]]

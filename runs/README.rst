@@ -30,4 +30,6 @@ The stacked-pair rows give the worst binding slack across the abutment at
    08   34dc6ce    pair, final layout    +2.246             +0.125                                  ``08-stacked-pair.rst``
    09   bd264e1    ECO, slack sign-off   +0.266    0        +0.139                    3.19 core     ``09-flow-correlation.rst``
    10   34dc6ce    sign-off PASS         +0.230    0        +0.128   0         0      3.19 core     ``10-resign.rst``
+   11   f72b5c7    ECO, slack sign-off   +0.113    0        +0.141                    3.19 core     ``11-scan-enable.rst``
+   11   f72b5c7    pair, scan_en binds   +1.977             +0.176                                  ``11-scan-enable.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

@@ -52,7 +52,8 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 \
 
 RTL       := $(sort $(wildcard rtl/*.sv))
 FUNC_SDC  := constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc
-SHIFT_SDC := constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
+SHIFT_SDC := constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc \
+             constraints/scan_enable.sdc
 SDC_DIR   := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 
 # The layout stages read the functional constraints with the scan ports, and
@@ -156,7 +157,7 @@ floorplan: $(BUILD)/2_3_grid.odb
 # ----------------------------------------------------------------------------
 
 $(BUILD)/3_1_place.stamp: $(BUILD)/2_3_grid.odb FORCE
-	$(call stamp,$(BUILD)/2_3_grid.def $(FLOW_SDC) $(FLOW_SETUP) flow/place.tcl flow/report_timing.tcl,$(LAYOUT_SETTINGS))
+	$(call stamp,$(BUILD)/2_3_grid.def $(FLOW_SDC) $(FLOW_SETUP) flow/place.tcl flow/scan_enable.tcl flow/report_timing.tcl,$(LAYOUT_SETTINGS))
 
 $(BUILD)/3_1_place.odb: $(BUILD)/3_1_place.stamp
 	$(call layout,flow/place.tcl,$(BUILD)/2_3_grid.odb,$(BUILD)/3_1_place)
@@ -243,11 +244,13 @@ timing_view = MODE=$(word 1,$(subst _, ,$(1))) CORNERS=$(word 2,$(subst _, ,$(1)
 
 FINAL_TIMING := $(addprefix $(REPORTS)/7_timing_,$(addsuffix .rpt,func_slow func_fast shift_slow shift_fast))
 
-$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl
+$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl \
+    flow/report_scan_enable.tcl
 	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_$*,$(call timing_view,$*))
 
 timing: $(FINAL_TIMING)
 	@cat $^ | grep -E '^TIMING '
+	@cat $(REPORTS)/7_timing_shift_*_scan_enable.rpt
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -121,22 +121,36 @@ $(VIEW_MANIFEST): $(VIEWS_LARGE) scripts/views_manifest.sh
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# One extraction at nominal values, scaled into each corner's file
-$(VIEW_SPEFS) &: $(VIEWS_SOURCE) flow/views_extract.tcl flow/parasitics.tcl
-	$(call views_session,flow/views_extract.tcl,$(VIEWS_WORK)/$(TOP)_nominal.spef,VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_SPEF_STEM=$(VIEWS)/$(TOP))
+# One extraction at nominal values from the final DEF, scaled into each
+# corner's file. It is OpenROAD's extraction, which sign-off runs, so the
+# models and the clock check time the wires that sign-off times.
+EXTRACT_RUN ?= openroad -no_splash -exit
+
+$(VIEW_SPEFS) &: $(VIEWS_SOURCE) $(FINAL_STEM).def flow/extract.tcl flow/parasitics.tcl
+	@echo "views $(TOP)_nominal.spef"
+	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
+	@start=$$(date +%s); \
+	THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	  EXTRACT_DEF=$(FINAL_STEM).def EXTRACT_CORNERS="$(VIEW_CORNERS)" EXTRACT_STEM=$(VIEWS)/$(TOP) \
+	  STAGE_OUT=$(VIEWS_WORK)/$(TOP)_nominal.spef \
+	  timeout $(VIEWS_TIMEOUT_S) $(EXTRACT_RUN) -log $(VIEWS_LOGS)/$(TOP)_nominal.spef.log flow/extract.tcl > /dev/null \
+	  || { tail -n 20 $(VIEWS_LOGS)/$(TOP)_nominal.spef.log; exit 1; }; \
+	echo "$(TOP)_nominal.spef $$(( $$(date +%s) - start )) s" >> $(VIEWS_LOGS)/runtimes.txt
 
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
 
 # Each corner in a session of its own, with its own libraries and parasitics
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl flow/clock_arrival.tcl
 	$(call views_session,flow/views_liberty.tcl,$@,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$* VIEW_CORNER=$*)
 	@grep '^LATENCY ' $(VIEWS_LOGS)/$(notdir $@).log
 
-$(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef $(VIEWS_SOURCE) $(VIEWS_FUNC_SDC) flow/views_sdc.tcl flow/views_banner.tcl
+# The SDC states the mean register arrival as the Liberty views give it
+$(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef $(VIEW_LIBS) $(VIEWS_SOURCE) $(VIEWS_FUNC_SDC) flow/views_sdc.tcl flow/views_banner.tcl flow/clock_arrival.tcl
 	$(call views_session,flow/views_sdc.tcl,$@,VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow_1p08V_125C)" VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast_1p32V_m40C)" \
-	  VIEWS_SPEF_SLOW=$(VIEWS)/$(TOP)_slow_1p08V_125C.spef VIEWS_SPEF_FAST=$(VIEWS)/$(TOP)_fast_1p32V_m40C.spef VIEWS_FUNC_SDC="$(VIEWS_FUNC_SDC)")
+	  VIEWS_SPEF_SLOW=$(VIEWS)/$(TOP)_slow_1p08V_125C.spef VIEWS_SPEF_FAST=$(VIEWS)/$(TOP)_fast_1p32V_m40C.spef VIEWS_FUNC_SDC="$(VIEWS_FUNC_SDC)" \
+	  VIEWS_LIBERTY="$(VIEW_LIBS)")
 	@grep '^LATENCY ' $(VIEWS_LOGS)/$(notdir $@).log
 
 # ----------------------------------------------------------------------------

@@ -4,6 +4,7 @@
 
 set_thread_count $::env(THREADS)
 source flow/views_banner.tcl
+source flow/clock_arrival.tcl
 
 # The sign-off corners, so that each port budget counts from the register
 # nearest the mean clock arrival at both
@@ -28,12 +29,17 @@ foreach sdc $::env(VIEWS_FUNC_SDC) {
 }
 set_propagated_clock [all_clocks]
 
-set arrivals {}
-foreach clock {clk pclk} {
-  lappend arrivals [format "%s %.3f ns at the slow corner and %.3f ns at the fast one" \
-    $clock [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+# The mean register arrival is stated as the Liberty views give it, so that
+# the two views carry one figure.
+set figures {}
+foreach library $::env(VIEWS_LIBERTY) {
+  set corner [lindex [split [file rootname [file tail $library]] _] end-2]
+  dict for {clock ns} [liberty_arrivals $library] {
+    dict lappend figures $clock "$ns ns ($corner)"
+  }
 }
-puts "LATENCY [join $arrivals {, }]"
+set arrivals [lmap {clock values} $figures {format "%s %s" $clock [join $values {, }]}]
+puts "LATENCY [join $arrivals {; }]"
 
 # The written file holds every constraint resolved to ports and pins, with
 # no script of its own to source.
@@ -51,6 +57,6 @@ close $file
 replace_header $::env(STAGE_OUT) {^current_design } [view_banner $::env(STAGE_OUT) \
   "Functional constraints of the read channel macro" flow/views_sdc.tcl [list \
   "Functional mode, with scan_en and test_mode held at 0. Shift mode differs in its clocks (40 ns on clk and pclk) and holds both at 1." \
-  "Clock latency: every port budget counts from the mean clock arrival at the block's registers, which the chip balances its clock tree against. With the sg13g2_buf_4 driver that this file sets on the clock pins, it is [join $arrivals {, and }]. Each -reference_pin names the register nearest that mean at both corners." \
+  "Clock latency: every port budget counts from the mean register arrival, which the chip balances its clock tree against. The Liberty views define it and give it after an ideal edge at the clock pin: [join $arrivals {, and }]. The sg13g2_buf_4 driver that this file sets on the clock pins adds its own delay. Each -reference_pin names the register nearest that mean at both corners." \
   "Exceptions, whose reasons the block's path constraints give: SRAM read data is captured on the second clk edge after the read (multicycle 2, which an assertion in the SRAM wrapper proves), and the two resets and the crossings between clk and pclk are bounded to one clk period without clock latency and carry no hold check, because synchronizers or a held handshake take them." \
   "The sync bus budget leaves 2.2 ns of the period to each of two abutted instances, and holds only where both run on one sample clock. Instances on independent clocks make the abutment an asynchronous crossing, which the chip must handle as the integration notes describe."]]

@@ -176,7 +176,7 @@ place: $(BUILD)/3_2_stitch.odb
 # ----------------------------------------------------------------------------
 
 $(BUILD)/4_cts.stamp: $(BUILD)/3_2_stitch.odb FORCE
-	$(call stamp,$(BUILD)/3_2_stitch.def $(FLOW_SDC) $(FLOW_SETUP) flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl,$(LATE_SETTINGS))
+	$(call stamp,$(BUILD)/3_2_stitch.def $(FLOW_SDC) $(FLOW_SETUP) flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl flow/clock_arrival.tcl,$(LATE_SETTINGS))
 
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.stamp
 	$(call layout,flow/cts.tcl,$(BUILD)/3_2_stitch.odb,$(BUILD)/4_cts,CORNERS="$(LATE_CORNERS)")
@@ -243,7 +243,7 @@ timing_view = MODE=$(word 1,$(subst _, ,$(1))) CORNERS=$(word 2,$(subst _, ,$(1)
 
 FINAL_TIMING := $(addprefix $(REPORTS)/7_timing_,$(addsuffix .rpt,func_slow func_fast shift_slow shift_fast))
 
-$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl
+$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl flow/clock_arrival.tcl
 	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_$*,$(call timing_view,$*))
 
 timing: $(FINAL_TIMING)

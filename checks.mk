@@ -32,11 +32,12 @@ EQUIV_BUDGET_S    ?= 1800
 EQUIV_TIMEOUT_S   ?= 2400
 
 # The check's own layout runs keep to its thread count
-check-clocks check-scan check-equiv: THREADS = $(CHECK_THREADS)
+check-clocks check-latency check-scan check-equiv: THREADS = $(CHECK_THREADS)
 
 LAST_NETLIST = LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flow_netlist.sh $(BUILD) $(CHECKS)/netlist
 
 .PHONY: checks check-xprop check-rdc check-rdc-fault check-syncbus check-syncbus-fault check-clocks check-scan check-equiv
+.PHONY: check-latency check-latency-fault
 
 # Every check runs even when an earlier one fails
 checks:
@@ -161,35 +162,119 @@ CLOCKS_SDC_shift = $(SHIFT_SDC)
 # The database of the clock tree stage, and the last one when it is later
 CLOCKS_DATABASES = tree=$$(ls $(BUILD)/*_cts.odb 2> /dev/null | sort -V | tail -n 1); \
 	last=$$(ls $(BUILD)/[0-9]*.odb 2> /dev/null | sort -V | tail -n 1); \
-	if [ -z "$$tree" ]; then echo "FAIL  check-clocks: no clock tree database in $(BUILD)"; exit 1; fi; \
+	if [ -z "$$tree" ]; then echo "FAIL  $@: no clock tree database in $(BUILD)"; exit 1; fi; \
 	for earlier in $(BUILD)/[0-9]*.odb; do \
-	  if [ $$earlier -nt $$last ]; then echo "FAIL  check-clocks: $$earlier is newer than $$last"; exit 1; fi; \
+	  if [ $$earlier -nt $$last ]; then echo "FAIL  $@: $$earlier is newer than $$last"; exit 1; fi; \
 	done; \
 	databases=$$(printf '%s\n' $$tree $$last | sort -uV)
+
+# A routed database is timed on sign-off's extraction of its DEF at each
+# corner, which OpenROAD writes once for the check.
+EXTRACT_RUN ?= openroad -no_splash -exit
+CLOCKS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+$(CHECKS)/clocks/%_nominal.spef: $(BUILD)/%.def flow/extract.tcl flow/parasitics.tcl
+	@mkdir -p $(@D)
+	@THREADS=$(CHECK_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(CLOCKS_LEFS)" EXTRACT_DEF=$< \
+	  EXTRACT_CORNERS="$(CLOCKS_CORNERS)" EXTRACT_STEM=$(CHECKS)/clocks/$* STAGE_OUT=$@.tmp \
+	  timeout $(CLOCKS_TIMEOUT_S) $(EXTRACT_RUN) -log $(CHECKS)/clocks/$*_extract.log flow/extract.tcl > /dev/null 2>&1 \
+	  || { tail -n 20 $(CHECKS)/clocks/$*_extract.log; echo "FAIL  extraction of $<"; exit 1; }
+	@mv $@.tmp $@
+
+# One session: database, corner, mode. It prints the check's figures and
+# sets status to 1 when the session fails.
+define clocks_session
+	stage=$$(basename $(1) .odb); \
+	stem=; \
+	if awk '/^NETS /{nets=1} nets && /\+ ROUTED /{found=1; exit} /^END NETS/{exit} END{exit !found}' $(BUILD)/$$stage.def; then \
+	  $(MAKE) --no-print-directory $(CHECKS)/clocks/$${stage}_nominal.spef || status=1; \
+	  stem=$(CHECKS)/clocks/$$stage; \
+	fi; \
+	case $(2) in slow) libs="$(CLOCKS_LIBS_slow)";; typ) libs="$(CLOCKS_LIBS_typ)";; fast) libs="$(CLOCKS_LIBS_fast)";; esac; \
+	case $(3) in func) sdc="$(CLOCKS_SDC_func)";; shift) sdc="$(CLOCKS_SDC_shift)";; esac; \
+	log=$(CHECKS)/clocks/$${stage}_$(2)_$(3).log; \
+	STAGE_IN=$(1) CLOCKS_CORNER=$(2) CLOCKS_MODE=$(3) CLOCKS_LIBS="$$libs" CLOCKS_SDC="$$sdc" \
+	CLOCKS_REPORT=$(CHECKS)/clocks/$${stage}_$(2)_$(3) CLOCKS_SAMPLE=clk CLOCKS_SPEF_STEM=$$stem \
+	CLOCKS_INSERTION_NS=$(CLOCKS_INSERTION_NS) CLOCKS_SKEW_NS=$(CLOCKS_SKEW_NS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(CHECK_THREADS) timeout $(CLOCKS_TIMEOUT_S) $(LAYOUT_RUN) -log $$log scripts/check_clocks.tcl > /dev/null 2>&1; \
+	result=$$?; \
+	grep -E '^(CLOCKS .*: (insertion|mean register)|CLOCKS .* (slew|parasitics)|FAIL )' $$log | sed "s/^/$$stage  /"; \
+	if [ $$result -ne 0 ] || ! grep -q '^PASS  check-clocks' $$log; then \
+	  echo "FAIL  check-clocks $$stage $(2) $(3), see $$log"; status=1; \
+	fi
+endef
 
 check-clocks:
 	@mkdir -p $(CHECKS)/clocks
 	@$(CLOCKS_DATABASES); status=0; \
 	for database in $$databases; do \
-	  stage=$$(basename $$database .odb); \
 	  for corner in $(CLOCKS_CORNERS); do \
 	    for mode in $(CLOCKS_MODES); do \
-	      case $$corner in slow) libs="$(CLOCKS_LIBS_slow)";; typ) libs="$(CLOCKS_LIBS_typ)";; fast) libs="$(CLOCKS_LIBS_fast)";; esac; \
-	      case $$mode in func) sdc="$(CLOCKS_SDC_func)";; shift) sdc="$(CLOCKS_SDC_shift)";; esac; \
-	      log=$(CHECKS)/clocks/$${stage}_$${corner}_$${mode}.log; \
-	      STAGE_IN=$$database CLOCKS_CORNER=$$corner CLOCKS_MODE=$$mode CLOCKS_LIBS="$$libs" CLOCKS_SDC="$$sdc" \
-	      CLOCKS_REPORT=$(CHECKS)/clocks/$${stage}_$${corner}_$${mode} CLOCKS_SAMPLE=clk \
-	      CLOCKS_INSERTION_NS=$(CLOCKS_INSERTION_NS) CLOCKS_SKEW_NS=$(CLOCKS_SKEW_NS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	      timeout $(CLOCKS_TIMEOUT_S) $(LAYOUT_RUN) -log $$log scripts/check_clocks.tcl > /dev/null 2>&1; \
-	      result=$$?; \
-	      grep -E '^(CLOCKS .*: insertion|CLOCKS .* slew:|FAIL )' $$log | sed "s/^/$$stage  /"; \
-	      if [ $$result -ne 0 ] || ! grep -q '^PASS  check-clocks' $$log; then \
-	        echo "FAIL  check-clocks $$stage $$corner $$mode, see $$log"; status=1; \
-	      fi; \
+	      $(call clocks_session,$${database},$${corner},$${mode}); \
 	    done; \
 	  done; \
 	done; \
+	$(call latency_compare,$$(basename $$last .odb),$(LATENCY_MODELS)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS  check-clocks"; fi; exit $$status
+
+# ----------------------------------------------------------------------------
+# Mean register arrival against the Liberty views and the documents
+# ----------------------------------------------------------------------------
+
+# The clock check's mean register arrival of the last database in functional
+# mode must agree with the header of each Liberty view within 10 ps, and the
+# integration notes and the README must state the views' figures.
+LATENCY_TOLERANCE_NS := 0.010
+LATENCY_MODELS       ?= views
+LATENCY_VIEWS        := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# Arguments: stage, folder of the Liberty views
+latency_compare = tclsh scripts/check_latency.tcl --tolerance $(LATENCY_TOLERANCE_NS) \
+	--notes doc/integration.rst --readme README.rst \
+	$(foreach view,$(LATENCY_VIEWS),$(firstword $(subst :, ,$(view))):$(CHECKS)/clocks/$(1)_$(firstword $(subst :, ,$(view)))_func.arrival:$(2)/$(TOP)_$(lastword $(subst :, ,$(view))).lib)
+
+# The last database alone, in functional mode, which CI runs beside the views
+check-latency:
+	@mkdir -p $(CHECKS)/clocks
+	@$(CLOCKS_DATABASES); status=0; \
+	for corner in $(CLOCKS_CORNERS); do \
+	  $(call clocks_session,$${last},$${corner},func); \
+	done; \
+	$(call latency_compare,$$(basename $$last .odb),$(LATENCY_MODELS)) || status=1; \
+	exit $$status
+
+# The comparison must fail on a copy of the typical view whose clk figure is
+# 11 ps late, on the arrivals that check-latency measured, where the view
+# itself agrees.
+LATENCY_FAULT := $(CHECKS)/clocks/latency_fault
+
+check-latency-fault:
+	@mkdir -p $(LATENCY_FAULT)
+	@$(CLOCKS_DATABASES); stage=$$(basename $$last .odb); \
+	for corner in $(CLOCKS_CORNERS); do \
+	  if [ ! -s $(CHECKS)/clocks/$${stage}_$${corner}_func.arrival ] \
+	      || [ $$last -nt $(CHECKS)/clocks/$${stage}_$${corner}_func.arrival ]; then \
+	    echo "FAIL  $@: no arrivals of $$stage at $$corner, run make check-latency first"; exit 1; \
+	  fi; \
+	done; \
+	$(call latency_compare,$${stage},$(LATENCY_MODELS)) > $(LATENCY_FAULT)/unplanted.log 2>&1; \
+	if ! grep -q '^ok    latency typ clk:' $(LATENCY_FAULT)/unplanted.log; then \
+	  echo "FAIL  $@: the typical view misses before the offset, see $(LATENCY_FAULT)/unplanted.log"; exit 1; \
+	fi; \
+	cp $(foreach view,$(LATENCY_VIEWS),$(LATENCY_MODELS)/$(TOP)_$(lastword $(subst :, ,$(view))).lib) $(LATENCY_FAULT)/; \
+	perl -0pe 's/(mean register arrival is\s+clk\s+)(-?[0-9.]+)/$$1 . sprintf("%.3f", $$2 + 0.011)/e' \
+	  $(LATENCY_MODELS)/$(TOP)_typ_1p20V_25C.lib > $(LATENCY_FAULT)/$(TOP)_typ_1p20V_25C.lib; \
+	if cmp -s $(LATENCY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LATENCY_FAULT)/$(TOP)_typ_1p20V_25C.lib; then \
+	  echo "FAIL  $@: no offset was planted"; exit 1; \
+	fi; \
+	$(call latency_compare,$${stage},$(LATENCY_FAULT)) > $(LATENCY_FAULT)/compare.log 2>&1; result=$$?; \
+	grep -E '^(miss  latency|FAIL) ' $(LATENCY_FAULT)/compare.log; \
+	if [ $$result -ne 0 ] && grep -q '^miss  latency typ clk:' $(LATENCY_FAULT)/compare.log; then \
+	  echo "PASS  $@: the planted offset fails"; \
+	else \
+	  echo "FAIL  $@: the planted offset was not caught, see $(LATENCY_FAULT)/compare.log"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain of the last netlist

@@ -94,8 +94,11 @@ ci-rdc:
 ci-syncbus:
 	$(MAKE) --no-print-directory check-syncbus
 
-# The committed views must equal the ones built from this layout
+# The committed views must equal the ones built from this layout, and state
+# the clock check's mean register arrival
 ci-views: $(ECO).odb
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory check-lef check-pin-match
+	$(MAKE) --no-print-directory check-latency
+	$(MAKE) --no-print-directory check-latency-fault
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only rebuilt --out $(CI)/rebuilt

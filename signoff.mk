@@ -6,7 +6,7 @@ SIGNOFF_JOBS  ?= 10
 SIGNOFF_FLAGS ?=
 
 # The project's own checks beside sign-off, each with its fault test
-OWN_CHECKS := checks check-rdc-fault check-syncbus-fault \
+OWN_CHECKS := checks check-rdc-fault check-syncbus-fault check-latency-fault \
               check-views check-lef-fault check-pin-match-fault check-liberty-fault \
               stack stack-timing-fault stack-scan-fault
 

@@ -6,8 +6,9 @@
 # and late arrival, from the source edge that triggers it: the rising edge,
 # or for a falling-edge register the falling edge half a period in. SRAM
 # clock pins are left out, because no port path starts or ends at them, and
-# clock gates are no registers. Clocks have the default waveform.
-proc register_latencies {clock} {
+# clock gates are no registers. Clocks have the default waveform. In a
+# session of several corners, name the scene.
+proc register_latencies {clock {scene ""}} {
   set clock [lindex [get_clocks $clock] 0]
   set name  [get_full_name $clock]
   set half  [expr {[get_property $clock period] / 2.0}]
@@ -17,7 +18,8 @@ proc register_latencies {clock} {
       if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} {
         continue
       }
-      with_output_to_variable text {report_arrival -digits 6 $pin}
+      set options [expr {$scene eq "" ? {} : [list -scene $scene]}]
+      with_output_to_variable text {report_arrival {*}$options -digits 6 $pin}
       set head "($name $mark) r "
       set at [string first $head $text]
       if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] \
@@ -35,8 +37,8 @@ proc register_latencies {clock} {
 }
 
 # Mean register arrival in ns and the number of registers it is taken over
-proc mean_register_arrival {clock} {
-  set latencies [register_latencies $clock]
+proc mean_register_arrival {clock {scene ""}} {
+  set latencies [register_latencies $clock $scene]
   if {![dict size $latencies]} {
     error "clock $clock reaches no register"
   }

@@ -5,7 +5,11 @@
 # A sink's latency is its clock pin's arrival midway between the early and
 # the late path, from the clock edge that reaches it; the insertion delay is
 # the latest late arrival. Registers, lock-up latches and SRAM clock pins all
-# count as sinks.
+# count as sinks, and the mean is the mean register arrival, which leaves the
+# SRAMs out. The stage's own wires are timed, so sign-off's figure differs by
+# the extraction (make check-clocks gives it).
+source flow/clock_arrival.tcl
+
 proc sink_latency {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
   set found {}
@@ -16,7 +20,7 @@ proc sink_latency {pin corner} {
   return $found
 }
 
-set sinks [concat [all_registers -clock_pins] [get_pins -hierarchical */A_CLK]]
+set sinks [all_registers -clock_pins]
 set clock_report [open $::env(REPORTS)/[file tail $::env(STAGE_OUT)]_clocks.rpt w]
 puts $clock_report [format "%-6s %-5s %6s %8s %8s %8s %8s %10s %10s" clock corner sinks "min ns" "mean ns" "max ns" "skew ns" "insertion" "SRAM ns"]
 foreach corner [lmap scene [sta::scenes] { $scene name }] {
@@ -35,7 +39,7 @@ foreach corner [lmap scene [sta::scenes] { $scene name }] {
   dict for {clock values} $times {
     set low  [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set mean [lindex [mean_register_arrival $clock $corner] 0]
     set sram "-"
     if {[dict exists $srams $clock]} {
       set sram [format "%.3f-%.3f" [tcl::mathfunc::min {*}[dict get $srams $clock]] [tcl::mathfunc::max {*}[dict get $srams $clock]]]

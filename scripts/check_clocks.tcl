@@ -6,6 +6,7 @@ set corner $::env(CLOCKS_CORNER)
 set mode   $::env(CLOCKS_MODE)
 set report $::env(CLOCKS_REPORT)
 set label  "$corner $mode"
+file delete -force $report.arrival
 
 set failures {}
 proc fail {message} {
@@ -18,12 +19,26 @@ proc fail {message} {
 # Views, constraints and parasitics
 # ----------------------------------------------------------------------------
 
+source flow/parasitics.tcl
+source flow/clock_arrival.tcl
+
+define_corners $corner
 foreach lib $::env(CLOCKS_LIBS) {
-  read_liberty $lib
+  read_liberty -corner $corner $lib
 }
 read_db $::env(STAGE_IN)
+
+# The clock pins take an ideal edge, as the Liberty views time them, so the
+# constraints are read without their port drivers.
 foreach sdc $::env(CLOCKS_SDC) {
-  read_sdc $sdc
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set copy $report.[file tail $sdc]
+  set file [open $copy w]
+  puts -nonewline $file [regsub -all -line {^\s*set_driving_cell\s.*$} $text {}]
+  close $file
+  read_sdc $copy
 }
 
 # Insertion delay is a nominal figure, so the OCV derates of the SDC are
@@ -32,9 +47,9 @@ set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 set_propagated_clock [all_clocks]
 
-# Routed wires are extracted, global routes estimated, and a placement
-# alone gives the estimate from cell locations. The extraction reaches the
-# timer only by way of a SPEF file.
+# Routed wires take the corner's file of sign-off's extraction, which the
+# make target writes from the layout's DEF. Global routes and a placement
+# alone give the flow's estimate at the corner's capacitance scale.
 set routed 0
 set guided 0
 foreach net [[ord::get_db_block] getNets] {
@@ -46,18 +61,24 @@ foreach net [[ord::get_db_block] getNets] {
     set guided 1
   }
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $report.spef
-  read_spef  $report.spef
-  set parasitics "extracted from the routed wires"
-} elseif {$guided} {
-  estimate_parasitics -global_routing
-  set parasitics "estimated from the global routes"
+  set spef $::env(CLOCKS_SPEF_STEM)_$corner.spef
+  if {![file exists $spef]} {
+    fail "the layout is routed and $spef is missing"
+    puts "FAIL  check-clocks $label: 1 failures"
+    exit 1
+  }
+  read_spef -corner $corner $spef
+  set parasitics "extracted as sign-off extracts them ([file tail $spef])"
 } else {
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set_corner_wire_rc
+  if {$guided} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from the global routes"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
 }
 
 # The timer applies the tighter of an SDC limit and the Liberty one, so the
@@ -154,6 +175,7 @@ set skew_limit      $::env(CLOCKS_SKEW_NS)
 set sample_clock    $::env(CLOCKS_SAMPLE)
 
 set pins_file [open $report.pins w]
+set arrival_file [open $report.arrival.new w]
 puts $pins_file [format "%-8s %-60s %-32s %7s %7s" clock pin cell rise_ns fall_ns]
 set tree_nets {}
 
@@ -199,13 +221,16 @@ foreach clock [get_clocks *] {
   }
 
   # Skew takes the late latency of the latest pin against the early latency
-  # of the earliest, as the timer's own latency report does.
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  # of the earliest, as the timer's own latency report does. The mean is the
+  # mean register arrival, which the Liberty views state.
+  lassign [mean_register_arrival $name] mean registers
   set skew [expr {$latest - $earliest}]
   puts [format "CLOCKS %s %s: insertion max %.3f mean %.3f min %.3f ns, skew %.3f ns, %d sinks, %d buffers, %d inverters, %d gates" \
     $label $name $latest $mean $earliest $skew [llength $sinks] \
     [dict get $cells buffer] [dict get $cells inverter] [dict get $cells gate]]
   puts "CLOCKS $label $name: latest $worst_pin, earliest $best_pin"
+  puts [format "CLOCKS %s %s: mean register arrival %.4f ns over %d registers" $label $name $mean $registers]
+  puts $arrival_file [format "%s %.4f %d" $name $mean $registers]
 
   if {$name eq $sample_clock} {
     if {[dict get $cells buffer] == 0 || $direct > 0} {
@@ -226,6 +251,7 @@ foreach clock [get_clocks *] {
   }
 }
 close $pins_file
+close $arrival_file
 
 if {![llength [get_clocks -quiet $sample_clock]]} {
   fail "the constraints define no clock $sample_clock"
@@ -268,6 +294,8 @@ puts "CLOCKS $label parasitics $parasitics"
 # Verdict
 # ----------------------------------------------------------------------------
 
+# The arrivals are kept only from a session that ran to its end
+file rename -force $report.arrival.new $report.arrival
 if {[llength $failures]} {
   puts "FAIL  check-clocks $label: [llength $failures] failures"
   exit 1

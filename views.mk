@@ -292,22 +292,26 @@ check-liberty: $(VIEW_CORNERS:%=$(LIBERTY_MODELS)/$(TOP)_%.lib) $(VIEW_CORNERS:%
 	if [ $$status -eq 0 ]; then echo "PASS  check-liberty"; else echo "FAIL  check-liberty"; fi; exit $$status
 
 # The check must catch a model whose clock-to-output arcs of dm_sync are a
-# quarter too slow at the typical corner.
+# quarter too slow at the typical corner, and whose latest clk tree path is
+# a tenth too long there.
 LIBERTY_FAULT := $(VIEWS_WORK)/liberty_fault
 
 check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt
 	@mkdir -p $(LIBERTY_FAULT)
-	@awk '/^    (pin|bus)\(/ { skewed = ($$0 ~ /pin\("dm_sync"\)/) } \
-	  skewed && /values\(/ { line = $$0; out = ""; \
+	@awk '/^    (pin|bus)\(/ { skewed = ($$0 ~ /pin\("dm_sync"\)/); clock = ($$0 ~ /pin\("clk"\)/); tree = 0 } \
+	  /^ *timing\(\) *\{/ { tree = 0 } \
+	  clock && /timing_type : max_clock_tree_path;/ { tree = 1 } \
+	  (skewed || tree) && /values\(/ { factor = skewed ? 1.25 : 1.10; line = $$0; out = ""; \
 	    while (match(line, /-?[0-9]+\.[0-9]+(e-?[0-9]+)?/)) { \
-	      out = out substr(line, 1, RSTART - 1) sprintf("%.5f", 1.25 * substr(line, RSTART, RLENGTH)); \
+	      out = out substr(line, 1, RSTART - 1) sprintf("%.5f", factor * substr(line, RSTART, RLENGTH)); \
 	      line = substr(line, RSTART + RLENGTH) } \
 	    $$0 = out line } { print }' $< > $(LIBERTY_FAULT)/$(TOP)_typ_1p20V_25C.lib
 	@if cmp -s $< $(LIBERTY_FAULT)/$(TOP)_typ_1p20V_25C.lib; then echo "FAIL  check-liberty-fault: no arc was skewed"; exit 1; fi
 	@$(call liberty_compare,typ_1p20V_25C,$(LIBERTY_FAULT)/$(TOP)_typ_1p20V_25C.lib,$(LIBERTY_FAULT)); \
 	status=$$?; grep -E '^(LIBERTY .* (worst|miss) |PASS |FAIL )' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; \
-	if [ $$status -ne 0 ] && grep -q '^LIBERTY .* miss dm_sync late' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; then \
-	  echo "PASS  check-liberty-fault: the skewed model fails"; \
+	if [ $$status -ne 0 ] && grep -q '^LIBERTY .* miss dm_sync late' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log \
+	    && grep -q '^LIBERTY .* miss clk tree_max' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; then \
+	  echo "PASS  check-liberty-fault: the skewed model fails on both planted arcs"; \
 	else \
 	  echo "FAIL  check-liberty-fault: the skewed model was not caught"; exit 1; \
 	fi

@@ -226,6 +226,115 @@ foreach port [lsort [lmap port [all_outputs] {get_name $port}]] {
     }
   }
 }
+# ----------------------------------------------------------------------------
+# Clock tree path arcs
+# ----------------------------------------------------------------------------
+
+# The model's clock tree path arcs hold the earliest and latest clock pin
+# latency without derates, by the edge at the clock port and the edge at the
+# pin. The flat side reads them from the timer's latency report after an
+# ideal edge at the port, and the model side from the arcs' tables at a
+# transition of 0, with the unateness giving the port's edge.
+proc flat_tree_arcs {clocks} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late  1.0
+  set found {}
+  foreach clock $clocks {
+    set port [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    with_output_to_variable text {report_clock_latency -clock [get_clocks $clock] -digits 6}
+    set edges ""
+    foreach line [split $text \n] {
+      if {[regexp {^\s*(rise|fall) -> (rise|fall)\s*$} $line -> from to]} {
+        set edges [list $from $to]
+      } elseif {$edges ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> early late]} {
+        lassign $edges from to
+        dict set found [list $port tree_min $to $clock $from] $early
+        dict set found [list $port tree_max $to $clock $from] $late
+        set edges ""
+      }
+    }
+  }
+  return $found
+}
+
+# Table value at one index by linear interpolation, or extrapolation past
+# either end
+proc table_at {index values x} {
+  set last [expr {[llength $index] - 1}]
+  if {$last == 0} {
+    return [lindex $values 0]
+  }
+  set i 0
+  while {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {
+    incr i
+  }
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+proc model_tree_arcs {path clock_of} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set templates {}
+  set found {}
+  set template ""
+  set pin ""
+  set group ""
+  set table ""
+  foreach line $lines {
+    if {[regexp {^\s*lu_table_template\((\w+)\)} $line -> template]} {
+      continue
+    }
+    if {$template ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> index]} {
+      dict set templates $template [split $index ,]
+      set template ""
+      continue
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group [dict create sense positive_unate type ""]
+      continue
+    }
+    if {$group eq ""} {
+      continue
+    }
+    if {[regexp {^\s*timing_sense : (\w+)} $line -> sense]} {
+      dict set group sense $sense
+    } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
+      dict set group type $type
+    } elseif {[regexp {^\s*(cell_rise|cell_fall)\((\w+)\)} $line -> table name]} {
+      dict set group template $name
+    } elseif {$table ne "" && [regexp {^\s*values\("([^"]*)"\)} $line -> values]} {
+      set type [dict get $group type]
+      if {[dict exists $clock_of $pin] && $type in {min_clock_tree_path max_clock_tree_path}} {
+        set kind [expr {$type eq "min_clock_tree_path" ? "tree_min" : "tree_max"}]
+        set to   [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+        set from [expr {[dict get $group sense] eq "negative_unate" ? [dict get {rise fall fall rise} $to] : $to}]
+        set index [dict get $templates [dict get $group template]]
+        dict set found [list $pin $kind $to [dict get $clock_of $pin] $from] [table_at $index [split $values ,] 0.0]
+      }
+      set table ""
+    }
+  }
+  return $found
+}
+
+set clock_of {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_of [get_name $source] [get_name $clock]
+  }
+}
+if {$side eq "flat"} {
+  set arcs [dict merge $arcs [flat_tree_arcs $clocks]]
+} else {
+  set arcs [dict merge $arcs [model_tree_arcs $::env(LIBERTY_MODEL) $clock_of]]
+}
+
 set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_name $port}]]
 
 set table [open $::env(LIBERTY_WORK)/${corner}_${side}.txt w]
@@ -329,13 +438,6 @@ close $report
 # Every timing group that the Liberty file holds must have been compared
 # above, as a setup, hold, clock-to-output or combinational arc. The early
 # half of a delay stands in the group with an sdf_cond.
-set clock_of {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_of [get_name $source] [get_name $clock]
-  }
-}
-
 set compared {}
 dict for {key value} $flat_arcs {
   lassign $key port kind edge from at
@@ -387,7 +489,9 @@ foreach group $groups {
     hold_* - removal_*         { set wanted [list $pin hold $clock $at] }
     rising_edge - falling_edge { set wanted [list $pin $side $clock $at] }
     combinational*             { set wanted [list $pin $side $related in] }
-    *_clock_tree_path - min_pulse_width - minimum_period {
+    min_clock_tree_path        { set wanted [list $pin tree_min [dict get $clock_of $pin]] }
+    max_clock_tree_path        { set wanted [list $pin tree_max [dict get $clock_of $pin]] }
+    min_pulse_width - minimum_period {
       dict incr left $type
       continue
     }
@@ -395,6 +499,15 @@ foreach group $groups {
       lappend failures "$pin: timing type $type not understood"
       continue
     }
+  }
+  # A clock tree path group holds both edges of the clock port
+  if {[string match *_clock_tree_path $type]} {
+    foreach at {rise fall} {
+      if {![dict exists $compared [concat $wanted $at]]} {
+        lappend failures "[join $wanted { }] $at: timing group of the model ($type) not compared"
+      }
+    }
+    continue
   }
   if {![dict exists $compared $wanted]} {
     lappend failures "[join $wanted { }]: timing group of the model ($type from $related) not compared"
@@ -405,12 +518,14 @@ foreach group $groups {
 # Summary
 # ----------------------------------------------------------------------------
 
-set kinds [dict create setup 0 recovery 0 hold 0 removal 0 {clock to output} 0 combinational 0]
+set kinds [dict create setup 0 recovery 0 hold 0 removal 0 {clock to output} 0 combinational 0 {clock tree path} 0]
 dict for {key value} $flat_arcs {
   lassign $key port kind edge from at
   set role [expr {[dict exists $flat_roles $key] ? [dict get $flat_roles $key] : ""}]
   if {$role ne ""} {
     dict incr kinds $role
+  } elseif {[string match tree_* $kind]} {
+    dict incr kinds {clock tree path}
   } elseif {$kind in {setup hold}} {
     dict incr kinds $kind
   } elseif {$at eq "in"} {
@@ -421,7 +536,12 @@ dict for {key value} $flat_arcs {
 }
 
 puts "LIBERTY $corner arcs: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }] ([llength $groups] timing groups)"
-puts "LIBERTY $corner left out: [join [lmap {type count} $left {format "%s %d" $type $count}] {, }], which no path of the layout gives"
+# The groups left out, each with its reason
+set reasons {
+  min_pulse_width "a limit on the clock pulses, not the delay of a path"
+  minimum_period  "the period less the worst internal setup slack, which sign-off checks"
+}
+puts "LIBERTY $corner left out: [join [lmap {type count} $left {format "%s %d (%s)" $type $count [dict get $reasons $type]}] {, }]"
 puts "LIBERTY $corner worst [regsub -all {\s+} [string trim $worst] { }]"
 foreach failure [lrange $failures 0 19] {
   puts "LIBERTY $corner miss $failure"

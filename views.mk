@@ -121,22 +121,36 @@ $(VIEW_MANIFEST): $(VIEWS_LARGE) scripts/views_manifest.sh
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# One extraction at nominal values, scaled into each corner's file
-$(VIEW_SPEFS) &: $(VIEWS_SOURCE) flow/views_extract.tcl flow/parasitics.tcl
-	$(call views_session,flow/views_extract.tcl,$(VIEWS_WORK)/$(TOP)_nominal.spef,VIEW_CORNERS="$(VIEW_CORNERS)" VIEWS_SPEF_STEM=$(VIEWS)/$(TOP))
+# One extraction at nominal values from the final DEF, scaled into each
+# corner's file. It is OpenROAD's extraction, which sign-off runs, so the
+# models and the clock check time the wires that sign-off times.
+EXTRACT_RUN ?= openroad -no_splash -exit
+
+$(VIEW_SPEFS) &: $(VIEWS_SOURCE) $(FINAL_STEM).def flow/extract.tcl flow/parasitics.tcl
+	@echo "views $(TOP)_nominal.spef"
+	@mkdir -p $(VIEWS) $(VIEWS_WORK) $(VIEWS_LOGS)
+	@start=$$(date +%s); \
+	THREADS=$(VIEWS_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	  EXTRACT_DEF=$(FINAL_STEM).def EXTRACT_CORNERS="$(VIEW_CORNERS)" EXTRACT_STEM=$(VIEWS)/$(TOP) \
+	  STAGE_OUT=$(VIEWS_WORK)/$(TOP)_nominal.spef \
+	  timeout $(VIEWS_TIMEOUT_S) $(EXTRACT_RUN) -log $(VIEWS_LOGS)/$(TOP)_nominal.spef.log flow/extract.tcl > /dev/null \
+	  || { tail -n 20 $(VIEWS_LOGS)/$(TOP)_nominal.spef.log; exit 1; }; \
+	echo "$(TOP)_nominal.spef $$(( $$(date +%s) - start )) s" >> $(VIEWS_LOGS)/runtimes.txt
 
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
 
 # Each corner in a session of its own, with its own libraries and parasitics
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl flow/clock_arrival.tcl
 	$(call views_session,flow/views_liberty.tcl,$@,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$* VIEW_CORNER=$*)
 	@grep '^LATENCY ' $(VIEWS_LOGS)/$(notdir $@).log
 
-$(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef $(VIEWS_SOURCE) $(VIEWS_FUNC_SDC) flow/views_sdc.tcl flow/views_banner.tcl
+# The SDC states the mean register arrival as the Liberty views give it
+$(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef $(VIEW_LIBS) $(VIEWS_SOURCE) $(VIEWS_FUNC_SDC) flow/views_sdc.tcl flow/views_banner.tcl flow/clock_arrival.tcl
 	$(call views_session,flow/views_sdc.tcl,$@,VIEWS_LIBS_SLOW="$(VIEWS_LIBS_slow_1p08V_125C)" VIEWS_LIBS_FAST="$(VIEWS_LIBS_fast_1p32V_m40C)" \
-	  VIEWS_SPEF_SLOW=$(VIEWS)/$(TOP)_slow_1p08V_125C.spef VIEWS_SPEF_FAST=$(VIEWS)/$(TOP)_fast_1p32V_m40C.spef VIEWS_FUNC_SDC="$(VIEWS_FUNC_SDC)")
+	  VIEWS_SPEF_SLOW=$(VIEWS)/$(TOP)_slow_1p08V_125C.spef VIEWS_SPEF_FAST=$(VIEWS)/$(TOP)_fast_1p32V_m40C.spef VIEWS_FUNC_SDC="$(VIEWS_FUNC_SDC)" \
+	  VIEWS_LIBERTY="$(VIEW_LIBS)")
 	@grep '^LATENCY ' $(VIEWS_LOGS)/$(notdir $@).log
 
 # ----------------------------------------------------------------------------
@@ -278,22 +292,26 @@ check-liberty: $(VIEW_CORNERS:%=$(LIBERTY_MODELS)/$(TOP)_%.lib) $(VIEW_CORNERS:%
 	if [ $$status -eq 0 ]; then echo "PASS  check-liberty"; else echo "FAIL  check-liberty"; fi; exit $$status
 
 # The check must catch a model whose clock-to-output arcs of dm_sync are a
-# quarter too slow at the typical corner.
+# quarter too slow at the typical corner, and whose latest clk tree path is
+# a tenth too long there.
 LIBERTY_FAULT := $(VIEWS_WORK)/liberty_fault
 
 check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt
 	@mkdir -p $(LIBERTY_FAULT)
-	@awk '/^    (pin|bus)\(/ { skewed = ($$0 ~ /pin\("dm_sync"\)/) } \
-	  skewed && /values\(/ { line = $$0; out = ""; \
+	@awk '/^    (pin|bus)\(/ { skewed = ($$0 ~ /pin\("dm_sync"\)/); clock = ($$0 ~ /pin\("clk"\)/); tree = 0 } \
+	  /^ *timing\(\) *\{/ { tree = 0 } \
+	  clock && /timing_type : max_clock_tree_path;/ { tree = 1 } \
+	  (skewed || tree) && /values\(/ { factor = skewed ? 1.25 : 1.10; line = $$0; out = ""; \
 	    while (match(line, /-?[0-9]+\.[0-9]+(e-?[0-9]+)?/)) { \
-	      out = out substr(line, 1, RSTART - 1) sprintf("%.5f", 1.25 * substr(line, RSTART, RLENGTH)); \
+	      out = out substr(line, 1, RSTART - 1) sprintf("%.5f", factor * substr(line, RSTART, RLENGTH)); \
 	      line = substr(line, RSTART + RLENGTH) } \
 	    $$0 = out line } { print }' $< > $(LIBERTY_FAULT)/$(TOP)_typ_1p20V_25C.lib
 	@if cmp -s $< $(LIBERTY_FAULT)/$(TOP)_typ_1p20V_25C.lib; then echo "FAIL  check-liberty-fault: no arc was skewed"; exit 1; fi
 	@$(call liberty_compare,typ_1p20V_25C,$(LIBERTY_FAULT)/$(TOP)_typ_1p20V_25C.lib,$(LIBERTY_FAULT)); \
 	status=$$?; grep -E '^(LIBERTY .* (worst|miss) |PASS |FAIL )' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; \
-	if [ $$status -ne 0 ] && grep -q '^LIBERTY .* miss dm_sync late' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; then \
-	  echo "PASS  check-liberty-fault: the skewed model fails"; \
+	if [ $$status -ne 0 ] && grep -q '^LIBERTY .* miss dm_sync late' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log \
+	    && grep -q '^LIBERTY .* miss clk tree_max' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; then \
+	  echo "PASS  check-liberty-fault: the skewed model fails on both planted arcs"; \
 	else \
 	  echo "FAIL  check-liberty-fault: the skewed model was not caught"; exit 1; \
 	fi

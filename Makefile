@@ -275,4 +275,5 @@ include views.mk
 include reports.mk
 include ci.mk
 include stack.mk
+include integration.mk
 include signoff.mk

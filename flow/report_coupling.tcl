@@ -1,0 +1,88 @@
+# ============================================================================
+# report_coupling.tcl  Worst slack by unit class with scaled coupling
+# ============================================================================
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Design, wires and constraints of one mode at one corner
+# ----------------------------------------------------------------------------
+
+foreach library $::env(COUPLING_LIBS) {
+  read_liberty $library
+}
+read_db $::env(STAGE_IN)
+
+# The file keeps every coupling above the extraction's threshold as a pair.
+# The timer grounds each one, scaled by the factor: 1 is the flow's and
+# sign-off's reading, 2 a neighbour that switches the other way and 0 one
+# that switches with the victim.
+set factor $::env(COUPLING_FACTOR)
+read_spef -coupling_reduction_factor $factor $::env(COUPLING_SPEF)
+
+set ::clock_tree_built 1
+foreach sdc $::env(MODE_SDC) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+set mode   $::env(MODE)
+set corner $::env(COUPLING_CORNER)
+set delay  [expr {$corner eq "slow" ? "max" : "min"}]
+
+source flow/path_classes.tcl
+
+# ----------------------------------------------------------------------------
+# Worst path of every endpoint, by class
+# ----------------------------------------------------------------------------
+
+set ends [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1]
+if {![llength $ends]} {
+  error "COUPLING no timed endpoint in $mode at $corner"
+}
+
+# Setup and hold of data pins only. Recovery and removal run to the reset
+# pins, which the reset tree class covers under its own check.
+set count {}
+set least {}
+set where {}
+proc note {key slack text} {
+  global count least where
+  dict incr count $key
+  if {![dict exists $least $key] || $slack < [dict get $least $key]} {
+    dict set least $key $slack
+    dict set where $key $text
+  }
+}
+
+foreach path $ends {
+  set role [$path check_role]
+  if {$role in {recovery removal}} {
+    set check $role
+  } else {
+    set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  }
+  set start [get_full_name [get_property $path startpoint]]
+  set end   [get_full_name [get_property $path endpoint]]
+  set slack [get_property $path slack]
+  set text  "$start -> $end"
+  note "$check all" $slack $text
+  note "$check [class_of $path]" $slack $text
+  if {[matches $start {sync_in*}] || [matches $end {sync_out*}]} {
+    note "$check sync_port" $slack $text
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+set report [open $::env(COUPLING_OUT) w]
+puts $report [format "COUPLING %s %s factor %.2f" $mode $corner $factor]
+foreach key [lsort [dict keys $count]] {
+  lassign $key check class
+  puts $report [format "SLACK %-8s %-12s %+9.3f %8d  %s" $check $class [dict get $least $key] \
+    [dict get $count $key] [dict get $where $key]]
+}
+close $report
+puts "COUPLING written to $::env(COUPLING_OUT)"

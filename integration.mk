@@ -49,7 +49,7 @@ INTEGRATION_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 INTEGRATION_SDC_func  = $(FUNC_SDC) constraints/scan.sdc
 INTEGRATION_SDC_shift = $(SHIFT_SDC)
 
-.PHONY: integration coupling coupling-fault supply-current decap-drc seam seam-fault feeds
+.PHONY: integration coupling coupling-fault supply-current decap-drc seam seam-fault feeds feeds-fault
 
 integration: coupling supply-current seam feeds
 
@@ -120,4 +120,53 @@ coupling-fault: $(COUPLING_FAULT)/grounded_slow.spef $(COUPLING_FAULT)/grounded_
 	  grep '^FAIL' $(COUPLING_FAULT)/table.log; echo "PASS  coupling-fault: parasitics without couplings fail"; \
 	else \
 	  cat $(COUPLING_FAULT)/table.log; echo "FAIL  coupling-fault: failed for another reason"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Supply feeds of the lower and the upper instance
+# ----------------------------------------------------------------------------
+
+# The chip's TopMetal2 straps run east to west every 200 um from y = 100 um
+# of the lower instance's origin. The die height is no multiple of the
+# pitch, so the upper instance meets them at other heights. Each instance
+# gets a copy of the sign-off configuration with its own feeds, and sign-off
+# runs its IR check on each.
+FEEDS          := $(INTEGRATION)/feeds
+FEEDS_FIRST_UM ?= 100
+FEEDS_PITCH_UM ?= 200
+FEEDS_SIDES    := lower upper
+FEEDS_INSTANCE_lower := 0
+FEEDS_INSTANCE_upper := 1
+
+# The lower instance's feeds, found from the layout, must equal those that
+# the configuration states.
+FEEDS_COMPARE_lower := --compare
+
+$(FEEDS)/$(TOP)_%.toml: signoff/$(TOP).toml scripts/feed_points.py FORCE
+	@mkdir -p $(@D)
+	@$(call integration_inputs,$(INTEGRATION_DEF) $(INTEGRATION_GDS) $(INTEGRATION_SYNTH))
+	@python3 scripts/feed_points.py --def $(INTEGRATION_DEF) --config signoff/$(TOP).toml \
+	  --first-um $(FEEDS_FIRST_UM) --pitch-um $(FEEDS_PITCH_UM) --instance $(FEEDS_INSTANCE_$*) $(FEEDS_COMPARE_$*) \
+	  --files def=$(INTEGRATION_DEF) gds=$(INTEGRATION_GDS) synth=$(INTEGRATION_SYNTH) --out $@
+
+# Both runs go side by side, two cores each.
+feeds: $(FEEDS_SIDES:%=$(FEEDS)/$(TOP)_%.toml) scripts/feed_drops.py
+	@for side in $(FEEDS_SIDES); do \
+	  ( $(SIGNOFF_RUN) $(FEEDS)/$(TOP)_$$side.toml --only ir -j $$(( $(INTEGRATION_THREADS) / 2 )) \
+	      --out $(FEEDS)/ir_$$side > $(FEEDS)/ir_$$side.log 2>&1; echo $$? > $(FEEDS)/ir_$$side.status ) & \
+	done; wait
+	@python3 scripts/feed_drops.py --name "$(INTEGRATION_NAME)" \
+	  $(foreach side,$(FEEDS_SIDES),--run $(side)=$(FEEDS)/ir_$(side)) --report $(FEEDS)/feeds.rpt
+
+# The comparison must fail when the straps are taken to start 20 um higher.
+feeds-fault:
+	@mkdir -p $(FEEDS)/fault
+	@if python3 scripts/feed_points.py --def $(INTEGRATION_DEF) --config signoff/$(TOP).toml \
+	    --first-um $$(( $(FEEDS_FIRST_UM) + 20 )) --pitch-um $(FEEDS_PITCH_UM) --instance 0 --compare \
+	    > $(FEEDS)/fault/compare.log 2>&1; then \
+	  echo "FAIL  feeds-fault: feeds 20 um off equal the configuration's"; exit 1; \
+	elif grep -q 'differ from' $(FEEDS)/fault/compare.log; then \
+	  cat $(FEEDS)/fault/compare.log; echo "PASS  feeds-fault: feeds 20 um off differ"; \
+	else \
+	  cat $(FEEDS)/fault/compare.log; echo "FAIL  feeds-fault: failed for another reason"; exit 1; \
 	fi

@@ -170,3 +170,67 @@ feeds-fault:
 	else \
 	  cat $(FEEDS)/fault/compare.log; echo "FAIL  feeds-fault: failed for another reason"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Seam of the stacked pair
+# ----------------------------------------------------------------------------
+
+# The pair is the macro twice, the upper instance directly above the lower
+# as the chip abuts them, clipped to a band about the shared edge over the
+# full width. The kit's deck runs on the clip with its full rule set, flat,
+# without density and antenna rules, which need the whole chip. Markers
+# within 1 um of the band's cut edges come from the cut and are counted
+# apart.
+SEAM         := $(INTEGRATION)/seam
+SEAM_BAND_UM ?= 20
+SEAM_DRC_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+SEAM_DRC_TIMEOUT_S ?= 1800
+SEAM_SCRIPT   = $(PYTHON_EXE) scripts/seam.py
+
+# Height of the seam, the lower instance's die height in um
+seam_height = $$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { print ($$8 - $$4) / units; exit }' $(INTEGRATION_DEF))
+
+# Clip and DRC of a pair: folder, shift of the upper instance in um
+define seam_drc
+	@mkdir -p $(1)
+	@$(call integration_inputs,$(INTEGRATION_GDS) $(INTEGRATION_DEF))
+	@$(SEAM_SCRIPT) clip --gds $(INTEGRATION_GDS) --top $(TOP) --band-um $(SEAM_BAND_UM) --shift $(2) --out $(1)/seam.gds
+	@rm -rf $(1)/drc
+	@cd $(1) && timeout $(SEAM_DRC_TIMEOUT_S) $(PYTHON_EXE) $(SEAM_DRC_DIR)/run_drc.py --path=seam.gds --topcell=seam \
+	  --run_dir=drc --mp=$(INTEGRATION_THREADS) --no_density --run_mode=flat > drc.log 2>&1; \
+	  status=$$?; if [ $$status -gt 1 ] || ! grep -q 'Number of DRC errors' drc.log || [ ! -s drc/seam_seam_full.lyrdb ]; then \
+	    tail -n 5 drc.log; echo "FAIL  $@: the deck did not finish (exit $$status)"; exit 1; fi
+endef
+
+seam: scripts/seam.py
+	$(call seam_drc,$(SEAM),0 0)
+	@status=0; \
+	$(SEAM_SCRIPT) markers --report $(SEAM)/drc/seam_seam_full.lyrdb --seam-um $(seam_height) --band-um $(SEAM_BAND_UM) \
+	  | tee $(SEAM)/drc.rpt || status=1; \
+	$(SEAM_SCRIPT) connect --gds $(INTEGRATION_GDS) --top $(TOP) --band-um $(SEAM_BAND_UM) \
+	  | tee $(SEAM)/connect.rpt || status=1; \
+	exit $$status
+
+# Each planted fault must fail: a 0.1 um gap between the instances in the
+# deck (Metal4 and TopMetal1 spacing) and as opens, the upper instance moved
+# east by one pin pitch as pins that meet the wrong partner, and a Metal4
+# bar across two pairs as a short.
+SEAM_PITCH_UM ?= 23.52
+
+seam-fault: scripts/seam.py
+	$(call seam_drc,$(SEAM)/fault_gap,0 0.1)
+	@status=0; \
+	if $(SEAM_SCRIPT) markers --report $(SEAM)/fault_gap/drc/seam_seam_full.lyrdb --seam-um $(seam_height) \
+	    --band-um $(SEAM_BAND_UM) --expect M4.b TM1.b > $(SEAM)/fault_gap/drc.rpt; then \
+	  grep -v cut-edge $(SEAM)/fault_gap/drc.rpt; else cat $(SEAM)/fault_gap/drc.rpt; status=1; fi; \
+	for fault in "gap:--shift 0 0.1:open to" "pitch:--shift $(SEAM_PITCH_UM) 0:meets [a-z]" "bridge:--bridge:net also holds"; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; options=$${rest%%:*}; expected=$${rest#*:}; \
+	  log=$(SEAM)/fault_$$name.connect.rpt; \
+	  if $(SEAM_SCRIPT) connect --gds $(INTEGRATION_GDS) --top $(TOP) --band-um $(SEAM_BAND_UM) $$options > $$log 2>&1; then \
+	    echo "FAIL  seam-fault $$name: the connectivity check passed"; status=1; \
+	  elif grep -q "$$expected" $$log && grep -q '^FAIL  seam: [0-9]* connectivity misses' $$log; then \
+	    grep -m 2 '^SEAM miss' $$log; grep '^FAIL' $$log; echo "PASS  seam-fault $$name: the connectivity check fails"; \
+	  else \
+	    tail -n 5 $$log; echo "FAIL  seam-fault $$name: failed for another reason"; status=1; \
+	  fi; \
+	done; exit $$status

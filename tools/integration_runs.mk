@@ -6,3 +6,22 @@
 # are read when a recipe runs.
 
 INTEGRATION_RUN = $(LAYOUT_TOOL) -no_splash -threads $(INTEGRATION_THREADS) -exit
+
+# ----------------------------------------------------------------------------
+# Workload on the routed netlist, with a dump of one window
+# ----------------------------------------------------------------------------
+
+CURRENT_SIM_TOOL ?= poppy
+CURRENT_SIM_KIT  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+CURRENT_SIM_MODELS := -v $(CURRENT_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                      -v $(CURRENT_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                      $(CURRENT_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                      $(CURRENT_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Arguments: netlist, plusargs
+CURRENT_SIM = $(CURRENT_SIM_TOOL) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads 1 \
+              --build-threads $(INTEGRATION_THREADS) --top itabirite_rdc_tb --top activity_window \
+              $(CURRENT_SIM_MODELS) $(1) tb/itabirite_rdc_tb.sv tb/activity_window.sv $(2)
+
+CURRENT_RUN = $(LAYOUT_TOOL) -no_splash -threads $(CURRENT_THREADS) -exit

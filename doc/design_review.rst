@@ -15,7 +15,10 @@ looked at ordinary operation, at limits, errors and mode changes, and at
 budgets. A second reading of the plan added six cases (S1 to S6), a review
 of the design as built added the cases numbered from L1, and the
 measurement of the operating range on the frozen design added five
-weaknesses (W1 to W5). The table gives each failing case, its severity, the
+weaknesses (W1 to W5). For release 1.1 a reading of release 1.0 as a chip
+team would read it before accepting the macro added H1 to H8, and a review
+of the new settings handshake, before its RTL was written, added D1 to D9.
+The table gives each failing case, its severity, the
 fix now in the specification and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg, model tests by their pytest name.
 
@@ -66,11 +69,37 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
          request with its words (a DELAY_A write refills beam a)              data is never reset (5.2, 5.3)
    L2    scan_in was timed from the rising edge, which left 30 ns   minor     scan_in counts from the falling edge that       sign-off slack in both modes,
          inside where abutment gives about 10 ns                              launches it in the neighbour (constraints)      ``stack``
-   L3    A presetn within the reset's path delay before the pclk    minor     None. The request stays cleared only at an      ``check-rdc`` lists it as accepted,
-         edge that raises a request can raise it with held words              edge (R8); the case is listed                   not simulated
-         written by a falling gate enable, and a clk edge between
-         the request's rise and the flag's fall lets the clk side
+   L3    A presetn within the reset's path delay before the pclk    minor     The request rises one pclk edge after the edge  ``check-handshake-sdf``,
+         edge that raises a request can raise it with held words              that holds its words, and both are cleared      ``check-handshake-reset``,
+         written by a falling gate enable, and a clk edge between             only at a pclk edge from the synchronized       ``check-reset-spread``
+         the request's rise and the flag's fall lets the clk side             reset state (5.3)
          accept it
+   D1    A staging flag cleared by presetn at the pin falls at no   major     The flag is cleared only at a pclk edge, from   ``check-rdc``,
+         particular edge, so it can open the held words' gate and             presetn or the synchronized clk reset (5.3)     ``check-handshake-reset``
+         raise the request in one cycle, which reopens L3
+   D2    presetn while pclk is stopped with a request raised: the   major     The clk side takes a request only after it has  bench ``clk_stop_presetn``,
+         clk side takes the raised request again once its presetn             seen the request low since it last took one     pclk-stopped step after presetn
+         copy clears, and the write is carried out twice                      and since either reset (5.3)
+   D3    rst_n while pclk is stopped with a request raised: after   major     As D2                                           bench ``clk_stop_presetn``,
+         the clk reset the stale request is taken and overwrites                                                              pclk-stopped step after rst_n
+         the reset value
+   D4    The ready flag's input comes from a flop that rst_n        minor     The ready flag is reset by presetn and by       ``check-rdc``
+         clears at no particular edge, so rst_n can set the flag              rst_n
+         metastable
+   D5    The latency and least TIMEOUT of 5.3 did not follow the    minor     Latency counted again from the RTL (5.3)        bench ``latency`` at 40 MHz
+         new handshake, so an access can time out with clk running
+         at the stated least TIMEOUT
+   D6    The L3 fix needs presetn to reach every pclk flop within   minor     Bound of 10 ns stated in 5.3 and measured on    ``check-reset-spread``, slow and fast
+         half a pclk period, which nothing measured                           the layout
+   D7    A test that writes one register twice passes on the        minor     The test counts delay writes by the refill      bench ``clk_stop_presetn`` fails on
+         faulty RTL, because a repeated write of the same value               that each one leaves at the ports               release 1.0
+         leaves the same state
+   D8    A sweep with SDF samples the reset's arrival on one        minor     None beyond the RTL model with a 2 ns path      ``check-handshake-sdf``,
+         layout only                                                          delay. No formal model of the reset's arrival   ``check-handshake-reset``
+                                                                              was built
+   D9    Crossing entries of the request and held words stay        minor     Entries removed or restated with the new        ``check-rdc``
+         accepted after the fix, so a later fault there would pass            reasons
+         unseen
    W1    Cold-start adaptation misconverges above 14% crosstalk     major     None, RTL frozen. Warm or staged start (10.5)   run 07, model sweep and bench spot
          per neighbor, and dm_sync stays low                                                                                  check ``range_xt20_cold``
    W2    The phase detector sees uncancelled crosstalk, so with     major     None, RTL frozen. Loop off above 14% (10.5);    run 07, model sweep and bench spot
@@ -81,6 +110,27 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
          upsets adaptation and +0.5 slips a bit
    W5    dm_sync drops below about 22 dB SNR at the default         minor     None, ERR_THR is programmable (10.5)            run 07, model sweep
          ERR_THR while the bits are still correct
+   H1    A reset of the lower instance for 1 us with the write      major     The forwarding register has no reset, the       ``check-syncbus`` reset runs of 100 ns
+         gate set blanks the bus: the upper sync_out shows 0 and              write-gate synchronizer keeps its own, and the  and 1 us, bench ``resets``
+         the upper instance's holds drop                                      lower instance's clk must run while the bus is
+                                                                              in use (integration notes)
+   H2    The notes, the Liberty and the integration SDC give three  major     One mean register arrival, measured on          ``check-latency`` within 10 ps,
+         different mean register arrivals (1.918, 2.070 and 2.107             sign-off's extraction, used by the clock        ``check-liberty`` clock-tree-path arcs
+         ns, slow)                                                            check, the views and the notes
+   H3    scan_en is timed in no mode, so a change at a shift edge   major     Buffered scan_en tree, a budget per instance    sign-off shift slack on scan_en,
+         misses setup by 0.244 ns with 0.6 ns of skew between                 (9.1), timed in shift mode. test_mode stays     ``stack`` with scan_en at 0.6 ns of
+         abutted instances                                                    static with its own tree                        skew
+   H4    No clk duty-cycle window is stated, so a clock at 33%      minor     Duty-cycle window in 4.1 and the notes, timed   sign-off slack with the window
+         high passes the chip's timing and fails the half-cycle               as uncertainty on half-cycle transfers,
+         paths inside the block                                               Liberty pulse widths from those paths
+   H5    Coupling is timed by neither the router nor sign-off, and  minor     Stated, and the binding classes timed again     run 12
+         no document says so                                                  with coupling capacitance counted twice
+   H6    No decoupling cells and no supply currents for the chip    minor     Stated, with average and peak current per rail  run 12
+         to size its own                                                      at typical and fast
+   H7    The abutted seam of two instances was never checked as     minor     DRC and connectivity on a clip of the stacked   run 12
+         layout                                                               pair around the seam
+   H8    The upper instance's supply feeds, at other heights than   minor     IR run with the upper instance's feed points,   run 12
+         the lower one's, were not analysed                                   both figures in the notes
    ====  =========================================================  ========  ==============================================  =======================================
 
 2 Open cases
@@ -130,31 +180,34 @@ passes through all 18 chains of the final netlist. Two abutted instances
 were timed flat and shifted through all 18 pairs of chains with 0.6 ns of
 skew either way (Run 08 and the integration notes, section 9).
 
-L1 leaves one case in which a request is carried out twice. While ``clk`` is
-stopped its copy of the ``presetn`` flag cannot change, so a request that the
-``clk`` side saw just before ``clk`` stopped is still accepted at the first
-edge after ``clk`` restarts, even after a ``presetn``. If a later request has
-replaced the held words meanwhile, the ``clk`` side carries that request out
-twice, 4 cycles apart, and acknowledges it once. This was seen in a separate
-simulation with a write of ``GAIN_B``. A write carried out twice leaves the
-state that one write at the second time would leave. Closing the case
-needs a return path that tells the ``pclk`` side when the ``clk`` side has
-seen the reset, which the handshake does not have.
+Release 1.1 closes the case that L1 left, in which a request was carried
+out twice. While ``clk`` was stopped its copy of ``presetn`` could not
+change, so a request that the ``clk`` side had seen just before ``clk``
+stopped was still taken at the first edge after ``clk`` restarted, even
+after a ``presetn``. If a later request had replaced the held words
+meanwhile, that request was carried out twice, 4 cycles apart, and
+acknowledged once. The ``clk`` side now returns a ready flag, which
+``presetn`` clears at once even with ``clk`` stopped, and the ``pclk`` side
+changes the held words only while the flag is high (specification 5.3). The
+bench test ``clk_stop_presetn`` saw the second write carried out twice in 15
+of 58 trials on release 1.0 and passes on release 1.1 (Itabirite-RDC
+Verification, section 5.5).
 
-L3 stays open. The structural crossing check (``check-rdc``) finds every
-register whose data or clock-gate enable a reset of the other domain can
-change at no particular edge. On the fixed design it lists 60 register
-pairs into five targets, the request, the three held request words and
-``read_data``, which are accepted by name in ``tests/rdc/accepted_crossings.txt``
-with their reasons. The held words and ``read_data`` are qualified by the
-handshake, which reads them only while they are stable. The request is
-cleared only at a ``pclk`` edge (R8), so a ``presetn`` that falls within
-the reset's path delay before the edge that raises it can still raise it
-for one cycle, with held words written by a gate enable that falls at that
-edge. The ``clk`` side accepts it only if a ``clk`` edge falls between the
-request's rise and the fall of the flag copy's first stage input, which
-needs both events within a few hundred picoseconds. The result would be a
-register write with damaged words. No simulation covers it.
+L3 is closed in release 1.1. The request rises one ``pclk`` edge after the
+edge that holds its words, and the staging flag and the request are cleared
+only at a ``pclk`` edge. A ``presetn`` that reaches some flops before the
+holding edge and others after it has reached them all by the next edge,
+which then leaves the request low, provided that the reset's arrival
+spreads over less than half a ``pclk`` period (10 ns). ``check-reset-spread``
+measures that spread on the layout (SPREAD_FIGURES). On the release 1.0
+netlist the sweep with SDF raised 31 (slow) and 15 (fast) of 1,604 requests
+over damaged words, and the RTL model with a 2 ns reset path wrote a wrong
+setting in 8 of 802 trials. On release 1.1 neither found one
+(Itabirite-RDC Verification, section 5.7). The structural crossing check
+(``check-rdc``) still lists the register pairs into the held words and
+``read_data``, which the handshake reads only while they are stable, and
+the staging flag, whose reason is given beside it in
+``tests/rdc/accepted_crossings.txt``.
 
 W1 to W5 are open. The RTL is frozen, so they are listed in the
 specification's operating range, section 10.5, with the workarounds that

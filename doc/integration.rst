@@ -108,6 +108,12 @@ instance's output part and the upper instance's input part, and each part
 fits 2.2 ns of the 6.25 ns period. The SDC sets both external delays to the
 period minus 2.2 ns.
 
+The bus register has no reset, so a ``rst_n`` of the lower instance passes
+the bus on unchanged and the upper instance's write gate stays set through
+it. Only the write-gate synchronizer is reset. The register still needs the
+lower instance's ``clk``, which must therefore run while the bus is in use
+(design review H1).
+
 3.2 Independent sample clocks
 -----------------------------
 
@@ -173,6 +179,8 @@ chip must:
    must not be used.
 4. Allow for the gate latency of the table when the write gate must cover a
    write.
+5. Keep the lower instance's ``clk`` running while the bus is in use, also
+   while that instance is held in reset.
 
 The block itself never reads the address or frame sync, so a mixed word or a
 missed pulse cannot disturb it. This condition keeps design review case S2

@@ -103,10 +103,13 @@ if {$notes ne ""} {
   }
 }
 if {$readme ne ""} {
-  regexp {Mean register arrival, clk\s.*?(-?[0-9.]+) ns slow, (-?[0-9.]+) typ, (-?[0-9.]+) fast} \
-    [read_text $readme] -> found(slow) found(typ) found(fast)
+  set row {}
+  if {[regexp -line {^\s*Mean register arrival, clk\s+(-?[0-9.]+) ns slow, (-?[0-9.]+) typ, (-?[0-9.]+) fast\M} \
+      [read_text $readme] -> slow typ fast]} {
+    set row [dict create slow $slow typ $typ fast $fast]
+  }
   dict for {corner figures} $stated {
-    set text [expr {[info exists found($corner)] ? $found($corner) : "none"}]
+    set text [expr {[dict exists $row $corner] ? [dict get $row $corner] : "none"}]
     set ns [dict get $figures clk]
     verdict [expr {$text eq [format %.3f $ns]}] "readme $corner clk: [file tail $readme] gives $text ns, Liberty [format %.3f $ns] ns"
   }

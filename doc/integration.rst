@@ -60,23 +60,36 @@ straps of section 6.
 ``clk`` enters at the southwest corner, on the west edge 25.62 um above the
 south edge, beside the front end. ``pclk`` enters on the east edge at
 y = 440.58 um and is asynchronous to ``clk``. Port budgets count from the
-mean clock arrival at the block's registers, so the chip balances its clock
-against that mean and not against the pin. The insertion delay from the pin
-must stay within 2.7 ns at every corner, with a skew within 0.6 ns.
+mean register arrival, so the chip balances its clock against that mean and
+not against the pin. The insertion delay from the pin must stay within
+2.7 ns at every corner, with a skew within 0.6 ns.
 
-The insertion delays below were measured by the project's clock check
-(``make check-clocks``) on the layout of commit 34dc6ce (``7_eco``) in
-functional mode, with extracted wires and without OCV derates.
+The mean register arrival of a clock is the mean, over its flip-flops and
+latches, of the clock arrival midway between the early and the late path,
+counted from the edge that triggers the register after an ideal edge at the
+clock pin. SRAM clock pins and clock gates are left out. The Liberty views
+state it in their headers and the integration SDC repeats them. The
+``sg13g2_buf_4`` driver that the SDC sets on the clock pins adds its own
+delay, which the chip's timer adds to its own tree.
+
+The figures below were measured by the project's clock check (``make
+check-latency``) on the layout of commit 06f1952 (``7_eco``) in functional
+mode, without OCV derates, with the wires extracted as sign-off extracts
+them (the kit's rules, 1.12 and 0.88 times nominal capacitance at the slow
+and fast corners, and the technology LEF's via resistances). The check holds
+each mean within 10 ps of the Liberty header of its corner. The minimum and
+the maximum take the SRAM clock pins in, and lie within 5 ps of the Liberty's
+clock tree path arcs.
 
 .. table:: Clock insertion delay from the pin (ns)
 
-   ==========================  =========  ==========  =========  ==========  ==========
-   Corner                      clk, min   clk, mean   clk, max   clk, skew   pclk, max
-   ==========================  =========  ==========  =========  ==========  ==========
-   Slow, 1.08 V, 125 C         1.788      1.918       2.060      0.272       0.939
-   Typical, 1.20 V, 25 C       1.151      1.232       1.321      0.170       0.599
-   Fast, 1.32 V, -40 C         0.776      0.829       0.882      0.106       0.396
-   ==========================  =========  ==========  =========  ==========  ==========
+   ==========================  =========  ==========  =========  ==========  ===========  ==========
+   Corner                      clk, min   clk, mean   clk, max   clk, skew   pclk, mean   pclk, max
+   ==========================  =========  ==========  =========  ==========  ===========  ==========
+   Slow, 1.08 V, 125 C         1.926      2.039       2.206      0.280       1.033        1.066
+   Typical, 1.20 V, 25 C       1.214      1.305       1.422      0.208       0.664        0.684
+   Fast, 1.32 V, -40 C         0.815      0.883       0.984      0.169       0.453        0.463
+   ==========================  =========  ==========  =========  ==========  ===========  ==========
 
 ``clk`` tracks the disc's channel rate and can run from 160 MHz down to
 40 MHz. ``fe_freq`` is a frequency word. A larger word must raise the sample

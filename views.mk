@@ -142,9 +142,10 @@ $(VIEW_SPEFS) &: $(VIEWS_SOURCE) $(FINAL_STEM).def flow/extract.tcl flow/parasit
 # ----------------------------------------------------------------------------
 
 # Each corner in a session of its own, with its own libraries and parasitics
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl flow/clock_arrival.tcl
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl \
+    flow/clock_arrival.tcl flow/half_cycle.tcl
 	$(call views_session,flow/views_liberty.tcl,$@,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$* VIEW_CORNER=$*)
-	@grep '^LATENCY ' $(VIEWS_LOGS)/$(notdir $@).log
+	@grep -E '^(LATENCY|HALF|PULSE) ' $(VIEWS_LOGS)/$(notdir $@).log
 
 # The SDC states the mean register arrival as the Liberty views give it
 $(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef $(VIEW_LIBS) $(VIEWS_SOURCE) $(VIEWS_FUNC_SDC) flow/views_sdc.tcl flow/views_banner.tcl flow/clock_arrival.tcl
@@ -269,7 +270,7 @@ LIBERTY_TOLERANCE_NS  := 0.1
 LIBERTY_CHECK  := $(VIEWS)/check_liberty
 LIBERTY_MODELS ?= $(COMMITTED)
 
-$(LIBERTY_CHECK)/%_flat.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/check_liberty.tcl
+$(LIBERTY_CHECK)/%_flat.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/check_liberty.tcl flow/half_cycle.tcl
 	@mkdir -p $(LIBERTY_CHECK)
 	$(call views_session,flow/check_liberty.tcl,$@,LIBERTY_SIDE=flat LIBERTY_CORNER=$* LIBERTY_LIBS="$(VIEWS_LIBS_$*)" \
 	  LIBERTY_SPEF=$< LIBERTY_WORK=$(LIBERTY_CHECK))
@@ -292,16 +293,18 @@ check-liberty: $(VIEW_CORNERS:%=$(LIBERTY_MODELS)/$(TOP)_%.lib) $(VIEW_CORNERS:%
 	if [ $$status -eq 0 ]; then echo "PASS  check-liberty"; else echo "FAIL  check-liberty"; fi; exit $$status
 
 # The check must catch a model whose clock-to-output arcs of dm_sync are a
-# quarter too slow at the typical corner, and whose latest clk tree path is
-# a tenth too long there.
+# quarter too slow at the typical corner, whose latest clk tree path is a
+# tenth too long there, and whose least clk high pulse is a quarter short.
 LIBERTY_FAULT := $(VIEWS_WORK)/liberty_fault
 
 check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt
 	@mkdir -p $(LIBERTY_FAULT)
-	@awk '/^    (pin|bus)\(/ { skewed = ($$0 ~ /pin\("dm_sync"\)/); clock = ($$0 ~ /pin\("clk"\)/); tree = 0 } \
-	  /^ *timing\(\) *\{/ { tree = 0 } \
+	@awk '/^    (pin|bus)\(/ { skewed = ($$0 ~ /pin\("dm_sync"\)/); clock = ($$0 ~ /pin\("clk"\)/); tree = 0; pulse = 0; high = 0 } \
+	  /^ *timing\(\) *\{/ { tree = 0; pulse = 0; high = 0 } \
 	  clock && /timing_type : max_clock_tree_path;/ { tree = 1 } \
-	  (skewed || tree) && /values\(/ { factor = skewed ? 1.25 : 1.10; line = $$0; out = ""; \
+	  clock && /timing_type : min_pulse_width;/ { pulse = 1 } \
+	  pulse && /_constraint\(/ { high = ($$0 ~ /rise_constraint\(/) } \
+	  (skewed || tree || high) && /values\(/ { factor = skewed ? 1.25 : (tree ? 1.10 : 0.75); line = $$0; out = ""; \
 	    while (match(line, /-?[0-9]+\.[0-9]+(e-?[0-9]+)?/)) { \
 	      out = out substr(line, 1, RSTART - 1) sprintf("%.5f", factor * substr(line, RSTART, RLENGTH)); \
 	      line = substr(line, RSTART + RLENGTH) } \
@@ -310,8 +313,9 @@ check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)
 	@$(call liberty_compare,typ_1p20V_25C,$(LIBERTY_FAULT)/$(TOP)_typ_1p20V_25C.lib,$(LIBERTY_FAULT)); \
 	status=$$?; grep -E '^(LIBERTY .* (worst|miss) |PASS |FAIL )' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; \
 	if [ $$status -ne 0 ] && grep -q '^LIBERTY .* miss dm_sync late' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log \
-	    && grep -q '^LIBERTY .* miss clk tree_max' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; then \
-	  echo "PASS  check-liberty-fault: the skewed model fails on both planted arcs"; \
+	    && grep -q '^LIBERTY .* miss clk tree_max' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log \
+	    && grep -q '^LIBERTY .* miss clk pulse rise' $(LIBERTY_FAULT)/typ_1p20V_25C_model.log; then \
+	  echo "PASS  check-liberty-fault: the skewed model fails on all three planted arcs"; \
 	else \
 	  echo "FAIL  check-liberty-fault: the skewed model was not caught"; exit 1; \
 	fi

@@ -3,6 +3,7 @@
 # ============================================================================
 
 set_thread_count $::env(THREADS)
+source flow/half_cycle.tcl
 
 set side   $::env(LIBERTY_SIDE)
 set top    $::env(TOP)
@@ -71,6 +72,17 @@ if {$side eq "flat"} {
 # clock ports and not from a register that the model hides.
 read_sdc constraints/views.sdc
 set_propagated_clock [all_clocks]
+
+# The pulse widths of clk come from its half-cycle transfers with the
+# period's uncertainty, as the views take them, so they are read before the
+# uncertainty is taken off.
+set pulse_clocks {clk}
+set flat_pulses {}
+if {$side eq "flat"} {
+  foreach clock $pulse_clocks {
+    dict set flat_pulses $clock [half_cycle_pulses $clock]
+  }
+}
 set_clock_uncertainty 0 [all_clocks]
 
 # The reset ports and the clock crossings are bounded without clock latency,
@@ -273,7 +285,7 @@ proc table_at {index values x} {
   return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
 }
 
-proc model_tree_arcs {path clock_of} {
+proc model_tree_arcs {path clock_of pulse_clocks} {
   set file [open $path]
   set lines [split [read $file] \n]
   close $file
@@ -306,16 +318,23 @@ proc model_tree_arcs {path clock_of} {
       dict set group sense $sense
     } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
       dict set group type $type
-    } elseif {[regexp {^\s*(cell_rise|cell_fall)\((\w+)\)} $line -> table name]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)} $line -> table name]} {
       dict set group template $name
     } elseif {$table ne "" && [regexp {^\s*values\("([^"]*)"\)} $line -> values]} {
       set type [dict get $group type]
+      set index {0.0}
+      if {[dict exists $group template] && [dict exists $templates [dict get $group template]]} {
+        set index [dict get $templates [dict get $group template]]
+      }
       if {[dict exists $clock_of $pin] && $type in {min_clock_tree_path max_clock_tree_path}} {
         set kind [expr {$type eq "min_clock_tree_path" ? "tree_min" : "tree_max"}]
         set to   [expr {$table eq "cell_rise" ? "rise" : "fall"}]
         set from [expr {[dict get $group sense] eq "negative_unate" ? [dict get {rise fall fall rise} $to] : $to}]
-        set index [dict get $templates [dict get $group template]]
         dict set found [list $pin $kind $to [dict get $clock_of $pin] $from] [table_at $index [split $values ,] 0.0]
+      } elseif {[dict exists $clock_of $pin] && [dict get $clock_of $pin] in $pulse_clocks \
+          && $type eq "min_pulse_width" && $table in {rise_constraint fall_constraint}} {
+        set edge [expr {$table eq "rise_constraint" ? "rise" : "fall"}]
+        dict set found [list $pin pulse $edge [dict get $clock_of $pin] $edge] [table_at $index [split $values ,] 0.0]
       }
       set table ""
     }
@@ -329,10 +348,19 @@ foreach clock [all_clocks] {
     dict set clock_of [get_name $source] [get_name $clock]
   }
 }
+# A pulse-width arc holds the least high phase (rise) or low phase (fall)
+# at the clock port.
 if {$side eq "flat"} {
   set arcs [dict merge $arcs [flat_tree_arcs $clocks]]
+  dict for {clock pulses} $flat_pulses {
+    set port [get_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    dict for {phase ns} $pulses {
+      set edge [dict get {high rise low fall} $phase]
+      dict set arcs [list $port pulse $edge $clock $edge] $ns
+    }
+  }
 } else {
-  set arcs [dict merge $arcs [model_tree_arcs $::env(LIBERTY_MODEL) $clock_of]]
+  set arcs [dict merge $arcs [model_tree_arcs $::env(LIBERTY_MODEL) $clock_of $pulse_clocks]]
 }
 
 set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_name $port}]]
@@ -491,7 +519,14 @@ foreach group $groups {
     combinational*             { set wanted [list $pin $side $related in] }
     min_clock_tree_path        { set wanted [list $pin tree_min [dict get $clock_of $pin]] }
     max_clock_tree_path        { set wanted [list $pin tree_max [dict get $clock_of $pin]] }
-    min_pulse_width - minimum_period {
+    min_pulse_width {
+      if {![dict exists $clock_of $pin] || [dict get $clock_of $pin] ni $pulse_clocks} {
+        dict incr left $type
+        continue
+      }
+      set wanted [list $pin pulse [dict get $clock_of $pin]]
+    }
+    minimum_period {
       dict incr left $type
       continue
     }
@@ -500,8 +535,8 @@ foreach group $groups {
       continue
     }
   }
-  # A clock tree path group holds both edges of the clock port
-  if {[string match *_clock_tree_path $type]} {
+  # A clock tree path or pulse width group holds both edges of the clock port
+  if {[string match *_clock_tree_path $type] || $type eq "min_pulse_width"} {
     foreach at {rise fall} {
       if {![dict exists $compared [concat $wanted $at]]} {
         lappend failures "[join $wanted { }] $at: timing group of the model ($type) not compared"
@@ -518,7 +553,8 @@ foreach group $groups {
 # Summary
 # ----------------------------------------------------------------------------
 
-set kinds [dict create setup 0 recovery 0 hold 0 removal 0 {clock to output} 0 combinational 0 {clock tree path} 0]
+set kinds [dict create setup 0 recovery 0 hold 0 removal 0 {clock to output} 0 combinational 0 {clock tree path} 0 \
+  {pulse width} 0]
 dict for {key value} $flat_arcs {
   lassign $key port kind edge from at
   set role [expr {[dict exists $flat_roles $key] ? [dict get $flat_roles $key] : ""}]
@@ -526,6 +562,8 @@ dict for {key value} $flat_arcs {
     dict incr kinds $role
   } elseif {[string match tree_* $kind]} {
     dict incr kinds {clock tree path}
+  } elseif {$kind eq "pulse"} {
+    dict incr kinds {pulse width}
   } elseif {$kind in {setup hold}} {
     dict incr kinds $kind
   } elseif {$at eq "in"} {
@@ -538,7 +576,7 @@ dict for {key value} $flat_arcs {
 puts "LIBERTY $corner arcs: [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] {, }] ([llength $groups] timing groups)"
 # The groups left out, each with its reason
 set reasons {
-  min_pulse_width "a limit on the clock pulses, not the delay of a path"
+  min_pulse_width "pclk's, which are its cells' own limits and which sign-off's pulse-width check covers"
   minimum_period  "the period less the worst internal setup slack, which sign-off checks"
 }
 puts "LIBERTY $corner left out: [join [lmap {type count} $left {format "%s %d (%s)" $type $count [dict get $reasons $type]}] {, }]"

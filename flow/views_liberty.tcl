@@ -6,6 +6,7 @@ set_thread_count $::env(THREADS)
 source flow/views_banner.tcl
 source flow/parasitics.tcl
 source flow/clock_arrival.tcl
+source flow/half_cycle.tcl
 
 set corner $::env(VIEW_CORNER)
 
@@ -36,11 +37,66 @@ foreach clock {clk pclk} {
   puts [format "LATENCY %s %s %.4f ns over %d registers" $corner $clock $mean $count]
 }
 
+# Least clk pulses that the half-cycle transfers leave positive slack, with
+# the period's uncertainty and without the duty-cycle window, which is what
+# they bound
+dict for {key value} [half_cycle_slacks clk] {
+  lassign $value slack check pin
+  puts [format "HALF %s clk %s to %s %s: %+.4f ns %s at %s, %s phase" $corner {*}$key $slack $check $pin \
+    [half_cycle_phase [lindex $key 0] [lindex $key 2]]]
+}
+set pulses [half_cycle_pulses clk]
+foreach phase {high low} {
+  if {![dict exists $pulses $phase]} {
+    error "no half-cycle transfer of clk needs the $phase phase"
+  }
+  puts [format "PULSE %s clk %s %.4f ns" $corner $phase [dict get $pulses $phase]]
+}
+
 # ----------------------------------------------------------------------------
 # Model
 # ----------------------------------------------------------------------------
 
 write_timing_model -library_name $::env(VIEWS_LIBRARY) -cell_name $::env(TOP) $::env(STAGE_OUT)
+
+# The writer gives clk the pulse widths of its cells. Each entry of the
+# group is raised to the half-cycle pulse of its phase, the high phase in
+# rise_constraint and the low phase in fall_constraint.
+proc raise_pulse_widths {path pin pulses} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set in_pin 0
+  set in_group 0
+  set phase ""
+  set raised 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set in_pin [expr {$name eq $pin}]
+    } elseif {$in_pin && [regexp {^\s*timing\(\)\s*\{} $line]} {
+      set in_group 0
+    } elseif {$in_pin && [regexp {^\s*timing_type : min_pulse_width;} $line]} {
+      set in_group 1
+    } elseif {$in_group && [regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+      set phase [dict get {rise high fall low} $edge]
+    } elseif {$in_group && $phase ne "" && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} {
+      set need [dict get $pulses $phase]
+      set values [lmap value [split $values ,] {format %.5f [expr {max($value, $need)}]}]
+      set line "$head[join $values ,]$tail"
+      set phase ""
+      incr raised
+    }
+    lappend out $line
+  }
+  if {$raised != 2} {
+    error "$path: $raised min_pulse_width tables of $pin raised, not 2"
+  }
+  set file [open $path w]
+  puts -nonewline $file [join $out \n]
+  close $file
+}
+raise_pulse_widths $::env(STAGE_OUT) clk $pulses
 
 set scale 1.0
 set side [lindex [split $corner _] 0]
@@ -53,4 +109,5 @@ replace_header $::env(STAGE_OUT) {^library \(} [view_banner $::env(STAGE_OUT) \
   "Timing model of the read channel macro" flow/views_liberty.tcl [list \
   "Corner $corner, timed alone from $libraries of the platform, with routed wires extracted as sign-off extracts them, at $scale times nominal capacitance and with the technology LEF's via resistances." \
   "Clock latency: the chip balances its clock tree against the mean register arrival, from which the port budgets of the integration SDC count. It is the mean, over the flip-flops and latches of a clock with the SRAM clock pins left out, of the clock arrival midway between early and late after an ideal edge at the clock pin. At this corner the mean register arrival is [join $arrivals { and }]. The clock tree path arcs give the earliest and latest register or SRAM clock pin without derates." \
+  [format "Pulse width: the min_pulse_width of clk is the least high and low phase at the pin that the half-cycle transfers inside the block leave positive slack, %.3f ns high and %.3f ns low at this corner, where the cells' own limits are lower. That of pclk is its cells' own." [dict get $pulses high] [dict get $pulses low]] \
   "Constraints: the functional clocks with scan_en and test_mode left free, so that the model holds the scan arcs and the two feed-throughs as well. The port drivers are left out, because the chip times its own."] liberty]

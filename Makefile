@@ -56,9 +56,10 @@ SHIFT_SDC := constraints/shift.sdc constraints/interfaces.sdc constraints/paths.
              constraints/scan_enable.sdc
 SDC_DIR   := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 
-# The layout stages read the functional constraints with the scan ports, and
-# leave the test controls free (flow/constraints.tcl).
-FLOW_SDC  := $(FUNC_SDC) constraints/scan.sdc
+# The layout stages read the functional constraints with the scan ports and
+# the clk duty-cycle window, and leave the test controls free
+# (flow/constraints.tcl). Synthesis reads neither of the last two.
+FLOW_SDC  := $(FUNC_SDC) constraints/scan.sdc constraints/duty_cycle.sdc
 FLOW_SETUP := flow/setup.tcl flow/constraints.tcl flow/parasitics.tcl
 
 # Core width and height in um once the outline is frozen; empty sizes the
@@ -237,14 +238,14 @@ picture: $(BUILD)/layout.png
 
 # One session for each mode and corner, with the constraints as sign-off
 # reads them
-MODE_SDC_func  := $(FUNC_SDC) constraints/scan.sdc
+MODE_SDC_func  := $(FUNC_SDC) constraints/scan.sdc constraints/duty_cycle.sdc
 MODE_SDC_shift := $(SHIFT_SDC)
 timing_view = MODE=$(word 1,$(subst _, ,$(1))) CORNERS=$(word 2,$(subst _, ,$(1))) \
   MODE_SDC="$(MODE_SDC_$(word 1,$(subst _, ,$(1))))"
 
 FINAL_TIMING := $(addprefix $(REPORTS)/7_timing_,$(addsuffix .rpt,func_slow func_fast shift_slow shift_fast))
 
-$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl \
+$(REPORTS)/7_timing_%.rpt: $(BUILD)/6_final.odb $(SHIFT_SDC) $(FLOW_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl \
     flow/report_scan_enable.tcl flow/clock_arrival.tcl
 	$(call layout,flow/report_final.tcl,$(BUILD)/6_final.odb,$(BUILD)/7_timing_$*,$(call timing_view,$*))
 

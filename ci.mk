@@ -51,7 +51,7 @@ ci-flow:
 
 ci-layout: $(ECO).odb
 	@mkdir -p $(CI)
-	$(call layout,flow/check_layout.tcl,$(ECO).odb,$(CI)/layout_func,MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc")
+	$(call layout,flow/check_layout.tcl,$(ECO).odb,$(CI)/layout_func,MODE=func MODE_SDC="$(FUNC_SDC) constraints/scan.sdc constraints/duty_cycle.sdc")
 	$(call layout,flow/check_layout.tcl,$(ECO).odb,$(CI)/layout_shift,MODE=shift MODE_SDC="$(SHIFT_SDC)")
 	@! grep -h -i -E 'not found|matches no' $(LOGS)/layout_func.log $(LOGS)/layout_shift.log
 

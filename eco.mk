@@ -29,7 +29,7 @@ $(ECO).gds: $(ECO).odb scripts/merge_gds.py
 TIMING_VIEWS := func_slow func_fast shift_slow shift_fast
 ECO_TIMING   := $(TIMING_VIEWS:%=$(REPORTS)/7_eco_timing_%.rpt)
 
-$(REPORTS)/7_eco_timing_%.rpt: $(ECO).odb $(SHIFT_SDC) $(FUNC_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl \
+$(REPORTS)/7_eco_timing_%.rpt: $(ECO).odb $(SHIFT_SDC) $(FLOW_SDC) $(FLOW_SETUP) flow/report_final.tcl flow/report_clocks.tcl \
     flow/report_scan_enable.tcl flow/clock_arrival.tcl
 	$(call layout,flow/report_final.tcl,$(ECO).odb,$(ECO)_timing_$*,$(call timing_view,$*))
 

@@ -46,7 +46,7 @@ INTEGRATION_LIBS_typ  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 INTEGRATION_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                          $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-INTEGRATION_SDC_func  = $(FUNC_SDC) constraints/scan.sdc
+INTEGRATION_SDC_func  = $(FUNC_SDC) constraints/scan.sdc constraints/duty_cycle.sdc
 INTEGRATION_SDC_shift = $(SHIFT_SDC)
 
 .PHONY: integration coupling coupling-fault supply-current decap-drc seam seam-fault feeds feeds-fault
@@ -82,7 +82,7 @@ define coupling_session
 	@mv $(4).tmp $(4)
 endef
 
-$(COUPLING)/%.txt: flow/report_coupling.tcl flow/path_classes.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(COUPLING)/%.txt: flow/report_coupling.tcl flow/path_classes.tcl $(INTEGRATION_SDC_func) $(SHIFT_SDC) FORCE
 	$(call coupling_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$@)
 
 # Ground and coupling capacitance of each corner's file, in pF

@@ -32,7 +32,7 @@ RECORD_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 RECORD_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                     $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-RECORD_SDC_func  = $(FUNC_SDC) constraints/scan.sdc
+RECORD_SDC_func  = $(FUNC_SDC) constraints/scan.sdc constraints/duty_cycle.sdc
 RECORD_SDC_shift = $(SHIFT_SDC)
 
 # A tenth of the 6.25 ns sample clock period
@@ -53,7 +53,7 @@ RECORD_INPUTS = test -s $(RECORD_DB) || { echo "FAIL  no database $(RECORD_DB)";
 
 $(RECORD)/paths_%.rpt $(RECORD)/units.rpt: THREADS = $(RECORD_THREADS)
 
-$(RECORD)/paths_%.rpt: flow/report_paths.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(RECORD)/paths_%.rpt: flow/report_paths.tcl $(RECORD_SDC_func) $(SHIFT_SDC) FORCE
 	@mkdir -p $(RECORD)
 	@$(RECORD_INPUTS); \
 	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \

@@ -64,8 +64,10 @@ VIEW_MANIFEST := $(VIEWS)/$(TOP)_manifest.csv
 VIEWS_LARGE := $(VIEW_GDS) $(VIEW_NETLIST) $(VIEW_SPEFS)
 VIEWS_TEXT  := $(VIEW_LEF) $(VIEW_LIBS) $(VIEW_SDC) $(VIEW_PINS) $(VIEW_MANIFEST)
 
-VIEWS_FUNC_SDC  := constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
-VIEWS_MODEL_SDC := constraints/views.sdc $(VIEWS_FUNC_SDC)
+VIEWS_FUNC_SDC  := constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc \
+                   constraints/duty_cycle.sdc
+VIEWS_MODEL_SDC := constraints/views.sdc constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc \
+                   constraints/scan.sdc
 
 # A session of the layout tool on the final database; its log goes to
 # logs/ and its run time to logs/runtimes.txt.

@@ -65,10 +65,12 @@ built     = "build/views/itabirite_rdc_manifest.csv"
 # ------------------------------------------------------------------------------
 
 # The tail lock-up latches drive scan_out in functional mode too, so scan.sdc
-# constrains the scan ports in both modes.
+# constrains the scan ports in both modes. duty_cycle.sdc times the clk
+# duty-cycle window on the transfers between its edges.
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc", "constraints/interfaces.sdc", "constraints/paths.sdc", "constraints/scan.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/interfaces.sdc", "constraints/paths.sdc", "constraints/scan.sdc",
+        "constraints/duty_cycle.sdc"]
 
 [[mode]]
 name = "shift"

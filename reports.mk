@@ -41,7 +41,7 @@ RECORD_MARGIN_NS := 0.625
 RECORD_SESSIONS := func_slow func_fast shift_slow shift_fast
 RECORD_PATHS    := $(RECORD_SESSIONS:%=$(RECORD)/paths_%.rpt)
 
-.PHONY: paths units
+.PHONY: paths units half-cycle
 
 # ----------------------------------------------------------------------------
 # Binding paths, one session for each mode and corner
@@ -91,3 +91,30 @@ $(RECORD)/placement.png: $(RECORD)/units.rpt scripts/placement_picture.py
 
 units: $(RECORD)/placement.png
 	@cat $(RECORD)/units.rpt
+
+# ----------------------------------------------------------------------------
+# Half-cycle transfers of clk
+# ----------------------------------------------------------------------------
+
+# Worst transfer between the two edges of clk by kind, on the wires of the
+# hand-off views, which are sign-off's extraction
+HALF_CORNERS := slow fast
+HALF_SPEF_slow = $(VIEWS)/$(TOP)_slow_1p08V_125C.spef
+HALF_SPEF_fast = $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef
+
+$(RECORD)/half_cycle_%.rpt: THREADS = $(RECORD_THREADS)
+
+$(RECORD)/half_cycle_%.rpt: flow/report_half_cycle.tcl flow/half_cycle.tcl $(RECORD_SDC_func) FORCE
+	@mkdir -p $(RECORD)
+	@$(RECORD_INPUTS); \
+	if [ ! -s $(HALF_SPEF_$*) ] || [ $(RECORD_DB) -nt $(HALF_SPEF_$*) ]; then \
+	  echo "FAIL  half-cycle $*: wires $(HALF_SPEF_$*) missing or older than $(RECORD_DB), run make views"; exit 1; \
+	fi; \
+	STAGE_IN=$(RECORD_DB) HALF_SPEF=$(HALF_SPEF_$*) HALF_LIBS="$(RECORD_LIBS_$*)" MODE_SDC="$(RECORD_SDC_func)" \
+	  HALF_CORNER=$* HALF_OUT=$@.tmp \
+	  $(LAYOUT_RUN) -log $(RECORD)/half_cycle_$*.log flow/report_half_cycle.tcl > /dev/null \
+	  || { tail -n 5 $(RECORD)/half_cycle_$*.log; echo "FAIL  half-cycle $*"; exit 1; }
+	@mv $@.tmp $@
+
+half-cycle: $(HALF_CORNERS:%=$(RECORD)/half_cycle_%.rpt)
+	@cat $^

@@ -406,6 +406,53 @@ synchronized reset flag and return its acknowledge to idle before the ``pclk``
 side accepts a new access. At 160 and 50 MHz this is 80 ns, and at the lowest
 sample rate of 40 MHz it is 100 ns.
 
+4.2 Duty cycle
+--------------
+
+The ``clk`` high phase at the pin must last between 45% and 52.5% of the
+period, which at 160 MHz is at least 2.81 ns high and at least 2.97 ns low.
+The same least phases hold at every sample rate. Transfers between the two
+edges of ``clk`` have half a period: the SRAM inputs are launched on the
+falling edge and captured on the rising edge, the reset release and the
+write data reach those falling-edge launch registers from rising-edge
+registers, the lock-up latches open on the falling edge, and ``scan_in``
+counts its budget from the falling edge. The latch of each clock gate is
+inside its cell, whose enable is timed against the rising edge, so the gates
+need only the cells' own pulse widths, which are below 0.4 ns.
+
+The worst transfer of each kind at an exact 50% is listed below, from the
+layout of commit 06f1952 with sign-off's wires and the period's uncertainty
+(run 12). The high phase binds where setup runs from the rising to the
+falling edge and where hold runs from the falling to the rising edge, and
+the low phase binds the other two.
+
+.. table:: Half-cycle transfers of ``clk`` at 50% (ns)
+
+   =================================================  ============  ======  ==========  ==========
+   Transfer                                           Check         Phase   Slow        Fast
+   =================================================  ============  ======  ==========  ==========
+   Reset release into the SRAM launch registers       recovery      high    +0.398      +1.965
+   Write data into the SRAM launch registers          setup         high    +0.828      +2.184
+   Into the lock-up latches                           setup         high    +0.726      +2.146
+   Launch registers to the SRAM inputs                hold          high    +2.340      +2.810
+   Launch registers to the SRAM inputs                setup         low     +1.335      +2.323
+   Falling-edge registers to scan inputs              setup         low     +1.073      +2.239
+   Lock-up latches to ``scan_out``                    output setup  low     +0.650      +1.102
+   ``scan_in`` to the first scan flop                 setup         low     +0.184      +0.907
+   Rising-edge registers into the launch registers    hold          low     +3.630      +3.280
+   =================================================  ============  ======  ==========  ==========
+
+The slow corner binds. The high phase can be 0.398 ns short of half the
+period, set by the reset release, and the low phase 0.184 ns, set by the
+functional budget of ``scan_in``. The window takes 0.3125 ns and 0.15625 ns
+of them, rounded down to steps of 2.5% of the period, and sign-off then
+reads +0.085 ns and +0.025 ns on those two paths. Without the port budgets of
+``scan_in`` and ``scan_out`` the low phase could be 1.073 ns short. Sign-off times the window as extra uncertainty on every transfer
+between the two edges, and the Liberty views give the internal part as the
+``min_pulse_width`` of ``clk`` (2.719 ns high and 2.059 ns low at the slow
+corner, after an ideal edge at the pin), since the chip times the port
+budgets against its own edges.
+
 5 Control interface
 ===================
 

@@ -73,13 +73,13 @@ state it in their headers and the integration SDC repeats them. The
 delay, which the chip's timer adds to its own tree.
 
 The figures below were measured by the project's clock check (``make
-check-latency``) on the layout of commit 06f1952 (``7_eco``) in functional
-mode, without OCV derates, with the wires extracted as sign-off extracts
-them (the kit's rules, 1.12 and 0.88 times nominal capacitance at the slow
-and fast corners, and the technology LEF's via resistances). The check holds
-each mean within 10 ps of the Liberty header of its corner. The minimum and
-the maximum take the SRAM clock pins in, and lie within 5 ps of the Liberty's
-clock tree path arcs.
+check-latency``, run 12) on the layout of commit 06f1952 (``7_eco``) in
+functional mode, without OCV derates, with the wires extracted as sign-off
+extracts them (the kit's rules, 1.12 and 0.88 times nominal capacitance at
+the slow and fast corners, and the technology LEF's via resistances). The
+check holds each mean within 10 ps of the Liberty header of its corner. The
+minimum and the maximum take the SRAM clock pins in, and lie within 5 ps of
+the Liberty's clock tree path arcs.
 
 .. table:: Clock insertion delay from the pin (ns)
 
@@ -90,6 +90,17 @@ clock tree path arcs.
    Typical, 1.20 V, 25 C       1.214      1.305       1.422      0.208       0.664        0.684
    Fast, 1.32 V, -40 C         0.815      0.883       0.984      0.169       0.453        0.463
    ==========================  =========  ==========  =========  ==========  ===========  ==========
+
+The chip must keep the ``clk`` high phase at the pin between 45% and 52.5%
+of the period, at least 2.81 ns high and 2.97 ns low at 160 MHz, because the
+SRAM inputs, the reset release into the SRAM launch registers, the lock-up
+latches and the ``scan_in`` budget run between the two edges (Itabirite-RDC
+Read Channel, section 4.2). The window holds at the pin, so it includes
+the duty-cycle distortion of the chip's own clock tree.
+The Liberty views carry the internal part as the ``min_pulse_width`` of
+``clk`` (2.719 ns high and 2.059 ns low at the slow corner, run 12), which
+the chip's timer checks at the pin, and the integration SDC carries the
+window as extra uncertainty between the edges of ``clk``.
 
 ``clk`` tracks the disc's channel rate and can run from 160 MHz down to
 40 MHz. ``fe_freq`` is a frequency word. A larger word must raise the sample

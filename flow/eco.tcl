@@ -62,6 +62,70 @@ proc net_signatures {} {
   return $signatures
 }
 
+# Buffers in series on the paths under the margin, each driving the next
+# alone, from the data side of the launching register on
+proc buffer_chains {margin} {
+  set block   [ord::get_db_block]
+  set chained {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    set start   [get_property $path startpoint]
+    set started 0
+    set run     {}
+    foreach point [concat [get_property $path points] {{}}] {
+      set pin [expr {$point eq "" ? "" : [get_property $point pin]}]
+      if {$pin ne "" && !$started} {
+        set started [expr {$pin eq $start}]
+        continue
+      }
+      if {$pin ne "" && (![$pin is_driver] || [$pin is_top_level_port])} {
+        continue
+      }
+      set chain_link 0
+      if {$pin ne ""} {
+        set cell [get_cells -of_objects $pin]
+        if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+          set inst [$block findInst [get_full_name $cell]]
+          if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+            set net [[$inst findITerm X] getNet]
+            set chain_link [expr {$net ne "NULL" && ![$net isDoNotTouch]
+              && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] == 2}]
+          }
+        }
+      }
+      if {$chain_link} {
+        lappend run [get_full_name $cell]
+      } else {
+        if {[llength $run] >= 3} {
+          foreach name $run {
+            dict set chained $name 1
+          }
+        }
+        set run {}
+      }
+    }
+  }
+  return [dict keys $chained]
+}
+
+# Loads of an input port other than a buffer or delay cell. Repair after the
+# port buffers were placed can move a load onto the port's own net.
+proc unbuffered_port_loads {} {
+  set loads {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach pin [$net getITerms] {
+      set master [[[$pin getInst] getMaster] getName]
+      if {[$pin isInputSignal] && ![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+        lappend loads [list [$port getName] [$pin getInst] [[$pin getMTerm] getName]]
+      }
+    }
+  }
+  return $loads
+}
+
 read_routed_parasitics $stage
 read_constraints_on_routes $stage
 set summary [list [slack_line start]]
@@ -92,12 +156,38 @@ set rerouted     {}
 
 remove_fillers
 for {set round 1} {$round <= 3} {incr round} {
-  if {[worst_slack -max] >= $setup_margin && [worst_slack -min] >= $hold_margin} {
+  if {[worst_slack -max] >= $setup_margin && [worst_slack -min] >= $hold_margin
+      && [llength [unbuffered_port_loads]] == 0} {
     break
   }
   set before [net_signatures]
 
   global_route -start_incremental
+
+  # Sign-off wants a buffer between every port and its logic, so a load that
+  # repair moved onto a port's net gets a buffer of its own.
+  foreach load [unbuffered_port_loads] {
+    lassign $load port inst pin
+    insert_buffer -net [get_nets -of_objects [get_ports $port]] \
+      -load_pins [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] -filter "name == $pin"] \
+      -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_buffer_net
+    puts "ECO buffer between port $port and [$inst getName]/$pin"
+    lappend summary "ECO buffer between port $port and [$inst getName]/$pin"
+  }
+
+  # Repair can leave a string of buffers on a path, each driving the next
+  # alone, that costs more than the wire it drives. Three or more in series
+  # on a path under the margin are removed in the first round, and the
+  # round's repair buffers the wire again where it needs it.
+  if {$round == 1} {
+    set chain [buffer_chains $setup_margin]
+    puts "ECO buffers in chains removed: [llength $chain]"
+    lappend summary "ECO buffers in chains removed: [llength $chain]"
+    if {[llength $chain] > 0} {
+      remove_buffers {*}$chain
+    }
+  }
+
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   if {$limits > 0} {

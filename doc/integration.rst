@@ -73,7 +73,7 @@ state it in their headers and the integration SDC repeats them. The
 delay, which the chip's timer adds to its own tree.
 
 The figures below were measured by the project's clock check (``make
-check-latency``, run 12) on the layout of commit 06f1952 (``7_eco``) in
+check-latency``, run 13) on the release 1.1 layout (``7_eco``) in
 functional mode, without OCV derates, with the wires extracted as sign-off
 extracts them (the kit's rules, 1.12 and 0.88 times nominal capacitance at
 the slow and fast corners, and the technology LEF's via resistances). The
@@ -86,9 +86,9 @@ the Liberty's clock tree path arcs.
    ==========================  =========  ==========  =========  ==========  ===========  ==========
    Corner                      clk, min   clk, mean   clk, max   clk, skew   pclk, mean   pclk, max
    ==========================  =========  ==========  =========  ==========  ===========  ==========
-   Slow, 1.08 V, 125 C         1.926      2.039       2.206      0.280       1.033        1.066
-   Typical, 1.20 V, 25 C       1.214      1.305       1.422      0.208       0.664        0.684
-   Fast, 1.32 V, -40 C         0.815      0.883       0.984      0.169       0.453        0.463
+   Slow, 1.08 V, 125 C         1.771      1.868       1.975      0.204       0.955        0.995
+   Typical, 1.20 V, 25 C       1.158      1.214       1.288      0.130       0.615        0.640
+   Fast, 1.32 V, -40 C         0.795      0.834       0.898      0.103       0.423        0.437
    ==========================  =========  ==========  =========  ==========  ===========  ==========
 
 The chip must keep the ``clk`` high phase at the pin between 45% and 52.5%

@@ -500,28 +500,66 @@ The ``pclk`` side begins no access, local or not, before its own copy is
 current, so an access that is set up while ``presetn`` is asserted or in the
 four ``pclk`` cycles after it rises begins at the fifth rising ``pclk`` edge
 after ``presetn`` rises. A sample-domain access then also waits for the ready
-flag. At a 40 MHz ``clk`` and a 50 MHz ``pclk`` its request rises about 190 ns
-after ``presetn`` rises, and about 170 ns after ``rst_n`` rises. With ``clk``
-stopped the access times out and stays owed, as any timed-out access does, and
-its request is raised once ``clk`` runs and the flag has risen.
+flag, and its request rises at the fourth ``pclk`` edge after the flag. At a
+40 MHz ``clk`` and a 50 MHz ``pclk`` the flag rises 100 to 125 ns after
+``presetn`` or ``rst_n`` rises, and the request 160 to 205 ns after the
+reset. With ``clk`` stopped the access times out and stays owed, as any
+timed-out access does, and its request is raised once ``clk`` runs and the
+flag has risen.
 
-The table below gives the handshake's latency at the slowest rates, 40 MHz
-``clk`` and 50 MHz ``pclk``, from the access's first cycle to its acknowledge.
+The table below gives the longest sample-domain access at the slowest rates,
+40 MHz ``clk`` and 50 MHz ``pclk``, in ``pclk`` cycles from the first access
+cycle to the one in which ``pready`` is high. An access that has not seen its
+acknowledge by the end of access cycle ``TIMEOUT`` ends with ``pslverr`` in the
+next cycle, so an access of N cycles needs a ``TIMEOUT`` of at least N - 1.
 ``TIMEOUT`` must be at least the last column, or an access can time out with
 ``clk`` running.
 
 .. table:: Handshake latency at 40 MHz clk and 50 MHz pclk
 
-   ==========================  ==============================  ======================
-   Access                      ``pclk`` cycles, at most        Least ``TIMEOUT``
-   ==========================  ==============================  ======================
-   Register read or write      7                               8
-   Coefficient read            12                              13
-   ==========================  ==============================  ======================
+   ====================================  ==============  ============  =================  =============
+   Access                                Idle handshake  Back to back  First after rst_n  Least TIMEOUT
+   ====================================  ==============  ============  =================  =============
+   Register access or coefficient write  11              14            15                 14
+   Coefficient read                      16              19            20                 19
+   ====================================  ==============  ============  =================  =============
 
-The cycles count the edge that holds the words, one edge to raise the
-request, two ``clk`` edges to take it, one ``clk`` cycle to carry it out or
-five for a coefficient read, and two ``pclk`` edges for the acknowledge.
+With the handshake idle, the setup edge registers the start of the access,
+and the first two access edges hold the words and raise the request. The
+acknowledge register of the ``clk`` side loads within 4 ``clk`` cycles of the
+request. These are up to one cycle until the first synchronizer flop takes the
+request (a whole cycle when the edges coincide), one to the second flop, one to
+accept the request and one to carry it out. A coefficient read is carried out
+in 5 cycles, 8 in all. The acknowledge synchronizer then takes up to one
+``pclk`` cycle to its first flop and one to its second, ``xfer_done`` is
+loaded at the next edge, and ``pready`` is high in the cycle after it. At 40
+and 50 MHz, 4 ``clk`` cycles are exactly 5 ``pclk`` cycles, which gives
+2 + 5 + 4 = 11 cycles, or 16 for a coefficient read.
+
+A new request starts only when the synchronized acknowledge of the last one is
+low. The last request falls at the edge that loads its ``xfer_done``. Its
+acknowledge falls up to 3 ``clk`` cycles later (75 ns), after the phase, the
+second synchronizer flop and the release, and the synchronized copy is low up
+to two ``pclk`` cycles after that. The next request can therefore start at the
+sixth ``pclk`` edge after the fall at the latest. An access that is set up in
+the cycle after the last one's ``pready`` reaches its first access edge at the
+third edge after the fall, so it can wait 3 cycles more than with the handshake
+idle. Every idle cycle between the two accesses shortens the wait by one, and
+after three or more the figures of the idle handshake apply.
+
+The first access after ``rst_n`` also waits for the ready flag, and its
+request rises at most 205 ns after ``rst_n`` rises. An access that is set up
+in the first cycle in which ``STATUS.CLK_RST`` is clear has its setup edge at
+the fifth ``pclk`` edge after ``rst_n`` rises, more than 80 ns after it, so
+its request rises up to 4 cycles later than with the handshake idle. Each
+later setup cycle shortens this by one. After ``presetn``, ``TIMEOUT`` returns to 255, and an
+access that follows the write of a lower value waits no longer than one that
+is set up back to back.
+
+At the nominal rates of 160 and 50 MHz, a register access takes at most 7
+cycles and a coefficient read at most 8, because the acknowledge returns to
+idle before the next access reaches its first access edge, and the ready flag
+reaches the ``pclk`` side in time for the first access after ``rst_n``.
 
 Because the held words change only while the ready flag is high, a
 ``presetn`` with ``clk`` stopped leaves them as the last request left them.

@@ -1779,8 +1779,8 @@ module itabirite_rdc_tb;
   // ==========================================================================
 
   // Least TIMEOUT of the specification at a 40 MHz clk and a 50 MHz pclk
-  localparam int LEAST_TIMEOUT_REGISTER = 8;
-  localparam int LEAST_TIMEOUT_COEF     = 13;
+  localparam int LEAST_TIMEOUT_REGISTER = 14;
+  localparam int LEAST_TIMEOUT_COEF     = 19;
   localparam int LATENCY_ACCESSES       = 240;
 
   // Accesses at the given TIMEOUT; counts those that time out, each of which

@@ -284,7 +284,7 @@ its default.
 
 The ``latency`` test measures the longest register access and coefficient
 read at the reset ``TIMEOUT``, then makes 240 accesses of each kind at the
-least ``TIMEOUT`` of specification 5.3 (8 and 13), where none may time out.
+least ``TIMEOUT`` of specification 5.3 (14 and 19), where none may time out.
 At a 40 MHz ``clk`` it also requires some accesses to time out at one below.
 
 5.7 presetn inside a pclk cycle
@@ -437,11 +437,36 @@ bench of commit 165b7d2.
    ``sync_out`` reset by ``rst_n``              ``resets``                    sync_out is 000000 during rst_n
    ===========================================  ============================  ===================================================
 
-On the release 1.1 RTL the ``latency`` run at 40 MHz fails: at ``TIMEOUT``
-8, 187 of 240 register accesses time out with ``clk`` running, and at 13,
-189 of 240 coefficient reads. The longest accesses took 12 and 17 cycles,
-and none timed out at 11 and 16. The run stays listed in
-``signoff/pending`` until specification 5.3 gives the least values.
+On the release 1.1 RTL the ``latency`` run at 40 MHz failed against the
+former handshake table of specification 5.3, whose least ``TIMEOUT`` was 8
+for a register access and 13 for a coefficient read. At those values 187 and
+189 of 240 accesses timed out with ``clk`` running, and none timed out at 11
+and 16. The recounted table gives 14 and 19. The table below compares the two runs (commit 06f1952 with the
+former values, commit a557b61 with the new ones). In both, the longest
+accesses at the reset ``TIMEOUT`` took 12 and 17 cycles.
+
+.. table:: Latency run at 40 MHz
+
+   =======  =========================  ==============  ==================
+   Commit   Step                       ``TIMEOUT``     Timed out of 240
+   =======  =========================  ==============  ==================
+   06f1952  At the least ``TIMEOUT``   8 and 13        187 and 189
+   06f1952  One below                  7 and 12        240 and 240
+   a557b61  At the least ``TIMEOUT``   14 and 19       0 and 0
+   a557b61  One below                  13 and 18       0 and 0
+   =======  =========================  ==============  ==================
+
+At commit a557b61 the step one below still fails, because the bench cannot
+reach the longest access of the specification. Its master leaves an idle
+cycle after every access, which removes one cycle of the back-to-back wait.
+In the simulation no ``clk`` edge ever falls on a ``pclk`` edge, which is
+where a synchronizer takes a whole cycle of its clock, and that removes
+another. Its longest accesses therefore take 12 and 17 cycles, two less than
+the back-to-back figures of the table. No test sets up an access in the
+first cycle after ``STATUS.CLK_RST`` clears. The run stays listed in
+``signoff/pending``. The ``registers,latency`` run at the nominal rates
+passes at commit a557b61, with sample-domain reads of 6 to 7 cycles and
+coefficient reads of at most 8.
 
 Sign-off's mutation check left the survivors below on an earlier bench. Each
 was given a test and rerun on the present bench with sign-off's own mutant
@@ -616,6 +641,9 @@ The bench cannot see inside the design, so these rest on other checks:
   test, which covers every code (R4).
 * The scan shift through the chains (S3) needs the stitched netlist and has
   its own simulation.
+* The longest handshake of specification 5.3 at 40 MHz (back to back without
+  an idle cycle, edges that coincide, and the first access after ``rst_n``)
+  and the request times after a reset are not reached by the bench.
 * ``clk`` at 40 MHz runs with traffic only in the sync bus bench, which
   checks the bus and the write-gate holds but not the detected bits.
 * Whether a write to a read-only register ends with ``pslverr`` is not

@@ -179,6 +179,7 @@ module itabirite_rdc_tb;
 
   real   clk_period_ns  = 6.25;
   real   pclk_period_ns = 20.014;
+  real   pclk_offset_ns = 3.3;
   real   reset_ns       = 80.1;
   real   watchdog_us    = 2500.0;
   string test_name      = "registers";
@@ -188,7 +189,9 @@ module itabirite_rdc_tb;
   bit    verbose        = 1'b0;
   int    errors         = 0;
 
-  // pclk runs 0.07% off 20 ns so that its phase against clk drifts
+  // pclk runs 0.07% off 20 ns so that its phase against clk drifts. A run at
+  // exactly 20 ns with an offset of 2.5 ns puts its rising edges on those of a
+  // 40 MHz clk, which is where a synchronizer takes a whole cycle.
   task automatic read_plusargs();
     string text;
     if ($value$plusargs("test=%s", text)) begin
@@ -199,6 +202,9 @@ module itabirite_rdc_tb;
     end
     if ($value$plusargs("pclk_ns=%s", text)) begin
       pclk_period_ns = text.atoreal();
+    end
+    if ($value$plusargs("pclk_offset_ns=%s", text)) begin
+      pclk_offset_ns = text.atoreal();
     end
     verbose = $test$plusargs("verbose");
     if ($value$plusargs("watchdog_us=%s", text)) begin
@@ -219,7 +225,7 @@ module itabirite_rdc_tb;
 
   task automatic pclk_generator();
     pclk = 1'b0;
-    #(3.3);
+    #(pclk_offset_ns);
     forever begin
       #(pclk_period_ns / 2.0);
       if (pclk_running || pclk) begin
@@ -2162,7 +2168,8 @@ module itabirite_rdc_tb;
     presetn = 1'b0;
     #(POWER_UP_NS);
     test_mode = 1'b0;
-    $display("test %s, clk %0.3f ns, pclk %0.3f ns, minimum reset %0.1f ns", test_name, clk_period_ns, pclk_period_ns, reset_ns);
+    $display("test %s, clk %0.3f ns, pclk %0.3f ns from %0.3f ns, minimum reset %0.1f ns", test_name, clk_period_ns,
+             pclk_period_ns, pclk_offset_ns, reset_ns);
 
     run_tests(test_name);
 

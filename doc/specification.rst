@@ -509,20 +509,26 @@ flag has risen.
 
 The table below gives the longest sample-domain access at the slowest rates,
 40 MHz ``clk`` and 50 MHz ``pclk``, in ``pclk`` cycles from the first access
-cycle to the one in which ``pready`` is high. An access that has not seen its
-acknowledge by the end of access cycle ``TIMEOUT`` ends with ``pslverr`` in the
-next cycle, so an access of N cycles needs a ``TIMEOUT`` of at least N - 1.
-``TIMEOUT`` must be at least the last column, or an access can time out with
-``clk`` running.
+cycle to the one in which ``pready`` is high. It covers an access that is set
+up with the handshake idle, one that is set up back to back in the cycle
+after the last access's ``pready``, and the first access after ``rst_n``. A
+coefficient write takes as long as a register access. An access that has not
+seen its acknowledge by the end of access cycle ``TIMEOUT`` ends with
+``pslverr`` in the next cycle, so an access of N cycles needs a ``TIMEOUT`` of
+at least N - 1, which is given beside each length. ``TIMEOUT`` must be at
+least the values of the last row (14, or 19 where coefficients are read), or
+an access can time out with ``clk`` running.
 
 .. table:: Handshake latency at 40 MHz clk and 50 MHz pclk
 
-   ====================================  ==============  ============  =================  =============
-   Access                                Idle handshake  Back to back  First after rst_n  Least TIMEOUT
-   ====================================  ==============  ============  =================  =============
-   Register access or coefficient write  11              14            15                 14
-   Coefficient read                      16              19            20                 19
-   ====================================  ==============  ============  =================  =============
+   =========================  ===============  =============  ================  =============
+   Access set up              Register access  Least          Coefficient read  Least
+                                               ``TIMEOUT``                      ``TIMEOUT``
+   =========================  ===============  =============  ================  =============
+   With the handshake idle    11               10             16                15
+   Back to back               14               13             19                18
+   First after ``rst_n``      15               14             20                19
+   =========================  ===============  =============  ================  =============
 
 With the handshake idle, the setup edge registers the start of the access,
 and the first two access edges hold the words and raise the request. The
@@ -552,9 +558,15 @@ request rises at most 205 ns after ``rst_n`` rises. An access that is set up
 in the first cycle in which ``STATUS.CLK_RST`` is clear has its setup edge at
 the fifth ``pclk`` edge after ``rst_n`` rises, more than 80 ns after it, so
 its request rises up to 4 cycles later than with the handshake idle. Each
-later setup cycle shortens this by one. After ``presetn``, ``TIMEOUT`` returns to 255, and an
-access that follows the write of a lower value waits no longer than one that
-is set up back to back.
+later setup cycle shortens this by one. These 4 cycles and the whole
+synchronizer cycles of the idle handshake come together only when ``rst_n``
+rises at a ``clk`` edge that coincides with a ``pclk`` edge, and the ``pclk``
+side's reset synchronizer takes it at that edge while the ``clk`` side's takes
+it a cycle later. That needs the two synchronizers to resolve the same edge
+differently, which a simulation without delays does not model, so there the
+first access after ``rst_n`` is no longer than one set up back to back. After
+``presetn``, ``TIMEOUT`` returns to 255, and an access that follows the write
+of a lower value waits no longer than one that is set up back to back.
 
 At the nominal rates of 160 and 50 MHz, a register access takes at most 7
 cycles and a coefficient read at most 8, because the acknowledge returns to

@@ -242,10 +242,15 @@ module itabirite_rdc_tb;
 
   localparam real POWER_UP_NS = 0.5;
 
-  longint clk_edges = 0;
+  longint clk_edges  = 0;
+  longint pclk_edges = 0;
 
   always @(posedge clk) begin
     clk_edges++;
+  end
+
+  always @(posedge pclk) begin
+    pclk_edges++;
   end
 
   // ==========================================================================
@@ -1784,13 +1789,21 @@ module itabirite_rdc_tb;
   // Test: handshake latency against the least TIMEOUT
   // ==========================================================================
 
-  // Least TIMEOUT of the specification at a 40 MHz clk and a 50 MHz pclk
-  localparam int LEAST_TIMEOUT_REGISTER = 14;
-  localparam int LEAST_TIMEOUT_COEF     = 19;
-  localparam int LATENCY_ACCESSES       = 240;
+  // Least TIMEOUT of the specification at a 40 MHz clk and a 50 MHz pclk, for
+  // every access and for one set up back to back, and the longest access at
+  // a 160 MHz clk
+  localparam int LEAST_TIMEOUT_REGISTER        = 14;
+  localparam int LEAST_TIMEOUT_COEF            = 19;
+  localparam int BACK_TO_BACK_TIMEOUT_REGISTER = 13;
+  localparam int BACK_TO_BACK_TIMEOUT_COEF     = 18;
+  localparam int NOMINAL_LONGEST_REGISTER      = 7;
+  localparam int NOMINAL_LONGEST_COEF          = 8;
+  localparam int LATENCY_ACCESSES              = 240;
+  localparam int CHAIN_LENGTH                  = 5;
 
-  // Accesses at the given TIMEOUT; counts those that time out, each of which
-  // is left to recover before the next one
+  // Accesses at the given TIMEOUT in chains, each access set up in the cycle
+  // after the last one's pready. Counts those that time out, each of which is
+  // left to recover before the next one.
   task automatic timed_accesses(input int timeout, input bit coefficient, output int expired, output int waits_max);
     apb_result_t result;
     logic [11:0] address;
@@ -1799,9 +1812,20 @@ module itabirite_rdc_tb;
     waits_max = 0;
     apb_write(TIMEOUT_ADDR, timeout);
     for (int i = 0; i < LATENCY_ACCESSES; i++) begin
+
+      // With coinciding edges at 40 and 50 MHz the edges repeat every 5 pclk
+      // cycles, and a chain settles into a few of them. Each chain therefore
+      // starts from an idle handshake in the next of the 5 cycles.
+      if (i % CHAIN_LENGTH == 0) begin
+        wait_pclk(3);
+        while (pclk_edges % 5 != (i / CHAIN_LENGTH) % 5) begin
+          wait_pclk(1);
+        end
+      end
+
       write   = !coefficient && (i % 2 == 0);
       address = coefficient ? COEF_E_ADDR + 12'(4 * (i % EQ_TAPS)) : GAIN_B_ADDR;
-      apb(write, address, 32'h0C0 + (i % 64), 0, result);
+      apb(write, address, 32'h0C0 + (i % 64), APB_NOW, result);
       check(result.done, $sformatf("access %0d of 0x%03h got no pready", i, address));
       if (result.error) begin
         expired++;
@@ -1813,44 +1837,59 @@ module itabirite_rdc_tb;
     end
   endtask
 
+  // Accesses at one TIMEOUT, checked for timeouts and, at a 160 MHz clk,
+  // for their length
+  task automatic timed_step(input int timeout, input bit coefficient, input bit expect_expired);
+    int    expired;
+    int    waits_max;
+    int    longest;
+    string kind;
+    kind    = coefficient ? "coefficient reads" : "register accesses";
+    longest = coefficient ? NOMINAL_LONGEST_COEF : NOMINAL_LONGEST_REGISTER;
+    timed_accesses(timeout, coefficient, expired, waits_max);
+    $display("latency: %s at TIMEOUT %0d: %0d of %0d timed out, the others took at most %0d access cycles",
+             kind, timeout, expired, LATENCY_ACCESSES, waits_max);
+    if (expect_expired) begin
+      check(expired > 0, $sformatf("no %s timed out at TIMEOUT %0d, the longest back-to-back access is shorter than specified",
+                                   kind, timeout));
+    end else begin
+      check(expired == 0, $sformatf("%0d %s timed out at TIMEOUT %0d with clk running", expired, kind, timeout));
+    end
+    if (clk_period_ns == 6.25) begin
+      check(waits_max <= longest, $sformatf("%s took up to %0d access cycles at a 160 MHz clk, more than %0d",
+                                            kind, waits_max, longest));
+    end
+  endtask
+
   task automatic test_latency();
-    int expired;
-    int waits_max;
+    real phase_ns;
+    bit  edges_meet;
     step_name = "latency";
     reset_both(16);
     wait_pclk(8);
 
-    // Longest access at the reset TIMEOUT
-    step_name = "latency at the reset TIMEOUT";
-    timed_accesses(TIMEOUT_RESET, 1'b0, expired, waits_max);
-    $display("latency: register accesses at TIMEOUT %0d: at most %0d access cycles", TIMEOUT_RESET, waits_max);
-    timed_accesses(TIMEOUT_RESET, 1'b1, expired, waits_max);
-    $display("latency: coefficient reads at TIMEOUT %0d: at most %0d access cycles", TIMEOUT_RESET, waits_max);
+    step_name = "accesses at the reset TIMEOUT";
+    timed_step(TIMEOUT_RESET, 1'b0, 1'b0);
+    timed_step(TIMEOUT_RESET, 1'b1, 1'b0);
 
-    // No access times out at the least TIMEOUT of its kind
-    step_name = "register accesses at the least TIMEOUT";
-    timed_accesses(LEAST_TIMEOUT_REGISTER, 1'b0, expired, waits_max);
-    $display("latency: register accesses at TIMEOUT %0d: %0d of %0d timed out, at most %0d access cycles",
-             LEAST_TIMEOUT_REGISTER, expired, LATENCY_ACCESSES, waits_max);
-    check(expired == 0, $sformatf("%0d register accesses timed out at TIMEOUT %0d with clk running", expired, LEAST_TIMEOUT_REGISTER));
-    step_name = "coefficient reads at the least TIMEOUT";
-    timed_accesses(LEAST_TIMEOUT_COEF, 1'b1, expired, waits_max);
-    $display("latency: coefficient reads at TIMEOUT %0d: %0d of %0d timed out, at most %0d access cycles",
-             LEAST_TIMEOUT_COEF, expired, LATENCY_ACCESSES, waits_max);
-    check(expired == 0, $sformatf("%0d coefficient reads timed out at TIMEOUT %0d with clk running", expired, LEAST_TIMEOUT_COEF));
+    // No access times out at the least TIMEOUT, nor at the back-to-back one
+    step_name = "accesses at the least TIMEOUT";
+    timed_step(LEAST_TIMEOUT_REGISTER, 1'b0, 1'b0);
+    timed_step(LEAST_TIMEOUT_COEF, 1'b1, 1'b0);
+    step_name = "accesses at the back-to-back TIMEOUT";
+    timed_step(BACK_TO_BACK_TIMEOUT_REGISTER, 1'b0, 1'b0);
+    timed_step(BACK_TO_BACK_TIMEOUT_COEF, 1'b1, 1'b0);
 
-    // At the slowest clk the least values are needed
-    if (clk_period_ns >= 25.0) begin
-      step_name = "register accesses below the least TIMEOUT";
-      timed_accesses(LEAST_TIMEOUT_REGISTER - 1, 1'b0, expired, waits_max);
-      $display("latency: register accesses at TIMEOUT %0d: %0d of %0d timed out", LEAST_TIMEOUT_REGISTER - 1, expired, LATENCY_ACCESSES);
-      check(expired > 0, $sformatf("no register access timed out at TIMEOUT %0d, the least TIMEOUT is lower than %0d",
-                                   LEAST_TIMEOUT_REGISTER - 1, LEAST_TIMEOUT_REGISTER));
-      step_name = "coefficient reads below the least TIMEOUT";
-      timed_accesses(LEAST_TIMEOUT_COEF - 1, 1'b1, expired, waits_max);
-      $display("latency: coefficient reads at TIMEOUT %0d: %0d of %0d timed out", LEAST_TIMEOUT_COEF - 1, expired, LATENCY_ACCESSES);
-      check(expired > 0, $sformatf("no coefficient read timed out at TIMEOUT %0d, the least TIMEOUT is lower than %0d",
-                                   LEAST_TIMEOUT_COEF - 1, LEAST_TIMEOUT_COEF));
+    // Only a 40 MHz clk with its rising edges on those of a 20 ns pclk makes
+    // every synchronizer take a whole cycle, so only that run can reach the
+    // back-to-back bound and check that it is exact. With a drifting phase
+    // the longest access stays a cycle shorter.
+    phase_ns   = pclk_offset_ns + pclk_period_ns / 2.0 - clk_period_ns / 2.0;
+    edges_meet = clk_period_ns == 25.0 && pclk_period_ns == 20.0 && phase_ns / 5.0 == real'($rtoi(phase_ns / 5.0));
+    if (edges_meet) begin
+      step_name = "accesses below the back-to-back TIMEOUT";
+      timed_step(BACK_TO_BACK_TIMEOUT_REGISTER - 1, 1'b0, 1'b1);
+      timed_step(BACK_TO_BACK_TIMEOUT_COEF - 1, 1'b1, 1'b1);
     end
     apb_write(TIMEOUT_ADDR, TIMEOUT_RESET);
   endtask

@@ -19,14 +19,14 @@
       "+test=lead_b",
       "+test=delay_limits,delay_zero,delay_short_1,delay_short_2,delay_short_3",
       "+test=cold_start_defect,coef_limits,coef_limits_mirror",
-      "+test=write_gate",
+      "+test=write_gate,blank_track",
       "+test=timing_d0,timing_d4096",
-      "+test=blank_track",
       "+test=registers,latency",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=cdc_reset_sweep",
       "+test=clk_stop,clk_stop_presetn",
-      "+test=latency,cdc_reset_sweep +period_ns=25"
+      "+test=latency,cdc_reset_sweep +period_ns=25",
+      "+test=latency +period_ns=25 +pclk_ns=20 +pclk_offset_ns=2.5"
     ]
   },
   "spec": "doc/specification.rst",

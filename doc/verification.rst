@@ -23,6 +23,9 @@ time (``+watchdog_us``) ends a run that hangs.
 The clocks are generated in the testbench. ``clk`` runs at ``+period_ns``
 (6.25 ns unless a run gives its own). ``pclk`` runs at 20.014 ns with a 3.3 ns
 offset, so its phase against ``clk`` drifts through every value during a run.
+``+pclk_ns`` and ``+pclk_offset_ns`` set another period and offset. At 20 ns
+with a 2.5 ns offset and a 40 MHz ``clk``, a rising ``pclk`` edge falls on a
+rising ``clk`` edge every 100 ns.
 Inputs of the ``clk`` domain change at the falling edge of ``clk`` and APB
 signals at the falling edge of ``pclk``. APB responses are sampled at the
 rising edge that ends the cycle. The minimum reset of section 4.1 of the
@@ -40,46 +43,49 @@ start cannot leave a gated register unset in an event-driven simulator.
 The bench has the twelve runs below, listed in ``design.json``. Each vector
 case follows the procedure of section 4, and the other tests need no
 vectors. Covers names the findings of the design review and the sections of
-the specification, and the times are CPU seconds in Verilator on the RTL.
+the specification, and the times are CPU seconds in Verilator on the RTL at
+commit 0e262a1, three runs at a time.
 
 .. table:: Runs
 
-   ===========================================================================  ===============================================  ==================  =====
-   Plusargs                                                                     Checks                                           Covers              s
-   ===========================================================================  ===============================================  ==================  =====
-   ``+test=workload``                                                           Vector case, sustained valid pairs, adaptation   R1, R2, throughput  0.8
-                                                                                and loop on; prints ``FIGURE channel_mbps``
-   ``+test=lead_b``                                                             Vector case, neighbor b leads, 10% valid gaps    beam order          0.5
-   ``+test=delay_limits,delay_zero,delay_short_1,delay_short_2,delay_short_3``  Vector cases, delay 4,096 on a with 2,048 on c,  R5, R6, R4, 3.3     1.2
-                                                                                then every delay 0 and step code 15, then
-                                                                                delays 1 to 9 on each beam
-   ``+test=cold_start_defect,coef_limits,coef_limits_mirror``                   Vector cases, adaptation from reset defaults,    R2, 3.7             0.6
-                                                                                defect and recovery, then every canceller
-                                                                                accumulator at both limits
-   ``+test=write_gate``                                                         Vector case, write gate with delay 4,096 on b,   R7, S4, R5          0.4
-                                                                                and the bench's own hold checks (section 4)
-   ``+test=timing_d0,timing_d4096``                                             Vector cases, phase step and frequency offset    R3, S4, R5          0.9
-                                                                                at D_c = 0 and 4,096
-   ``+test=blank_track``                                                        Vector case, blank stretch with adaptation on    S1                  0.4
-   ``+test=registers,latency``                                                  Register map, resets of one domain, test         5.1, 5.3            1.1
-                                                                                feed-through, servo bus register, then
-                                                                                accesses at the least ``TIMEOUT``
-   ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``                   Each reset alone and both together at minimum    R6, 4.1             0.3
-                                                                                length in mid-traffic, first access after each,
-                                                                                from a random start
-   ``+test=cdc_reset_sweep``                                                    ``presetn``, ``rst_n`` and both at 36 points     R8, 4.1             0.9
-                                                                                of a sample-domain write, ``presetn`` at 30
-                                                                                points of a read
-   ``+test=clk_stop,clk_stop_presetn``                                          ``clk`` stopped during reads and writes and as   R9, S6, 5.2, 5.3    0.7
-                                                                                an access ends, ``presetn`` with ``clk``
-                                                                                stopped, then ``clk`` stopped at 58 points
-                                                                                around a request and ``presetn``, and a
-                                                                                reset with ``pclk`` stopped
-   ``+test=latency,cdc_reset_sweep +period_ns=25``                              The least ``TIMEOUT`` and the sweep above with   S5, 5.3             1.2
-                                                                                ``clk`` at 40 MHz, slower than ``pclk``
-   ===========================================================================  ===============================================  ==================  =====
+   ===================================================================================  ===============================================  ==================  =====
+   Plusargs                                                                             Checks                                           Covers              s
+   ===================================================================================  ===============================================  ==================  =====
+   ``+test=workload``                                                                   Vector case, sustained valid pairs, adaptation   R1, R2, throughput  1.4
+                                                                                        and loop on; prints ``FIGURE channel_mbps``
+   ``+test=lead_b``                                                                     Vector case, neighbor b leads, 10% valid gaps    beam order          0.8
+   ``+test=delay_limits,delay_zero,delay_short_1,delay_short_2,delay_short_3``          Vector cases, delay 4,096 on a with 2,048 on c,  R5, R6, R4, 3.3     1.5
+                                                                                        then every delay 0 and step code 15, then
+                                                                                        delays 1 to 9 on each beam
+   ``+test=cold_start_defect,coef_limits,coef_limits_mirror``                           Vector cases, adaptation from reset defaults,    R2, 3.7             1.2
+                                                                                        defect and recovery, then every canceller
+                                                                                        accumulator at both limits
+   ``+test=write_gate,blank_track``                                                     Vector cases, write gate with delay 4,096 on b,  R7, S4, R5, S1      1.6
+                                                                                        and the bench's own hold checks (section 4),
+                                                                                        then a blank stretch with adaptation on
+   ``+test=timing_d0,timing_d4096``                                                     Vector cases, phase step and frequency offset    R3, S4, R5          1.4
+                                                                                        at D_c = 0 and 4,096
+   ``+test=registers,latency``                                                          Register map, resets of one domain, test         5.1, 5.3            1.6
+                                                                                        feed-through, servo bus register, then
+                                                                                        back-to-back accesses (section 5.6)
+   ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``                           Each reset alone and both together at minimum    R6, 4.1             0.6
+                                                                                        length in mid-traffic, first access after each,
+                                                                                        from a random start
+   ``+test=cdc_reset_sweep``                                                            ``presetn``, ``rst_n`` and both at 36 points     R8, 4.1             1.3
+                                                                                        of a sample-domain write, ``presetn`` at 30
+                                                                                        points of a read
+   ``+test=clk_stop,clk_stop_presetn``                                                  ``clk`` stopped during reads and writes and as   R9, S6, 5.2, 5.3    1.0
+                                                                                        an access ends, ``presetn`` with ``clk``
+                                                                                        stopped, then ``clk`` stopped at 58 points
+                                                                                        around a request and ``presetn``, and a
+                                                                                        reset with ``pclk`` stopped
+   ``+test=latency,cdc_reset_sweep +period_ns=25``                                      Back-to-back accesses and the sweep above with   S5, 5.3             1.9
+                                                                                        ``clk`` at 40 MHz, slower than ``pclk``
+   ``+test=latency +period_ns=25 +pclk_ns=20 +pclk_offset_ns=2.5``                      Back-to-back accesses at 40 MHz with             S5, 5.3             1.1
+                                                                                        coinciding edges, the bound of 5.3 exact
+   ===================================================================================  ===============================================  ==================  =====
 
-All runs together take about 8.8 s of CPU time. The cases hold 136,000
+All runs together take about 15.4 s of CPU time. The cases hold 136,000
 stimulus cycles.
 
 3 Checks in every run
@@ -282,10 +288,50 @@ its default.
 5.6 Handshake latency
 ---------------------
 
-The ``latency`` test measures the longest register access and coefficient
-read at the reset ``TIMEOUT``, then makes 240 accesses of each kind at the
-least ``TIMEOUT`` of specification 5.3 (14 and 19), where none may time out.
-At a 40 MHz ``clk`` it also requires some accesses to time out at one below.
+The ``latency`` test makes 240 register accesses and 240 coefficient reads
+at each ``TIMEOUT`` that it sets, and counts those that time out. Each access
+is set up in the cycle after the last one's ``pready``, so it waits for the
+last handshake to return to idle. The accesses come in chains of five, and
+each chain starts from an idle handshake in the next of five consecutive
+``pclk`` cycles, the period over which the edges of a 40 MHz ``clk`` and a
+20 ns ``pclk`` repeat. Left alone, a chain could settle into a few of those
+cycles and miss the longest one. An access that times out is left to
+recover before the next.
+
+The checks depend on what the run's clocks can reach, as given below.
+
+.. table:: Latency checks
+
+   ==========================================  ==============================================================
+   Run                                         Checks
+   ==========================================  ==============================================================
+   Every run                                   None times out at the reset ``TIMEOUT``, at the least
+                                               ``TIMEOUT`` (14 and 19) or at the back-to-back one (13 and 18)
+   ``clk`` at 160 MHz                          No register access longer than 7 cycles and no coefficient
+                                               read longer than 8
+   ``clk`` at 40 MHz with coinciding edges     Some time out at 12 and 17, so the back-to-back bound is
+                                               exact
+   ==========================================  ==============================================================
+
+Only coinciding edges make each synchronizer take a whole cycle, so the run
+with a drifting ``pclk`` stays a cycle short of the bound and is not held
+to it. The first access after ``rst_n`` (15 and 20 cycles) is not reached by
+any run, because it needs the two reset synchronizers to take one edge in
+different cycles (section 9). The figures at commit 0e262a1 are below, with
+the longest access that did not time out.
+
+.. table:: Latency runs at commit 0e262a1
+
+   ================================================  ==================  ===============  ==================
+   Run                                               Longest access,     Timed out at     Timed out at
+                                                     register and coef.  13 and 18        12 and 17
+   ================================================  ==================  ===============  ==================
+   ``registers,latency`` (160 MHz)                   7 and 8             0 and 0          not run
+   ``latency,cdc_reset_sweep`` (40 MHz, drifting)    13 and 18           0 and 0          not run
+   ``latency`` (40 MHz, coinciding edges)            14 and 19           0 and 0          48 and 48 of 240
+   ================================================  ==================  ===============  ==================
+
+None timed out at 14 and 19 in any run.
 
 5.7 presetn inside a pclk cycle
 -------------------------------
@@ -441,32 +487,63 @@ On the release 1.1 RTL the ``latency`` run at 40 MHz failed against the
 former handshake table of specification 5.3, whose least ``TIMEOUT`` was 8
 for a register access and 13 for a coefficient read. At those values 187 and
 189 of 240 accesses timed out with ``clk`` running, and none timed out at 11
-and 16. The recounted table gives 14 and 19. The table below compares the two runs (commit 06f1952 with the
-former values, commit a557b61 with the new ones). In both, the longest
-accesses at the reset ``TIMEOUT`` took 12 and 17 cycles.
+and 16. The recounted table gives 14 and 19. The table below compares the
+runs at commit 06f1952 with the former values, at commit a557b61 with the
+new ones, and at commit 0e262a1 with back-to-back accesses in both 40 MHz
+runs. At the first two commits the longest accesses at the reset ``TIMEOUT``
+took 12 and 17 cycles.
 
 .. table:: Latency run at 40 MHz
 
-   =======  =========================  ==============  ==================
-   Commit   Step                       ``TIMEOUT``     Timed out of 240
-   =======  =========================  ==============  ==================
-   06f1952  At the least ``TIMEOUT``   8 and 13        187 and 189
-   06f1952  One below                  7 and 12        240 and 240
-   a557b61  At the least ``TIMEOUT``   14 and 19       0 and 0
-   a557b61  One below                  13 and 18       0 and 0
-   =======  =========================  ==============  ==================
+   =======  ==============================================  ==============  ==================
+   Commit   Step                                            ``TIMEOUT``     Timed out of 240
+   =======  ==============================================  ==============  ==================
+   06f1952  At the least ``TIMEOUT``                        8 and 13        187 and 189
+   06f1952  One below                                       7 and 12        240 and 240
+   a557b61  At the least ``TIMEOUT``                        14 and 19       0 and 0
+   a557b61  One below                                       13 and 18       0 and 0
+   0e262a1  At the least ``TIMEOUT``, either run            14 and 19       0 and 0
+   0e262a1  At the back-to-back ``TIMEOUT``, either run     13 and 18       0 and 0
+   0e262a1  One below that, coinciding edges                12 and 17       48 and 48
+   =======  ==============================================  ==============  ==================
 
-At commit a557b61 the step one below still fails, because the bench cannot
-reach the longest access of the specification. Its master leaves an idle
+At commit a557b61 the step one below failed, because the bench could not
+reach the longest access of the specification. Its master left an idle
 cycle after every access, which removes one cycle of the back-to-back wait.
-In the simulation no ``clk`` edge ever falls on a ``pclk`` edge, which is
-where a synchronizer takes a whole cycle of its clock, and that removes
-another. Its longest accesses therefore take 12 and 17 cycles, two less than
-the back-to-back figures of the table. No test sets up an access in the
-first cycle after ``STATUS.CLK_RST`` clears. The run stays listed in
-``signoff/pending``. The ``registers,latency`` run at the nominal rates
-passes at commit a557b61, with sample-domain reads of 6 to 7 cycles and
-coefficient reads of at most 8.
+In the simulation no ``clk`` edge ever fell on a ``pclk`` edge, which is
+where a synchronizer takes a whole cycle of its clock, and that removed
+another. Its longest accesses therefore took 12 and 17 cycles, two less than
+the back-to-back figures of the table. The ``registers,latency`` run at the
+nominal rates passed at commit a557b61, with sample-domain reads of 6 to 7
+cycles and coefficient reads of at most 8.
+
+From commit 21e40ff the test sets up its accesses back to back, and
+specification 5.3 gives the back-to-back bound apart from the first access
+after ``rst_n``. A run with coinciding edges was added at commit 0e262a1.
+At that commit every latency run passes, with the figures of section 5.6.
+With a drifting ``pclk`` the longest accesses take 13 and 18 cycles, and
+with coinciding edges 14 and 19, exactly the back-to-back row of the table.
+
+The latency checks were also run on two copies of the RTL with a planted
+fault, at the bench of commit 21e40ff.
+
+.. table:: Latency checks on planted faults
+
+   ===========================================  ===============================  ===================================================
+   Fault                                        Run                              First error
+   ===========================================  ===============================  ===================================================
+   One more ``pclk`` flop ahead of the          ``latency`` with coinciding      20 register accesses timed out at ``TIMEOUT`` 14
+   acknowledge synchronizer                     edges                            (longest 16 and 21 cycles)
+   The same                                     ``latency,cdc_reset_sweep``      11 register accesses timed out at ``TIMEOUT`` 13
+                                                                                 (longest 15 and 20 cycles)
+   The same                                     ``registers,latency``            register accesses took up to 9 access cycles at a
+                                                                                 160 MHz clk, more than 7
+   Request synchronizer of one flop             ``latency`` with coinciding      no register accesses timed out at ``TIMEOUT`` 12
+                                                edges                            (longest 11 and 16 cycles)
+   ===========================================  ===============================  ===================================================
+
+With the single request flop the other two runs pass, since only coinciding
+edges reach the bound.
 
 Sign-off's mutation check left the survivors below on an earlier bench. Each
 was given a test and rerun on the present bench with sign-off's own mutant
@@ -641,9 +718,11 @@ The bench cannot see inside the design, so these rest on other checks:
   test, which covers every code (R4).
 * The scan shift through the chains (S3) needs the stitched netlist and has
   its own simulation.
-* The longest handshake of specification 5.3 at 40 MHz (back to back without
-  an idle cycle, edges that coincide, and the first access after ``rst_n``)
-  and the request times after a reset are not reached by the bench.
+* The first access after ``rst_n`` at 40 MHz, 15 cycles or 20 for a
+  coefficient read (specification 5.3), is derived and not simulated. Its
+  last cycle needs the reset synchronizers of the two clocks to take one
+  ``rst_n`` edge in different cycles, which a simulation without delays does
+  not model. The request times after a reset are not measured either.
 * ``clk`` at 40 MHz runs with traffic only in the sync bus bench, which
   checks the bus and the write-gate holds but not the detected bits.
 * Whether a write to a read-only register ends with ``pslverr`` is not

@@ -13,18 +13,19 @@ foreach library $::env(COUPLING_LIBS) {
 }
 read_db $::env(STAGE_IN)
 
-# The file keeps every coupling above the extraction's threshold as a pair.
-# The timer grounds each one, scaled by the factor: 1 is the flow's and
-# sign-off's reading, 2 a neighbour that switches the other way and 0 one
-# that switches with the victim.
-set factor $::env(COUPLING_FACTOR)
-read_spef -coupling_reduction_factor $factor $::env(COUPLING_SPEF)
-
 set ::clock_tree_built 1
 foreach sdc $::env(MODE_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# The file keeps every coupling above the extraction's threshold as a pair,
+# and grounds the smaller ones. The timer grounds each pair, scaled by the
+# factor: 1 is sign-off's reading, 2 a neighbour that switches the other way
+# and 0 one that switches with the victim. It is read after the constraints,
+# since a load set later is timed wrongly until the wires are read again.
+set factor $::env(COUPLING_FACTOR)
+read_spef -coupling_reduction_factor $factor $::env(COUPLING_SPEF)
 
 set mode   $::env(MODE)
 set corner $::env(COUPLING_CORNER)

@@ -8,7 +8,7 @@
 INTEGRATION_RUN = $(LAYOUT_TOOL) -no_splash -threads $(INTEGRATION_THREADS) -exit
 
 # ----------------------------------------------------------------------------
-# Workload on the routed netlist, with a dump of one window
+# Workload on the routed netlist
 # ----------------------------------------------------------------------------
 
 CURRENT_SIM_TOOL ?= poppy
@@ -19,9 +19,19 @@ CURRENT_SIM_MODELS := -v $(CURRENT_SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v 
                       $(CURRENT_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
                       $(CURRENT_SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# Arguments: netlist, plusargs
+# Arguments: netlist, plusargs and options. The second top dumps one window
+# when the plusargs ask for it.
 CURRENT_SIM = $(CURRENT_SIM_TOOL) sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps --threads 1 \
-              --build-threads $(INTEGRATION_THREADS) --top itabirite_rdc_tb --top activity_window \
+              --build-threads $(CURRENT_THREADS) --top itabirite_rdc_tb --top activity_window \
               $(CURRENT_SIM_MODELS) $(1) tb/itabirite_rdc_tb.sv tb/activity_window.sv $(2)
+
+# Activity of the design's nets from a time to the end of the run, written
+# as SAIF. Arguments: file, start in ticks of 1 ps. The cell models are
+# library cells, so the file names nets and no pins.
+CURRENT_ACTIVITY = --activity $(1) --activity-scope itabirite_rdc_tb.dut --activity-from $(2)
+
+# ----------------------------------------------------------------------------
+# Power sessions
+# ----------------------------------------------------------------------------
 
 CURRENT_RUN = $(LAYOUT_TOOL) -no_splash -threads $(CURRENT_THREADS) -exit

@@ -11,33 +11,48 @@ TOP          ?= itabirite_rdc
 BUILD        ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 FUNC_SDC     ?= constraints/func.sdc constraints/interfaces.sdc constraints/paths.sdc
-SHIFT_SDC    ?= constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc
+SHIFT_SDC    ?= constraints/shift.sdc constraints/interfaces.sdc constraints/paths.sdc constraints/scan.sdc \
+                constraints/scan_enable.sdc
+EXTRACT_RUN  ?= openroad -no_splash -exit
 
 INTEGRATION         := build/integration
 INTEGRATION_THREADS := 4
+INTEGRATION_TIMEOUT_S ?= 3600
 
 # ----------------------------------------------------------------------------
 # Layout under analysis
 # ----------------------------------------------------------------------------
 
 # The final database and the files beside it under one stem. Another build
-# is analysed by pointing INTEGRATION_FLOW at its flow folder.
+# is analysed by pointing INTEGRATION_FLOW at its flow folder, and
+# INTEGRATION_COMMIT names the commit that it was built from.
 INTEGRATION_FLOW    ?= $(BUILD)
+INTEGRATION_COMMIT  ?= $(shell git rev-parse --short HEAD)
 INTEGRATION_STEM     = $(INTEGRATION_FLOW)/7_eco
 INTEGRATION_DB       = $(INTEGRATION_STEM).odb
 INTEGRATION_DEF      = $(INTEGRATION_STEM).def
 INTEGRATION_GDS      = $(INTEGRATION_STEM).gds
 INTEGRATION_NETLIST  = $(INTEGRATION_STEM).v
 INTEGRATION_SYNTH    = $(INTEGRATION_FLOW)/1_synth.v
-INTEGRATION_SPEF_slow = $(INTEGRATION_STEM)_timing_func_slow_slow.spef
-INTEGRATION_SPEF_fast = $(INTEGRATION_STEM)_timing_func_fast_fast.spef
-
-# Commit and stage named in the reports
-INTEGRATION_NAME ?= $(shell git rev-parse --short HEAD) $(notdir $(INTEGRATION_STEM))
 
 # The analyses read what the flow left and build nothing, so a missing file
 # stops them.
 integration_inputs = for file in $(1); do test -s $$file || { echo "FAIL  $@: no $$file"; exit 1; }; done
+
+# The stamp holds the layout's checksums and is rewritten only when they
+# change, so each analysis reruns on a new layout alone. Every report names
+# the layout by its commit and the checksum of its DEF.
+INTEGRATION_STAMP := $(INTEGRATION)/layout.stamp
+INTEGRATION_NAME   = $$(cat $(INTEGRATION)/layout.txt)
+
+$(INTEGRATION_STAMP): FORCE
+	@mkdir -p $(@D)
+	@$(call integration_inputs,$(INTEGRATION_DEF) $(INTEGRATION_DB) $(INTEGRATION_GDS) $(INTEGRATION_NETLIST) $(INTEGRATION_SYNTH))
+	@{ md5sum $(INTEGRATION_DEF) $(INTEGRATION_DB) $(INTEGRATION_GDS) $(INTEGRATION_NETLIST) $(INTEGRATION_SYNTH); \
+	  echo 'commit $(INTEGRATION_COMMIT)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "layout $(INTEGRATION_COMMIT), 7_eco.def $$(md5sum < $(INTEGRATION_DEF) | cut -c1-8)" > $(INTEGRATION)/layout.txt
+	@echo "INTEGRATION $$(cat $(INTEGRATION)/layout.txt)"
 
 INTEGRATION_LIBS_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                          $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
@@ -49,19 +64,51 @@ INTEGRATION_LIBS_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib 
 INTEGRATION_SDC_func  = $(FUNC_SDC) constraints/scan.sdc
 INTEGRATION_SDC_shift = $(SHIFT_SDC)
 
-.PHONY: integration coupling coupling-fault supply-current decap-drc seam seam-fault feeds feeds-fault
+.PHONY: integration integration-faults coupling coupling-fault supply-current supply-current-fault
+.PHONY: decap-drc decap-drc-fault seam seam-fault feeds feeds-fault
 
-integration: coupling supply-current seam feeds
+# Each analysis runs even when an earlier one fails
+integration integration-faults:
+	@status=0; \
+	for analysis in $(if $(filter %-faults,$@),$(INTEGRATION_ANALYSES:%=%-fault),$(INTEGRATION_ANALYSES)); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$analysis || status=1; \
+	done; exit $$status
+
+INTEGRATION_ANALYSES := coupling supply-current decap-drc seam feeds
+
+# ----------------------------------------------------------------------------
+# Parasitics as sign-off extracts them
+# ----------------------------------------------------------------------------
+
+# OpenROAD's extraction of the DEF with the kit's rules, at nominal values
+# for the typical corner and scaled for the slow and fast ones
+INTEGRATION_SPEF_DIR  := $(INTEGRATION)/spef
+INTEGRATION_SPEF_typ  ?= $(INTEGRATION_SPEF_DIR)/$(TOP)_nominal.spef
+INTEGRATION_SPEF_slow ?= $(INTEGRATION_SPEF_DIR)/$(TOP)_slow.spef
+INTEGRATION_SPEF_fast ?= $(INTEGRATION_SPEF_DIR)/$(TOP)_fast.spef
+INTEGRATION_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                         $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+$(INTEGRATION_SPEF_DIR)/$(TOP)_nominal.spef $(INTEGRATION_SPEF_DIR)/$(TOP)_slow.spef \
+    $(INTEGRATION_SPEF_DIR)/$(TOP)_fast.spef &: $(INTEGRATION_STAMP) flow/extract.tcl flow/parasitics.tcl
+	@mkdir -p $(INTEGRATION_SPEF_DIR)
+	@THREADS=$(INTEGRATION_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_LEFS="$(INTEGRATION_LEFS)" \
+	  EXTRACT_DEF=$(INTEGRATION_DEF) EXTRACT_CORNERS="slow fast" EXTRACT_STEM=$(INTEGRATION_SPEF_DIR)/$(TOP) \
+	  STAGE_OUT=$(INTEGRATION_SPEF_DIR)/$(TOP)_nominal.spef.tmp \
+	  timeout $(INTEGRATION_TIMEOUT_S) $(EXTRACT_RUN) -log $(INTEGRATION_SPEF_DIR)/extract.log flow/extract.tcl > /dev/null 2>&1 \
+	  || { tail -n 5 $(INTEGRATION_SPEF_DIR)/extract.log; echo "FAIL  extraction of $(INTEGRATION_DEF)"; exit 1; }
+	@mv $(INTEGRATION_SPEF_DIR)/$(TOP)_nominal.spef.tmp $(INTEGRATION_SPEF_DIR)/$(TOP)_nominal.spef
 
 # ----------------------------------------------------------------------------
 # Coupling
 # ----------------------------------------------------------------------------
 
-# The flow's parasitics keep every coupling above 0.1 fF as a pair, and the
-# timer grounds them at factor 1, as sign-off does. Setup is read again at
-# the slow corner with each coupling counted twice, a neighbour switching
-# the other way, and hold at the fast corner with none, a neighbour
-# switching with the victim.
+# Sign-off's extraction keeps every coupling above 0.1 fF as a pair, and
+# the timer grounds the pairs at factor 1, as sign-off does. Setup is read
+# again at the slow corner with each pair counted twice, a neighbour
+# switching the other way, and hold at the fast corner with none, a
+# neighbour switching with the victim. The factor acts on every net alike,
+# clock nets included.
 COUPLING        := $(INTEGRATION)/coupling
 COUPLING_SETUP  ?= 2
 COUPLING_HOLD   ?= 0
@@ -73,22 +120,21 @@ COUPLING_READINGS = $(foreach mode,$(COUPLING_MODES),\
 # One session: mode, corner, factor, result file
 define coupling_session
 	@mkdir -p $(dir $(4))
-	@$(call integration_inputs,$(INTEGRATION_DB) $(INTEGRATION_SPEF_$(2)))
 	@THREADS=$(INTEGRATION_THREADS) STAGE_IN=$(INTEGRATION_DB) COUPLING_LIBS="$(INTEGRATION_LIBS_$(2))" \
 	  COUPLING_SPEF=$(INTEGRATION_SPEF_$(2)) COUPLING_FACTOR=$(3) MODE=$(1) MODE_SDC="$(INTEGRATION_SDC_$(1))" \
 	  COUPLING_CORNER=$(2) COUPLING_OUT=$(4).tmp \
-	  $(INTEGRATION_RUN) -log $(basename $(4)).log flow/report_coupling.tcl > /dev/null \
+	  timeout $(INTEGRATION_TIMEOUT_S) $(INTEGRATION_RUN) -log $(basename $(4)).log flow/report_coupling.tcl > /dev/null \
 	  || { tail -n 5 $(basename $(4)).log; echo "FAIL  coupling $(1) $(2) factor $(3)"; exit 1; }
 	@mv $(4).tmp $(4)
 endef
 
-$(COUPLING)/%.txt: flow/report_coupling.tcl flow/path_classes.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(COUPLING)/%.txt: $(INTEGRATION_STAMP) $(INTEGRATION_SPEF_slow) $(INTEGRATION_SPEF_fast) flow/report_coupling.tcl \
+    flow/path_classes.tcl $(FUNC_SDC) $(SHIFT_SDC)
 	$(call coupling_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$@)
 
 # Ground and coupling capacitance of each corner's file, in pF
-$(COUPLING)/share.txt: FORCE
+$(COUPLING)/share.txt: $(INTEGRATION_SPEF_slow) $(INTEGRATION_SPEF_fast)
 	@mkdir -p $(@D)
-	@$(call integration_inputs,$(INTEGRATION_SPEF_slow) $(INTEGRATION_SPEF_fast))
 	@for corner in slow fast; do \
 	  case $$corner in slow) spef=$(INTEGRATION_SPEF_slow);; fast) spef=$(INTEGRATION_SPEF_fast);; esac; \
 	  awk -v corner=$$corner '/^\*C_UNIT/ { unit = $$2 } /^\*CAP/ { inside = 1; next } /^\*(RES|END)/ { inside = 0 } \
@@ -96,31 +142,202 @@ $(COUPLING)/share.txt: FORCE
 	    END { printf "%s ground %.1f coupling %.1f pF\n", corner, ground * unit, coupling * unit }' $$spef; \
 	done > $@
 
-coupling: $(COUPLING_READINGS) $(COUPLING)/share.txt scripts/coupling_table.py
-	@python3 scripts/coupling_table.py --readings $(COUPLING_READINGS) --share $(COUPLING)/share.txt \
-	  --name "$(INTEGRATION_NAME)" --report $(COUPLING)/coupling.rpt
+COUPLING_TABLE = python3 scripts/coupling_table.py --readings $(1) --share $(2) --name "$(INTEGRATION_NAME)" --report $(3)
 
-# The planted fault is a pair of files whose couplings were grounded at
-# extraction, each on its own net's node. The delays at factor 1 stay the
-# same, and the table must refuse them.
+coupling: $(COUPLING_READINGS) $(COUPLING)/share.txt scripts/coupling_table.py
+	@$(call COUPLING_TABLE,$(COUPLING_READINGS),$(COUPLING)/share.txt,$(COUPLING)/coupling.rpt)
+
+# Two planted faults, each on the readings of the last run: parasitics
+# whose pairs were grounded at extraction, which every factor reads alike,
+# and a scaled reading that equals the grounded one, as when the factor
+# never reaches the timer. The table must refuse both.
 COUPLING_FAULT := $(COUPLING)/fault
 
-$(COUPLING_FAULT)/grounded_%.spef: FORCE
-	@mkdir -p $(@D)
-	@$(call integration_inputs,$(INTEGRATION_SPEF_$*))
-	@awk '/^\*CAP/ { inside = 1 } /^\*(RES|END)/ { inside = 0 } \
-	  inside && NF == 4 { print $$1, $$2, $$4; next } { print }' $(INTEGRATION_SPEF_$*) > $@
+coupling-fault: $(COUPLING_READINGS) scripts/coupling_table.py
+	@mkdir -p $(COUPLING_FAULT)
+	@for corner in slow fast; do \
+	  case $$corner in slow) spef=$(INTEGRATION_SPEF_slow);; fast) spef=$(INTEGRATION_SPEF_fast);; esac; \
+	  awk -v corner=$$corner '/^\*C_UNIT/ { unit = $$2 } /^\*CAP/ { inside = 1; next } /^\*(RES|END)/ { inside = 0 } \
+	    inside && (NF == 3 || NF == 4) { ground += $$NF } \
+	    END { printf "%s ground %.1f coupling %.1f pF\n", corner, ground * unit, 0 }' $$spef; \
+	done > $(COUPLING_FAULT)/grounded_share.txt
+	@sed 's/^COUPLING \(.*\) factor .*/COUPLING \1 factor $(COUPLING_SETUP).00/' $(COUPLING)/func_slow_1.txt \
+	  > $(COUPLING_FAULT)/func_slow_$(COUPLING_SETUP).txt
+	@status=0; \
+	for fault in "grounded:$(COUPLING_READINGS):$(COUPLING_FAULT)/grounded_share.txt:hold no coupling capacitance" \
+	    "unscaled:$(subst $(COUPLING)/func_slow_$(COUPLING_SETUP).txt,$(COUPLING_FAULT)/func_slow_$(COUPLING_SETUP).txt,$(COUPLING_READINGS)):$(COUPLING)/share.txt:so the coupling was not scaled"; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; readings=$${rest%%:*}; rest=$${rest#*:}; share=$${rest%%:*}; expected=$${rest#*:}; \
+	  log=$(COUPLING_FAULT)/$$name.log; \
+	  if $(call COUPLING_TABLE,$$readings,$$share,$(COUPLING_FAULT)/$$name.rpt) > $$log 2>&1; then \
+	    echo "FAIL  coupling-fault $$name: the table passed"; status=1; \
+	  elif grep -q "$$expected" $$log; then \
+	    grep '^FAIL' $$log; echo "PASS  coupling-fault $$name: the table refuses"; \
+	  else \
+	    cat $$log; echo "FAIL  coupling-fault $$name: failed for another reason"; status=1; \
+	  fi; \
+	done; exit $$status
 
-coupling-fault: $(COUPLING_FAULT)/grounded_slow.spef $(COUPLING_FAULT)/grounded_fast.spef
-	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) COUPLING=$(COUPLING_FAULT) \
-	    INTEGRATION_SPEF_slow=$(COUPLING_FAULT)/grounded_slow.spef \
-	    INTEGRATION_SPEF_fast=$(COUPLING_FAULT)/grounded_fast.spef coupling > $(COUPLING_FAULT)/table.log 2>&1; then \
-	  echo "FAIL  coupling-fault: parasitics without couplings passed"; exit 1; \
-	elif grep -q 'hold no coupling capacitance' $(COUPLING_FAULT)/table.log; then \
-	  grep '^FAIL' $(COUPLING_FAULT)/table.log; echo "PASS  coupling-fault: parasitics without couplings fail"; \
+# ----------------------------------------------------------------------------
+# Supply current
+# ----------------------------------------------------------------------------
+
+# The workload and its sustained stretch are those that sign-off's power
+# check takes from its configuration. The routed netlist runs the workload
+# three times: once for the stretch's bounds, then twice side by side, with
+# the activity from the stretch's start and from its end to the run's end,
+# whose difference is the stretch. The first of the two also dumps the
+# cycles about the stretch's middle. The cells of the window and the SRAMs
+# are read cycle by cycle at each corner, and the stretch as a whole.
+CURRENT             := $(INTEGRATION)/current
+CURRENT_CONFIG      := signoff/$(TOP).toml
+CURRENT_CORNERS     := typ fast
+CURRENT_CYCLES      ?= 320
+CURRENT_PEAK_CYCLES ?= 16
+CURRENT_SCOPE       := itabirite_rdc_tb/dut
+CURRENT_THREADS     := 2
+CURRENT_TIMEOUT_S   ?= 3600
+CURRENT_PERIOD_NS    = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+CURRENT_SCRIPT      := python3 scripts/supply_current.py
+
+current_workload = workload=$$($(CURRENT_SCRIPT) workload --config $(CURRENT_CONFIG)) || { echo "$$workload"; exit 1; }
+
+# A run passes on the bench's verdict and the simulator's exit code.
+# Arguments: log, plusargs and options
+define current_run
+	timeout $(CURRENT_TIMEOUT_S) $(call CURRENT_SIM,$(INTEGRATION_NETLIST),$(2)) > $(1) 2>&1 && grep -qx 'BENCH PASS' $(1)
+endef
+
+$(CURRENT)/figures.log: $(INTEGRATION_STAMP) tb/itabirite_rdc_tb.sv tb/activity_window.sv $(CURRENT_CONFIG) design.json
+	@mkdir -p $(@D)
+	@$(current_workload); \
+	$(call current_run,$@.tmp,$$workload) || { tail -n 5 $@.tmp; echo "FAIL  supply-current: the workload failed"; exit 1; }
+	@mv $@.tmp $@
+	@grep '^FIGURE sustained' $@
+
+$(CURRENT)/from.saif $(CURRENT)/until.saif $(CURRENT)/window.vcd &: $(CURRENT)/figures.log scripts/supply_current.py
+	@$(current_workload); \
+	window=$$($(CURRENT_SCRIPT) window --config $(CURRENT_CONFIG) --log $< --period-ns $(CURRENT_PERIOD_NS) \
+	  --cycles $(CURRENT_CYCLES)) || { echo "$$window"; exit 1; }; \
+	set -- $$window; \
+	echo "supply-current stretch $$1 to $$2 ns, dump $$7 to $$8 ns"; \
+	( $(call current_run,$(CURRENT)/from.log,$$workload $(call CURRENT_ACTIVITY,$(CURRENT)/from.saif,$$5) \
+	    +dump=$(CURRENT)/window.vcd +dump_from_ns=$$7 +dump_to_ns=$$8); echo $$? > $(CURRENT)/from.status ) & \
+	( $(call current_run,$(CURRENT)/until.log,$$workload $(call CURRENT_ACTIVITY,$(CURRENT)/until.saif,$$6)); \
+	  echo $$? > $(CURRENT)/until.status ) & \
+	wait; \
+	for run in from until; do \
+	  if [ "$$(cat $(CURRENT)/$$run.status)" != 0 ]; then \
+	    tail -n 5 $(CURRENT)/$$run.log; echo "FAIL  supply-current: the $$run run failed"; exit 1; \
+	  fi; \
+	  grep '^FIGURE' $< > $(CURRENT)/figures.txt; grep '^FIGURE' $(CURRENT)/$$run.log > $(CURRENT)/$$run.figures; \
+	  if ! cmp -s $(CURRENT)/figures.txt $(CURRENT)/$$run.figures; then \
+	    echo "FAIL  supply-current: the $$run run printed other figures than the first"; exit 1; \
+	  fi; \
+	done
+
+$(CURRENT)/sustained.saif: $(CURRENT)/from.saif $(CURRENT)/until.saif scripts/saif_pins.py
+	@python3 scripts/saif_pins.py --netlist $(INTEGRATION_NETLIST) --from-saif $(CURRENT)/from.saif \
+	  --until-saif $(CURRENT)/until.saif --scope $(CURRENT_SCOPE) --out $@.tmp
+	@mv $@.tmp $@
+
+$(CURRENT)/cycles.txt: $(CURRENT)/window.vcd scripts/vcd_windows.py
+	@window=$$($(CURRENT_SCRIPT) window --config $(CURRENT_CONFIG) --log $(CURRENT)/figures.log \
+	  --period-ns $(CURRENT_PERIOD_NS) --cycles $(CURRENT_CYCLES)) || { echo "$$window"; exit 1; }; \
+	set -- $$window; \
+	python3 scripts/vcd_windows.py --vcd $< --from-ns $$3 --window-ns $(CURRENT_PERIOD_NS) --count $(CURRENT_CYCLES) \
+	  --out $(CURRENT)/cycles > $@.tmp || { cat $@.tmp; exit 1; }; \
+	echo "FROM $$3" >> $@.tmp
+	@mv $@.tmp $@
+	@grep '^WINDOWS' $@
+
+# One session: corner, activity of the stretch, folder of windows, result
+define current_session
+	THREADS=$(CURRENT_THREADS) STAGE_IN=$(INTEGRATION_DB) CURRENT_LIBS="$(INTEGRATION_LIBS_$(1))" \
+	  CURRENT_SPEF=$(INTEGRATION_SPEF_$(1)) MODE_SDC="$(INTEGRATION_SDC_func)" CURRENT_CORNER=$(1) \
+	  CURRENT_SCOPE=$(CURRENT_SCOPE) CURRENT_SAIF=$(2) CURRENT_WINDOWS=$(3) CURRENT_OUT=$(4).tmp \
+	  timeout $(CURRENT_TIMEOUT_S) $(CURRENT_RUN) -log $(basename $(4)).log flow/report_current.tcl > /dev/null 2>&1 \
+	  && mv $(4).tmp $(4)
+endef
+
+CURRENT_POWER := $(CURRENT_CORNERS:%=$(CURRENT)/power_%.txt)
+
+$(CURRENT_POWER) &: $(CURRENT)/sustained.saif $(CURRENT)/cycles.txt $(INTEGRATION_SPEF_typ) $(INTEGRATION_SPEF_fast) \
+    flow/report_current.tcl $(FUNC_SDC)
+	@$(foreach corner,$(CURRENT_CORNERS),\
+	  ( $(call current_session,$(corner),$(CURRENT)/sustained.saif,$(CURRENT)/cycles,$(CURRENT)/power_$(corner).txt); \
+	    echo $$? > $(CURRENT)/power_$(corner).status ) &) \
+	wait; \
+	for corner in $(CURRENT_CORNERS); do \
+	  if [ "$$(cat $(CURRENT)/power_$$corner.status)" != 0 ]; then \
+	    tail -n 5 $(CURRENT)/power_$$corner.log; echo "FAIL  supply-current: the $$corner session failed"; exit 1; \
+	  fi; \
+	done
+
+CURRENT_TABLE = $(CURRENT_SCRIPT) table --config $(CURRENT_CONFIG) --log $(CURRENT)/figures.log \
+	--power $(foreach corner,$(1),$(corner)=$(2)/power_$(corner).txt) \
+	--library $(foreach corner,$(1),$(corner)=$(firstword $(INTEGRATION_LIBS_$(corner)))) \
+	--cycles $(3) --cycle-ns $(CURRENT_PERIOD_NS) --peak-cycles $(4) \
+	--window-from-ns $$(awk '/^FROM/ { print $$2 }' $(CURRENT)/cycles.txt) --name "$(INTEGRATION_NAME)" --report $(5)
+
+supply-current: $(CURRENT_POWER) scripts/supply_current.py
+	@$(call CURRENT_TABLE,$(CURRENT_CORNERS),$(CURRENT),$(CURRENT_CYCLES),$(CURRENT_PEAK_CYCLES),$(CURRENT)/current.rpt)
+
+# The planted fault is the simulator's own activity file, which names the
+# design's nets but none of its pins, read for two cycles at the typical
+# corner. The table must refuse it.
+CURRENT_FAULT := $(CURRENT)/fault
+
+supply-current-fault: $(CURRENT)/cycles.txt $(CURRENT)/from.saif $(INTEGRATION_SPEF_typ)
+	@rm -rf $(CURRENT_FAULT) && mkdir -p $(CURRENT_FAULT)/cycles
+	@cp $(CURRENT)/cycles/window_0000.vcd $(CURRENT)/cycles/window_0001.vcd $(CURRENT_FAULT)/cycles/
+	@$(call current_session,typ,$(CURRENT)/from.saif,$(CURRENT_FAULT)/cycles,$(CURRENT_FAULT)/power_typ.txt) \
+	  || { tail -n 5 $(CURRENT_FAULT)/power_typ.log; echo "FAIL  supply-current-fault: the session failed"; exit 1; }
+	@if $(call CURRENT_TABLE,typ,$(CURRENT_FAULT),2,1,$(CURRENT_FAULT)/current.rpt) > $(CURRENT_FAULT)/table.log 2>&1; then \
+	  echo "FAIL  supply-current-fault: activity of the nets alone passed"; exit 1; \
+	elif grep -q 'sustained stretch: activity on only' $(CURRENT_FAULT)/table.log; then \
+	  grep '^FAIL' $(CURRENT_FAULT)/table.log; echo "PASS  supply-current-fault: activity of the nets alone fails"; \
 	else \
-	  cat $(COUPLING_FAULT)/table.log; echo "FAIL  coupling-fault: failed for another reason"; exit 1; \
+	  cat $(CURRENT_FAULT)/table.log; echo "FAIL  supply-current-fault: failed for another reason"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Decap cells against the kit's deck
+# ----------------------------------------------------------------------------
+
+# The layout fills its rows with plain filler cells, since the kit's decap
+# cells broke rule M1.b in the layout. Two rows of the platform's decap
+# cells between logic cells, in both orientations, show whether the cells
+# break it by abutment alone. The planted fault opens a 0.1 um gap between
+# the cells, which must break M1.b.
+DECAP       := $(INTEGRATION)/decap
+DECAP_CELLS := sg13g2_inv_1 sg13g2_decap_4:flip sg13g2_nand2_1 sg13g2_decap_8:flip sg13g2_sdfrbpq_1 \
+               sg13g2_decap_4 sg13g2_a21oi_1 sg13g2_decap_8 sg13g2_decap_4:flip sg13g2_buf_1
+
+# A row and its DRC: folder, overlap of the cells in um
+define decap_drc
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(PYTHON_EXE) scripts/decap_row.py --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds --cells $(DECAP_CELLS) \
+	  --overlap-um $(2) --out $(1)/row.gds
+	@cd $(1) && timeout $(SEAM_DRC_TIMEOUT_S) $(PYTHON_EXE) $(SEAM_DRC_DIR)/run_drc.py --path=row.gds --topcell=row \
+	  --run_dir=drc --mp=1 --no_density --run_mode=flat > drc.log 2>&1; \
+	  status=$$?; if [ $$status -gt 1 ] || [ ! -s drc/row_row_full.lyrdb ]; then \
+	    tail -n 5 drc.log; echo "FAIL  $@: the deck did not finish (exit $$status)"; exit 1; fi
+endef
+
+decap_rules = python3 -c 'import sys, xml.etree.ElementTree as tree; \
+	print(" ".join(sorted({item.findtext("category").strip("\x27") for item in tree.parse(sys.argv[1]).getroot().iter("item")})))' $(1)
+
+decap-drc: scripts/decap_row.py
+	$(call decap_drc,$(DECAP),0)
+	@rules=$$($(call decap_rules,$(DECAP)/drc/row_row_full.lyrdb)); \
+	if [ -n "$$rules" ]; then echo "FAIL  decap-drc: the rows break $$rules"; exit 1; fi; \
+	echo "PASS  decap-drc: $(words $(DECAP_CELLS)) cells in two rows, no marker"
+
+decap-drc-fault: scripts/decap_row.py
+	$(call decap_drc,$(DECAP)/fault,-0.1)
+	@rules=$$($(call decap_rules,$(DECAP)/fault/drc/row_row_full.lyrdb)); \
+	case " $$rules " in *" M1.b "*) echo "PASS  decap-drc-fault: a 0.1 um gap breaks $$rules";; \
+	  *) echo "FAIL  decap-drc-fault: a 0.1 um gap breaks '$$rules', not M1.b"; exit 1;; esac
 
 # ----------------------------------------------------------------------------
 # Supply feeds of the lower and the upper instance
@@ -130,7 +347,8 @@ coupling-fault: $(COUPLING_FAULT)/grounded_slow.spef $(COUPLING_FAULT)/grounded_
 # of the lower instance's origin. The die height is no multiple of the
 # pitch, so the upper instance meets them at other heights. Each instance
 # gets a copy of the sign-off configuration with its own feeds, and sign-off
-# runs its IR check on each.
+# runs its IR check on each, with the power of the same workload. Each
+# instance is fed alone, although the two grids join at the seam.
 FEEDS          := $(INTEGRATION)/feeds
 FEEDS_FIRST_UM ?= 100
 FEEDS_PITCH_UM ?= 200
@@ -142,11 +360,12 @@ FEEDS_INSTANCE_upper := 1
 # the configuration states.
 FEEDS_COMPARE_lower := --compare
 
-$(FEEDS)/$(TOP)_%.toml: signoff/$(TOP).toml scripts/feed_points.py FORCE
+FEED_POINTS = python3 scripts/feed_points.py --def $(INTEGRATION_DEF) --config signoff/$(TOP).toml \
+	--first-um $(1) --pitch-um $(FEEDS_PITCH_UM) --instance $(2)
+
+$(FEEDS)/$(TOP)_%.toml: $(INTEGRATION_STAMP) signoff/$(TOP).toml scripts/feed_points.py
 	@mkdir -p $(@D)
-	@$(call integration_inputs,$(INTEGRATION_DEF) $(INTEGRATION_GDS) $(INTEGRATION_SYNTH))
-	@python3 scripts/feed_points.py --def $(INTEGRATION_DEF) --config signoff/$(TOP).toml \
-	  --first-um $(FEEDS_FIRST_UM) --pitch-um $(FEEDS_PITCH_UM) --instance $(FEEDS_INSTANCE_$*) $(FEEDS_COMPARE_$*) \
+	@$(call FEED_POINTS,$(FEEDS_FIRST_UM),$(FEEDS_INSTANCE_$*)) $(FEEDS_COMPARE_$*) \
 	  --files def=$(INTEGRATION_DEF) gds=$(INTEGRATION_GDS) synth=$(INTEGRATION_SYNTH) --out $@
 
 # Both runs go side by side, two cores each.
@@ -155,21 +374,35 @@ feeds: $(FEEDS_SIDES:%=$(FEEDS)/$(TOP)_%.toml) scripts/feed_drops.py
 	  ( $(SIGNOFF_RUN) $(FEEDS)/$(TOP)_$$side.toml --only ir -j $$(( $(INTEGRATION_THREADS) / 2 )) \
 	      --out $(FEEDS)/ir_$$side > $(FEEDS)/ir_$$side.log 2>&1; echo $$? > $(FEEDS)/ir_$$side.status ) & \
 	done; wait
-	@python3 scripts/feed_drops.py --name "$(INTEGRATION_NAME)" \
+	@python3 scripts/feed_drops.py --name "$(INTEGRATION_NAME)" --share-pct $(FEEDS_SHARE_PCT) \
 	  $(foreach side,$(FEEDS_SIDES),--run $(side)=$(FEEDS)/ir_$(side)) --report $(FEEDS)/feeds.rpt
 
-# The comparison must fail when the straps are taken to start 20 um higher.
-feeds-fault:
+# The block's share of the limit (Itabirite-RDC Read Channel, section 8)
+FEEDS_SHARE_PCT ?= 2.0
+
+# Two planted faults: the straps taken to start 20 um higher, which the
+# lower instance's comparison must refuse, and a block share of 0.05%,
+# below the drops that the last runs measured, which the drop table must
+# refuse.
+feeds-fault: $(INTEGRATION_STAMP)
 	@mkdir -p $(FEEDS)/fault
-	@if python3 scripts/feed_points.py --def $(INTEGRATION_DEF) --config signoff/$(TOP).toml \
-	    --first-um $$(( $(FEEDS_FIRST_UM) + 20 )) --pitch-um $(FEEDS_PITCH_UM) --instance 0 --compare \
-	    > $(FEEDS)/fault/compare.log 2>&1; then \
-	  echo "FAIL  feeds-fault: feeds 20 um off equal the configuration's"; exit 1; \
+	@status=0; \
+	if $(call FEED_POINTS,$$(( $(FEEDS_FIRST_UM) + 20 )),0) --compare > $(FEEDS)/fault/compare.log 2>&1; then \
+	  echo "FAIL  feeds-fault: feeds 20 um off equal the configuration's"; status=1; \
 	elif grep -q 'differ from' $(FEEDS)/fault/compare.log; then \
 	  cat $(FEEDS)/fault/compare.log; echo "PASS  feeds-fault: feeds 20 um off differ"; \
 	else \
-	  cat $(FEEDS)/fault/compare.log; echo "FAIL  feeds-fault: failed for another reason"; exit 1; \
-	fi
+	  cat $(FEEDS)/fault/compare.log; echo "FAIL  feeds-fault: the comparison failed for another reason"; status=1; \
+	fi; \
+	if python3 scripts/feed_drops.py --name fault --share-pct 0.05 \
+	    $(foreach side,$(FEEDS_SIDES),--run $(side)=$(FEEDS)/ir_$(side)) --report $(FEEDS)/fault/feeds.rpt \
+	    > $(FEEDS)/fault/drops.log 2>&1; then \
+	  echo "FAIL  feeds-fault: drops over a 0.05% share passed"; status=1; \
+	elif grep -q 'over the block.s share' $(FEEDS)/fault/drops.log; then \
+	  grep '^FAIL' $(FEEDS)/fault/drops.log; echo "PASS  feeds-fault: drops over a 0.05% share fail"; \
+	else \
+	  cat $(FEEDS)/fault/drops.log; echo "FAIL  feeds-fault: the drop table failed for another reason"; status=1; \
+	fi; exit $$status
 
 # ----------------------------------------------------------------------------
 # Seam of the stacked pair
@@ -177,14 +410,14 @@ feeds-fault:
 
 # The pair is the macro twice, the upper instance directly above the lower
 # as the chip abuts them, clipped to a band about the shared edge over the
-# full width. The kit's deck runs on the clip with its full rule set, flat,
-# without density and antenna rules, which need the whole chip. Markers
-# within 1 um of the band's cut edges come from the cut and are counted
-# apart.
+# full width. The kit's deck runs on the clip flat, with its main and extra
+# rules, without density and antenna rules, which need the whole chip.
+# Markers within 1 um of the band's cut edges come from the cut and are
+# counted apart.
 SEAM         := $(INTEGRATION)/seam
 SEAM_BAND_UM ?= 20
 SEAM_DRC_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
-SEAM_DRC_TIMEOUT_S ?= 1800
+SEAM_DRC_TIMEOUT_S ?= 3600
 SEAM_SCRIPT   = $(PYTHON_EXE) scripts/seam.py
 
 # Height of the seam, the lower instance's die height in um
@@ -193,7 +426,6 @@ seam_height = $$(awk '/^UNITS DISTANCE MICRONS/ { units = $$4 } /^DIEAREA/ { pri
 # Clip and DRC of a pair: folder, shift of the upper instance in um
 define seam_drc
 	@mkdir -p $(1)
-	@$(call integration_inputs,$(INTEGRATION_GDS) $(INTEGRATION_DEF))
 	@$(SEAM_SCRIPT) clip --gds $(INTEGRATION_GDS) --top $(TOP) --band-um $(SEAM_BAND_UM) --shift $(2) --out $(1)/seam.gds
 	@rm -rf $(1)/drc
 	@cd $(1) && timeout $(SEAM_DRC_TIMEOUT_S) $(PYTHON_EXE) $(SEAM_DRC_DIR)/run_drc.py --path=seam.gds --topcell=seam \
@@ -202,14 +434,15 @@ define seam_drc
 	    tail -n 5 drc.log; echo "FAIL  $@: the deck did not finish (exit $$status)"; exit 1; fi
 endef
 
-seam: scripts/seam.py
+seam: $(INTEGRATION_STAMP) scripts/seam.py
 	$(call seam_drc,$(SEAM),0 0)
 	@status=0; \
-	$(SEAM_SCRIPT) markers --report $(SEAM)/drc/seam_seam_full.lyrdb --seam-um $(seam_height) --band-um $(SEAM_BAND_UM) \
-	  | tee $(SEAM)/drc.rpt || status=1; \
-	$(SEAM_SCRIPT) connect --gds $(INTEGRATION_GDS) --top $(TOP) --band-um $(SEAM_BAND_UM) \
-	  | tee $(SEAM)/connect.rpt || status=1; \
-	exit $$status
+	{ echo "SEAM $(INTEGRATION_NAME)"; \
+	  $(SEAM_SCRIPT) markers --report $(SEAM)/drc/seam_seam_full.lyrdb --seam-um $(seam_height) --band-um $(SEAM_BAND_UM) \
+	    || echo "SEAM status 1"; \
+	  $(SEAM_SCRIPT) connect --gds $(INTEGRATION_GDS) --top $(TOP) --band-um $(SEAM_BAND_UM) \
+	    || echo "SEAM status 1"; } > $(SEAM)/seam.rpt 2>&1; \
+	cat $(SEAM)/seam.rpt; ! grep -q '^SEAM status 1' $(SEAM)/seam.rpt
 
 # Each planted fault must fail: a 0.1 um gap between the instances in the
 # deck (Metal4 and TopMetal1 spacing) and as opens, the upper instance moved
@@ -217,7 +450,7 @@ seam: scripts/seam.py
 # bar across two pairs as a short.
 SEAM_PITCH_UM ?= 23.52
 
-seam-fault: scripts/seam.py
+seam-fault: $(INTEGRATION_STAMP) scripts/seam.py
 	$(call seam_drc,$(SEAM)/fault_gap,0 0.1)
 	@status=0; \
 	if $(SEAM_SCRIPT) markers --report $(SEAM)/fault_gap/drc/seam_seam_full.lyrdb --seam-um $(seam_height) \

@@ -261,6 +261,9 @@ while ``scan_en`` changes. Section 4 gives the chip's launch window.
 6 Power
 =======
 
+6.1 Grid and feeds
+------------------
+
 The block's supply pins are TopMetal1 straps 4.0 um wide that run its full
 height, 29 for VDD and 29 for VSS. They stand in pairs 8 um apart centre to
 centre, every 75.6 um, with VSS centres at x = 31.52 + 75.6 k um and VDD
@@ -270,13 +273,100 @@ instances' straps meet at the same x, so their grids join by abutment.
 
 TopMetal2 belongs to the chip, and no block shape uses it. The block's IR
 analysis assumes chip TopMetal2 straps running east to west every 200 um
-from y = 100 um (seven straps over the block), with a feed wherever one
-crosses a TopMetal1 strap. The static IR-drop limit of 3% per rail is shared.
-The block is designed to 2%, and its measured drop is 0.12% on VDD and
-0.11% on VSS with the workload activity (run 10 sign-off, commit 34dc6ce). The
-remaining 1% belongs to the chip's own grid, from its supply to those feed
-points. A chip grid with another TopMetal2 pitch or direction gives other
-feed points, and the block's IR analysis must then be run again with them.
+from y = 100 um of the lower instance's origin, with a feed wherever one
+crosses a TopMetal1 strap. The die height of 1,481.76 um is no multiple of
+200 um, so the upper instance meets the same straps at y = 18.24 + 200 k um
+of its own origin, in eight rows where the lower instance has seven. The
+static IR-drop limit of 3% per rail is shared. The block is designed to 2%,
+and the remaining 1% belongs to the chip's own grid, from its supply to
+those feed points (Itabirite-RDC Read Channel, section 8). A chip grid with
+another TopMetal2 pitch or direction gives other feed points, and the IR
+analysis must then be run again with them (``make feeds``).
+
+6.2 Static IR drop with both feed sets
+--------------------------------------
+
+Sign-off's IR check was run once with each instance's feed points, at the
+power of the sign-off workload at the typical corner (run 12, layout of
+commit 06f1952). Each instance is fed alone, although the two grids join at
+the seam. The drops are given below against the limit and the block's
+share.
+
+.. table:: Static IR drop by instance (run 12)
+
+   ========  ==========================  ==========  ================  ================  =====  =====
+   Instance  Feed rows, y (um)           Feeds, net  VDD drop          VSS drop          Limit  Share
+   ========  ==========================  ==========  ================  ================  =====  =====
+   Lower     100 to 1,300, 7 rows        203         0.113% (1.35 mV)  0.106% (1.27 mV)  3%     2%
+   Upper     18.24 to 1,418.24, 8 rows   232         0.115% (1.38 mV)  0.096% (1.15 mV)  3%     2%
+   ========  ==========================  ==========  ================  ================  =====  =====
+
+Both feed sets keep each rail under a twentieth of the block's share. The
+upper instance's extra row does not lower its VDD drop, since the worst
+place lies midway between two of its rows (x = 1,214 um, y = 710 um). The
+remaining 1% of the limit is the chip's, from its supply to the feed
+points of both instances.
+
+6.3 Supply current and decoupling
+---------------------------------
+
+The block holds no decoupling cells. Its rows hold plain filler cells,
+because the kit's decap cells broke rule M1.b of the kit's deck in an
+earlier layout, and the flow leaves them out. Abutted to logic cells in
+both orientations, the decap cells alone pass the deck (``make decap-drc``,
+run 12), so the failure arises only in the routed layout, and decap cells
+were not tried again in this release. The chip must therefore supply all
+decoupling of the block's rails.
+
+The current below comes from the sign-off workload (the testbench's
+sustained workload run, 24,000 cycles at 160 MHz with 320 Mb/s out) on the
+routed netlist of commit 06f1952, in a zero-delay simulation, so glitches
+are not counted (run 12, ``make supply-current``). The stretch average
+takes the activity of the whole sustained stretch, as sign-off's power check
+does. The cycle average and the peaks read 320 single ``clk`` cycles about
+the middle of the stretch, each from just after a falling edge, and the
+100 ns peak is the highest mean over 16 consecutive cycles. Current is the
+power at the corner's nominal supply, and each row's current enters at VDD
+and leaves at VSS alike. The SRAM model draws all its power from ``VDD!``,
+so the split between ``VDD!`` and ``VDDARRAY!`` is not given, and both join
+the block's VDD (section 8).
+
+.. table:: Supply current at the typical corner, 1.20 V, 25 C (mA, run 12)
+
+   ====================================  ===============  =============  ============  ==========
+   Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
+   ====================================  ===============  =============  ============  ==========
+   Cells, VDD and VSS                    123.1            122.1          125.8         131.5
+   SRAMs, VDD! with VDDARRAY!, and VSS!  4.0              10.0           10.1          25.7
+   Block, VDD and VSS pins               127.1            132.1          135.8         156.7
+   ====================================  ===============  =============  ============  ==========
+
+.. table:: Supply current at the fast corner, 1.32 V, -40 C (mA, run 12)
+
+   ====================================  ===============  =============  ============  ==========
+   Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
+   ====================================  ===============  =============  ============  ==========
+   Cells, VDD and VSS                    136.8            135.7          139.8         146.1
+   SRAMs, VDD! with VDDARRAY!, and VSS!  4.8              11.7           11.9          29.3
+   Block, VDD and VSS pins               141.6            147.4          151.6         174.9
+   ====================================  ===============  =============  ============  ==========
+
+The SRAMs draw their access energy in two cycles of every four (about 16
+and 30 mW at the typical corner, against under 1 mW in the other two), so
+their cycle average is two and a half times the stretch average, which
+treats the enable and the clock as independent. Use the cycle figures for
+the SRAMs. The block's current therefore follows a four-cycle pattern, at
+the fast corner a mean of 166 mA in the cycle of the larger SRAM access and
+136 mA in the two quiet cycles. The largest cycle draws 1,093 pC against
+921 pC in an average cycle.
+
+OpenROAD's power engine reads the same activity 13% higher (172.1 mW
+against 152.5 mW at the typical corner), almost all of it in the
+flip-flops' internal energy (59.3 against 40.8 mW). The Liberty gives their
+clock pins both state-dependent tables and a default table, and for a
+flip-flop whose data is steady the difference is about the default
+table's energy, which OpenROAD appears to add to the state-dependent one. The chip should allow this
+margin when it sizes its decoupling.
 
 7 Keep-outs
 ===========
@@ -370,3 +460,84 @@ The chip must hold the skew between the instances' clock pins within
 and 1.977 ns early. The limits hold only for instances on one clock. With
 independent sample clocks the sync bus is an asynchronous crossing
 (section 3), and design review case S2 stays open.
+
+10 Coupling
+===========
+
+Crosstalk is timed by neither the router nor sign-off. Both read every
+coupling capacitance as a capacitance to ground at its nominal value, so
+no slack in these notes or in the Liberty views includes the effect of a
+neighbor that switches in the same window. The exposure was measured by
+timing the layout of commit 06f1952 again on sign-off's extraction, with the
+coupling capacitances scaled: by 2 for setup at the slow corner, a neighbor
+switching the other way, and by 0 for hold at the fast corner, a neighbor
+switching with the victim (run 12, ``make coupling``). The factor applies to
+every net at once, clock nets included, which is the worst alignment of
+all neighbors and partly cancels on the clock tree. The extraction keeps
+only couplings above 0.1 fF as pairs, 23% of the wire capacitance at both
+corners, and grounds the smaller ones, which are not scaled.
+
+The worst slack of each class in functional mode is given below. Shift
+mode adds nothing binding, since its setup slack stays above 0.5 ns and
+its hold equals the functional figures.
+
+.. table:: Slack with coupling grounded and scaled, functional mode (ns, run 12)
+
+   ================================  =========  =========  ======  ==============  ========  ========  ======
+   Class                             Setup, x1  Setup, x2  Change  Factor at zero  Hold, x1  Hold, x0  Change
+   ================================  =========  =========  ======  ==============  ========  ========  ======
+   Coefficient broadcast and update  +0.252     -0.148     -0.400  1.63            +0.190    +0.181    -0.009
+   Canceller adder trees             +0.276     -0.490     -0.766  1.36            +0.142    +0.142    +0.000
+   Sync bus ports                    +0.177     -0.130     -0.307  1.58            +0.138    +0.068    -0.070
+   All port paths                    +0.177     -0.130     -0.307  1.58            +0.130    +0.068    -0.062
+   Equalizer                         +0.531     +0.140     -0.391                  +0.159    +0.154    -0.005
+   Viterbi ACS                       +0.499     +0.325     -0.174                  +0.230    +0.225    -0.005
+   SRAM access, two-cycle read       +1.335     +0.997     -0.338                  +0.283    +0.268    -0.015
+   Scan chain links                  +0.258     +0.228     -0.030                  +0.128    +0.120    -0.008
+   Crossings                         +4.059     +3.509     -0.550                  +0.153    +0.153    +0.000
+   Reset tree                        +3.989     +3.907     -0.082                  +0.167    +0.167    +0.000
+   Other                             +0.549     -0.129     -0.678  1.81            +0.141    +0.141    +0.000
+   All endpoints                     +0.177     -0.490     -0.667  1.27            +0.128    +0.068    -0.060
+   ================================  =========  =========  ======  ==============  ========  ========  ======
+
+Counted twice, the coupling takes setup negative in four classes, by up
+to 0.490 ns in the canceller's adder trees, and the functional setup
+slack of +0.177 ns holds only up to a factor of 1.27. Hold stays positive
+with every coupling removed, at +0.068 ns on ``sync_out``. The block is
+therefore not signed off against crosstalk. A chip flow that analyses
+crosstalk must include the block's nets, and the binding classes above are
+where it will find the block short.
+
+11 Seam
+=======
+
+The abutted seam was checked as layout on a clip of the stacked pair (run
+12, ``make seam``). The pair is the macro's GDS twice, the upper instance
+directly above the lower, and the clip holds a band 20 um either side of the
+shared edge over the full width and 5 um beyond it. The kit's KLayout deck
+ran on the clip flat, with its main and extra rules and without the density
+and antenna rules, which need the whole chip. Markers within 1 um of the
+band's cut edges come from the cut and are counted apart. The connectivity
+check extracts Metal1 to TopMetal1 and their vias in the clip. It requires
+every north pin of the lower instance to join exactly its south partner and
+no other pin, with the joined net's metal equal to the sum of its halves,
+and every TopMetal1 strap to cross the seam unbroken on its own net.
+
+.. table:: Seam checks (run 12, layout of commit 06f1952)
+
+   ===============================================  =============================================
+   Check                                            Result
+   ===============================================  =============================================
+   DRC markers inside the band                      0
+   DRC markers within 1 um of the cut edges         7,141, front-end and Metal1 to Metal5 shapes
+   North pins joined to their south partner alone   44 of 44
+   Supply straps continuous across the seam         58 of 58
+   ===============================================  =============================================
+
+Three planted faults failed as they must: a 0.1 um gap between the
+instances gave 44 M4.b and 58 TM1.b markers and 102 opens, the upper
+instance moved east by one pin pitch gave 102 misses, and a Metal4 bar
+across two pin pairs gave a short (``make seam-fault``). The clip cuts every
+cell in the band, so devices there are checked only by the deck, and no LVS
+ran on the pair.
+

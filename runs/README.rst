@@ -32,4 +32,5 @@ The stacked-pair rows give the worst binding slack across the abutment at
    10   34dc6ce    sign-off PASS         +0.230    0        +0.128   0         0      3.19 core     ``10-resign.rst``
    11   f72b5c7    ECO, slack sign-off   +0.113    0        +0.141                    3.19 core     ``11-scan-enable.rst``
    11   f72b5c7    pair, scan_en binds   +1.977             +0.176                                  ``11-scan-enable.rst``
+   12   06f1952    integration analyses  +0.177    0        +0.128                                  ``12-handoff.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

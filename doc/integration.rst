@@ -301,7 +301,7 @@ share.
    Upper     18.24 to 1,418.24, 8 rows   232         0.115% (1.38 mV)  0.096% (1.15 mV)  3%     2%
    ========  ==========================  ==========  ================  ================  =====  =====
 
-Both feed sets keep each rail under a twentieth of the block's share. The
+Both feed sets keep every rail below 0.12%, well inside the block's 2%. The
 upper instance's extra row does not lower its VDD drop, since the worst
 place lies midway between two of its rows (x = 1,214 um, y = 710 um). The
 remaining 1% of the limit is the chip's, from its supply to the feed

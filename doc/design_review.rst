@@ -123,13 +123,13 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
    H4    No clk duty-cycle window is stated, so a clock at 33%      minor     Duty-cycle window in 4.1 and the notes, timed   sign-off slack with the window
          high passes the chip's timing and fails the half-cycle               as uncertainty on half-cycle transfers,
          paths inside the block                                               Liberty pulse widths from those paths
-   H5    Coupling is timed by neither the router nor sign-off, and  minor     Stated, and the binding classes timed again     run 12
+   H5    Coupling is timed by neither the router nor sign-off, and  minor     Stated, and the binding classes timed again     run 14
          no document says so                                                  with coupling capacitance counted twice
-   H6    No decoupling cells and no supply currents for the chip    minor     Stated, with average and peak current per rail  run 12
+   H6    No decoupling cells and no supply currents for the chip    minor     Stated, with average and peak current per rail  run 14
          to size its own                                                      at typical and fast
-   H7    The abutted seam of two instances was never checked as     minor     DRC and connectivity on a clip of the stacked   run 12
+   H7    The abutted seam of two instances was never checked as     minor     DRC and connectivity on a clip of the stacked   run 14
          layout                                                               pair around the seam
-   H8    The upper instance's supply feeds, at other heights than   minor     IR run with the upper instance's feed points,   run 12
+   H8    The upper instance's supply feeds, at other heights than   minor     IR run with the upper instance's feed points,   run 14
          the lower one's, were not analysed                                   both figures in the notes
    ====  =========================================================  ========  ==============================================  =======================================
 

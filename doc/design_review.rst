@@ -123,13 +123,13 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
    H4    No clk duty-cycle window is stated, so a clock at 33%      minor     Duty-cycle window in 4.1 and the notes, timed   sign-off slack with the window
          high passes the chip's timing and fails the half-cycle               as uncertainty on half-cycle transfers,
          paths inside the block                                               Liberty pulse widths from those paths
-   H5    Coupling is timed by neither the router nor sign-off, and  minor     Stated, and the binding classes timed again     run 14
+   H5    Coupling is timed by neither the router nor sign-off, and  minor     Stated, and the binding classes timed again     ``make coupling``, run 14
          no document says so                                                  with coupling capacitance counted twice
-   H6    No decoupling cells and no supply currents for the chip    minor     Stated, with average and peak current per rail  run 14
+   H6    No decoupling cells and no supply currents for the chip    minor     Stated, with average and peak current per rail  ``make supply-current``, run 14
          to size its own                                                      at typical and fast
-   H7    The abutted seam of two instances was never checked as     minor     DRC and connectivity on a clip of the stacked   run 14
+   H7    The abutted seam of two instances was never checked as     minor     DRC and connectivity on a clip of the stacked   ``make seam``, run 14
          layout                                                               pair around the seam
-   H8    The upper instance's supply feeds, at other heights than   minor     IR run with the upper instance's feed points,   run 14
+   H8    The upper instance's supply feeds, at other heights than   minor     IR run with the upper instance's feed points,   ``make feeds``, run 14
          the lower one's, were not analysed                                   both figures in the notes
    ====  =========================================================  ========  ==============================================  =======================================
 
@@ -199,7 +199,8 @@ only at a ``pclk`` edge. A ``presetn`` that reaches some flops before the
 holding edge and others after it has reached them all by the next edge,
 which then leaves the request low, provided that the reset's arrival
 spreads over less than half a ``pclk`` period (10 ns). ``check-reset-spread``
-measures that spread on the layout (SPREAD_FIGURES). On the release 1.0
+measures that spread on the release 1.1 layout at 5.8 ns slow and 2.2 ns
+fast (run 13). On the release 1.0
 netlist the sweep with SDF raised 31 (slow) and 15 (fast) of 1,604 requests
 over damaged words, and the RTL model with a 2 ns reset path wrote a wrong
 setting in 8 of 802 trials. On release 1.1 neither found one

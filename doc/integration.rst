@@ -98,7 +98,7 @@ latches and the ``scan_in`` budget run between the two edges (Itabirite-RDC
 Read Channel, section 4.2). The window holds at the pin, so it includes
 the duty-cycle distortion of the chip's own clock tree.
 The Liberty views carry the internal part as the ``min_pulse_width`` of
-``clk`` (2.719 ns high and 2.059 ns low at the slow corner, run 12), which
+``clk`` (2.464 ns high and 2.121 ns low at the slow corner, run 13), which
 the chip's timer checks at the pin, and the integration SDC carries the
 window as extra uncertainty between the edges of ``clk``.
 

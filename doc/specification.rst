@@ -446,12 +446,15 @@ The slow corner binds. The high phase can be 0.398 ns short of half the
 period, set by the reset release, and the low phase 0.184 ns, set by the
 functional budget of ``scan_in``. The window takes 0.3125 ns and 0.15625 ns
 of them, rounded down to steps of 2.5% of the period, and sign-off then
-reads +0.085 ns and +0.025 ns on those two paths. Without the port budgets of
-``scan_in`` and ``scan_out`` the low phase could be 1.073 ns short. Sign-off times the window as extra uncertainty on every transfer
-between the two edges, and the Liberty views give the internal part as the
-``min_pulse_width`` of ``clk`` (2.719 ns high and 2.059 ns low at the slow
-corner, after an ideal edge at the pin), since the chip times the port
-budgets against its own edges.
+read +0.085 ns and +0.025 ns on those two paths of that layout. The release
+1.1 layout was placed and routed with the window applied, and sign-off reads
++0.338 ns on the reset release there (run 13). Without the port budgets of
+``scan_in`` and ``scan_out`` the low phase could be 1.073 ns short. Sign-off
+times the window as extra uncertainty on every transfer between the two
+edges, and the Liberty views give the internal part as the
+``min_pulse_width`` of ``clk`` (2.464 ns high and 2.121 ns low at the slow
+corner on the release 1.1 layout, after an ideal edge at the pin), since the
+chip times the port budgets against its own edges.
 
 5 Control interface
 ===================

@@ -569,10 +569,14 @@ build, with the result shown. Numbers are those of sign-off's draw.
    ===  ============================================  ===============================  ===================================================
 
 Mutant 21 survived the reset-flag change of finding L1 until the first
-access was expected in its fifth cycle. Sign-off now sets mutant 0
-(``u_cfg_cdc.op_data`` never reset) aside as a change of scan mode alone
-and draws another, so both draws are caught in full (30 of 30 and 20 of
-20). Why mutant 0 cannot be caught in functional mode is given in section 9.
+access was expected in its fifth cycle. At release 1.0 sign-off set
+mutant 0 (``u_cfg_cdc.op_data`` never reset) aside as a change of scan mode
+alone and drew another, so both draws were caught in full (30 of 30 and 20
+of 20). On the release 1.1 RTL and bench (commit 188350d) the sign-off
+command counts it as a survivor, so 29 of 30 and 20 of 20 are caught, with
+three control mutants proved equivalent. Why mutant 0 cannot be caught in
+functional mode is given in section 9: the register is loaded at every
+accept before it is read, so its reset value reaches no port.
 
 8 Reset-domain crossings
 ========================

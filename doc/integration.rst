@@ -319,8 +319,8 @@ analysis must then be run again with them (``make feeds``).
 --------------------------------------
 
 Sign-off's IR check was run once with each instance's feed points, at the
-power of the sign-off workload at the typical corner (run 14, layout of
-commit 06f1952). Each instance is fed alone, although the two grids join at
+power of the sign-off workload at the typical corner (run 14, release 1.1
+layout). Each instance is fed alone, although the two grids join at
 the seam. The drops are given below against the limit and the block's
 share.
 
@@ -329,13 +329,14 @@ share.
    ========  ==========================  ==========  ================  ================  =====  =====
    Instance  Feed rows, y (um)           Feeds, net  VDD drop          VSS drop          Limit  Share
    ========  ==========================  ==========  ================  ================  =====  =====
-   Lower     100 to 1,300, 7 rows        203         0.113% (1.35 mV)  0.106% (1.27 mV)  3%     2%
-   Upper     18.24 to 1,418.24, 8 rows   232         0.115% (1.38 mV)  0.096% (1.15 mV)  3%     2%
+   Lower     100 to 1,300, 7 rows        203         0.144% (1.72 mV)  0.111% (1.33 mV)  3%     2%
+   Upper     18.24 to 1,418.24, 8 rows   232         0.145% (1.74 mV)  0.105% (1.26 mV)  3%     2%
    ========  ==========================  ==========  ================  ================  =====  =====
 
-Both feed sets keep every rail below 0.12%, well inside the block's 2%. The
+Both feed sets keep every rail below 0.15%, well inside the block's 2%. The
 upper instance's extra row does not lower its VDD drop, since the worst
-place lies midway between two of its rows (x = 1,214 um, y = 710 um). The
+place, a clock buffer at the east edge (x = 2,194 um, y = 945 um), lies
+between rows of both feed sets. The
 remaining 1% of the limit is the chip's, from its supply to the feed
 points of both instances.
 
@@ -352,7 +353,7 @@ decoupling of the block's rails.
 
 The current below comes from the sign-off workload (the testbench's
 sustained workload run, 24,000 cycles at 160 MHz with 320 Mb/s out) on the
-routed netlist of commit 06f1952, in a zero-delay simulation, so glitches
+routed netlist of the release 1.1 layout, in a zero-delay simulation, so glitches
 are not counted (run 14, ``make supply-current``). The stretch average
 takes the activity of the whole sustained stretch, as sign-off's power check
 does. The cycle average and the peaks read 320 single ``clk`` cycles about
@@ -368,9 +369,9 @@ the block's VDD (section 8).
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    123.1            122.1          125.8         131.5
+   Cells, VDD and VSS                    120.6            119.7          123.2         128.3
    SRAMs, VDD! with VDDARRAY!, and VSS!  4.0              10.0           10.1          25.7
-   Block, VDD and VSS pins               127.1            132.1          135.8         156.7
+   Block, VDD and VSS pins               124.6            129.7          133.2         153.6
    ====================================  ===============  =============  ============  ==========
 
 .. table:: Supply current at the fast corner, 1.32 V, -40 C (mA, run 14)
@@ -378,22 +379,23 @@ the block's VDD (section 8).
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    136.8            135.7          139.8         146.1
+   Cells, VDD and VSS                    134.0            133.0          136.9         142.5
    SRAMs, VDD! with VDDARRAY!, and VSS!  4.8              11.7           11.9          29.3
-   Block, VDD and VSS pins               141.6            147.4          151.6         174.9
+   Block, VDD and VSS pins               138.8            144.7          148.6         171.2
    ====================================  ===============  =============  ============  ==========
 
 The SRAMs draw their access energy in two cycles of every four (about 16
 and 30 mW at the typical corner, against under 1 mW in the other two), so
 their cycle average is two and a half times the stretch average, which
 treats the enable and the clock as independent. Use the cycle figures for
-the SRAMs. The block's current therefore follows a four-cycle pattern, at
-the fast corner a mean of 166 mA in the cycle of the larger SRAM access and
-136 mA in the two quiet cycles. The largest cycle draws 1,093 pC against
-921 pC in an average cycle.
+the SRAMs. The block's current therefore follows a four-cycle pattern
+(on the first 1.1 layout, commit 06f1952, a mean of 166 mA at the fast
+corner in the cycle of the larger SRAM access and 136 mA in the two quiet
+cycles). The largest cycle draws 1,070 pC at the fast corner against
+904 pC in an average cycle.
 
-OpenROAD's power engine reads the same activity 13% higher (172.1 mW
-against 152.5 mW at the typical corner), almost all of it in the
+On the first 1.1 layout, OpenROAD's power engine read the same activity
+13% higher (172.1 mW against 152.5 mW at the typical corner), almost all of it in the
 flip-flops' internal energy (59.3 against 40.8 mW). The Liberty gives their
 clock pins both state-dependent tables and a default table, and for a
 flip-flop whose data is steady the difference is about the default
@@ -500,13 +502,13 @@ Crosstalk is timed by neither the router nor sign-off. Both read every
 coupling capacitance as a capacitance to ground at its nominal value, so
 no slack in these notes or in the Liberty views includes the effect of a
 neighbor that switches in the same window. The exposure was measured by
-timing the layout of commit 06f1952 again on sign-off's extraction, with the
+timing the release 1.1 layout again on sign-off's extraction, with the
 coupling capacitances scaled: by 2 for setup at the slow corner, a neighbor
 switching the other way, and by 0 for hold at the fast corner, a neighbor
 switching with the victim (run 14, ``make coupling``). The factor applies to
 every net at once, clock nets included, which is the worst alignment of
 all neighbors and partly cancels on the clock tree. The extraction keeps
-only couplings above 0.1 fF as pairs, 23% of the wire capacitance at both
+only couplings above 0.1 fF as pairs, 25% of the wire capacitance at both
 corners, and grounds the smaller ones, which are not scaled.
 
 The worst slack of each class in functional mode is given below. Shift
@@ -518,24 +520,25 @@ its hold equals the functional figures.
    ================================  =========  =========  ======  ==============  ========  ========  ======
    Class                             Setup, x1  Setup, x2  Change  Factor at zero  Hold, x1  Hold, x0  Change
    ================================  =========  =========  ======  ==============  ========  ========  ======
-   Coefficient broadcast and update  +0.252     -0.148     -0.400  1.63            +0.190    +0.181    -0.009
-   Canceller adder trees             +0.276     -0.490     -0.766  1.36            +0.142    +0.142    +0.000
-   Sync bus ports                    +0.177     -0.130     -0.307  1.58            +0.138    +0.068    -0.070
-   All port paths                    +0.177     -0.130     -0.307  1.58            +0.130    +0.068    -0.062
-   Equalizer                         +0.531     +0.140     -0.391                  +0.159    +0.154    -0.005
-   Viterbi ACS                       +0.499     +0.325     -0.174                  +0.230    +0.225    -0.005
-   SRAM access, two-cycle read       +1.335     +0.997     -0.338                  +0.283    +0.268    -0.015
-   Scan chain links                  +0.258     +0.228     -0.030                  +0.128    +0.120    -0.008
-   Crossings                         +4.059     +3.509     -0.550                  +0.153    +0.153    +0.000
-   Reset tree                        +3.989     +3.907     -0.082                  +0.167    +0.167    +0.000
-   Other                             +0.549     -0.129     -0.678  1.81            +0.141    +0.141    +0.000
-   All endpoints                     +0.177     -0.490     -0.667  1.27            +0.128    +0.068    -0.060
+   Coefficient broadcast and update  +0.176     -0.162     -0.338  1.52            +0.218    +0.202    -0.016
+   Canceller adder trees             +0.188     -0.394     -0.582  1.32            +0.142    +0.141    -0.001
+   Sync bus ports                    +0.184     -0.062     -0.246  1.75            +0.139    +0.108    -0.031
+   All port paths                    +0.184     -0.062     -0.246  1.75            +0.139    +0.108    -0.031
+   Equalizer                         +0.252     -0.182     -0.434  1.58            +0.161    +0.158    -0.003
+   Viterbi ACS                       +0.222     -0.170     -0.392  1.57            +0.239    +0.233    -0.006
+   SRAM access, two-cycle read       +1.203     +0.907     -0.296                  +0.358    +0.308    -0.050
+   Scan chain links                  +0.132     +0.087     -0.045                  +0.138    +0.129    -0.009
+   Crossings                         +3.788     +2.940     -0.848                  +0.169    +0.167    -0.002
+   Reset tree                        +3.312     +2.916     -0.396                  +0.168    +0.167    -0.001
+   Other                             +0.530     +0.023     -0.507                  +0.141    +0.140    -0.001
+   All endpoints                     +0.132     -0.394     -0.526  1.25            +0.138    +0.108    -0.030
    ================================  =========  =========  ======  ==============  ========  ========  ======
 
-Counted twice, the coupling takes setup negative in four classes, by up
-to 0.490 ns in the canceller's adder trees, and the functional setup
-slack of +0.177 ns holds only up to a factor of 1.27. Hold stays positive
-with every coupling removed, at +0.068 ns on ``sync_out``. The block is
+Counted twice, the coupling takes setup negative in six classes, by up
+to 0.394 ns in the canceller's adder trees, and the functional setup
+slack of +0.132 ns, as this session reads it, holds only up to a factor of
+1.25. Hold stays positive with every coupling removed, at +0.108 ns on
+``sync_out``. The block is
 therefore not signed off against crosstalk. A chip flow that analyses
 crosstalk must include the block's nets, and the binding classes above are
 where it will find the block short.
@@ -544,7 +547,7 @@ where it will find the block short.
 =======
 
 The abutted seam was checked as layout on a clip of the stacked pair (run
-12, ``make seam``). The pair is the macro's GDS twice, the upper instance
+14, ``make seam``). The pair is the macro's GDS twice, the upper instance
 directly above the lower, and the clip holds a band 20 um either side of the
 shared edge over the full width and 5 um beyond it. The kit's KLayout deck
 ran on the clip flat, with its main and extra rules and without the density
@@ -555,13 +558,13 @@ every north pin of the lower instance to join exactly its south partner and
 no other pin, with the joined net's metal equal to the sum of its halves,
 and every TopMetal1 strap to cross the seam unbroken on its own net.
 
-.. table:: Seam checks (run 14, layout of commit 06f1952)
+.. table:: Seam checks (run 14, release 1.1 layout)
 
    ===============================================  =============================================
    Check                                            Result
    ===============================================  =============================================
    DRC markers inside the band                      0
-   DRC markers within 1 um of the cut edges         7,141, front-end and Metal1 to Metal5 shapes
+   DRC markers within 1 um of the cut edges         7,001, front-end and Metal1 to Metal5 shapes
    North pins joined to their south partner alone   44 of 44
    Supply straps continuous across the seam         58 of 58
    ===============================================  =============================================

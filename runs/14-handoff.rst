@@ -22,6 +22,30 @@ INTEGRATION_COMMIT=<commit>`` and names it in its reports.
    make integration INTEGRATION_COMMIT=06f1952
    make integration-faults INTEGRATION_COMMIT=06f1952
 
+Sections 1 to 7 give that run. The same targets then ran on the release 1.1
+layout (commit 2069303, ``7_eco.def`` MD5 ``cf004267``), and the integration
+notes give those figures. The two layouts compare as follows.
+
+.. table:: Trial layout against the release 1.1 layout
+
+   ==============================================  ================  ================
+   Figure                                          06f1952           2069303
+   ==============================================  ================  ================
+   Setup, slow, coupling x1 and x2 (ns)            +0.177, -0.490    +0.132, -0.394
+   Coupling factor at zero setup slack             1.27              1.25
+   Hold, fast, coupling x1 and x0 (ns)             +0.128, +0.068    +0.138, +0.108
+   Coupling pairs, share of wire capacitance       23%               25%
+   Block current, typical, stretch and peak (mA)   127.1, 156.7      124.6, 153.6
+   Block current, fast, stretch and peak (mA)      141.6, 174.9      138.8, 171.2
+   Seam DRC markers inside the band                0                 0
+   Seam pin pairs and straps joined                44, 58            44, 58
+   IR drop, lower instance, VDD and VSS            0.113%, 0.106%    0.144%, 0.111%
+   IR drop, upper instance, VDD and VSS            0.115%, 0.096%    0.145%, 0.105%
+   ==============================================  ================  ================
+
+On the release layout ``make integration`` passed every analysis, and
+``make integration-faults`` saw every planted fault fail its analysis, as in section 6.
+
 1 Changes to the scripts
 ========================
 

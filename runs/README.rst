@@ -33,6 +33,8 @@ The stacked-pair rows give the worst binding slack across the abutment at
    11   f72b5c7    ECO, slack sign-off   +0.113    0        +0.141                    3.19 core     ``11-scan-enable.rst``
    11   f72b5c7    pair, scan_en binds   +1.977             +0.176                                  ``11-scan-enable.rst``
    12   06f1952    slack sign-off, duty  +0.025    0        +0.128                                  ``12-clock-latency-duty.rst``
+   13   2069303    sign-off PASS         +0.170    0        +0.138   0         0      3.19 core     ``13-release-1.1.rst``
+   13   2069303    pair, scan_en binds   +0.253             +0.147                                  ``13-release-1.1.rst``
    14   06f1952    integration analyses  +0.177    0        +0.128                                  ``14-handoff.rst``
    14   2069303    integration analyses  +0.132    0        +0.138                                  ``14-handoff.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

@@ -191,49 +191,37 @@ foreach {low high} [list [$core_box yMin] [expr {round([lindex $bottoms 0] * $db
 # Pins
 # ----------------------------------------------------------------------------
 
-# The sample clock enters at the southwest corner, beside the front end.
-place_pin -pin_name clk -layer Metal3 -location {0.36 25.62} -pin_size {0.72 0.20}
-
-# West edge: front end and frequency word, the beams in the order of their
-# delay lines from north to south
-set third [expr {$core_height / 3}]
-proc west_region {from to} {
-  return "left:[format %.2f $from]-[format %.2f $to]"
+# Every signal pin stands where release 1.0 put it, which is the map that the
+# chip was floorplanned on. The sample clock enters at the southwest corner,
+# the front end and the frequency word on the west edge, the detected bits
+# and the APB on the east edge, and the sync bus and scan pairs on south and
+# north, each north pin at the x and on the layer of its south partner.
+set map_file flow/pin_map.csv
+set map [open $map_file]
+set placed {}
+while {[gets $map line] >= 0} {
+  if {[string match {#*} $line] || [string match {pin,*} $line] || $line eq ""} {
+    continue
+  }
+  lassign [split $line ,] pin edge layer x y width height
+  if {[$block findBTerm $pin] eq "NULL"} {
+    error "FLOORPLAN $map_file names $pin, which the netlist does not have"
+  }
+  place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  dict set placed $pin 1
 }
-set_io_pin_constraint -pin_names {rst_n fe_valid fe_freq*} -region [west_region [expr {$margin_y + 30}] [expr {$margin_y + 0.5 * $third}]]
-set_io_pin_constraint -pin_names {fe_data_b*} -region [west_region [expr {$margin_y + 0.5 * $third}] [expr {$margin_y + $third}]]
-set_io_pin_constraint -pin_names {fe_data_c*} -region [west_region [expr {$margin_y + $third}] [expr {$margin_y + 2 * $third}]]
-set_io_pin_constraint -pin_names {fe_data_a*} -region [west_region [expr {$margin_y + 2 * $third}] [expr {$margin_y + $core_height}]]
+close $map
 
-# East edge: detected bits in the middle, APB below them
-set_io_pin_constraint -pin_names {dm_*} -region "right:[format %.2f [expr {$margin_y + $third}]]-[format %.2f [expr {$margin_y + 2 * $third}]]"
-set_io_pin_constraint -pin_names {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr} \
-  -region "right:[format %.2f [expr {$margin_y + 30}]]-[format %.2f [expr {$margin_y + $third}]]"
-
-# South and north: each north pin stands at exactly the x and on the layer of
-# its south partner, over the east half and clear of the SRAM block, so that
-# stacked instances connect by abutment.
-set pairs {}
-for {set bit 0} {$bit < 24} {incr bit} {
-  lappend pairs "sync_in\[$bit\]" "sync_out\[$bit\]"
+set missing {}
+foreach port [$block getBTerms] {
+  if {[[$port getNet] getSigType] ni {POWER GROUND} && ![dict exists $placed [$port getName]]} {
+    lappend missing [$port getName]
+  }
 }
-for {set chain 0} {$chain < 18} {incr chain} {
-  lappend pairs "scan_in\[$chain\]" "scan_out\[$chain\]"
+if {[llength $missing] > 0} {
+  error "FLOORPLAN pins missing from $map_file: $missing"
 }
-lappend pairs scan_en scan_en_out test_mode test_mode_out
-
-set pair_count [expr {[llength $pairs] / 2}]
-set east_half  [expr {$margin_x + $core_width / 2}]
-set pair_pitch [expr {floor(($core_width / 2 - 40) / $pair_count / $site_width) * $site_width}]
-set index 0
-foreach {south north} $pairs {
-  set x [expr {round(($east_half + 20 + $index * $pair_pitch) / $site_width) * $site_width}]
-  place_pin -pin_name $south -layer Metal4 -location [list $x 0.36] -pin_size {0.20 0.72}
-  place_pin -pin_name $north -layer Metal4 -location [list $x [expr {$die_height - 0.36}]] -pin_size {0.20 0.72}
-  incr index
-}
-
-place_pins -hor_layers Metal3 -ver_layers Metal4 -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+puts "FLOORPLAN [dict size $placed] pins placed from $map_file"
 
 # ----------------------------------------------------------------------------
 # Results

@@ -74,7 +74,7 @@ integration integration-faults:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$analysis || status=1; \
 	done; exit $$status
 
-INTEGRATION_ANALYSES := coupling supply-current decap-drc seam feeds
+INTEGRATION_ANALYSES := coupling glitch-screen supply-current decap-drc seam feeds
 
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off extracts them
@@ -104,27 +104,32 @@ $(INTEGRATION_SPEF_DIR)/$(TOP)_nominal.spef $(INTEGRATION_SPEF_DIR)/$(TOP)_slow.
 # ----------------------------------------------------------------------------
 
 # Sign-off's extraction keeps every coupling above 0.1 fF as a pair, and
-# the timer grounds the pairs at factor 1, as sign-off does. Setup is read
-# again at the slow corner with each pair counted twice, a neighbour
-# switching the other way, and hold at the fast corner with none, a
-# neighbour switching with the victim. The factor acts on every net alike,
-# clock nets included.
+# the timer grounds the pairs at factor 1, as sign-off does. The bound of
+# the specification reads setup and recovery again at the slow corner with
+# each pair counted twice, a neighbour switching the other way, and hold and
+# removal at the fast corner with none, a neighbour switching with the
+# victim, in both modes. The factor acts on every net alike, clock nets
+# included. The gate fails on any negative endpoint at either factor of a
+# corner.
 COUPLING        := $(INTEGRATION)/coupling
 COUPLING_SETUP  ?= 2
 COUPLING_HOLD   ?= 0
+COUPLING_WORST  ?= 5
 COUPLING_MODES  := func shift
 COUPLING_READINGS = $(foreach mode,$(COUPLING_MODES),\
   $(COUPLING)/$(mode)_slow_1.txt $(COUPLING)/$(mode)_slow_$(COUPLING_SETUP).txt \
   $(COUPLING)/$(mode)_fast_1.txt $(COUPLING)/$(mode)_fast_$(COUPLING_HOLD).txt)
 
-# One session: mode, corner, factor, result file
+# One session: mode, corner, factor, result file, extra constraints. A
+# reading of an earlier layout goes first, so that a failed session leaves
+# none behind.
 define coupling_session
-	@mkdir -p $(dir $(4))
+	@mkdir -p $(dir $(4)); rm -f $(4)
 	@THREADS=$(INTEGRATION_THREADS) STAGE_IN=$(INTEGRATION_DB) COUPLING_LIBS="$(INTEGRATION_LIBS_$(2))" \
-	  COUPLING_SPEF=$(INTEGRATION_SPEF_$(2)) COUPLING_FACTOR=$(3) MODE=$(1) MODE_SDC="$(INTEGRATION_SDC_$(1))" \
-	  COUPLING_CORNER=$(2) COUPLING_OUT=$(4).tmp \
+	  COUPLING_SPEF=$(INTEGRATION_SPEF_$(2)) COUPLING_FACTOR=$(3) MODE=$(1) MODE_SDC="$(INTEGRATION_SDC_$(1)) $(5)" \
+	  COUPLING_CORNER=$(2) COUPLING_WORST=$(COUPLING_WORST) COUPLING_OUT=$(4).tmp \
 	  timeout $(INTEGRATION_TIMEOUT_S) $(INTEGRATION_RUN) -log $(basename $(4)).log flow/report_coupling.tcl > /dev/null \
-	  || { tail -n 5 $(basename $(4)).log; echo "FAIL  coupling $(1) $(2) factor $(3)"; exit 1; }
+	  || { tail -n 5 $(basename $(4)).log; echo "FAIL  coupling $(1) $(2) factor $(3): the session failed"; exit 1; }
 	@mv $(4).tmp $(4)
 endef
 
@@ -142,18 +147,35 @@ $(COUPLING)/share.txt: $(INTEGRATION_SPEF_slow) $(INTEGRATION_SPEF_fast)
 	    END { printf "%s ground %.1f coupling %.1f pF\n", corner, ground * unit, coupling * unit }' $$spef; \
 	done > $@
 
-COUPLING_TABLE = python3 scripts/coupling_table.py --readings $(1) --share $(2) --name "$(INTEGRATION_NAME)" --report $(3)
+COUPLING_TABLE = python3 scripts/coupling_table.py --readings $(1) --share $(2) --modes $(COUPLING_MODES) \
+	--setup-factor $(COUPLING_SETUP) --hold-factor $(COUPLING_HOLD) --name "$(INTEGRATION_NAME)" --report $(3)
 
-coupling: $(COUPLING_READINGS) $(COUPLING)/share.txt scripts/coupling_table.py
-	@$(call COUPLING_TABLE,$(COUPLING_READINGS),$(COUPLING)/share.txt,$(COUPLING)/coupling.rpt)
+.PHONY: coupling-readings
 
-# Two planted faults, each on the readings of the last run: parasitics
-# whose pairs were grounded at extraction, which every factor reads alike,
-# and a scaled reading that equals the grounded one, as when the factor
-# never reaches the timer. The table must refuse both.
+coupling-readings: $(COUPLING_READINGS) $(COUPLING)/share.txt
+
+# The sessions run on even when one fails. The gate then reads whatever
+# they left, and a missing reading fails it.
+coupling: scripts/coupling_table.py
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k coupling-readings || status=1; \
+	$(call COUPLING_TABLE,$(COUPLING_READINGS),$(COUPLING)/share.txt,$(COUPLING)/coupling.rpt) || status=1; \
+	exit $$status
+
+# Planted faults, each on the readings of the last run. Parasitics whose
+# pairs were grounded at extraction read alike at every factor. A scaled
+# reading equal to the grounded one means the factor never reached the
+# timer. A hold reading taken with the hold uncertainty raised by the
+# worst hold slack and 0.1 ns puts real endpoints 0.1 ns below zero. A
+# reading cut off while it was written, one with a line that can't be
+# read, and sessions killed by a 1 s time-out leave the gate without its
+# readings. The gate must refuse each.
 COUPLING_FAULT := $(COUPLING)/fault
+COUPLING_HOLD_UNCERTAINTY := 0.05
+COUPLING_FAULT_HOLD := $(COUPLING_FAULT)/func_fast_$(COUPLING_HOLD).txt
+coupling_fault_readings = $(subst $(COUPLING)/$(1),$(COUPLING_FAULT)/$(1),$(COUPLING_READINGS))
 
-coupling-fault: $(COUPLING_READINGS) scripts/coupling_table.py
+coupling-fault: $(COUPLING_READINGS) $(COUPLING)/share.txt scripts/coupling_table.py
 	@mkdir -p $(COUPLING_FAULT)
 	@for corner in slow fast; do \
 	  case $$corner in slow) spef=$(INTEGRATION_SPEF_slow);; fast) spef=$(INTEGRATION_SPEF_fast);; esac; \
@@ -163,19 +185,93 @@ coupling-fault: $(COUPLING_READINGS) scripts/coupling_table.py
 	done > $(COUPLING_FAULT)/grounded_share.txt
 	@sed 's/^COUPLING \(.*\) factor .*/COUPLING \1 factor $(COUPLING_SETUP).00/' $(COUPLING)/func_slow_1.txt \
 	  > $(COUPLING_FAULT)/func_slow_$(COUPLING_SETUP).txt
+	@hold=$$(awk '$$1 == "SLACK" && $$2 == "hold" && $$3 == "all" { print $$4 }' $(COUPLING)/func_fast_$(COUPLING_HOLD).txt); \
+	test -n "$$hold" || { echo "FAIL  coupling-fault: no hold slack in $(COUPLING)/func_fast_$(COUPLING_HOLD).txt"; exit 1; }; \
+	awk -v slack=$$hold 'BEGIN { printf "set_clock_uncertainty -hold %.3f [all_clocks]\n", $(COUPLING_HOLD_UNCERTAINTY) + slack + 0.1 }' \
+	  > $(COUPLING_FAULT)/hold_uncertainty.sdc
+	$(call coupling_session,func,fast,$(COUPLING_HOLD),$(COUPLING_FAULT_HOLD),$(COUPLING_FAULT)/hold_uncertainty.sdc)
+	@head -n -1 $(COUPLING)/shift_slow_$(COUPLING_SETUP).txt > $(COUPLING_FAULT)/shift_slow_$(COUPLING_SETUP).txt
+	@sed '0,/^NEGATIVE/s/^NEGATIVE \([a-z]*\) .*/NEGATIVE \1 all unknown/' $(COUPLING)/shift_fast_$(COUPLING_HOLD).txt \
+	  > $(COUPLING_FAULT)/shift_fast_$(COUPLING_HOLD).txt
 	@status=0; \
 	for fault in "grounded:$(COUPLING_READINGS):$(COUPLING_FAULT)/grounded_share.txt:hold no coupling capacitance" \
-	    "unscaled:$(subst $(COUPLING)/func_slow_$(COUPLING_SETUP).txt,$(COUPLING_FAULT)/func_slow_$(COUPLING_SETUP).txt,$(COUPLING_READINGS)):$(COUPLING)/share.txt:so the coupling was not scaled"; do \
+	    "unscaled:$(call coupling_fault_readings,func_slow_$(COUPLING_SETUP).txt):$(COUPLING)/share.txt:so the coupling was not scaled" \
+	    "negative:$(call coupling_fault_readings,func_fast_$(COUPLING_HOLD).txt):$(COUPLING)/share.txt:^COUPLING fail coupling/hold/func x$(COUPLING_HOLD): " \
+	    "truncated:$(call coupling_fault_readings,shift_slow_$(COUPLING_SETUP).txt):$(COUPLING)/share.txt:no end line" \
+	    "garbled:$(call coupling_fault_readings,shift_fast_$(COUPLING_HOLD).txt):$(COUPLING)/share.txt:unreadable line"; do \
 	  name=$${fault%%:*}; rest=$${fault#*:}; readings=$${rest%%:*}; rest=$${rest#*:}; share=$${rest%%:*}; expected=$${rest#*:}; \
 	  log=$(COUPLING_FAULT)/$$name.log; \
 	  if $(call COUPLING_TABLE,$$readings,$$share,$(COUPLING_FAULT)/$$name.rpt) > $$log 2>&1; then \
-	    echo "FAIL  coupling-fault $$name: the table passed"; status=1; \
+	    echo "FAIL  coupling-fault $$name: the gate passed"; status=1; \
 	  elif grep -q "$$expected" $$log; then \
-	    grep '^FAIL' $$log; echo "PASS  coupling-fault $$name: the table refuses"; \
+	    grep -h -m 1 "$$expected" $$log | cut -c1-160; echo "PASS  coupling-fault $$name: the gate refuses"; \
 	  else \
 	    cat $$log; echo "FAIL  coupling-fault $$name: failed for another reason"; status=1; \
 	  fi; \
-	done; exit $$status
+	done; \
+	log=$(COUPLING_FAULT)/timeout.log; \
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) coupling COUPLING=$(COUPLING_FAULT)/timeout \
+	    INTEGRATION_TIMEOUT_S=1 > $$log 2>&1; then \
+	  echo "FAIL  coupling-fault timeout: the gate passed"; status=1; \
+	elif grep -q '^FAIL  coupling .*: the session failed' $$log && grep -q '^FAIL  coupling: no reading' $$log; then \
+	  grep -h -m 1 '^FAIL  coupling: no reading' $$log | cut -c1-160; echo "PASS  coupling-fault timeout: the gate refuses"; \
+	else \
+	  cat $$log; echo "FAIL  coupling-fault timeout: failed for another reason"; status=1; \
+	fi; exit $$status
+
+# ----------------------------------------------------------------------------
+# Glitch screen
+# ----------------------------------------------------------------------------
+
+# Nets where a glitch is a failure: the clock network of clk and pclk, the
+# reset trees from the synchronizers' last stages and every net that
+# reaches an asynchronous pin through buffers and inverters, and the trees
+# of scan_en and test_mode. A quiet victim whose neighbours all switch
+# together sees about Vdd times its coupling share before its driver
+# restores it. The share counts the slow corner's wire capacitance and the
+# load pins, and its limit is the specification's.
+GLITCH           := $(INTEGRATION)/glitch
+GLITCH_LIMIT_PCT ?= 30
+GLITCH_RESET_SYNC := u_clk_reset u_pclk_reset u_clk_reset_seen u_pclk_reset_seen
+GLITCH_PORTS      := scan_en test_mode
+GLITCH_SCREEN      = python3 scripts/glitch_screen.py
+
+.PHONY: glitch-screen glitch-screen-fault
+
+$(GLITCH)/victims.txt: $(INTEGRATION_STAMP) flow/report_glitch.tcl flow/glitch_nets.tcl $(INTEGRATION_SDC_func)
+	@mkdir -p $(@D); rm -f $@
+	@THREADS=$(INTEGRATION_THREADS) STAGE_IN=$(INTEGRATION_DB) GLITCH_LIBS="$(INTEGRATION_LIBS_slow)" \
+	  MODE_SDC="$(INTEGRATION_SDC_func)" GLITCH_RESET_SYNC="$(GLITCH_RESET_SYNC)" GLITCH_PORTS="$(GLITCH_PORTS)" \
+	  GLITCH_OUT=$@.tmp timeout $(INTEGRATION_TIMEOUT_S) $(INTEGRATION_RUN) -log $(GLITCH)/victims.log \
+	  flow/report_glitch.tcl > /dev/null \
+	  || { tail -n 5 $(GLITCH)/victims.log; echo "FAIL  glitch-screen: the session failed"; exit 1; }
+	@mv $@.tmp $@
+
+glitch-screen: $(GLITCH)/victims.txt $(INTEGRATION_SPEF_slow) scripts/glitch_screen.py
+	@$(GLITCH_SCREEN) screen --victims $< --spef $(INTEGRATION_SPEF_slow) --limit-pct $(GLITCH_LIMIT_PCT) \
+	  --name "$(INTEGRATION_NAME)" --report $(GLITCH)/glitch.rpt
+
+# The planted fault takes the passing clock net that its coupling alone
+# would carry furthest over the limit, and removes its ground capacitance
+# in a copy of the slow corner's file. The screen must list that net.
+glitch-screen-fault: $(GLITCH)/victims.txt $(INTEGRATION_SPEF_slow) scripts/glitch_screen.py
+	@rm -rf $(GLITCH)/fault && mkdir -p $(GLITCH)/fault
+	@$(GLITCH_SCREEN) fault --victims $< --spef $(INTEGRATION_SPEF_slow) --limit-pct $(GLITCH_LIMIT_PCT) \
+	  --out $(GLITCH)/fault/slow.spef > $(GLITCH)/fault/plant.log 2>&1 \
+	  || { cat $(GLITCH)/fault/plant.log; echo "FAIL  glitch-screen-fault: the fault was not planted"; exit 1; }
+	@cat $(GLITCH)/fault/plant.log
+	@net=$$(awk '$$1 == "GLITCH" && $$2 == "fault" { sub(/:$$/, "", $$3); print $$3 }' $(GLITCH)/fault/plant.log); \
+	log=$(GLITCH)/fault/screen.log; \
+	$(GLITCH_SCREEN) screen --victims $< --spef $(GLITCH)/fault/slow.spef --limit-pct $(GLITCH_LIMIT_PCT) \
+	  --name fault --report $(GLITCH)/fault/glitch.rpt > $$log 2>&1; status=$$?; \
+	rm -f $(GLITCH)/fault/slow.spef; \
+	if [ $$status -eq 0 ]; then \
+	  echo "FAIL  glitch-screen-fault: the screen passed"; exit 1; \
+	elif [ -n "$$net" ] && grep -q '^FAIL  glitch-screen: ' $$log && grep -qF "GLITCH over $$net (clock) " $(GLITCH)/fault/glitch.rpt; then \
+	  grep -hF "GLITCH over $$net (clock) " $(GLITCH)/fault/glitch.rpt; echo "PASS  glitch-screen-fault: $$net is listed over the limit"; \
+	else \
+	  tail -n 5 $$log; echo "FAIL  glitch-screen-fault: failed for another reason"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Supply current

@@ -5,10 +5,13 @@
 SIGNOFF_JOBS  ?= 10
 SIGNOFF_FLAGS ?=
 
-# The project's own checks beside sign-off, each with its fault test
+# The project's own checks beside sign-off, each with its fault test. The
+# coupling gate times the built layout under the specification's bound, and
+# the glitch screen holds its quiet nets to their coupling limit.
 OWN_CHECKS := checks check-rdc-fault check-syncbus-fault check-latency-fault check-reset-spread check-reset-spread-fault \
-              check-views check-lef-fault check-pin-match-fault check-liberty-fault \
-              stack stack-timing-fault stack-scan-fault
+              check-views check-lef-fault check-pin-match-fault check-pin-map-fault check-liberty-fault \
+              harness harness-fault stack stack-timing-fault stack-scan-fault coupling coupling-fault \
+              glitch-screen glitch-screen-fault
 
 .PHONY: signoff release own-checks
 

@@ -42,18 +42,25 @@ if {![llength $ends]} {
   error "COUPLING no timed endpoint in $mode at $corner"
 }
 
-# Setup and hold of data pins only. Recovery and removal run to the reset
-# pins, which the reset tree class covers under its own check.
+# Every check role counts. Recovery and removal run to the reset pins and
+# are judged with the rest, in the reset tree class.
 set count {}
-set least {}
-set where {}
+set negative {}
+set total {}
+set worst {}
 proc note {key slack text} {
-  global count least where
-  dict incr count $key
-  if {![dict exists $least $key] || $slack < [dict get $least $key]} {
-    dict set least $key $slack
-    dict set where $key $text
+  global count negative total worst
+  if {![dict exists $count $key]} {
+    dict set count $key 0
+    dict set negative $key 0
+    dict set total $key 0.0
   }
+  dict incr count $key
+  if {$slack < 0} {
+    dict incr negative $key
+    dict set total $key [expr {[dict get $total $key] + $slack}]
+  }
+  dict lappend worst $key [list $slack $text]
 }
 
 foreach path $ends {
@@ -78,12 +85,24 @@ foreach path $ends {
 # Report
 # ----------------------------------------------------------------------------
 
+# Worst slack, endpoint count, negative count and their sum for each check
+# and class, then the worst endpoints of each. The last line tells a
+# finished session from one that stopped while writing.
+set shown $::env(COUPLING_WORST)
 set report [open $::env(COUPLING_OUT) w]
 puts $report [format "COUPLING %s %s factor %.2f" $mode $corner $factor]
 foreach key [lsort [dict keys $count]] {
   lassign $key check class
-  puts $report [format "SLACK %-8s %-12s %+9.3f %8d  %s" $check $class [dict get $least $key] \
-    [dict get $count $key] [dict get $where $key]]
+  set paths [lsort -real -index 0 [dict get $worst $key]]
+  lassign [lindex $paths 0] least text
+  puts $report [format "SLACK %-8s %-12s %+9.3f %8d  %s" $check $class $least [dict get $count $key] $text]
+  puts $report [format "NEGATIVE %-8s %-12s %8d %+11.3f" $check $class [dict get $negative $key] \
+    [dict get $total $key]]
+  foreach path [lrange $paths 0 [expr {$shown - 1}]] {
+    lassign $path slack text
+    puts $report [format "WORST %-8s %-12s %+9.3f  %s" $check $class $slack $text]
+  }
 }
+puts $report "COUPLING end [llength $ends] paths"
 close $report
 puts "COUPLING written to $::env(COUPLING_OUT)"

@@ -60,7 +60,7 @@ SDC_DIR   := $(abspath $(dir $(realpath $(shell command -v signoff)))..)
 # the clk duty-cycle window, and leave the test controls free
 # (flow/constraints.tcl). Synthesis reads neither of the last two.
 FLOW_SDC  := $(FUNC_SDC) constraints/scan.sdc constraints/duty_cycle.sdc
-FLOW_SETUP := flow/setup.tcl flow/constraints.tcl flow/parasitics.tcl
+FLOW_SETUP := flow/setup.tcl flow/constraints.tcl flow/parasitics.tcl flow/extract.tcl
 
 # Core width and height in um once the outline is frozen; empty sizes the
 # core from the synthesized cells.
@@ -74,9 +74,13 @@ LATE_SETTINGS   = $(LAYOUT_SETTINGS) $(CELL_LIB_FAST) $(SRAM_LIB_FAST) $(LATE_CO
 
 SCAN_CHAINS := $(BUILD)/scan_chains.txt
 
+# The routing and ECO stages extract their wires as sign-off does, with
+# OpenROAD in a session of its own.
+EXTRACT_RUN ?= openroad -no_splash -exit
+
 export TOP THREADS BUILD REPORTS PLATFORM_DIR TECH_LEF CELL_LEF SRAM_LEF
 export CELL_LIB_SLOW SRAM_LIB_SLOW CELL_LIB_FAST SRAM_LIB_FAST DONT_USE
-export FUNC_SDC SHIFT_SDC FLOW_SDC CORE_SIZE SCAN_CHAINS CTS_TOOL_ARGS
+export FUNC_SDC SHIFT_SDC FLOW_SDC CORE_SIZE SCAN_CHAINS CTS_TOOL_ARGS EXTRACT_RUN REPAIR_SETTINGS
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -133,7 +137,7 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 
 $(BUILD)/2_1_floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETUP) flow/floorplan.tcl flow/tracks.tcl,$(LAYOUT_SETTINGS) core $(CORE_SIZE))
+	$(call stamp,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_SETUP) flow/floorplan.tcl flow/tracks.tcl flow/pin_map.csv,$(LAYOUT_SETTINGS) core $(CORE_SIZE))
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.stamp
 	$(call layout,flow/floorplan.tcl,$(SYNTH_NETLIST),$(BUILD)/2_1_floorplan)
@@ -198,7 +202,7 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
 global_route: $(BUILD)/5_1_global_route.odb
 
 $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$(BUILD)/5_1_global_route.def $(FLOW_SDC) $(FLOW_SETUP) flow/route.tcl,$(LATE_SETTINGS))
+	$(call stamp,$(BUILD)/5_1_global_route.def $(FLOW_SDC) $(FLOW_SETUP) flow/route.tcl $(REPAIR_SETTINGS),$(LATE_SETTINGS))
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
 	$(call layout,flow/route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route,CORNERS="$(LATE_CORNERS)")
@@ -276,6 +280,7 @@ clean:
 include checks.mk
 include eco.mk
 include views.mk
+include harness.mk
 include reports.mk
 include ci.mk
 include stack.mk

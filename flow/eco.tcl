@@ -12,6 +12,9 @@ set_corner_wire_rc
 set_dont_use $::env(DONT_USE)
 
 set start   [clock seconds]
+
+# Settings of the layout tool for the repairs below
+source $::env(REPAIR_SETTINGS)
 set stage   $::env(STAGE_OUT)
 set reports $::env(REPORTS)
 set name    [file tail $stage]
@@ -26,6 +29,10 @@ proc slack_line {label} {
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
     lappend fields [format "%s setup %7.3f hold %7.3f" $corner \
       [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  }
+  set worst [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $worst]} {
+    lappend fields "worst setup at [get_full_name [get_property [lindex $worst 0] endpoint]]"
   }
   set line "ECO $label: [join $fields {, }]"
   puts $line
@@ -107,6 +114,39 @@ proc buffer_chains {margin} {
   return [dict keys $chained]
 }
 
+# Weak drivers of long nets on the paths under the margin. Coupling counted
+# twice slows a weak driver on a long wire most, so a buffer or inverter of
+# strength 1 or 2 on a net of 100 um or more takes strength 4, and a
+# register that drives such a net gets a buffer beside it.
+proc weak_drivers {margin} {
+  set block [ord::get_db_block]
+  set long  [expr {100 * [$block getDbUnitsPerMicron]}]
+  set found {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $found [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getWire] eq "NULL" || [[$net getWire] getLength] < $long} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(sg13g2_(buf|inv))_[12]$} $master -> base]} {
+        dict set found [$inst getName] [list resize ${base}_4]
+      } elseif {[regexp {^sg13g2_s?dfrbpq_1$} $master]} {
+        dict set found [$inst getName] [list buffer [$net getName]]
+      }
+    }
+  }
+  return $found
+}
+
 # Loads of an input port other than a buffer or delay cell. Repair after the
 # port buffers were placed can move a load onto the port's own net.
 proc unbuffered_port_loads {} {
@@ -126,9 +166,9 @@ proc unbuffered_port_loads {} {
   return $loads
 }
 
-read_routed_parasitics $stage
+read_bound_parasitics $stage
 read_constraints_on_routes $stage
-set summary [list [slack_line start]]
+set summary [list [slack_line "start, coupling bound"]]
 set masters_before [cell_masters]
 
 # ----------------------------------------------------------------------------
@@ -145,13 +185,14 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 # ----------------------------------------------------------------------------
 
 # The ECO keeps the margins of the routing stage, on the same Liberty files
-# and extracted wires. A round repairs, routes the nets that it touched
-# afresh and extracts again, until both margins hold or three rounds have
-# run. Limits and hold are repaired only where they are broken, because the
-# repairs otherwise buffer nets against crosstalk and pad hundreds of ends
-# that already meet hold, neither of which sign-off asks for.
-set setup_margin 0.2
-set hold_margin  0.1
+# and on sign-off's extraction read with the coupling bound. A round
+# repairs, routes the nets that it touched afresh and extracts again, until
+# both margins hold or three rounds have run. Limits and hold are repaired
+# only where they are broken, because the repairs otherwise buffer nets
+# against crosstalk and pad hundreds of ends that already meet hold, neither
+# of which sign-off asks for.
+set setup_margin 0.05
+set hold_margin  0.05
 set rerouted     {}
 
 remove_fillers
@@ -188,6 +229,26 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 
+  if {$round == 1} {
+    set weak [weak_drivers $setup_margin]
+    set resized_weak 0
+    set buffered_weak 0
+    dict for {inst change} $weak {
+      lassign $change kind value
+      if {$kind eq "resize"} {
+        replace_cell [get_cells [string map {[ \\[ ] \\]} $inst]] $value
+        incr resized_weak
+      } else {
+        insert_buffer -net [get_nets [string map {[ \\[ ] \\]} $value]] -buffer_cell sg13g2_buf_8 \
+          -buffer_name weak_driver -net_name weak_driver_net
+        incr buffered_weak
+      }
+    }
+    set line "ECO weak drivers of long nets: $resized_weak resized, $buffered_weak registers buffered"
+    puts $line
+    lappend summary $line
+  }
+
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   if {$limits > 0} {
@@ -211,19 +272,124 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental
   detailed_route -top_routing_layer TopMetal1 -output_drc $reports/${name}_route_drc.rpt -verbose 1
 
-  read_routed_parasitics $stage
+  read_bound_parasitics $stage
   read_constraints_on_routes $stage
-  lappend summary [slack_line "round $round"]
+  lappend summary [slack_line "round $round, coupling bound"]
   puts "ECO round $round: [dict size $rerouted] nets routed again so far, [expr {[clock seconds] - $start}] s"
 }
 
 # ----------------------------------------------------------------------------
-# Fill and checks
+# Nets where a glitch is a failure
 # ----------------------------------------------------------------------------
 
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# A clock, reset or test control net whose coupling share is over the glitch
+# limit of the specification gets three times the spacing to its
+# neighbours, and is routed again, for two rounds at most. The screen is the
+# one that make glitch-screen runs, on this stage's extraction.
+source flow/glitch_nets.tcl
+if {[$block findNonDefaultRule quiet] eq "NULL"} {
+  create_ndr -name quiet -spacing *3
+}
+proc glitch_over {stage round} {
+  set counts [find_glitch_victims $::env(GLITCH_RESET_SYNC) $::env(GLITCH_PORTS)]
+  write_glitch_victims ${stage}_glitch_victims.txt $counts
+  set failed [catch {exec python3 scripts/glitch_screen.py screen --victims ${stage}_glitch_victims.txt \
+    --spef ${stage}_slow.spef --limit-pct $::env(GLITCH_LIMIT_PCT) --name "ECO round $round" \
+    --report ${stage}_glitch.rpt} output]
+  puts $output
+  set over {}
+  set file [open ${stage}_glitch.rpt]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^GLITCH over (\S+) \(} $line -> name]} {
+      lappend over $name
+    }
+  }
+  close $file
+  if {$failed != ([llength $over] > 0)} {
+    error "ECO the glitch screen's verdict and its list of nets disagree: $output"
+  }
+  return $over
+}
+
+set quiet {}
+for {set round 1} {$round <= 3} {incr round} {
+  set over [glitch_over $stage $round]
+  set line "ECO glitch screen round $round: [llength $over] nets over the limit"
+  puts $line
+  lappend summary $line
+  if {[llength $over] == 0 || $round == 3} {
+    break
+  }
+
+  global_route -start_incremental
+  foreach net_name $over {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \[ ] \]} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO no net $net_name in the database"
+    }
+    $net setNonDefaultRule [$block findNonDefaultRule quiet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set quiet $net_name 1
+    dict set rerouted $net_name 1
+  }
+  global_route -end_incremental
+  detailed_route -top_routing_layer TopMetal1 -output_drc $reports/${name}_quiet_drc.rpt -verbose 1
+  read_bound_parasitics $stage
+  read_constraints_on_routes $stage
+  lappend summary [slack_line "glitch round $round, coupling bound"]
+}
+set line "ECO nets with three times the spacing: [dict size $quiet]"
+puts $line
+lappend summary $line
+
+# ----------------------------------------------------------------------------
+# Decap cells and fill
+# ----------------------------------------------------------------------------
+
+# Every gap of four sites or more takes a decap cell, and the narrower ones
+# plain filler cells. The router then runs once more, so that it sees the
+# decap cells' Metal1 and clears any wire or pin-access shape that now
+# stands too close to them. Decap cells dropped into a routed layout
+# without that pass broke rule M1.b.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
+detailed_route -top_routing_layer TopMetal1 -output_drc $reports/${name}_decap_drc.rpt -verbose 1
+
+set decap_count {}
+set decap_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match sg13g2_decap_* [$master getName]]} {
+    dict incr decap_count [$master getName]
+    set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set line [format "ECO decap cells %s, %.0f um2" [join [lmap {cell count} $decap_count { format "%s %d" $cell $count }] {, }] $decap_area]
+puts $line
+lappend summary $line
+
+# Final reading on the layout with decap cells, with the coupling bound and
+# as sign-off reads it
+read_bound_parasitics $stage
+read_constraints_on_routes $stage
+lappend summary [slack_line "final, coupling bound"]
+foreach corner [lmap scene [sta::scenes] { $scene name }] {
+  dict set ::spef_factors $corner 1.0
+}
+read_constraints_on_routes $stage
+lappend summary [slack_line "final, coupling as sign-off reads it"]
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
 
 drt::check_drc -output_file $reports/${name}_drc.rpt
 set violations [[$block findMarkerCategory DRC] getMarkerCount]

@@ -23,6 +23,14 @@ set capacitance_scales {
   fast  0.88
 }
 
+# Estimates carry no coupling of their own. At the slow corner they are
+# raised by the share of the wire capacitance that sign-off's extraction of
+# the release 1.1 layout kept as coupling pairs (222.6 of 962.0 pF), which
+# counts each pair twice as the coupling bound does.
+set estimate_coupling {
+  slow  1.23
+}
+
 # ----------------------------------------------------------------------------
 # Wire estimates by corner
 # ----------------------------------------------------------------------------
@@ -58,6 +66,9 @@ proc corner_rc {command arguments} {
     set scale 1.0
     if {[dict exists $::capacitance_scales $corner]} {
       set scale [dict get $::capacitance_scales $corner]
+    }
+    if {[dict exists $::estimate_coupling $corner]} {
+      set scale [expr {$scale * [dict get $::estimate_coupling $corner]}]
     }
     set values $arguments
     if {[set at [lsearch -exact $values -capacitance]] >= 0} {
@@ -95,6 +106,7 @@ proc read_routed_parasitics {name} {
   }
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $name.spef
+  set ::spef_factors {}
 
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
     set scale 1.0
@@ -106,6 +118,34 @@ proc read_routed_parasitics {name} {
   }
 }
 
+# The coupling bound of the specification counts every coupling pair twice
+# for setup at the slow corner and not at all for hold at the fast corner.
+set coupling_bound {
+  slow  2.0
+  fast  0.0
+}
+
+# Writes NAME.def, extracts it as sign-off does (flow/extract.tcl, in a
+# session of its own) into NAME_CORNER.spef, and hands each corner its file
+# with the coupling bound's factor, so that repair works against the bound.
+proc read_bound_parasitics {name} {
+  write_def $name.def
+  set corners [lmap scene [sta::scenes] { $scene name }]
+  set lefs [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF)]
+  exec env THREADS=$::env(THREADS) PLATFORM_DIR=$::env(PLATFORM_DIR) EXTRACT_LEFS=$lefs \
+    EXTRACT_DEF=$name.def EXTRACT_CORNERS=$corners EXTRACT_STEM=$name STAGE_OUT=$name.spef \
+    {*}$::env(EXTRACT_RUN) flow/extract.tcl > ${name}_extract.log 2>@1
+  set ::spef_factors {}
+  foreach corner $corners {
+    set factor 1.0
+    if {[dict exists $::coupling_bound $corner]} {
+      set factor [dict get $::coupling_bound $corner]
+    }
+    dict set ::spef_factors $corner $factor
+    read_spef -corner $corner -coupling_reduction_factor $factor ${name}_$corner.spef
+  }
+}
+
 # Port budgets count from the mean clock arrival that the constraints find
 # when they are read, so after an extraction they are read again, and the
 # SPEF files once more behind them, since a load set later is only timed
@@ -114,6 +154,10 @@ proc read_routed_parasitics {name} {
 proc read_constraints_on_routes {name} {
   read_constraints
   foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    read_spef -corner $corner ${name}_$corner.spef
+    set factor 1.0
+    if {[info exists ::spef_factors] && [dict exists $::spef_factors $corner]} {
+      set factor [dict get $::spef_factors $corner]
+    }
+    read_spef -corner $corner -coupling_reduction_factor $factor ${name}_$corner.spef
   }
 }

@@ -13,6 +13,9 @@ set_dont_use $::env(DONT_USE)
 
 set start [clock seconds]
 
+# Settings of the layout tool for the repairs below
+source $::env(REPAIR_SETTINGS)
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
@@ -45,15 +48,15 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Long nets that the routes took round the SRAMs are only seen once the
-# wires are extracted, as sign-off extracts them, one SPEF file a corner. A
-# round repairs them, routes the nets that it touched afresh and extracts
-# again. A round's new routes can be long in turn, so the rounds go on until
-# both margins hold, four have run, or two in a row have not bettered the
-# best. The margins are those that the macro keeps at sign-off.
-set setup_margin 0.2
-set hold_margin  0.1
-read_routed_parasitics $::env(STAGE_OUT)
+# Long nets that the routes took round the SRAMs, and coupling, are only
+# seen once the wires are extracted, as sign-off extracts them, one SPEF
+# file a corner read with the coupling bound. A round repairs them, routes
+# the nets that it touched afresh and extracts again. A round's new routes
+# can be long in turn, so the rounds go on until both margins hold, four
+# have run, or two in a row have not bettered the best.
+set setup_margin 0.05
+set hold_margin  0.05
+read_bound_parasitics $::env(STAGE_OUT)
 read_constraints_on_routes $::env(STAGE_OUT)
 set best [worst_slack -max]
 puts [format "ROUTE routed: setup %.3f ns, hold %.3f ns" $best [worst_slack -min]]
@@ -79,7 +82,7 @@ for {set round 1} {$round <= 4 && ($best < $setup_margin || [worst_slack -min] <
   }
   global_route -end_incremental
   detailed_route -top_routing_layer TopMetal1 -output_drc $::env(REPORTS)/5_2_route_drc.rpt -verbose 1
-  read_routed_parasitics $::env(STAGE_OUT)
+  read_bound_parasitics $::env(STAGE_OUT)
   read_constraints_on_routes $::env(STAGE_OUT)
   set slack [worst_slack -max]
   puts [format "ROUTE repair round %d: %d nets routed again, setup %.3f ns, hold %.3f ns, %d s" $round $touched \

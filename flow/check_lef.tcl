@@ -254,21 +254,190 @@ foreach layer [$tech getLayers] {
 unset text
 
 set in_use [lmap layer $routing { expr {[dict exists $used $layer] ? $layer : [continue]} }]
-set open_layers {}
-foreach layer $in_use {
-  set covered 0
-  foreach box [$macro getObstructions] {
-    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
-    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-      set covered 1
+
+# Each pin shape, supply straps included, with the net it belongs to and
+# its clearance: the shape bloated by its layer's minimum spacing.
+set clearances {}
+foreach mterm [$macro getMTerms] {
+  set bterm [$block findBTerm [$mterm getName]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    set net_name [$mterm getName]
+  } else {
+    set net_name [[$bterm getNet] getName]
+  }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      set spacing [$layer getSpacing]
+      if {$spacing <= 0} {
+        puts "FAIL  [$layer getName] has no minimum spacing to clear [$mterm getName] by"
+        exit 1
+      }
+      dict lappend clearances [$layer getName] [list [expr {[$box xMin] - $spacing}] [expr {[$box yMin] - $spacing}] \
+        [expr {[$box xMax] + $spacing}] [expr {[$box yMax] + $spacing}] $net_name [$mterm getName]]
     }
   }
-  if {!$covered} {
+}
+
+proc area_of {set} {
+  set total 0
+  foreach rect [odb::getRectangles $set] {
+    set total [expr {$total + double([$rect dx]) * [$rect dy]}]
+  }
+  return $total
+}
+
+# Every layer that the block uses is blocked over the outline, but for the
+# clearances of the pins on it.
+set outline [odb::newSetFromRect 0 0 $width $height]
+set open_layers {}
+set blocked_pins {}
+foreach layer $routing {
+  set covered [odb::newSetFromRect 0 0 0 0]
+  foreach box [$macro getObstructions] {
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+    set covered [odb::orSet $covered [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+  }
+  set cleared [odb::newSetFromRect 0 0 0 0]
+  if {[dict exists $clearances $layer]} {
+    foreach clearance [dict get $clearances $layer] {
+      lassign $clearance x0 y0 x1 y1 net_name pin_name
+      set around [odb::newSetFromRect $x0 $y0 $x1 $y1]
+      set cleared [odb::orSet $cleared $around]
+      if {[area_of [odb::andSet $around $covered]] > 0} {
+        lappend blocked_pins "$pin_name on $layer"
+      }
+    }
+  }
+  if {$layer in $in_use && [area_of [odb::subtractSet [odb::subtractSet $outline $cleared] $covered]] > 0} {
     lappend open_layers $layer
   }
 }
 verdict obstructions [expr {[llength $in_use] > 0 && [llength $open_layers] == 0}] \
-  "the block uses [join $in_use {, }]; [llength $open_layers] not blocked over the outline [lrange $open_layers 0 2]"
+  "the block uses [join $in_use {, }]; [llength $open_layers] not blocked over the outline outside the pins' clearances [lrange $open_layers 0 2]"
+
+verdict pin_access [expr {[dict size $clearances] > 0 && [llength $blocked_pins] == 0}] \
+  "[llength $blocked_pins] pin shapes with an obstruction within their layer's minimum spacing [lrange $blocked_pins 0 2]"
+
+# ----------------------------------------------------------------------------
+# Layout inside the clearances
+# ----------------------------------------------------------------------------
+
+# The cut is honest only if no shape of another net in the final layout
+# reaches into a pin's clearance. The clearances are sorted into a coarse
+# grid, so that each shape is tested against the few near it.
+set bucket [expr {round(50 * $dbu)}]
+set buckets {}
+dict for {layer entries} $clearances {
+  foreach entry $entries {
+    lassign $entry x0 y0 x1 y1
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+      for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+        dict lappend buckets "$layer $i $j" $entry
+      }
+    }
+  }
+}
+
+set intruders {}
+set tested 0
+proc test_shape {layer net_name x0 y0 x1 y1} {
+  global buckets bucket intruders tested
+  incr tested
+  for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+    for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+      if {![dict exists $buckets "$layer $i $j"]} continue
+      foreach entry [dict get $buckets "$layer $i $j"] {
+        lassign $entry cx0 cy0 cx1 cy1 owner pin_name
+        if {$owner eq $net_name} continue
+        if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+          dict set intruders "$net_name in $pin_name on $layer" 1
+        }
+      }
+    }
+  }
+}
+
+proc test_via {via net_name x y} {
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    test_shape [$layer getName] $net_name [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+  }
+}
+
+# Patches count too, so the shapes are read one by one rather than by path.
+set shapes [odb::new_dbWireShapeItr]
+set shape  [odb::new_dbShape]
+foreach net [$block getNets] {
+  set net_name [$net getName]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        test_via $via $net_name $x $y
+      } else {
+        test_shape [[$shape getTechLayer] getName] $net_name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getTechVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getBlockVia]
+        }
+        lassign [$sbox getViaXY] x y
+        test_via $via $net_name $x $y
+      } else {
+        test_shape [[$sbox getTechLayer] getName] $net_name [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+      }
+    }
+  }
+}
+
+# Cells and macros: their pins count as their nets, their obstructions as
+# no net at all.
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set near 0
+  for {set i [expr {[$box xMin] / $bucket}]} {$i <= [$box xMax] / $bucket && !$near} {incr i} {
+    for {set j [expr {[$box yMin] / $bucket}]} {$j <= [$box yMax] / $bucket} {incr j} {
+      foreach layer [dict keys $clearances] {
+        if {[dict exists $buckets "$layer $i $j"]} { set near 1 }
+      }
+    }
+  }
+  if {!$near} continue
+  set transform [$inst getTransform]
+  foreach iterm [$inst getITerms] {
+    set net_name [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach pin_box [$mpin getGeometry] {
+        if {[$pin_box getTechLayer] eq "NULL"} continue
+        set rect [odb::new_Rect [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+        $transform apply $rect
+        test_shape [[$pin_box getTechLayer] getName] $net_name [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+      }
+    }
+  }
+  foreach obstruction [[$inst getMaster] getObstructions] {
+    if {[$obstruction getTechLayer] eq "NULL"} continue
+    set rect [odb::new_Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+    $transform apply $rect
+    test_shape [[$obstruction getTechLayer] getName] "-" [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  }
+}
+verdict clearances [expr {$tested > 0 && [dict size $intruders] == 0}] \
+  "$tested layout shapes against [llength [dict keys $buckets]] clearance cells; [dict size $intruders] shapes of other nets inside a pin's clearance [lrange [dict keys $intruders] 0 2]"
 
 # ----------------------------------------------------------------------------
 # Chip layers

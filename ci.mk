@@ -4,7 +4,7 @@
 
 CI := build/ci
 
-CI_STEPS := ci-model ci-vectors ci-function ci-flow ci-layout ci-timing \
+CI_STEPS := ci-model ci-vectors ci-function ci-flow ci-layout ci-timing ci-coupling \
             ci-router ci-floorplan ci-early ci-equiv ci-xprop ci-rdc ci-syncbus ci-handshake ci-views
 
 .PHONY: ci $(CI_STEPS)
@@ -67,6 +67,25 @@ ci-timing: $(ECO_TIMING)
 	  else echo "negative slack $$item"; status=1; fi; \
 	done; exit $$status
 
+# Negative slack under the coupling bound passes only where signoff/pending
+# lists its item (coupling/CHECK/MODE). A gate that stops before its
+# verdict, on a failed session or an unread reading, fails the step.
+ci-coupling: $(ECO).odb $(ECO).gds
+	@mkdir -p $(CI)
+	@$(MAKE) --no-print-directory coupling > $(CI)/coupling.log 2>&1; gate=$$?; \
+	grep -E '^(COUPLING fail|PASS  coupling|FAIL  coupling)' $(CI)/coupling.log; \
+	test $$gate -eq 0 && exit 0; \
+	grep -q '^FAIL  coupling: negative slack under the bound' $(CI)/coupling.log \
+	  || { tail -n 20 $(CI)/coupling.log; echo "the coupling gate gave no verdict"; exit 1; }; \
+	status=0; \
+	for item in $$(awk '$$1 == "COUPLING" && $$2 == "fail" { print $$3 }' $(CI)/coupling.log | sort -u); do \
+	  if grep -q "^$$item[[:space:]]" signoff/pending 2>/dev/null; then echo "listed $$item"; \
+	  else echo "negative slack $$item"; status=1; fi; \
+	done; exit $$status
+	$(MAKE) --no-print-directory coupling-fault
+	$(MAKE) --no-print-directory glitch-screen
+	$(MAKE) --no-print-directory glitch-screen-fault
+
 ci-router: $(ECO).odb
 	@count=$$(grep -oE 'Number of violations = [0-9]+' $(LOGS)/5_2_route.log | tail -n 1 | grep -oE '[0-9]+'); \
 	test -n "$$count" || { echo "no violation count in $(LOGS)/5_2_route.log"; exit 1; }; \
@@ -103,7 +122,8 @@ ci-handshake: $(ECO).odb
 # the clock check's mean register arrival
 ci-views: $(ECO).odb
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory check-lef check-pin-match
+	$(MAKE) --no-print-directory check-lef check-pin-match check-pin-map check-pin-map-fault
+	$(MAKE) --no-print-directory harness harness-fault
 	$(MAKE) --no-print-directory check-latency
 	$(MAKE) --no-print-directory check-latency-fault
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only rebuilt --out $(CI)/rebuilt

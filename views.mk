@@ -82,11 +82,11 @@ define views_session
 endef
 
 .PHONY: views views-commit check-views check-lef check-lef-fault check-pin-match check-pin-match-fault
-.PHONY: check-liberty check-liberty-fault FORCE
+.PHONY: check-pin-map check-pin-map-fault check-liberty check-liberty-fault check-liberty-power-fault FORCE
 
 # One session at a time, so the views keep to their thread count
 .NOTPARALLEL: views views-commit check-views check-lef check-lef-fault check-pin-match \
-              check-pin-match-fault check-liberty check-liberty-fault
+              check-pin-match-fault check-pin-map check-pin-map-fault check-liberty check-liberty-fault check-liberty-power-fault
 
 # The stamp holds the final database's name and checksum, and is rewritten
 # only when they change, so the views follow a database given by name too.
@@ -143,11 +143,36 @@ $(VIEW_SPEFS) &: $(VIEWS_SOURCE) $(FINAL_STEM).def flow/extract.tcl flow/parasit
 # Timing views
 # ----------------------------------------------------------------------------
 
+# The workload's activity is that of the supply-current analysis: the
+# routed netlist's simulation over the sustained stretch of sign-off's
+# workload. Its path is spelled out, since integration.mk is read after
+# this file, and its layout stamp must hold this netlist.
+VIEWS_ACTIVITY        ?= build/integration/current/sustained.saif
+VIEWS_ACTIVITY_LAYOUT ?= build/integration/layout.stamp
+VIEWS_ACTIVITY_SCOPE  := itabirite_rdc_tb/dut
+VIEWS_POWER_DIR       := $(VIEWS)/power
+VIEW_POWER            := $(VIEW_CORNERS:%=$(VIEWS_POWER_DIR)/$(TOP)_%_power.txt)
+
+# Kept beside the views, since the Liberty check reads the typical one
+views: | $(VIEW_POWER)
+
+# Workload power at each corner, in a session of its own
+$(VIEWS_POWER_DIR)/$(TOP)_%_power.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_ACTIVITY) $(VIEWS_FUNC_SDC) \
+    flow/views_power.tcl
+	@mkdir -p $(VIEWS_POWER_DIR)
+	@netlist=$$(md5sum < $(FINAL_STEM).v | cut -c1-32); \
+	grep -q "^$$netlist " $(VIEWS_ACTIVITY_LAYOUT) || { \
+	  echo "FAIL  $@: $(VIEWS_ACTIVITY) is the activity of another netlist than $(FINAL_STEM).v"; exit 1; }
+	$(call views_session,flow/views_power.tcl,$@,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEW_CORNER=$* \
+	  VIEWS_FUNC_SDC="$(VIEWS_FUNC_SDC)" VIEWS_ACTIVITY=$(VIEWS_ACTIVITY) VIEWS_ACTIVITY_SCOPE=$(VIEWS_ACTIVITY_SCOPE))
+	@grep '^POWER ' $(VIEWS_LOGS)/$(notdir $@).log
+
 # Each corner in a session of its own, with its own libraries and parasitics
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl \
-    flow/clock_arrival.tcl flow/half_cycle.tcl
-	$(call views_session,flow/views_liberty.tcl,$@,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$* VIEW_CORNER=$*)
-	@grep -E '^(LATENCY|HALF|PULSE) ' $(VIEWS_LOGS)/$(notdir $@).log
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_%.spef $(VIEWS_POWER_DIR)/$(TOP)_%_power.txt $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) \
+    flow/views_liberty.tcl flow/views_banner.tcl flow/parasitics.tcl flow/clock_arrival.tcl flow/half_cycle.tcl
+	$(call views_session,flow/views_liberty.tcl,$@,VIEWS_LIBS="$(VIEWS_LIBS_$*)" VIEWS_SPEF=$< VIEWS_LIBRARY=$(TOP)_$* VIEW_CORNER=$* \
+	  VIEWS_POWER=$(VIEWS_POWER_DIR)/$(TOP)_$*_power.txt)
+	@grep -E '^(LATENCY|HALF|PULSE|POWER) ' $(VIEWS_LOGS)/$(notdir $@).log
 
 # The SDC states the mean register arrival as the Liberty views give it
 $(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40C.spef $(VIEW_LIBS) $(VIEWS_SOURCE) $(VIEWS_FUNC_SDC) flow/views_sdc.tcl flow/views_banner.tcl flow/clock_arrival.tcl
@@ -164,7 +189,7 @@ $(VIEW_SDC): $(VIEWS)/$(TOP)_slow_1p08V_125C.spef $(VIEWS)/$(TOP)_fast_1p32V_m40
 # then run on those copies and on copies with planted faults. Their verdicts
 # are kept beside the views.
 VIEWS_RECORD := $(COMMITTED)/$(TOP)_checks.txt
-VIEWS_FAULTS := check-lef-fault check-pin-match-fault check-liberty-fault
+VIEWS_FAULTS := check-lef-fault check-pin-match-fault check-pin-map-fault check-liberty-fault
 
 views-commit: $(VIEWS_TEXT)
 	@mkdir -p $(COMMITTED) $(VIEWS_LOGS)
@@ -188,7 +213,7 @@ views-commit: $(VIEWS_TEXT)
 	  grep -E '^(ok|miss|LIBERTY|PASS|FAIL) ' $(VIEWS_LOGS)/check_faults.txt; } > $(VIEWS_RECORD)
 	@echo "views and their verdicts in $(COMMITTED)/"
 
-check-views: check-lef check-pin-match check-liberty
+check-views: check-lef check-pin-match check-pin-map check-liberty
 
 # ----------------------------------------------------------------------------
 # LEF abstract and pin match
@@ -220,8 +245,9 @@ check-pin-match: $(CHECK_LEF_FILE) $(CHECK_DEF_FILE) flow/check_pin_match.tcl
 	if [ $$verdict = pass ]; then echo "PASS  check-pin-match"; else echo "FAIL  check-pin-match, see $(VIEWS_LOGS)/check_pin_match.log"; exit 1; fi
 
 # The LEF check must catch a copy with a north pin on Metal5, no Metal2
-# obstruction, a TopMetal2 shape and VSS used as a signal, each by its own
-# verdict.
+# obstruction, a TopMetal2 shape, VSS used as a signal, a Metal3
+# obstruction along the west pins and a clk pin grown over the southwest
+# corner of the block, each by its own verdict.
 LEF_FAULT := $(VIEWS_WORK)/lef_fault
 
 check-lef-fault: $(CHECK_LEF_FILE) $(CHECK_PINS_FILE) $(CHECK_DEF_FILE) flow/check_lef.tcl
@@ -229,15 +255,17 @@ check-lef-fault: $(CHECK_LEF_FILE) $(CHECK_PINS_FILE) $(CHECK_DEF_FILE) flow/che
 	@sed -e '/^  PIN sync_out\[3\]$$/,/^  END sync_out\[3\]$$/s/^      LAYER Metal4 ;$$/      LAYER Metal5 ;/' \
 	     -e '/^  OBS$$/,/^  END$$/{/^    LAYER Metal2 ;$$/{N;d}}' \
 	     -e '/^  OBS$$/a\    LAYER TopMetal2 ;\n     RECT  0 0 10 10 ;' \
+	     -e '/^  OBS$$/a\    LAYER Metal3 ;\n     RECT  0 0 0.5 10000 ;' \
 	     -e '/^  PIN VSS$$/,/^  END VSS$$/s/USE GROUND ;/USE SIGNAL ;/' \
+	     -e '/^  PIN clk$$/,/^  END clk$$/s/^        RECT  0 .* ;$$/        RECT  0 0 200 200 ;/' \
 	     $(CHECK_LEF_FILE) > $(LEF_FAULT)/$(TOP).lef
 	@$(call views_check,flow/check_lef.tcl,check_lef_fault,$(LEF_FAULT)/$(TOP).lef,$(CHECK_DEF_FILE)); \
 	caught=0; \
-	for name in pin_map pin_layers obstructions top_layer supply_pins; do \
+	for name in pin_map pin_layers obstructions top_layer supply_pins pin_access clearances; do \
 	  if grep -q "^miss  $$name:" $(VIEWS_LOGS)/check_lef_fault.log; then caught=$$((caught + 1)); \
 	  else echo "not caught: $$name"; fi; \
 	done; \
-	if [ $$verdict = fail ] && [ $$caught -eq 5 ]; then echo "PASS  check-lef-fault: the faulty LEF fails 5 of 5 planted verdicts"; \
+	if [ $$verdict = fail ] && [ $$caught -eq 7 ]; then echo "PASS  check-lef-fault: the faulty LEF fails 7 of 7 planted verdicts"; \
 	else echo "FAIL  check-lef-fault: the faulty LEF was not caught in full"; exit 1; fi
 
 # The pin-match check must catch a north pin moved by one Metal4 track in
@@ -262,6 +290,38 @@ check-pin-match-fault: $(CHECK_LEF_FILE) $(CHECK_DEF_FILE) flow/check_pin_match.
 	else echo "FAIL  check-pin-match-fault: a moved pin was not caught"; exit 1; fi
 
 # ----------------------------------------------------------------------------
+# Pin map
+# ----------------------------------------------------------------------------
+
+# Every signal pin of the committed LEF and pin map and of the final DEF
+# stands exactly as in the committed pin map, on its layer.
+PIN_MAP := flow/pin_map.csv
+
+check-pin-map: $(PIN_MAP) $(CHECK_LEF_FILE) $(CHECK_PINS_FILE) $(CHECK_DEF_FILE) scripts/check_pin_map.py
+	@python3 scripts/check_pin_map.py --map $(PIN_MAP) --lef $(CHECK_LEF_FILE) --def $(CHECK_DEF_FILE) --csv $(CHECK_PINS_FILE)
+
+# The check must catch a west pin moved by one Metal3 track in a copy of
+# the LEF, and an east pin put on Metal5 in a copy of the DEF.
+PIN_MAP_FAULT := $(VIEWS_WORK)/pin_map_fault
+
+check-pin-map-fault: $(PIN_MAP) $(CHECK_LEF_FILE) $(CHECK_DEF_FILE) scripts/check_pin_map.py
+	@mkdir -p $(PIN_MAP_FAULT)
+	@awk '/^  PIN fe_valid$$/ { moved = 1 } \
+	  moved && /^ +RECT / { $$3 += 0.42; $$5 += 0.42; $$0 = "        " $$0; moved = 0 } { print }' \
+	  $(CHECK_LEF_FILE) > $(PIN_MAP_FAULT)/$(TOP).lef
+	@awk '/^ +- pready / { moved = 1 } \
+	  moved && /\+ LAYER Metal3 / { sub(/LAYER Metal3/, "LAYER Metal5"); moved = 0 } { print }' \
+	  $(CHECK_DEF_FILE) > $(PIN_MAP_FAULT)/$(TOP).def
+	@if cmp -s $(CHECK_LEF_FILE) $(PIN_MAP_FAULT)/$(TOP).lef || cmp -s $(CHECK_DEF_FILE) $(PIN_MAP_FAULT)/$(TOP).def; then \
+	  echo "FAIL  check-pin-map-fault: no pin was changed"; exit 1; fi
+	@python3 scripts/check_pin_map.py --map $(PIN_MAP) --lef $(PIN_MAP_FAULT)/$(TOP).lef --def $(PIN_MAP_FAULT)/$(TOP).def \
+	  > $(PIN_MAP_FAULT)/check.txt; status=$$?; cat $(PIN_MAP_FAULT)/check.txt; \
+	if [ $$status -ne 0 ] && grep -q '^miss  lef .*fe_valid at ' $(PIN_MAP_FAULT)/check.txt \
+	    && grep -q '^miss  def .*pready on Metal5' $(PIN_MAP_FAULT)/check.txt; then \
+	  echo "PASS  check-pin-map-fault: the moved pin and the pin on another layer fail"; \
+	else echo "FAIL  check-pin-map-fault: a changed pin was not caught"; exit 1; fi
+
+# ----------------------------------------------------------------------------
 # Liberty against flat routed timing
 # ----------------------------------------------------------------------------
 
@@ -271,6 +331,19 @@ LIBERTY_TOLERANCE_NS  := 0.1
 
 LIBERTY_CHECK  := $(VIEWS)/check_liberty
 LIBERTY_MODELS ?= $(COMMITTED)
+
+# The typical model's power at the clocks' rates is compared with sign-off's
+# figure for the same layout where sign-off has run, and else with the
+# typical power session. Sign-off's engine charges the flip-flops' clock
+# pins more than the router's timer, from which the model comes, by 11.6 %
+# of its figure on release 1.1. The model may therefore read up to 15 %
+# below sign-off, and no more than 2 % above, since that excess only ever
+# raises sign-off's figure. The model must meet the power session that it is
+# made from within 1 %.
+LIBERTY_SIGNOFF_REPORT    ?= build/signoff/$(TOP)/report.json
+LIBERTY_POWER_BELOW_PCT   := 15
+LIBERTY_POWER_ABOVE_PCT   := 2
+LIBERTY_POWER_SESSION_PCT := 1
 
 $(LIBERTY_CHECK)/%_flat.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/check_liberty.tcl flow/half_cycle.tcl
 	@mkdir -p $(LIBERTY_CHECK)
@@ -282,14 +355,34 @@ define liberty_compare
 	THREADS=$(VIEWS_THREADS) TOP=$(TOP) LIBERTY_SIDE=model LIBERTY_CORNER=$(1) LIBERTY_LIBS= LIBERTY_MODEL=$(2) \
 	  LIBERTY_FLAT=$(LIBERTY_CHECK)/$(1)_flat.txt LIBERTY_WORK=$(3) \
 	  LIBERTY_TOLERANCE_PCT=$(LIBERTY_TOLERANCE_PCT) LIBERTY_TOLERANCE_NS=$(LIBERTY_TOLERANCE_NS) \
+	  LIBERTY_SIGNOFF_REPORT=$(LIBERTY_SIGNOFF_REPORT) LIBERTY_LAYOUT_DEF=$(FINAL_STEM).def \
+	  LIBERTY_POWER_SESSION=$(VIEWS_POWER_DIR)/$(TOP)_$(1)_power.txt LIBERTY_POWER_SESSION_PCT=$(LIBERTY_POWER_SESSION_PCT) \
+	  LIBERTY_POWER_BELOW_PCT=$(LIBERTY_POWER_BELOW_PCT) LIBERTY_POWER_ABOVE_PCT=$(LIBERTY_POWER_ABOVE_PCT) \
 	  timeout $(VIEWS_TIMEOUT_S) $(VIEWS_RUN) -log $(3)/$(1)_model.log flow/check_liberty.tcl > /dev/null 2>&1
+endef
+
+# OpenSTA's reader is stricter than the router's about the power tables, so
+# each model is read there too, and any warning fails. Arguments: corner,
+# Liberty under test, folder
+LIBERTY_READ_RUN ?= sta -no_splash -exit
+
+define liberty_read
+	echo "read_liberty $(2)" > $(3)/$(1)_read.tcl; \
+	if timeout $(VIEWS_TIMEOUT_S) $(LIBERTY_READ_RUN) $(3)/$(1)_read.tcl > $(3)/$(1)_read.log 2>&1 \
+	    && ! grep -qiE 'warning|error' $(3)/$(1)_read.log; then \
+	  echo "LIBERTY $(1) read by OpenSTA without a warning"; \
+	else \
+	  grep -iE 'warning|error' $(3)/$(1)_read.log | head -n 5; \
+	  echo "FAIL  check-liberty $(1): OpenSTA did not read the model cleanly, see $(3)/$(1)_read.log"; false; \
+	fi
 endef
 
 check-liberty: $(VIEW_CORNERS:%=$(LIBERTY_MODELS)/$(TOP)_%.lib) $(VIEW_CORNERS:%=$(LIBERTY_CHECK)/%_flat.txt)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
+	  $(call liberty_read,$${corner},$(LIBERTY_MODELS)/$(TOP)_$${corner}.lib,$(LIBERTY_CHECK)) || status=1; \
 	  $(call liberty_compare,$${corner},$(LIBERTY_MODELS)/$(TOP)_$${corner}.lib,$(LIBERTY_CHECK)) || status=1; \
-	  grep -E '^(LIBERTY \S+ (arcs|left out|worst|miss)|PASS |FAIL )' $(LIBERTY_CHECK)/$${corner}_model.log \
+	  grep -E '^(LIBERTY \S+ (arcs|left out|worst|power|miss)|PASS |FAIL )' $(LIBERTY_CHECK)/$${corner}_model.log \
 	    || { echo "FAIL  check-liberty $$corner: no verdict, see $(LIBERTY_CHECK)/$${corner}_model.log"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "PASS  check-liberty"; else echo "FAIL  check-liberty"; fi; exit $$status
@@ -299,7 +392,7 @@ check-liberty: $(VIEW_CORNERS:%=$(LIBERTY_MODELS)/$(TOP)_%.lib) $(VIEW_CORNERS:%
 # tenth too long there, and whose least clk high pulse is a quarter short.
 LIBERTY_FAULT := $(VIEWS_WORK)/liberty_fault
 
-check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt
+check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt check-liberty-power-fault
 	@mkdir -p $(LIBERTY_FAULT)
 	@awk '/^    (pin|bus)\(/ { skewed = ($$0 ~ /pin\("dm_sync"\)/); clock = ($$0 ~ /pin\("clk"\)/); tree = 0; pulse = 0; high = 0 } \
 	  /^ *timing\(\) *\{/ { tree = 0; pulse = 0; high = 0 } \
@@ -321,3 +414,35 @@ check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)
 	else \
 	  echo "FAIL  check-liberty-fault: the skewed model was not caught"; exit 1; \
 	fi
+
+# The check must catch a typical model whose clk energy per cycle is a
+# quarter high, and one whose fe_valid pin has lost its related_power_pin,
+# each by its own verdict.
+LIBERTY_POWER_FAULT := $(VIEWS_WORK)/liberty_power_fault
+
+check-liberty-power-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt
+	@mkdir -p $(LIBERTY_POWER_FAULT)/energy $(LIBERTY_POWER_FAULT)/related
+	@awk '/^ *(pin|bus)\(/ { clock = ($$0 ~ /pin\("clk"\)/); rise = 0 } \
+	  clock && /^ *rise_power\(/ { rise = 1 } \
+	  rise && /values\(/ { match($$0, /[0-9.]+/); \
+	    $$0 = substr($$0, 1, RSTART - 1) sprintf("%.6f", 1.25 * substr($$0, RSTART, RLENGTH)) substr($$0, RSTART + RLENGTH); rise = 0 } \
+	  { print }' $< > $(LIBERTY_POWER_FAULT)/energy/$(TOP)_typ_1p20V_25C.lib
+	@sed '/^ *pin("fe_valid") {$$/,/^ *direction :/{/related_power_pin/d}' $< > $(LIBERTY_POWER_FAULT)/related/$(TOP)_typ_1p20V_25C.lib
+	@for fault in energy related; do \
+	  if cmp -s $< $(LIBERTY_POWER_FAULT)/$$fault/$(TOP)_typ_1p20V_25C.lib; then \
+	    echo "FAIL  check-liberty-power-fault: the $$fault fault was not planted"; exit 1; fi; \
+	done
+	@status=0; \
+	for fault in energy related; do \
+	  $(call liberty_compare,typ_1p20V_25C,$(LIBERTY_POWER_FAULT)/$${fault}/$(TOP)_typ_1p20V_25C.lib,$(LIBERTY_POWER_FAULT)/$${fault}); \
+	  result=$$?; log=$(LIBERTY_POWER_FAULT)/$$fault/typ_1p20V_25C_model.log; \
+	  grep -E '^(LIBERTY \S+ (power|miss) |PASS |FAIL )' $$log; \
+	  case $$fault in \
+	    energy)  pattern='^LIBERTY .* miss power: model .* outside' ;; \
+	    related) pattern='^LIBERTY .* miss power: pins without related_power_pin VDD and related_ground_pin VSS (1): fe_valid$$' ;; \
+	  esac; \
+	  if [ $$result -ne 0 ] && grep -q "$$pattern" $$log; then echo "ok    $$fault fault caught"; \
+	  else echo "miss  $$fault fault not caught"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS  check-liberty-power-fault: both power faults fail"; \
+	else echo "FAIL  check-liberty-power-fault: a power fault was not caught"; exit 1; fi

@@ -550,6 +550,184 @@ foreach group $groups {
 }
 
 # ----------------------------------------------------------------------------
+# Power of the model
+# ----------------------------------------------------------------------------
+
+# Size of a Liberty unit such as 1pW, "1V" or (1,pF) in W, V or F
+proc unit_size {text} {
+  set scales {f 1e-15 p 1e-12 n 1e-9 u 1e-6 m 1e-3 {} 1.0}
+  if {![regexp -nocase {([0-9.]+)\s*,?\s*([fpnum]?)(w|v|f)\M} [string map {\" ""} $text] -> number prefix]} {
+    return ""
+  }
+  return [expr {$number * [dict get $scales [string tolower $prefix]]}]
+}
+
+# The library's units, the cell's leakage and supply pins, and each pin's
+# supply pins and internal energies, read from the file as the chip reads it
+proc model_power {path} {
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set found [dict create units {} leakage {} supplies {} voltages {} pins {}]
+  set stack {}
+  set pin ""
+  foreach line $lines {
+    set line [regsub {/\*.*?\*/} $line ""]
+    set group ""
+    if {[regexp {^\s*(\w+)\s*\(\s*"?([^")]*)"?\s*\)\s*\{} $line -> group name]} {
+      lappend stack [list $group $name]
+      if {$group eq "pin"} {
+        set pin $name
+        dict set found pins $pin [dict create power "" ground "" rise "" fall ""]
+      }
+    }
+    set kinds [lmap entry $stack {lindex $entry 0}]
+    if {[regexp {^\s*(leakage_power_unit|voltage_unit)\s*:\s*(.+);} $line -> key value]} {
+      dict set found units $key [unit_size $value]
+    } elseif {[regexp {^\s*capacitive_load_unit\s*\((.+)\)\s*;} $line -> value]} {
+      dict set found units capacitive_load_unit [unit_size "$value F"]
+    } elseif {[regexp {^\s*voltage_map\s*\(\s*"?(\w+)"?\s*,\s*([-0-9.]+)\s*\)} $line -> name volts]} {
+      dict set found voltages $name $volts
+    } elseif {[lrange $kinds end-1 end] eq {cell pg_pin} && [regexp {^\s*pg_type\s*:\s*(\w+)} $line -> type]} {
+      dict set found supplies [lindex $stack end 1] $type
+    } elseif {[lrange $kinds end-1 end] eq {cell leakage_power} && [regexp {^\s*value\s*:\s*([-0-9.eE+]+)} $line -> value]} {
+      dict set found leakage $value
+    } elseif {[lindex $kinds end] eq "pin" && [regexp {^\s*related_(power|ground)_pin\s*:\s*"?(\w+)"?} $line -> kind supply]} {
+      dict set found pins $pin $kind $supply
+    } elseif {[lrange $kinds end-2 end-1] eq {pin internal_power} && [regexp {^\s*values\s*\(\s*"([^"]*)"\s*\)} $line -> values]} {
+      set edge [expr {[lindex $kinds end] eq "rise_power" ? "rise" : "fall"}]
+      if {[llength [split $values ,]] != 1} {
+        dict set found pins $pin $edge table
+      } else {
+        set sum [dict get $found pins $pin $edge]
+        dict set found pins $pin $edge [expr {($sum eq "" ? 0.0 : $sum) + [string trim $values]}]
+      }
+    }
+    set depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$group ne ""} {
+      incr depth -1
+    }
+    while {$depth < 0 && [llength $stack]} {
+      set stack [lrange $stack 0 end-1]
+      incr depth
+    }
+  }
+  return $found
+}
+
+set power_failures {}
+set model [model_power $::env(LIBERTY_MODEL)]
+dict for {key unit} {leakage_power_unit W voltage_unit V capacitive_load_unit F} {
+  if {![dict exists $model units $key] || [dict get $model units $key] eq ""} {
+    lappend power_failures "no $key in $unit"
+  }
+}
+foreach {supply type} {VDD primary_power VSS primary_ground} {
+  if {![dict exists $model supplies $supply] || [dict get $model supplies $supply] ne $type} {
+    lappend power_failures "no pg_pin $supply of type $type"
+  }
+  if {![dict exists $model voltages $supply]} {
+    lappend power_failures "no voltage_map of $supply"
+  }
+}
+if {[dict get $model leakage] eq ""} {
+  lappend power_failures "no leakage_power of the cell"
+}
+set unrelated {}
+dict for {pin entry} [dict get $model pins] {
+  if {[dict get $entry power] ne "VDD" || [dict get $entry ground] ne "VSS"} {
+    lappend unrelated $pin
+  }
+}
+if {[llength $unrelated]} {
+  lappend power_failures "pins without related_power_pin VDD and related_ground_pin VSS ([llength $unrelated]): [lrange $unrelated 0 4]"
+}
+
+# Each clock's energy per cycle is its pin's rise and fall energies
+set energies {}
+set rates {}
+foreach clock {clk pclk} {
+  set entry [expr {[dict exists $model pins $clock] ? [dict get $model pins $clock] : {rise "" fall ""}}]
+  if {"table" in [list [dict get $entry rise] [dict get $entry fall]]} {
+    lappend power_failures "$clock: internal_power by table, where one energy per cycle is expected"
+  } elseif {[dict get $entry rise] eq "" || [dict get $entry rise] + [dict get $entry fall] <= 0} {
+    lappend power_failures "$clock: no internal_power"
+  } else {
+    dict set energies $clock [expr {[dict get $entry rise] + [dict get $entry fall]}]
+  }
+  dict set rates $clock [expr {1e9 / [get_property [get_clocks $clock] period]}]
+}
+
+# The model's power at the clocks' rates in mW, by the file and by the timer
+if {![llength $power_failures]} {
+  set joule [expr {[dict get $model units voltage_unit] * [dict get $model units capacitive_load_unit]}]
+  set leakage_mw [expr {[dict get $model leakage] * [dict get $model units leakage_power_unit] * 1e3}]
+  set model_mw $leakage_mw
+  dict for {clock energy} $energies {
+    set model_mw [expr {$model_mw + $energy * $joule * [dict get $rates $clock] * 1e3}]
+  }
+  lassign [sta::design_power [sta::cmd_scene]] internal switching leakage
+  set timer_mw [expr {($internal + $leakage) * 1e3}]
+  puts [format "LIBERTY %s power %.3f mW at clk %.3f MHz and pclk %.3f MHz: leakage %.4f mW, clk %.2f pJ, pclk %.2f pJ; the timer reads %.3f mW" \
+    $corner $model_mw [expr {[dict get $rates clk] / 1e6}] [expr {[dict get $rates pclk] / 1e6}] $leakage_mw \
+    [expr {[dict get $energies clk] * $joule * 1e12}] [expr {[dict get $energies pclk] * $joule * 1e12}] $timer_mw]
+  if {abs($timer_mw - $model_mw) > 0.005 * $model_mw} {
+    lappend power_failures [format "the timer reads %.3f mW from the model, where its units give %.3f mW" $timer_mw $model_mw]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Power against the layout's
+# ----------------------------------------------------------------------------
+
+# At the typical corner the model's power must meet sign-off's figure for
+# the same layout where sign-off has run, and else the typical corner's own
+# power session. Sign-off's engine charges the flip-flops' clock pins more
+# than the router's timer, from which the model comes, so the model may read
+# lower than sign-off by more than it may read higher.
+set reference ""
+if {[info exists model_mw] && [string match typ_* $corner]} {
+  set answer [exec python3 scripts/liberty_power.py --report $::env(LIBERTY_SIGNOFF_REPORT) \
+    --def $::env(LIBERTY_LAYOUT_DEF) --corner $corner]
+  lassign [list "" ""] figure why
+  if {![regexp {^SIGNOFF (\S+)$} $answer -> figure] && ![regexp {^NONE (.+)$} $answer -> why]} {
+    error "unread answer of liberty_power.py: $answer"
+  }
+  if {$figure ne ""} {
+    set reference [list sign-off $figure $::env(LIBERTY_POWER_BELOW_PCT) $::env(LIBERTY_POWER_ABOVE_PCT)]
+  } elseif {[file exists $::env(LIBERTY_POWER_SESSION)]} {
+    set file [open $::env(LIBERTY_POWER_SESSION)]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^POWER (\S+)$} $text -> session_corner] || $session_corner ne $corner
+        || ![regexp -line {^TOTAL .* total (\S+) mW$} $text -> figure]} {
+      lappend power_failures "$::env(LIBERTY_POWER_SESSION) holds no total of the corner $corner"
+    } else {
+      set reference [list "the typical power session" $figure $::env(LIBERTY_POWER_SESSION_PCT) $::env(LIBERTY_POWER_SESSION_PCT)]
+    }
+  } else {
+    lappend power_failures "nothing to compare with: $why, and no power session $::env(LIBERTY_POWER_SESSION)"
+  }
+  if {$reference ne ""} {
+    lassign $reference source figure below above
+    set error [expr {100.0 * ($model_mw - $figure) / $figure}]
+    set verdict [expr {$error < -$below || $error > $above ? "outside" : "within"}]
+    set line [format "model %.1f mW against %s's %.1f mW of the same layout, %+.1f %% %s -%s %% to +%s %%" \
+      $model_mw $source $figure $error $verdict $below $above]
+    if {$source ne "sign-off"} {
+      append line " ($why)"
+    }
+    puts "LIBERTY $corner power $line"
+    if {$verdict eq "outside"} {
+      lappend power_failures $line
+    }
+  }
+}
+foreach failure $power_failures {
+  lappend failures "power: $failure"
+}
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 
@@ -585,11 +763,15 @@ foreach failure [lrange $failures 0 19] {
   puts "LIBERTY $corner miss $failure"
 }
 if {[llength $failures]} {
-  puts "FAIL  check-liberty $corner: [llength $failures] of [dict size $flat_arcs] arcs, groups or pins off"
+  puts "FAIL  check-liberty $corner: [llength $failures] of [dict size $flat_arcs] arcs, groups, pins or power entries off"
   exit 1
 }
 if {![dict size $flat_arcs]} {
   puts "FAIL  check-liberty $corner: no arc was timed"
   exit 1
 }
-puts "PASS  check-liberty $corner: [dict size $flat_arcs] arcs within $relative % or $absolute ns"
+set compared_with ""
+if {[info exists reference] && $reference ne ""} {
+  set compared_with ", power within its tolerance of [lindex $reference 0]'s figure"
+}
+puts "PASS  check-liberty $corner: [dict size $flat_arcs] arcs within $relative % or $absolute ns, power groups complete$compared_with"

@@ -74,7 +74,7 @@ integration integration-faults:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$analysis || status=1; \
 	done; exit $$status
 
-INTEGRATION_ANALYSES := coupling glitch-screen supply-current decap-drc seam feeds
+INTEGRATION_ANALYSES := coupling glitch-screen supply-current decap-drc decap-capacitance seam feeds
 
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off extracts them
@@ -400,11 +400,10 @@ supply-current-fault: $(CURRENT)/cycles.txt $(CURRENT)/from.saif $(INTEGRATION_S
 # Decap cells against the kit's deck
 # ----------------------------------------------------------------------------
 
-# The layout fills its rows with plain filler cells, since the kit's decap
-# cells broke rule M1.b in the layout. Two rows of the platform's decap
-# cells between logic cells, in both orientations, show whether the cells
-# break it by abutment alone. The planted fault opens a 0.1 um gap between
-# the cells, which must break M1.b.
+# Two rows of the platform's decap cells between logic cells, in both
+# orientations, show whether the cells break rule M1.b by abutment alone.
+# The planted fault opens a 0.1 um gap between the cells, which must break
+# M1.b.
 DECAP       := $(INTEGRATION)/decap
 DECAP_CELLS := sg13g2_inv_1 sg13g2_decap_4:flip sg13g2_nand2_1 sg13g2_decap_8:flip sg13g2_sdfrbpq_1 \
                sg13g2_decap_4 sg13g2_a21oi_1 sg13g2_decap_8 sg13g2_decap_4:flip sg13g2_buf_1
@@ -434,6 +433,107 @@ decap-drc-fault: scripts/decap_row.py
 	@rules=$$($(call decap_rules,$(DECAP)/fault/drc/row_row_full.lyrdb)); \
 	case " $$rules " in *" M1.b "*) echo "PASS  decap-drc-fault: a 0.1 um gap breaks $$rules";; \
 	  *) echo "FAIL  decap-drc-fault: a 0.1 um gap breaks '$$rules', not M1.b"; exit 1;; esac
+
+# ----------------------------------------------------------------------------
+# Capacitance of the decap cells
+# ----------------------------------------------------------------------------
+
+# Each cell's transistor netlist from the kit, between a supply with a 1 V
+# small-signal swing and ground, at the three operating points of the
+# Liberty models. The expected figures are the typical corner's at 160 MHz,
+# and the planted faults halve every gate width and hide the model files.
+DECAP_KIT        := $(PDK_ROOT)/ihp-sg13g2
+DECAP_CAP        := $(INTEGRATION)/decap_capacitance
+DECAP_CAP_CELLS  := sg13g2_decap_4 sg13g2_decap_8
+DECAP_EXPECT_FF  := sg13g2_decap_4=17.92 sg13g2_decap_8=35.47
+DECAP_CAP_SCRIPT  = $(PYTHON_EXE) scripts/decap_capacitance.py --kit $(DECAP_KIT) \
+                    --netlist $(DECAP_KIT)/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice \
+                    --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --cells $(DECAP_CAP_CELLS)
+
+.PHONY: decap-capacitance decap-capacitance-fault
+
+decap-capacitance: scripts/decap_capacitance.py
+	@rm -rf $(DECAP_CAP) && mkdir -p $(DECAP_CAP)
+	@$(DECAP_CAP_SCRIPT) --expect $(DECAP_EXPECT_FF) --out $(DECAP_CAP) > $(DECAP_CAP)/capacitance.rpt 2>&1; \
+	  status=$$?; cat $(DECAP_CAP)/capacitance.rpt; if [ $$status -ne 0 ]; then echo "FAIL  decap-capacitance"; exit 1; fi
+	@echo "PASS  decap-capacitance: $(DECAP_EXPECT_FF) fF within 5%"
+
+decap-capacitance-fault: scripts/decap_capacitance.py
+	@rm -rf $(DECAP_CAP)_fault && mkdir -p $(DECAP_CAP)_fault
+	@if $(DECAP_CAP_SCRIPT) --corners typ --width-scale 0.5 --expect $(DECAP_EXPECT_FF) \
+	    --out $(DECAP_CAP)_fault/width > $(DECAP_CAP)_fault/width.log 2>&1; then \
+	  cat $(DECAP_CAP)_fault/width.log; echo "FAIL  decap-capacitance-fault: half the gate width passed"; exit 1; fi
+	@grep -q 'expected .* fF within' $(DECAP_CAP)_fault/width.log \
+	  || { cat $(DECAP_CAP)_fault/width.log; echo "FAIL  decap-capacitance-fault: half the gate width failed for another reason"; exit 1; }
+	@if $(DECAP_CAP_SCRIPT) --corners typ --models $(DECAP_CAP)_fault/no_models \
+	    --out $(DECAP_CAP)_fault/models > $(DECAP_CAP)_fault/models.log 2>&1; then \
+	  cat $(DECAP_CAP)_fault/models.log; echo "FAIL  decap-capacitance-fault: no model files passed"; exit 1; fi
+	@grep '^FAIL' $(DECAP_CAP)_fault/width.log $(DECAP_CAP)_fault/models.log | sed 's/^[^:]*://'
+	@echo "PASS  decap-capacitance-fault: half the gate width and missing model files both fail"
+
+# ----------------------------------------------------------------------------
+# Decap cells put into the routed layout
+# ----------------------------------------------------------------------------
+
+# The routed layout's filler cells give way to decap cells, widest first, as
+# a final stage would place them after routing, so the router never saw
+# them. The kit's Metal1 rules then run on the whole layout, and the closest
+# approach of a decap cell's own Metal1 to the router's Metal1 is listed for
+# a window of the canceller. The planted fault moves every decap cell 0.1 um
+# east onto its neighbour, which must break M1.b in the window.
+DECAP_ROUTED    := $(INTEGRATION)/decap_routed
+DECAP_FILL      := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+DECAP_WINDOW    ?= 1400 600 1700 900
+DECAP_M1_SPACE   = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["drc_rules"]["M1_b"])' \
+                   $(SEAM_DRC_DIR)/rule_decks/sg13g2_tech_default.json)
+DECAP_LEFS      := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                   $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+DECAP_GDS       := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
+# Decap cells into a copy of the routed database and its GDS: folder, shift
+# of the decap cells in um
+define decap_routed
+	@$(call integration_inputs,$(INTEGRATION_DB))
+	@rm -rf $(1) && mkdir -p $(1) && cp $(INTEGRATION_DB) $(1)/routed.odb
+	@DECAP_DB=$(1)/routed.odb DECAP_OUT=$(1)/decap DECAP_CELLS="$(DECAP_FILL)" DECAP_SHIFT_UM=$(2) \
+	  timeout $(INTEGRATION_TIMEOUT_S) $(INTEGRATION_RUN) -log $(1)/decap.log flow/decap_after_route.tcl > /dev/null \
+	  || { tail -n 20 $(1)/decap.log; echo "FAIL  $@: the router session failed"; exit 1; }
+	@rm $(1)/routed.odb
+	@$(PYTHON_EXE) scripts/merge_gds.py --def $(1)/decap.def --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(DECAP_LEFS) \
+	  --gds $(DECAP_GDS) --top $(TOP) --out $(1)/decap.gds > $(1)/gds.log 2>&1 \
+	  || { tail -n 20 $(1)/gds.log; echo "FAIL  $@: no GDS"; exit 1; }
+	@$(PYTHON_EXE) scripts/decap_clip.py --gds $(1)/decap.gds --top $(TOP) --window $(DECAP_WINDOW) --out $(1)/clip.gds
+endef
+
+# The kit's Metal1 table: folder, GDS stem, top cell
+define decap_metal1
+	@cd $(1) && timeout $(SEAM_DRC_TIMEOUT_S) $(PYTHON_EXE) $(SEAM_DRC_DIR)/run_drc.py --path=$(2).gds --topcell=$(3) \
+	  --run_dir=drc_$(2) --mp=$(INTEGRATION_THREADS) --table=metal1 --no_density > drc_$(2).log 2>&1; \
+	  status=$$?; if [ $$status -gt 1 ] || [ ! -s drc_$(2)/$(2)_$(3)_metal1.lyrdb ]; then \
+	    tail -n 5 drc_$(2).log; echo "FAIL  $@: the deck did not finish (exit $$status)"; exit 1; fi
+endef
+
+.PHONY: decap-after-route decap-after-route-fault
+
+decap-after-route: flow/decap_after_route.tcl scripts/decap_clip.py scripts/decap_spacing.py scripts/decap_marker.py
+	$(call decap_routed,$(DECAP_ROUTED),0)
+	$(call decap_metal1,$(DECAP_ROUTED),decap,$(TOP))
+	@$(PYTHON_EXE) scripts/decap_spacing.py --gds $(DECAP_ROUTED)/clip.gds --top clip --skip 'sg13g2_*' \
+	  --rule-um $(DECAP_M1_SPACE) --reach-um 0.4 --list 3 --view-um 4 --png $(DECAP_ROUTED)/closest.png \
+	  > $(DECAP_ROUTED)/spacing.rpt || { cat $(DECAP_ROUTED)/spacing.rpt; echo "FAIL  $@: no spacing"; exit 1; }
+	@cat $(DECAP_ROUTED)/decap.rpt; grep '^SPACING' $(DECAP_ROUTED)/spacing.rpt
+	@rules=$$($(call decap_rules,$(DECAP_ROUTED)/drc_decap/decap_$(TOP)_metal1.lyrdb)); \
+	violations=$$(awk '/router check violations/ { print $$NF }' $(DECAP_ROUTED)/decap.rpt); \
+	if [ -n "$$rules" ]; then echo "FAIL  decap-after-route: the layout breaks $$rules"; exit 1; fi; \
+	if [ "$$violations" != 0 ]; then echo "FAIL  decap-after-route: $$violations router check violations"; exit 1; fi; \
+	echo "PASS  decap-after-route: decap cells after routing, no Metal1 marker on the whole layout"
+
+decap-after-route-fault: flow/decap_after_route.tcl scripts/decap_clip.py
+	$(call decap_routed,$(DECAP_ROUTED)_fault,0.1)
+	$(call decap_metal1,$(DECAP_ROUTED)_fault,clip,clip)
+	@rules=$$($(call decap_rules,$(DECAP_ROUTED)_fault/drc_clip/clip_clip_metal1.lyrdb)); \
+	case " $$rules " in *" M1.b "*) echo "PASS  decap-after-route-fault: decap cells 0.1 um east break $$rules";; \
+	  *) echo "FAIL  decap-after-route-fault: decap cells 0.1 um east break '$$rules', not M1.b"; exit 1;; esac
 
 # ----------------------------------------------------------------------------
 # Supply feeds of the lower and the upper instance

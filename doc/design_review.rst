@@ -18,6 +18,7 @@ measurement of the operating range on the frozen design added five
 weaknesses (W1 to W5). For release 1.1 a reading of release 1.0 as a chip
 team would read it before accepting the macro added H1 to H8, and a review
 of the new settings handshake, before its RTL was written, added D1 to D9.
+For release 1.2 the same reading of release 1.1 added H9 to H14.
 The table gives each failing case, its severity, the
 fix now in the specification and the test or run that covers it. Bench runs
 are named by their ``+test`` plusarg, model tests by their pytest name.
@@ -131,6 +132,22 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
          layout                                                               pair around the seam
    H8    The upper instance's supply feeds, at other heights than   minor     IR run with the upper instance's feed points,   ``make feeds``, run 14
          the lower one's, were not analysed                                   both figures in the notes
+   H9    111 of the 154 east and west pins moved between release    major     Every signal pin placed by coordinate from      ``check-pin-map`` on the LEF, DEF and
+         1.0 and 1.1 while the records said they had not, so a                release 1.0's map (``flow/pin_map.csv``),       pin map view, failing on a pin moved
+         chip floorplanned on 1.0 connects to the wrong places                erratum in the README                           by one track or on another layer
+   H10   The abstract obstructs every layer over the outline, pins  major     Obstructions cut back around each pin and       ``check-lef`` clearances,
+         and straps included, and no router has reached it                    strap by the layer's minimum spacing            ``harness`` and ``harness-fault``,
+                                                                                                                              run 15
+   H11   The Liberty views carry no power, so the chip counts both  major     Leakage and clock-pin energy per cycle from     ``check-liberty`` against sign-off's
+         instances at 0 mW                                                    the workload, related pins on every signal      power, ``check-liberty-power-fault``
+                                                                              pin
+   H12   The block holds no decoupling, for an M1.b failure that    major     Decap cells in every gap of four sites or more  sign-off DRC with the extra rules,
+         no run holds                                                         before a last routing pass, the need derived    LVS and IR on the release 1.2
+                                                                              in the specification (8.1)                      layout, run 16
+   H13   With coupling counted twice setup falls to -0.394 ns, so   major     Routing and ECO repair against the bound, weak  ``make coupling`` as a gate,
+         a chip that analyses crosstalk finds the block short                 drivers resized, quiet nets spaced (4.3)        ``glitch-screen``, run 16
+   H14   The abutment figures in the notes come from an earlier     minor     Every integration figure taken again on the     ``make integration``, ``stack``,
+         layout                                                               release 1.2 layout                              run 16
    ====  =========================================================  ========  ==============================================  =======================================
 
 2 Open cases

@@ -20,13 +20,15 @@ instance's north pins are the chip's connections, and the pins between them
 meet by abutment.
 
 All layout figures in these notes come from the signed-off layout of
-commit 34dc6ce (run 10, with the stacked pair in run 08), unless a figure
-names another run.
+release 1.2 (run 16), unless a figure names another run.
 
 The pin map view ``views/itabirite_rdc_pins.csv`` lists every signal pin
 with its direction, edge, layer, position and size, and is written from the
-final layout. The pins of each edge are summarized below. Positions are in
-die coordinates, y along the east and west edges and x along the north and
+final layout. Every pin stands where release 1.0 placed it (Itabirite-RDC
+Specification, section 6.2), and ``make check-pin-map`` holds the built LEF,
+DEF and pin map view to that map. The pins of each edge are summarized below
+from the pin map view of the release 1.2 layout. Positions are in die
+coordinates, y along the east and west edges and x along the north and
 south edges. Pin timing is given in the interface document (Itabirite-RDC
 Interface, section 1).
 
@@ -35,9 +37,9 @@ Interface, section 1).
    =====  ======  =====  ===========================================================  =====================
    Edge   Layer   Pins   Signals, in order along the edge                             Span (um)
    =====  ======  =====  ===========================================================  =====================
-   West   Metal3  67     ``clk``, then ``fe_valid``, ``fe_freq`` and ``rst_n``,       y 25.62 to 1,373.82
+   West   Metal3  67     ``clk``, then ``fe_valid``, ``fe_freq`` and ``rst_n``,       y 25.62 to 1,130.22
                          then ``fe_data_b``, ``fe_data_c`` and ``fe_data_a`` upward
-   East   Metal3  87     APB with ``pclk`` and ``presetn`` up to y 496.86, then       y 41.58 to 963.06
+   East   Metal3  87     APB with ``pclk`` and ``presetn`` up to y 496.86, then       y 41.58 to 900.06
                          ``dm_sync``, ``dm_valid`` and ``dm_bits`` upward
    South  Metal4  44     ``sync_in[0..23]``, ``scan_in[0..17]``, ``scan_en``,         x 1,126.08 to 2,137.44
                          ``test_mode``, eastward
@@ -59,7 +61,7 @@ straps of section 6.
 
 ``clk`` enters at the southwest corner, on the west edge 25.62 um above the
 south edge, beside the front end. ``pclk`` enters on the east edge at
-y = 440.58 um and is asynchronous to ``clk``. Port budgets count from the
+y = 448.14 um and is asynchronous to ``clk``. Port budgets count from the
 mean register arrival, so the chip balances its clock against that mean and
 not against the pin. The insertion delay from the pin must stay within
 2.7 ns at every corner, with a skew within 0.6 ns.
@@ -73,7 +75,7 @@ state it in their headers and the integration SDC repeats them. The
 delay, which the chip's timer adds to its own tree.
 
 The figures below were measured by the project's clock check (``make
-check-latency``, run 13) on the release 1.1 layout (``7_eco``) in
+check-latency``, run 16) on the release 1.2 layout (``7_eco``) in
 functional mode, without OCV derates, with the wires extracted as sign-off
 extracts them (the kit's rules, 1.12 and 0.88 times nominal capacitance at
 the slow and fast corners, and the technology LEF's via resistances). The
@@ -86,9 +88,9 @@ the Liberty's clock tree path arcs.
    ==========================  =========  ==========  =========  ==========  ===========  ==========
    Corner                      clk, min   clk, mean   clk, max   clk, skew   pclk, mean   pclk, max
    ==========================  =========  ==========  =========  ==========  ===========  ==========
-   Slow, 1.08 V, 125 C         1.771      1.868       1.975      0.204       0.955        0.995
-   Typical, 1.20 V, 25 C       1.158      1.214       1.288      0.130       0.615        0.640
-   Fast, 1.32 V, -40 C         0.795      0.834       0.898      0.103       0.423        0.437
+   Slow, 1.08 V, 125 C         2.071      2.198       2.329      0.258       1.026        1.088
+   Typical, 1.20 V, 25 C       1.353      1.441       1.535      0.183       0.669        0.719
+   Fast, 1.32 V, -40 C         0.944      1.003       1.078      0.134       0.466        0.504
    ==========================  =========  ==========  =========  ==========  ===========  ==========
 
 The chip must keep the ``clk`` high phase at the pin between 45% and 52.5%
@@ -98,7 +100,7 @@ latches and the ``scan_in`` budget run between the two edges (Itabirite-RDC
 Read Channel, section 4.2). The window holds at the pin, so it includes
 the duty-cycle distortion of the chip's own clock tree.
 The Liberty views carry the internal part as the ``min_pulse_width`` of
-``clk`` (2.464 ns high and 2.121 ns low at the slow corner, run 13), which
+``clk`` (2.679 ns high and 2.003 ns low at the slow corner, run 16), which
 the chip's timer checks at the pin, and the integration SDC carries the
 window as extra uncertainty between the edges of ``clk``.
 
@@ -319,99 +321,146 @@ analysis must then be run again with them (``make feeds``).
 --------------------------------------
 
 Sign-off's IR check was run once with each instance's feed points, at the
-power of the sign-off workload at the typical corner (run 14, release 1.1
-layout). Each instance is fed alone, although the two grids join at
-the seam. The drops are given below against the limit and the block's
-share.
+power of the sign-off workload at the typical corner (run 16, release 1.2
+layout, ``make feeds``). Each instance is fed alone, although the two grids
+join at the seam. The drops are given below against the limit and the
+block's share.
 
-.. table:: Static IR drop by instance (run 14)
+.. table:: Static IR drop by instance (run 16)
 
    ========  ==========================  ==========  ================  ================  =====  =====
    Instance  Feed rows, y (um)           Feeds, net  VDD drop          VSS drop          Limit  Share
    ========  ==========================  ==========  ================  ================  =====  =====
-   Lower     100 to 1,300, 7 rows        203         0.144% (1.72 mV)  0.111% (1.33 mV)  3%     2%
-   Upper     18.24 to 1,418.24, 8 rows   232         0.145% (1.74 mV)  0.105% (1.26 mV)  3%     2%
+   Lower     100 to 1,300, 7 rows        203         0.164% (1.97 mV)  0.118% (1.41 mV)  3%     2%
+   Upper     18.24 to 1,418.24, 8 rows   232         0.159% (1.90 mV)  0.108% (1.29 mV)  3%     2%
    ========  ==========================  ==========  ================  ================  =====  =====
 
-Both feed sets keep every rail below 0.15%, well inside the block's 2%. The
-upper instance's extra row does not lower its VDD drop, since the worst
-place, a clock buffer at the east edge (x = 2,194 um, y = 945 um), lies
-between rows of both feed sets. The
-remaining 1% of the limit is the chip's, from its supply to the feed
-points of both instances.
+Both feed sets keep every rail below 0.17%, well inside the block's 2%. The
+worst place of VDD, a cell at the east edge (x = 2,197 um, y = 394 um),
+lies between rows of both feed sets. The remaining 1% of the limit is the
+chip's, from its supply to the feed points of both instances.
 
 6.3 Supply current and decoupling
 ---------------------------------
 
-The block holds no decoupling cells. Its rows hold plain filler cells,
-because the kit's decap cells broke rule M1.b of the kit's deck in an
-earlier layout, and the flow leaves them out. Abutted to logic cells in
-both orientations, the decap cells alone pass the deck (``make decap-drc``,
-run 14), so the failure arises only in the routed layout, and decap cells
-were not tried again in this release. The chip must therefore supply all
-decoupling of the block's rails.
+The block holds 64,848 of the kit's decap cells in every gap of four sites
+or more, 2.05 nF between VDD and VSS at the typical corner (1.98 nF slow,
+2.16 nF fast), against a need of 17.8 nF for a droop of 60 mV in the
+largest cycle (Itabirite-RDC Read Channel, section 8.1). The chip must
+therefore supply about 88% of a peak cycle's charge from its own
+decoupling near the block's TopMetal1 straps. The decap cells add 40 uA of
+leakage at the typical corner.
 
 The current below comes from the sign-off workload (the testbench's
 sustained workload run, 24,000 cycles at 160 MHz with 320 Mb/s out) on the
-routed netlist of the release 1.1 layout, in a zero-delay simulation, so glitches
-are not counted (run 14, ``make supply-current``). The stretch average
-takes the activity of the whole sustained stretch, as sign-off's power check
-does. The cycle average and the peaks read 320 single ``clk`` cycles about
-the middle of the stretch, each from just after a falling edge, and the
-100 ns peak is the highest mean over 16 consecutive cycles. Current is the
-power at the corner's nominal supply, and each row's current enters at VDD
-and leaves at VSS alike. The SRAM model draws all its power from ``VDD!``,
-so the split between ``VDD!`` and ``VDDARRAY!`` is not given, and both join
-the block's VDD (section 8).
+routed netlist of the release 1.2 layout, in a zero-delay simulation, so
+glitches are not counted (run 16, ``make supply-current``). The stretch
+average takes the activity of the whole sustained stretch, as sign-off's
+power check does. The cycle average and the peaks read 320 single ``clk``
+cycles about the middle of the stretch, each from just after a falling
+edge, and the 100 ns peak is the highest mean over 16 consecutive cycles.
+Current is the power at the corner's nominal supply, and each row's current
+enters at VDD and leaves at VSS alike. The SRAM model draws all its power
+from ``VDD!``, so the split between ``VDD!`` and ``VDDARRAY!`` is not given,
+and both join the block's VDD (section 8).
 
-.. table:: Supply current at the typical corner, 1.20 V, 25 C (mA, run 14)
+.. table:: Supply current at the typical corner, 1.20 V, 25 C (mA, run 16)
 
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    120.6            119.7          123.2         128.3
+   Cells, VDD and VSS                    120.8            119.8          123.5         128.4
    SRAMs, VDD! with VDDARRAY!, and VSS!  4.0              10.0           10.1          25.7
-   Block, VDD and VSS pins               124.6            129.7          133.2         153.6
+   Block, VDD and VSS pins               124.7            129.8          133.4         153.6
    ====================================  ===============  =============  ============  ==========
 
-.. table:: Supply current at the fast corner, 1.32 V, -40 C (mA, run 14)
+.. table:: Supply current at the fast corner, 1.32 V, -40 C (mA, run 16)
 
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    134.0            133.0          136.9         142.5
+   Cells, VDD and VSS                    134.5            133.4          137.5         143.0
    SRAMs, VDD! with VDDARRAY!, and VSS!  4.8              11.7           11.9          29.3
-   Block, VDD and VSS pins               138.8            144.7          148.6         171.2
+   Block, VDD and VSS pins               139.3            145.1          149.2         171.7
    ====================================  ===============  =============  ============  ==========
 
-The SRAMs draw their access energy in two cycles of every four (about 16
-and 30 mW at the typical corner, against under 1 mW in the other two), so
-their cycle average is two and a half times the stretch average, which
-treats the enable and the clock as independent. Use the cycle figures for
-the SRAMs. The block's current therefore follows a four-cycle pattern
-(on the first 1.1 layout, commit 06f1952, a mean of 166 mA at the fast
-corner in the cycle of the larger SRAM access and 136 mA in the two quiet
-cycles). The largest cycle draws 1,070 pC at the fast corner against
-904 pC in an average cycle.
+The SRAMs draw their access energy in two cycles of every four, so their
+cycle average is two and a half times the stretch average, which treats the
+enable and the clock as independent. Use the cycle figures for the SRAMs.
+The block's current therefore follows a four-cycle pattern. The largest
+cycle draws 1,073 pC at the fast corner, against 907 pC in an average
+cycle.
 
-On the first 1.1 layout, OpenROAD's power engine read the same activity
-13% higher (172.1 mW against 152.5 mW at the typical corner), almost all of it in the
-flip-flops' internal energy (59.3 against 40.8 mW). The Liberty gives their
-clock pins both state-dependent tables and a default table, and for a
-flip-flop whose data is steady the difference is about the default
-table's energy, which OpenROAD appears to add to the state-dependent one. The chip should allow this
-margin when it sizes its decoupling.
+6.4 Power in the timing views
+-----------------------------
+
+Each corner's Liberty view carries the block's power under the sign-off
+workload: a cell leakage (``leakage_power``, related to VDD) and an
+``internal_power`` group on ``clk`` and on ``pclk`` that holds the energy of
+one clock cycle as its rise energy, with no fall energy. Every signal pin
+names VDD as its ``related_power_pin`` and VSS as its
+``related_ground_pin``. A timer that charges the clock pins at their
+clocks' rates reads the block's workload power from the view: leakage plus
+each clock's energy times its rate.
+
+The figures come from a power session of the routed layout at each corner,
+with that corner's libraries and extracted wires and the activity of the
+sign-off workload over the sustained stretch of section 6.3, read on every
+cell pin. Over the stretch a signal net makes 0.29 transitions per ``clk``
+cycle on average and a clock net 1.71, since the clock gates hold part of
+the tree, and the APB is idle. The clock pins are charged at 160 MHz for
+``clk`` and 50 MHz for ``pclk``. A cell belongs to ``pclk`` when ``pclk``
+alone clocks it or launches the data at its outputs (the ``pclk`` tree, its
+128 registers and the logic behind them), and every other cell, the SRAMs
+included, to ``clk``. The views of the release 1.2 layout give the figures
+below (run 16).
+
+.. table:: Power in the Liberty views, sign-off workload
+
+   ===============  ========  ===========  ============  ============
+   Corner           Leakage   clk energy   pclk energy   Total at
+                    (uW)      (pJ/cycle)   (pJ/cycle)    rate (mW)
+   ===============  ========  ===========  ============  ============
+   slow, 1.08 V     121.1     767.8        3.98          123.17
+   typical, 1.20 V  69.7      933.6        4.91          149.68
+   fast, 1.32 V     222.7     1,146.1      5.97          183.91
+   ===============  ========  ===========  ============  ============
+
+The energies hold for the workload's activity. A chip that runs the
+channel at another activity must scale the ``clk`` energy: of its share at
+the typical corner the clock tree takes about 27.6 mW, which runs with the
+clock whatever the data, and the rest follows the data's toggle rate. The
+``pclk`` energy holds for an idle APB, and an access adds to it.
+
+Sign-off's power engine reads the same layout about 13% higher at the
+typical corner, almost all of it in the flip-flops' internal power,
+because it charges the default clock-pin table of the kit's scan flip-flop
+on every edge on top of its state-dependent tables (Itabirite-RDC Runs,
+run 15). The views follow the router's timer, which the supply current of
+section 6.3 also uses. A chip that budgets with sign-off's engine must allow
+for that margin. The view check compares the typical view with sign-off's
+figure of the same layout within 15% below and 2% above it, and with the
+project's own typical power session within 1% where sign-off has not run.
 
 7 Keep-outs
 ===========
 
-The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline and
-has no shape on TopMetal2, so chip routes cross the block on TopMetal2 only,
-beside the chip's own supply straps there. The chip places nothing inside the
-outline. Between two stacked instances there is no gap and no halo, because
-the north and south pins and the supply straps meet at the shared edge. The
-east and west pins on Metal3 need the chip's routing access from outside the
-outline. Inside the block, rows stop 10 um short of every SRAM and soft
+The LEF abstract obstructs Metal1 to TopMetal1 over the whole outline,
+except a clearance around each pin shape: the shape grown by its layer's
+minimum spacing, 0.21 um on Metal3 and Metal4 and 1.64 um around the
+TopMetal1 straps. No shape of another net lies within that distance of a
+pin in the signed-off layout (``make check-lef`` reads every shape), and no
+chip wire fits into a clearance, so chip metal inside the outline can only
+land on a pin. The chip reaches each east and west pin on Metal3 and each
+north and south pin on Metal4 with a wire that crosses the edge on the
+pin's own track, and drops TopVia2 vias from its TopMetal2 grid onto the
+straps. TopMetal2 holds no shape of the abstract, so chip routes cross the
+block there. ``make harness`` routes two abutted abstracts with a wire to
+every east and west pin and a TopMetal2 grid onto the straps, with no
+violation, no open and no chip shape over an obstruction (run 16). The chip
+places nothing inside the outline, and two stacked instances need no gap and
+no halo, because the north and south pins and the straps meet at the
+shared edge. Inside the block, rows stop 10 um short of every SRAM and soft
 blockages keep logic out of the SRAM block's outer strips, which needs
 nothing from the chip.
 
@@ -447,107 +496,123 @@ cannot reach these SRAMs, since their BIST inputs are tied inside the block.
 Two abutted instances were timed flat from the routed netlist and the
 extracted wires of each corner, at the slow and fast corners in both modes,
 and a pattern was shifted through all 18 pairs of chains with 0.6 ns of skew
-either way (Run 11: Scan enable tree and budget, ``make stack`` on the layout
-of commit f72b5c7). ``scan_en`` was launched at the lower instance's pin
-within the chip's window of section 4 and caught in the upper instance at a
-shift edge. When both instances run from one sample clock and one APB clock,
-the skew between their clock pins must stay within the limits below. A
-positive skew is an upper clock later than the lower one.
+either way (run 16, ``make stack`` on the release 1.2 layout). ``scan_en``
+was launched at the lower instance's pin within the chip's window of
+section 4 and caught in the upper instance at a shift edge. When both
+instances run from one sample clock and one APB clock, the skew between
+their clock pins must stay within the limits below. A positive skew is an
+upper clock later than the lower one.
 
-.. table:: Skew between the instances' clock pins
+.. table:: Skew between the instances' clock pins, functional mode
 
-   ==========  ==========  ===========  ================================================
-   Mode        Late, max   Early, max   Set by
-   ==========  ==========  ===========  ================================================
-   Functional  0.776 ns    2.577 ns     Sync bus hold at the fast corner, setup at the
-                                        slow corner
-   Shift       1.437 ns    7.872 ns     ``scan_en`` hold at the fast corner, setup at
-                                        the slow corner
-   ==========  ==========  ===========  ================================================
+   ==========  ========  ==================================  =========================
+   Limit       Skew      Set by                              Slack at 0.6 ns of skew
+   ==========  ========  ==================================  =========================
+   Late, max   0.653 ns  Sync bus hold at the fast corner    +0.053 ns
+   Early, max  2.631 ns  Sync bus setup at the slow corner   +2.031 ns
+   ==========  ========  ==================================  =========================
 
-At 0.6 ns of skew either way the pair meets sync bus hold and setup in
-functional mode. The worst sync slacks are 0.176 ns for hold, at the fast
-corner with the upper clock late, and 1.977 ns for setup, at the slow corner
-with the upper clock early. In shift the chains keep at least 19.522 ns of
-hold and 16.255 ns of setup across the abutment, and ``scan_en``, changed at
-a shift edge, keeps 0.837 ns of hold and 7.272 ns of setup in the upper
-instance. The shift through both instances read every bit right at the upper
-``scan_out`` and at the joint, without delays and with the routed delays of
-both corners. The joined nets meet their slew, capacitance and fanout limits,
-with a worst slew of 0.262 ns at the slow corner.
+At 0.6 ns of skew either way the pair meets every check across the
+abutment in all 64 cases of mode, corner, skew and group. In functional
+mode the worst are the sync bus hold (+0.053 ns, fast corner, upper clock
+late) and the scan link setup (+0.583 ns, slow corner, upper clock early).
+In shift the chains keep at least 19.468 ns of hold and 16.446 ns of setup
+across the abutment, and ``scan_en``, changed at a shift edge, keeps
+0.735 ns of hold and 7.179 ns of setup in the upper instance. The shift
+through both instances read every bit right at the upper ``scan_out`` and
+at the joint, without delays and with the routed delays of the slow
+corner. The joined nets meet their slew, capacitance and fanout limits,
+with a worst slew of 0.276 ns at the slow corner.
 
 The Liberty views are written from the platform's Liberty that sign-off
 reads, with ``scan_en`` and ``test_mode`` left free, so they carry the scan
-arcs and both feed-throughs. A pair of models in place of the netlists gives
-slacks within 2 ps of the flat pair on the sync bus, 6 ps on the chains and
-4 ps on the feed-throughs, in every mode, corner and skew. No model slack
-exceeds the flat one by more than 2 ps (the ``scan_en`` hold).
+arcs and both feed-throughs. A pair of models in place of the netlists
+gives slacks within 3 ps of the flat pair on the sync bus at the fast
+corner, where its hold binds, and within 35 ps at the slow corner, 30 ps
+on the chains and 84 ps on ``test_mode``. At the slow corner the models
+read sync bus hold 35 ps better than the flat pair, so a chip that times
+the pair from the views must keep that margin there.
 
 ``test_mode`` must be changed only with the shift clocks stopped. Changed at
-a shift edge from the lower instance's mean arrival, it would keep 0.373 ns of
-hold in the upper instance at the fast corner with the upper clock late, but
-it reaches the reset bypass of every flop, so the chip sets it before a test
-and holds it.
+a shift edge from the lower instance's mean arrival, it would keep 0.355 ns
+of hold in the upper instance at the fast corner with the upper clock late,
+but it reaches the reset bypass of every flop, so the chip sets it before a
+test and holds it.
 
 The chip must hold the skew between the instances' clock pins within
-0.6 ns, which lies inside the measured limits with 0.176 ns to spare late
-and 1.977 ns early. The limits hold only for instances on one clock. With
+0.6 ns, which lies inside the measured limits with 0.053 ns to spare late
+and 2.031 ns early. The limits hold only for instances on one clock. With
 independent sample clocks the sync bus is an asynchronous crossing
 (section 3), and design review case S2 stays open.
 
 10 Coupling
 ===========
 
-Crosstalk is timed by neither the router nor sign-off. Both read every
-coupling capacitance as a capacitance to ground at its nominal value, so
-no slack in these notes or in the Liberty views includes the effect of a
-neighbor that switches in the same window. The exposure was measured by
-timing the release 1.1 layout again on sign-off's extraction, with the
-coupling capacitances scaled: by 2 for setup at the slow corner, a neighbor
-switching the other way, and by 0 for hold at the fast corner, a neighbor
-switching with the victim (run 14, ``make coupling``). The factor applies to
-every net at once, clock nets included, which is the worst alignment of
-all neighbors and partly cancels on the clock tree. The extraction keeps
-only couplings above 0.1 fF as pairs, 25% of the wire capacitance at both
-corners, and grounds the smaller ones, which are not scaled.
+Sign-off reads every coupling capacitance as a capacitance to ground at its
+nominal value. The block is closed against the crosstalk bound of the
+specification (Itabirite-RDC Read Channel, section 4.3): setup and recovery
+at the slow corner with every coupling pair of sign-off's extraction counted
+twice, a neighbor switching the other way, and hold and removal at the fast
+corner with none, a neighbor switching with the victim, in functional and
+shift mode. The routing and ECO stages repair against that bound, and
+``make coupling`` is a gate that fails on any negative endpoint under it. The
+extraction keeps couplings above 0.1 fF as pairs, 20% of the wire
+capacitance of the release 1.2 layout at both corners, and grounds the
+smaller ones, which are not scaled. The factor applies to every net at once,
+clock nets included.
 
-The worst slack of each class in functional mode is given below. Shift
-mode adds nothing binding, since its setup slack stays above 0.5 ns and
-its hold equals the functional figures.
+The gate passes on the release 1.2 layout with no negative endpoint (run
+16). The worst slack of each class in functional mode is given below.
+Shift mode keeps at least +0.546 ns of setup under the bound and +0.071 ns
+of hold (``scan_en`` to ``scan_en_out``).
 
-.. table:: Slack with coupling grounded and scaled, functional mode (ns, run 14)
+.. table:: Slack with coupling grounded and scaled, functional mode (ns, run 16)
 
-   ================================  =========  =========  ======  ==============  ========  ========  ======
-   Class                             Setup, x1  Setup, x2  Change  Factor at zero  Hold, x1  Hold, x0  Change
-   ================================  =========  =========  ======  ==============  ========  ========  ======
-   Coefficient broadcast and update  +0.176     -0.162     -0.338  1.52            +0.218    +0.202    -0.016
-   Canceller adder trees             +0.188     -0.394     -0.582  1.32            +0.142    +0.141    -0.001
-   Sync bus ports                    +0.184     -0.062     -0.246  1.75            +0.139    +0.108    -0.031
-   All port paths                    +0.184     -0.062     -0.246  1.75            +0.139    +0.108    -0.031
-   Equalizer                         +0.252     -0.182     -0.434  1.58            +0.161    +0.158    -0.003
-   Viterbi ACS                       +0.222     -0.170     -0.392  1.57            +0.239    +0.233    -0.006
-   SRAM access, two-cycle read       +1.203     +0.907     -0.296                  +0.358    +0.308    -0.050
-   Scan chain links                  +0.132     +0.087     -0.045                  +0.138    +0.129    -0.009
-   Crossings                         +3.788     +2.940     -0.848                  +0.169    +0.167    -0.002
-   Reset tree                        +3.312     +2.916     -0.396                  +0.168    +0.167    -0.001
-   Other                             +0.530     +0.023     -0.507                  +0.141    +0.140    -0.001
-   All endpoints                     +0.132     -0.394     -0.526  1.25            +0.138    +0.108    -0.030
-   ================================  =========  =========  ======  ==============  ========  ========  ======
+   ================================  =========  =========  ======  ========  ========
+   Class                             Setup, x1  Setup, x2  Change  Hold, x1  Hold, x0
+   ================================  =========  =========  ======  ========  ========
+   Coefficient broadcast and update  +0.128     +0.032     -0.096  +0.204    +0.194
+   Canceller adder trees             +0.381     +0.010     -0.371  +0.109    +0.107
+   Sync bus ports                    +0.089     +0.015     -0.074  +0.103    +0.087
+   Equalizer                         +0.300     +0.133     -0.167  +0.118    +0.114
+   Viterbi ACS                       +0.390     +0.239     -0.151  +0.242    +0.240
+   SRAM access, two-cycle read       +0.994     +0.928     -0.066  +0.295    +0.244
+   Scan chain links                  +0.071     +0.066     -0.005  +0.105    +0.105
+   Crossings                         +4.110     +3.707     -0.403  +0.162    +0.157
+   Reset tree                        +4.647     +4.621     -0.026  +0.151    +0.148
+   Other                             +0.422     +0.364     -0.058  +0.132    +0.127
+   All endpoints                     +0.071     +0.010     -0.061  +0.103    +0.087
+   ================================  =========  =========  ======  ========  ========
 
-Counted twice, the coupling takes setup negative in six classes, by up
-to 0.394 ns in the canceller's adder trees, and the functional setup
-slack of +0.132 ns, as this session reads it, holds only up to a factor of
-1.25. Hold stays positive with every coupling removed, at +0.108 ns on
-``sync_out``. The block is
-therefore not signed off against crosstalk. A chip flow that analyses
-crosstalk must include the block's nets, and the binding classes above are
-where it will find the block short.
+Recovery keeps +0.056 ns at the slow corner with coupling counted twice.
+The margin under the bound is small, 10 ps in the canceller's adder trees
+and 15 ps on the sync bus inputs, so a chip flow that analyses crosstalk
+with a larger factor, or with coupling from its own wires over the block,
+will find the block short there first.
+
+``make glitch-screen`` lists every net on which a glitch is a failure (the
+clock networks, the reset trees after their synchronizers, and the trees of
+``scan_en`` and ``test_mode``) with its coupling as a share of its
+capacitance and its largest aggressor, against the specification's limit of
+30%. The ECO stage gave the 99 nets that were over it three times the
+minimum spacing. The release 1.2 layout passes the screen.
+
+.. table:: Glitch screen of the release 1.2 layout by group (run 16)
+
+   ==========  =====  ====  ============================
+   Group       Nets   Over  Worst share
+   ==========  =====  ====  ============================
+   Clock       1,871  0     25.9%
+   Reset       2,200  0     27.4%
+   scan_en     2,379  0     29.9%
+   test_mode   18     0     27.5%
+   ==========  =====  ====  ============================
 
 11 Seam
 =======
 
 The abutted seam was checked as layout on a clip of the stacked pair (run
-14, ``make seam``). The pair is the macro's GDS twice, the upper instance
+16, ``make seam`` on the release 1.2 layout). The pair is the macro's GDS twice, the upper instance
 directly above the lower, and the clip holds a band 20 um either side of the
 shared edge over the full width and 5 um beyond it. The kit's KLayout deck
 ran on the clip flat, with its main and extra rules and without the density
@@ -558,13 +623,13 @@ every north pin of the lower instance to join exactly its south partner and
 no other pin, with the joined net's metal equal to the sum of its halves,
 and every TopMetal1 strap to cross the seam unbroken on its own net.
 
-.. table:: Seam checks (run 14, release 1.1 layout)
+.. table:: Seam checks (run 16, release 1.2 layout)
 
    ===============================================  =============================================
    Check                                            Result
    ===============================================  =============================================
    DRC markers inside the band                      0
-   DRC markers within 1 um of the cut edges         7,001, front-end and Metal1 to Metal5 shapes
+   DRC markers within 1 um of the cut edges         9,247, front-end and Metal1 to Metal5 shapes
    North pins joined to their south partner alone   44 of 44
    Supply straps continuous across the seam         58 of 58
    ===============================================  =============================================

@@ -452,9 +452,39 @@ read +0.085 ns and +0.025 ns on those two paths of that layout. The release
 ``scan_in`` and ``scan_out`` the low phase could be 1.073 ns short. Sign-off
 times the window as extra uncertainty on every transfer between the two
 edges, and the Liberty views give the internal part as the
-``min_pulse_width`` of ``clk`` (2.464 ns high and 2.121 ns low at the slow
-corner on the release 1.1 layout, after an ideal edge at the pin), since the
+``min_pulse_width`` of ``clk`` (2.679 ns high and 2.003 ns low at the slow
+corner on the release 1.2 layout, after an ideal edge at the pin), since the
 chip times the port budgets against its own edges.
+
+4.3 Crosstalk
+-------------
+
+The block must meet timing with its coupling capacitances scaled to bound a
+neighbor that switches in the same window. Setup and recovery are met at
+the slow corner with every coupling capacitance of sign-off's extraction
+counted twice (a neighbor switching against the victim), and hold and
+removal at the fast corner with every coupling capacitance removed (a
+neighbor switching with the victim). The bound applies to every endpoint in
+functional and shift mode, and each corner is also met at factor 1. No
+timing window narrows it. Couplings under 0.1 fF, which the extraction
+grounds, are not scaled. ``make coupling`` is the gate, and the routing and
+ECO stages repair against the same bound.
+
+A net on which a glitch is a failure must keep its coupling capacitance at
+or below 30% of its total capacitance at the slow corner. These nets are
+the whole clock network of ``clk`` and ``pclk``, every net that reaches an
+asynchronous clear or preset through buffers and inverters, the last stage
+of each reset synchronizer, and the buffer trees of ``scan_en`` and
+``test_mode``. The total is the extracted wire capacitance and the input
+pins of the loads. A quiet victim whose neighbors all switch at once sees a
+glitch of about Vdd x Cc / (Cc + Cg) before its driver restores it, so the
+limit holds that glitch to 0.30 Vdd. The input stage of the kit's
+``sg13g2_buf_1`` reaches unity gain at 0.445 Vdd on a rising input and
+0.568 Vdd on a falling one at the slow corner, so a glitch of 0.30 Vdd stays
+at least 0.13 Vdd (140 mV at 1.08 V) inside either point. The estimate
+ignores the driver's hold, so it overstates the glitch. ``make
+glitch-screen`` applies the limit, and the ECO stage gives a net over it
+three times the minimum spacing to its neighbors and routes it again.
 
 5 Control interface
 ===================
@@ -693,86 +723,95 @@ east of it are placed by timing-driven global placement without regions.
 6.2 Pins
 --------
 
-Pins are placed by edge and range as given below, with the positions that
-the pin placer chose in the routed layout of commit 34dc6ce. East and west
-pins are on Metal3, north and south pins on Metal4.
+Every signal pin is placed by coordinate from the committed pin map
+``flow/pin_map.csv``, which holds the positions of release 1.0 (routed
+layout of commit 34dc6ce). The chip was floorplanned on that map, so no
+position of it is given up. East and west pins are Metal3 shapes of 0.72 by
+0.20 um, north and south pins Metal4 shapes of 0.20 by 0.72 um, all at the
+die edge. ``make check-pin-map`` compares the built LEF, DEF and pin map
+view with the committed map, pin by pin, and fails on any pin that moved or
+changed layer.
+
+The pins of each group stand in the ranges below, in die coordinates.
 
 .. table:: Pin placement (um)
 
-   =====  ==============================================================  ===========================  ======================
-   Edge   Pins                                                            Range                        As placed
-   =====  ==============================================================  ===========================  ======================
-   West   ``clk``                                                         lowest on the edge           y = 14.3
-   West   ``rst_n``, ``fe_valid``, ``fe_freq``                            y = 30 to 243                y = 228.5 to 242.8
-   West   ``fe_data_b``                                                   y = 243 to 486               y = 243.6 to 256.2
-   West   ``fe_data_c``                                                   y = 486 to 973               y = 951.7 to 972.7
-   West   ``fe_data_a``                                                   y = 973 to 1,459             y = 1,033.2 to 1,118.9
-   East   APB and ``pclk``                                                y = 30 to 486                y = 30.2 to 485.5
-   East   ``dm_bits``, ``dm_valid``, ``dm_sync``                          y = 486 to 973               y = 514.1 to 888.7
-   South  ``sync_in``, ``scan_in``, ``scan_en``, ``test_mode``            x from 1,114.6, 22.56 apart  x = 1,114.6 to 2,125.9
-   North  ``sync_out``, ``scan_out``, ``scan_en_out``, ``test_mode_out``  x of the south partner       x = 1,114.6 to 2,125.9
-   =====  ==============================================================  ===========================  ======================
+   =====  ==============================================================  ===========================
+   Edge   Pins                                                            Range
+   =====  ==============================================================  ===========================
+   West   ``clk``                                                         y = 25.62, lowest on the edge
+   West   ``fe_valid``, ``fe_freq``, ``rst_n``                            y = 239.82 to 254.10
+   West   ``fe_data_b``                                                   y = 254.94 to 267.54
+   West   ``fe_data_c``                                                   y = 963.06 to 984.06
+   West   ``fe_data_a``                                                   y = 1,044.54 to 1,130.22
+   East   APB, ``pclk`` and ``presetn``                                   y = 41.58 to 496.86
+   East   ``dm_sync``, ``dm_valid``, ``dm_bits``                          y = 525.42 to 900.06
+   South  ``sync_in``, ``scan_in``, ``scan_en``, ``test_mode``            x = 1,126.08 to 2,137.44, 23.52 apart
+   North  ``sync_out``, ``scan_out``, ``scan_en_out``, ``test_mode_out``  x of the south partner
+   =====  ==============================================================  ===========================
+
+Release 1.1 let the pin placer choose the east and west pins inside edge
+ranges and so moved 111 of the 154 east and west pins from these positions
+(``fe_data_c[0]`` by 485 um). Release 1.2 puts every one of them back.
 
 6.3 Units as placed
 -------------------
 
-The placement picture shows the routed layout of commit 34dc6ce (stage
-``7_eco``) with each cell coloured by the top-level unit that it belongs to.
-Registers and clock gates carry their unit in their name. Every other cell
-is counted with the unit that most of its loads belong to, or with that of
-its drivers when its loads have none (``make units``).
+The placement picture shows the routed layout of release 1.2 (layout inputs
+of commit 5cf34c9, stage ``7_eco``) with each cell coloured by the
+top-level unit that it belongs to. Registers and clock gates carry their
+unit in their name. Every other cell is counted with the unit that most of
+its loads belong to, or with that of its drivers when its loads have none
+(``make units``).
 
 .. image:: placement.png
 
-Each unit's cells are located as given below. The box holds the middle 90%
-of the unit's cell centres in each direction, which leaves out the buffers on
-its longest wires. The 114 cells at the ends of the scan chains and 13 cells
-that take no unit from their loads or drivers are not listed.
+Each unit's cells are located as given below, in um from the core's lower
+left corner. The box holds the middle 90% of the unit's cell centres in
+each direction, which leaves out the buffers on its longest wires. Cells at
+the ends of the scan chains and cells that take no unit from their loads or
+drivers are not listed.
 
-.. table:: Units in the routed layout of commit 34dc6ce
+.. table:: Units in the routed layout of release 1.2
 
    =============================  ======  ===========  ==============  ==============  ==============
    Unit                           Cells   Area (um2)   Centroid x, y   x, 90% box      y, 90% box
    =============================  ======  ===========  ==============  ==============  ==============
-   ``u_gain_a``                   901     10,400       51, 1,376       8 to 93         1,310 to 1,442
-   ``u_gain_c``                   846     10,110       69, 993         15 to 137       943 to 1,038
-   ``u_gain_b``                   862     10,135       54, 69          8 to 97         6 to 123
-   ``u_timing_loop``              1,445   17,063       49, 621         5 to 87         501 to 909
-   ``u_delay_a``                  2,743   59,246       195, 1,175      19 to 830       879 to 1,329
-   ``u_delay_c``                  2,710   59,082       274, 770        31 to 836       686 to 905
-   ``u_delay_b``                  2,817   59,826       286, 295        51 to 840       127 to 660
-   ``u_canceller``, neighbor a    35,087  412,881      1,677, 1,208    1,100 to 2,130  917 to 1,427
-   ``u_canceller``, center        1,262   21,361       1,057, 1,039    460 to 1,824    539 to 1,397
-   ``u_canceller``, neighbor b    34,973  407,150      1,417, 781      994 to 1,831    531 to 1,030
-   ``u_equalizer``                21,606  259,265      1,297, 263      997 to 1,612    40 to 467
-   ``u_adapt``                    560     11,140       253, 343        14 to 1,004     25 to 614
-   ``u_lock_detect``              805     10,587       75, 382         6 to 162        285 to 452
-   ``u_viterbi``                  16,530  226,963      1,974, 349      1,723 to 2,158  36 to 728
-   ``u_regs``                     96      1,773        1,885, 479      1,848 to 2,176  440 to 512
-   ``u_cfg_cdc``                  1,515   30,531       949, 508        44 to 2,020     403 to 694
-   Reset synchronizers            31      914          1,412, 431      227 to 1,786    369 to 633
-   Sync bus register              159     2,919        1,394, 382      1,107 to 1,638  2 to 558
-   Clock tree                     1,648   29,767       1,099, 708      63 to 2,099     77 to 1,355
+   ``u_gain_a``                   851     10,195       61, 1,396       8 to 114        1,351 to 1,450
+   ``u_gain_c``                   843     10,444       40, 1,100       7 to 76         1,034 to 1,181
+   ``u_gain_b``                   845     10,351       70, 58          8 to 113        6 to 108
+   ``u_timing_loop``              1,082   14,365       40, 451         5 to 83         266 to 992
+   ``u_delay_a``                  2,763   59,676       241, 1,175      29 to 824       697 to 1,332
+   ``u_delay_c``                  2,782   59,866       200, 808        21 to 813       686 to 962
+   ``u_delay_b``                  2,721   59,507       289, 265        31 to 828       112 to 376
+   ``u_canceller``, neighbor a    32,575  398,540      1,312, 1,092    920 to 1,663    796 to 1,412
+   ``u_canceller``, center        1,104   20,280       923, 725        372 to 1,694    474 to 1,094
+   ``u_canceller``, neighbor b    32,467  396,655      1,308, 388      911 to 1,638    51 to 705
+   ``u_equalizer``                20,799  259,906      1,930, 379      1,748 to 2,156  51 to 701
+   ``u_adapt``                    737     12,510       430, 531        13 to 1,711     342 to 686
+   ``u_lock_detect``              832     10,827       131, 514        70 to 164       418 to 595
+   ``u_viterbi``                  16,624  234,257      1,952, 1,108    1,740 to 2,161  792 to 1,400
+   ``u_regs``                     111     1,900        1,769, 440      1,717 to 2,181  410 to 478
+   ``u_cfg_cdc``                  1,696   32,534       860, 520        26 to 1,980     357 to 747
+   Reset synchronizers            40      1,025        1,478, 541      140 to 2,025    342 to 1,329
+   Sync bus register              195     3,146        1,380, 680      1,117 to 1,632  2 to 1,423
+   Clock tree                     1,702   30,344       1,111, 740      52 to 2,094     104 to 1,397
    =============================  ======  ===========  ==============  ==============  ==============
 
-The west strip holds the three input registers and gains in beam order a, c
-and b from north to south, the timing loop between gain c and gain b, the
-lock detect south of the timing loop and most of the adaptation. Gain c is
-level with its pins, gain a lies about 190 um north of its pins and gain b
-about 120 um south of its pins. Each delay line fills its beam's SRAM
-channel and the part of the west strip beside it. East of the column,
-neighbor a of the canceller takes the north of the core up to the northeast
-corner, and neighbor b the middle. Most of the center path (818 of its 1,262
-cells) forms a north-south strip at x = 1,500 to 1,700 um through neighbor b
-into neighbor a, and 248 of its cells sit in the beam a channel. The
-equalizer lies south of neighbor b, and the Viterbi detector along the east
-edge from the southeast corner up to y = 728 um, with its ``dm_bits``
-registers at the demodulator pins. Some filter cells stand in the channels
-of other beams, about 1,200 of neighbor b in the beam c channel and about
-700 of the equalizer in the beam b channel. The APB registers sit at the
-north end of the APB pins, and ``u_cfg_cdc`` spreads west from them in a
-band at y = 403 to 694 um, along the south side of neighbor b, to the units
-whose settings it holds.
+The west strip holds the input registers and gains in beam order a, c and b
+from north to south, with the timing loop and the lock detect between gain
+c and gain b. Each delay line fills its beam's SRAM channel and the part of
+the west strip beside it. East of the SRAM column, neighbor a of the
+canceller takes the north half of the core and neighbor b the south half,
+side by side with the center path between them. The Viterbi detector lies
+along the east edge in the north and the equalizer along the east edge in
+the south, so both sit next to the demodulator pins. ``u_cfg_cdc`` spreads
+in a band at y = 357 to 747 um from the APB pins to the units whose
+settings it holds. The sync bus registers stand near mid-height above their
+south pins.
+
+The rest of this section gives the placement study of the routed layout of
+commit 34dc6ce (release 1.0), which decided the floorplan's regions.
 
 Two units lie against the data flow. The adaptation (``u_adapt``) and the
 lock detect sit in the west strip beside the timing loop and ``u_cfg_cdc``,
@@ -780,7 +819,7 @@ which holds their settings and reads their status, although their data comes
 from the equalizer in the south of the core and ``dm_sync`` leaves on the
 east edge. The sign broadcast from the adaptation crosses the core to
 neighbor a (2,860 um at +1.428 ns). The worst paths of these links in the
-same layout are given below, beside the worst paths of the layout, at the
+layout of commit 34dc6ce are given below, beside its worst paths, at the
 slow corner with the platform's Liberty files and the flow's extracted wires
 (``make paths``). The span is the distance from a path's start to its end.
 
@@ -836,6 +875,47 @@ SRAMs' Metal4 supply pins, and TopMetal1 vertical straps that run the full
 height and are the block's supply pins. TopMetal2 belongs to the chip. Static
 IR drop must stay within 3% on each rail. The block is designed to 2%, and
 the chip keeps the remaining 1% for its own TopMetal2 grid.
+
+8.1 Decoupling
+--------------
+
+The slow corner times the cells at 1.08 V, 10% below the nominal 1.20 V.
+Static IR drop may take 3% of it (the block 2% and the chip 1%), and the
+chip's supply is taken to hold 1.20 V within 2% at the block's feeds, which
+leaves 5% (60 mV) for the droop of a peak cycle. Within one 6.25 ns cycle
+the package and the chip's grid cannot follow the block's current, so the
+charge of that cycle must come from capacitance inside the outline. The
+highest peak-cycle charge of run 14 is 1,070 pC (171.2 mA over one cycle at
+the fast corner), which needs
+
+   C = Q / dV = 1,070 pC / 60 mV = 17.8 nF.
+
+The intrinsic capacitance of idle logic and of the SRAMs would count toward
+it, but it was not measured, so none is counted.
+
+Every gap of four sites or more in the rows holds one of the kit's decap
+cells, placed before the last routing pass of the ECO stage, and narrower
+gaps hold filler cells. The cells' capacitance between VDD and VSS comes
+from their transistor netlists with the kit's models (``make
+decap-capacitance``), and the table gives what the release 1.2 layout
+holds.
+
+.. table:: Decap cells in the release 1.2 layout
+
+   ==================  ======  ==========  =============  ===================
+   Cell                Cells   Area (um2)  C, typ (fF)    Placed, typ (nF)
+   ==================  ======  ==========  =============  ===================
+   ``sg13g2_decap_8``  50,763  644,731     35.47          1.801
+   ``sg13g2_decap_4``  14,085  102,223     17.92          0.252
+   Total               64,848  746,954                    2.053
+   ==================  ======  ==========  =============  ===================
+
+The placed 2.05 nF is 11.5% of the need. The cells take every free site of
+the core, and the need would take about 6.4 mm2 of decap cells at their
+2.8 fF/um2, twice the core. The droop of a peak cycle with the placed
+capacitance alone is about 0.52 V, so the chip must supply the rest of the
+cycle's charge from its own decoupling close to the block, through the
+TopMetal1 straps (Itabirite-RDC Integration Notes, section 6.3).
 
 9 Test
 ======

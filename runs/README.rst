@@ -37,4 +37,8 @@ The stacked-pair rows give the worst binding slack across the abutment at
    13   2069303    pair, scan_en binds   +0.253             +0.147                                  ``13-release-1.1.rst``
    14   06f1952    integration analyses  +0.177    0        +0.128                                  ``14-handoff.rst``
    14   2069303    integration analyses  +0.132    0        +0.138                                  ``14-handoff.rst``
+   15   2069303    coupling gate, x2     -0.394    -29.226  +0.108                                  ``15-handoff-review.rst``
+   16   before     build 1, gate, x2     -0.064    -0.140   +0.070   0         0                    ``16-release-1.2.rst``
+        86714f6
+   16   5cf34c9    build 3, gate, x2     +0.010    0        +0.071   0         0      3.19 core     ``16-release-1.2.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

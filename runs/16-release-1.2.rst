@@ -174,6 +174,7 @@ the recorded run of the same database).
 
 .. table:: Flow slack against sign-off slack, final database (ns)
 
+   =====  ======  ========  =========  =========  ==========
    Mode   Corner  Check     Flow       Sign-off   Difference
    =====  ======  ========  =========  =========  ==========
    func   slow    setup        +0.076     +0.073    +0.003
@@ -274,4 +275,30 @@ fault fail.
 6 Not run or left open
 ======================
 
-OPEN_PLACEHOLDER
+The recording run could not compare with ``runs/signoff.csv``, which it
+wrote. RELEASE_RECORD
+
+The following were not run, or stay open:
+
+* The margins under the coupling bound are small (10 ps in the canceller's
+  adder trees, 15 ps on the sync bus inputs). No timing window narrows the
+  bound, and coupling from chip wires over the block is not included.
+* The glitch screen bounds a glitch by the coupling share alone, with every
+  aggressor switching at once and the driver's hold ignored. No noise
+  analysis was run. The 30% limit rests on a DC sweep of one cell that was
+  run by hand (run 15).
+* The placed decap cells hold 11.5% of the capacitance that a peak cycle
+  needs, and their capacitance comes from the cell netlists without the
+  wells and the cell wiring.
+* The clock tree's mean arrival rose by 0.33 ns, and the cause inside the
+  tree builder was not looked into.
+* The sync bus hold across the seam fell by 0.094 ns, and the path was not
+  compared stage by stage with run 13's.
+* The harness routes no chip net across the block on TopMetal2 and checks
+  no antennas.
+* The earlier M1.b failure of decap cells was not reproduced, so its cause
+  is unknown.
+* Not run this session: the four-state simulator runs of every bench test
+  (only the four-state reset check ran, in CI), and the first access after
+  ``rst_n`` in simulation. Shift mode and the stacked pair are timed without
+  the duty-cycle window.

@@ -41,4 +41,6 @@ The stacked-pair rows give the worst binding slack across the abutment at
    16   before     build 1, gate, x2     -0.064    -0.140   +0.070   0         0                    ``16-release-1.2.rst``
         86714f6
    16   5cf34c9    build 3, gate, x2     +0.010    0        +0.071   0         0      3.19 core     ``16-release-1.2.rst``
+   16   5cf34c9    sign-off PASS         +0.073    0        +0.097   0         0      3.19 core     ``16-release-1.2.rst``
+   16   5cf34c9    pair, 0.6 ns skew     +0.583             +0.053                                  ``16-release-1.2.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

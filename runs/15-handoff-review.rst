@@ -186,6 +186,38 @@ end line or with an unreadable line, sessions killed by a time-out, and a
 clock net whose ground capacitance was removed in a copy of the SPEF (22.3%
 before, 49.4% after). The gate took 3 min 15 s at four threads.
 
+4a Decap cells after routing (H12)
+==================================
+
+``make decap-after-route`` removes the fillers of the routed release 1.1
+layout, fills every gap with decap cells (widest first) and filler cells,
+streams the GDS and runs the kit's deck. It gave no M1.b marker: the kit's
+Metal1 rules over the whole layout found none, the router's own check none,
+the main deck without the extra rules only ``metal1_pin_Offgrid`` markers
+inside the SRAM macro (the same as in the release 1.1 GDS), and the full
+deck with the extra rules none in a 300 by 300 um canceller window. A decap
+cell's Metal1 stays 0.13 um (``sg13g2_decap_4``) or 0.175 um
+(``sg13g2_decap_8``) inside its edge, and came no closer than 0.235 um to
+other Metal1 and 0.260 um to the router's Metal1, against 0.18 um for M1.b
+(``doc/decap_spacing.png`` shows that closest pair). The fault target moves
+every decap cell 0.1 um off the site grid, which gave 289 router violations
+and 38 M1.b markers in the window. The failure in the earlier note was
+therefore not reproduced, and its cause stays unknown.
+
+``make decap-capacitance`` simulates the two cells from the kit's
+transistor netlists with its models between VDD and VSS:
+
+::
+
+   sg13g2_decap_4   typ     1.20     25     7.258   17.92   2.469       17.92      393           22.6        0.33
+   sg13g2_decap_8   typ     1.20     25    12.701   35.47   2.793       35.47      196           22.8        0.67
+
+(cell, corner, supply, temperature, area in um2, capacitance in fF, fF/um2,
+capacitance at 1 GHz, series resistance in ohm, its corner in GHz and
+leakage in nA). The series resistance leaves the cells' corner above
+14 GHz at every corner. Half the gate width and a missing model folder both
+fail the check.
+
 5 Flow against sign-off in shift mode
 =====================================
 

@@ -276,7 +276,24 @@ fault fail.
 ======================
 
 The recording run could not compare with ``runs/signoff.csv``, which it
-wrote. RELEASE_RECORD
+wrote. ``make release`` in a clean checkout of commit f4d8f66, with the
+locked limits beside it, rebuilt the same ``7_eco.def`` (MD5 da32789b...)
+and compared every recorded figure:
+
+::
+
+   PASS  lvs          10 of 10 items passed, 1508 s
+   PASS  drc          3 of 3 items passed, 1842 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  routing      6 of 6 items passed, 3634 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS itabirite_rdc: 31 passed; not applicable: frozen, levels, faults
+
+Every own-check target and its fault test passed but ``checks``, whose
+clock check found the README's mean register arrival still at release
+1.1's figures (``miss  readme slow clk: README.rst gives 1.868 ns, Liberty
+2.198 ns``). The README was corrected in the next commit, and the check
+passes there.
 
 The following were not run, or stay open:
 

@@ -89,9 +89,9 @@ STACK_BOUND_fast   := 0
 # either way, the skew that the integration notes allow the chip. The wider
 # skews are reported and judged by nothing. The shift simulation runs at the
 # limit.
-STACK_SKEW_LIMIT  ?= 0.40
+STACK_SKEW_LIMIT  ?= 0.60
 STACK_MARGIN_NS   ?= 0.050
-STACK_INFO_SKEWS  ?= 0.60
+STACK_INFO_SKEWS  ?=
 STACK_SKEWS       := $(sort $(foreach skew,$(STACK_SKEW_LIMIT) $(STACK_INFO_SKEWS),-$(skew) $(skew)))
 STACK_SIM_SKEWS   ?= -$(STACK_SKEW_LIMIT) $(STACK_SKEW_LIMIT)
 

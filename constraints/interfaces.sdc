@@ -49,13 +49,11 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports dm_*]
 # read, through its synchronizer.
 set sync_outside [expr {6.25 - 2.2}]
 
-# Stacked instances' clocks may arrive up to 0.4 ns apart, and the two
+# Stacked instances' clocks may arrive up to 0.6 ns apart, and the two
 # sides budget all of it for hold: 0.15 ns on the inputs, whose long leg
-# from the south edge has no setup to spare, and 0.25 ns on the outputs.
-# The full 0.6 ns of the clock skew target would cost the input leg more
-# setup than the 2.2 ns budget leaves.
+# from the south edge has no setup to spare, and 0.45 ns on the outputs.
 set sync_skew_in  0.15
-set sync_skew_out 0.25
+set sync_skew_out 0.45
 
 set_input_delay  {*}$clk_outside -max $sync_outside   [get_ports sync_in*]
 set_input_delay  {*}$clk_outside -min -$sync_skew_in  [get_ports sync_in*]

@@ -202,10 +202,11 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.stamp
 global_route: $(BUILD)/5_1_global_route.odb
 
 $(BUILD)/5_2_route.stamp: $(BUILD)/5_1_global_route.odb FORCE
-	$(call stamp,$(BUILD)/5_1_global_route.def $(FLOW_SDC) $(FLOW_SETUP) flow/route.tcl $(REPAIR_SETTINGS),$(LATE_SETTINGS))
+	$(call stamp,$(BUILD)/5_1_global_route.def $(MODE_SDC_func) $(MODE_SDC_shift) $(FLOW_SETUP) flow/modes.tcl flow/route.tcl $(REPAIR_SETTINGS),$(LATE_SETTINGS))
 
 $(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.stamp
-	$(call layout,flow/route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route,CORNERS="$(LATE_CORNERS)")
+	$(call layout,flow/route.tcl,$(BUILD)/5_1_global_route.odb,$(BUILD)/5_2_route,CORNERS="$(LATE_CORNERS)" \
+	  MODE_SDC_FUNC="$(MODE_SDC_func)" MODE_SDC_SHIFT="$(MODE_SDC_shift)")
 
 route: $(BUILD)/5_2_route.odb
 

@@ -14,10 +14,11 @@ ECO := $(BUILD)/7_eco
 ECO_GLITCH = GLITCH_LIMIT_PCT=$(GLITCH_LIMIT_PCT) GLITCH_RESET_SYNC="$(GLITCH_RESET_SYNC)" GLITCH_PORTS="$(GLITCH_PORTS)"
 
 $(ECO).stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(BUILD)/6_final.def $(FLOW_SDC) $(FLOW_SETUP) flow/parasitics.tcl flow/eco.tcl flow/glitch_nets.tcl scripts/glitch_screen.py $(REPAIR_SETTINGS),$(LATE_SETTINGS) $(ECO_GLITCH))
+	$(call stamp,$(BUILD)/6_final.def $(MODE_SDC_func) $(MODE_SDC_shift) $(FLOW_SETUP) flow/parasitics.tcl flow/modes.tcl flow/eco.tcl flow/glitch_nets.tcl flow/spare_cells.tcl scripts/glitch_screen.py $(REPAIR_SETTINGS),$(LATE_SETTINGS) $(ECO_GLITCH))
 
 $(ECO).odb: $(ECO).stamp
-	$(call layout,flow/eco.tcl,$(BUILD)/6_final.odb,$(ECO),CORNERS="$(LATE_CORNERS)" $(ECO_GLITCH))
+	$(call layout,flow/eco.tcl,$(BUILD)/6_final.odb,$(ECO),CORNERS="$(LATE_CORNERS)" $(ECO_GLITCH) \
+	  MODE_SDC_FUNC="$(MODE_SDC_func)" MODE_SDC_SHIFT="$(MODE_SDC_shift)")
 
 $(ECO).gds: $(ECO).odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py --def $(ECO).def --tech $(LAYER_TECH) \

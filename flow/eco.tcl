@@ -4,11 +4,10 @@
 
 source flow/setup.tcl
 source flow/constraints.tcl
+source flow/modes.tcl
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
-read_constraints
-set_corner_wire_rc
 set_dont_use $::env(DONT_USE)
 
 set start   [clock seconds]
@@ -26,11 +25,11 @@ set block   [ord::get_db_block]
 
 proc slack_line {label} {
   set fields {}
-  foreach corner [lmap scene [sta::scenes] { $scene name }] {
-    lappend fields [format "%s setup %7.3f hold %7.3f" $corner \
-      [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+  dict for {scene label} $::mode_scenes {
+    lappend fields [format "%s setup %7.3f hold %7.3f" $label \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
-  set worst [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  set worst [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
   if {[llength $worst]} {
     lappend fields "worst setup at [get_full_name [get_property [lindex $worst 0] endpoint]]"
   }
@@ -297,8 +296,7 @@ proc unbuffered_port_loads {} {
   return $loads
 }
 
-read_bound_parasitics $stage
-read_constraints_on_routes $stage
+read_mode_scenes $stage $coupling_bound
 set summary [list [slack_line "start, coupling bound"]]
 set masters_before [cell_masters]
 
@@ -410,10 +408,67 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental
   detailed_route -top_routing_layer TopMetal1 -output_drc $reports/${name}_route_drc.rpt -verbose 1
 
-  read_bound_parasitics $stage
-  read_constraints_on_routes $stage
+  read_mode_scenes $stage $coupling_bound
   lappend summary [slack_line "round $round, coupling bound"]
   puts "ECO round $round: [dict size $rerouted] nets routed again so far, [expr {[clock seconds] - $start}] s"
+}
+
+# ----------------------------------------------------------------------------
+# Spacing on the paths that miss the coupling bound
+# ----------------------------------------------------------------------------
+
+# Repair cannot better a path whose delay is mostly coupling counted twice,
+# and on release 1.3 it took back every move on the canceller's adder
+# trees. The signal nets of 20 um or more on each path under the bound get
+# three times the spacing to their neighbours and are routed again, which
+# takes most of their coupling away, for two rounds at most.
+if {[$block findNonDefaultRule quiet] eq "NULL"} {
+  create_ndr -name quiet -spacing *3
+}
+
+proc bound_nets {} {
+  set block [ord::get_db_block]
+  set long  [expr {20 * [$block getDbUnitsPerMicron]}]
+  set found {}
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![$pin is_driver] || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [$net getWire] eq "NULL"
+          || [[$net getWire] getLength] < $long || [$net getNonDefaultRule] ne "NULL"} {
+        continue
+      }
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
+}
+
+for {set round 1} {$round <= 2} {incr round} {
+  set spaced [bound_nets]
+  set line "ECO bound spacing round $round: [dict size $spaced] nets"
+  puts $line
+  lappend summary $line
+  if {[dict size $spaced] == 0} {
+    break
+  }
+  global_route -start_incremental
+  dict for {net_name net} $spaced {
+    $net setNonDefaultRule [$block findNonDefaultRule quiet]
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted $net_name 1
+  }
+  global_route -end_incremental
+  detailed_route -top_routing_layer TopMetal1 -output_drc $reports/${name}_bound_drc.rpt -verbose 1
+  read_mode_scenes $stage $coupling_bound
+  lappend summary [slack_line "bound spacing round $round, coupling bound"]
 }
 
 # ----------------------------------------------------------------------------
@@ -425,9 +480,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # neighbours, and is routed again, for two rounds at most. The screen is the
 # one that make glitch-screen runs, on this stage's extraction.
 source flow/glitch_nets.tcl
-if {[$block findNonDefaultRule quiet] eq "NULL"} {
-  create_ndr -name quiet -spacing *3
-}
 proc glitch_over {stage round} {
   set counts [find_glitch_victims $::env(GLITCH_RESET_SYNC) $::env(GLITCH_PORTS)]
   write_glitch_victims ${stage}_glitch_victims.txt $counts
@@ -478,8 +530,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -end_incremental
   detailed_route -top_routing_layer TopMetal1 -output_drc $reports/${name}_quiet_drc.rpt -verbose 1
-  read_bound_parasitics $stage
-  read_constraints_on_routes $stage
+  read_mode_scenes $stage $coupling_bound
   lappend summary [slack_line "glitch round $round, coupling bound"]
 }
 set line "ECO nets with three times the spacing: [dict size $quiet]"
@@ -537,13 +588,9 @@ lappend summary $line
 
 # Final reading on the layout with decap cells, with the coupling bound and
 # as sign-off reads it
-read_bound_parasitics $stage
-read_constraints_on_routes $stage
+read_mode_scenes $stage $coupling_bound
 lappend summary [slack_line "final, coupling bound"]
-foreach corner [lmap scene [sta::scenes] { $scene name }] {
-  dict set ::spef_factors $corner 1.0
-}
-read_constraints_on_routes $stage
+read_mode_scenes $stage {slow 1.0 fast 1.0} 0
 lappend summary [slack_line "final, coupling as sign-off reads it"]
 
 # ----------------------------------------------------------------------------

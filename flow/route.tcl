@@ -4,6 +4,7 @@
 
 source flow/setup.tcl
 source flow/constraints.tcl
+source flow/modes.tcl
 
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
@@ -50,14 +51,14 @@ proc net_signatures {} {
 
 # Long nets that the routes took round the SRAMs, and coupling, are only
 # seen once the wires are extracted, as sign-off extracts them, one SPEF
-# file a corner read with the coupling bound. A round repairs them, routes
+# file a corner read with the coupling bound, and each mode timed with its
+# own constraints. A round repairs them, routes
 # the nets that it touched afresh and extracts again. A round's new routes
 # can be long in turn, so the rounds go on until both margins hold, four
 # have run, or two in a row have not bettered the best.
 set setup_margin 0.05
 set hold_margin  0.05
-read_bound_parasitics $::env(STAGE_OUT)
-read_constraints_on_routes $::env(STAGE_OUT)
+read_mode_scenes $::env(STAGE_OUT) $coupling_bound
 set best [worst_slack -max]
 puts [format "ROUTE routed: setup %.3f ns, hold %.3f ns" $best [worst_slack -min]]
 set idle 0
@@ -82,8 +83,7 @@ for {set round 1} {$round <= 4 && ($best < $setup_margin || [worst_slack -min] <
   }
   global_route -end_incremental
   detailed_route -top_routing_layer TopMetal1 -output_drc $::env(REPORTS)/5_2_route_drc.rpt -verbose 1
-  read_bound_parasitics $::env(STAGE_OUT)
-  read_constraints_on_routes $::env(STAGE_OUT)
+  read_mode_scenes $::env(STAGE_OUT) $coupling_bound
   set slack [worst_slack -max]
   puts [format "ROUTE repair round %d: %d nets routed again, setup %.3f ns, hold %.3f ns, %d s" $round $touched \
     $slack [worst_slack -min] [expr {[clock seconds] - $start}]]

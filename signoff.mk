@@ -18,7 +18,12 @@ OWN_CHECKS := checks check-rdc-fault check-syncbus-fault check-latency-fault che
 # holds the typical view's power to sign-off's figure.
 SIGNOFF_READERS := check-liberty check-liberty-fault stack stack-timing-fault
 
-.PHONY: signoff release own-checks signoff-readers
+# Every analysis that the integration notes quote runs on the layout of the
+# build, each with its planted faults, beside sign-off.
+INTEGRATION_STEPS := integration integration-faults
+INTEGRATION_LOG   := build/integration.log
+
+.PHONY: signoff release own-checks signoff-readers integration-steps
 
 # Each step's wall time goes to the log and to $(STEP_TIMES)
 STEP_TIMES := build/step_times.txt
@@ -45,9 +50,14 @@ own-checks:
 signoff-readers:
 	$(call run_checks,$(SIGNOFF_READERS))
 
+integration-steps:
+	$(call run_checks,$(INTEGRATION_STEPS))
+
 # From a clean checkout: synthesis to the ECO, the views, the own checks,
-# sign-off, which runs even when an own check fails, and the checks that
-# read its results.
+# sign-off with the integration analyses beside it, both of which run even
+# when an own check fails, and the checks that read sign-off's results. The
+# analyses' output goes to $(INTEGRATION_LOG) and their verdicts to the
+# log.
 signoff:
 	@mkdir -p build; : > $(STEP_TIMES)
 	@$(call timed,all,$(MAKE) --no-print-directory all)
@@ -55,7 +65,11 @@ signoff:
 	@$(call timed,views,$(MAKE) --no-print-directory views)
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	( $(MAKE) --no-print-directory integration-steps > $(INTEGRATION_LOG) 2>&1; echo $$? > $(INTEGRATION_LOG).status ) & \
 	$(call timed,signoff run,$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=1; \
+	wait; \
+	grep -E '^(PASS|FAIL|TIME) ' $(INTEGRATION_LOG); \
+	test "$$(cat $(INTEGRATION_LOG).status 2>/dev/null)" = 0 || { echo "FAIL  integration analyses, see $(INTEGRATION_LOG)"; status=1; }; \
 	$(MAKE) --no-print-directory signoff-readers || status=1; \
 	exit $$status
 

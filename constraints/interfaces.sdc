@@ -49,11 +49,14 @@ set_output_delay {*}$clk_outside -min 0.0 [get_ports dm_*]
 # read, through its synchronizer.
 set sync_outside [expr {6.25 - 2.2}]
 
-# Stacked instances' clocks may arrive up to 0.6 ns apart, and the two
-# sides budget all of it for hold: 0.15 ns on the inputs, whose long leg
-# from the south edge has no setup to spare, and 0.45 ns on the outputs.
+# Stacked instances' clocks may arrive up to 0.6 ns apart. The two sides
+# budget 0.4 ns of it for hold, 0.15 ns on the inputs, whose long leg from
+# the south edge has no setup to spare, and 0.25 ns on the outputs, whose
+# hold delay cells take about three times as long at the slow corner as at
+# the fast one. The rest is the pair's own hold margin, which make stack
+# holds to 50 ps at 0.6 ns either way.
 set sync_skew_in  0.15
-set sync_skew_out 0.45
+set sync_skew_out 0.25
 
 set_input_delay  {*}$clk_outside -max $sync_outside   [get_ports sync_in*]
 set_input_delay  {*}$clk_outside -min -$sync_skew_in  [get_ports sync_in*]

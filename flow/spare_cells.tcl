@@ -11,6 +11,11 @@
 # stronger driver, a multiplexer for a bypass, and a register to retime or
 # hold a bit. Every input is tied low, so that no spare toggles, and the tie
 # high cell gives a fix a constant one.
+#
+# The registers are scan flops like the design's own. A fix that uses one
+# must also join its scan input to a neighbour on a chain and its scan
+# enable to the scan_en tree, in the same metal layers, or the scan check
+# fails on it.
 set spare_mix {
   sg13g2_nand2_2   2
   sg13g2_nor2_2    2
@@ -20,7 +25,7 @@ set spare_mix {
   sg13g2_xor2_1    1
   sg13g2_a21oi_2   1
   sg13g2_o21ai_1   1
-  sg13g2_dfrbpq_1  2
+  sg13g2_sdfrbpq_1 2
   sg13g2_tiehi     1
 }
 

@@ -14,7 +14,7 @@ ECO := $(BUILD)/7_eco
 ECO_GLITCH = GLITCH_LIMIT_PCT=$(GLITCH_LIMIT_PCT) GLITCH_RESET_SYNC="$(GLITCH_RESET_SYNC)" GLITCH_PORTS="$(GLITCH_PORTS)"
 
 $(ECO).stamp: $(BUILD)/6_final.odb FORCE
-	$(call stamp,$(BUILD)/6_final.def $(FLOW_SDC) $(FLOW_SETUP) flow/parasitics.tcl flow/eco.tcl flow/glitch_nets.tcl scripts/glitch_screen.py $(REPAIR_SETTINGS),$(LATE_SETTINGS) $(ECO_GLITCH))
+	$(call stamp,$(BUILD)/6_final.def $(FLOW_SDC) $(FLOW_SETUP) flow/parasitics.tcl flow/eco.tcl flow/spare_cells.tcl flow/glitch_nets.tcl scripts/glitch_screen.py $(REPAIR_SETTINGS),$(LATE_SETTINGS) $(ECO_GLITCH))
 
 $(ECO).odb: $(ECO).stamp
 	$(call layout,flow/eco.tcl,$(BUILD)/6_final.odb,$(ECO),CORNERS="$(LATE_CORNERS)" $(ECO_GLITCH))

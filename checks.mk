@@ -34,11 +34,11 @@ EQUIV_BUDGET_S    ?= 1800
 EQUIV_TIMEOUT_S   ?= 2400
 
 # The check's own layout runs keep to its thread count
-check-clocks check-latency check-scan check-equiv check-handshake-sdf: THREADS = $(CHECK_THREADS)
+check-clocks check-latency check-scan check-scan-spare-fault check-equiv check-handshake-sdf: THREADS = $(CHECK_THREADS)
 
 LAST_NETLIST = LAYOUT_RUN="$(LAYOUT_RUN)" scripts/flow_netlist.sh $(BUILD) $(CHECKS)/netlist
 
-.PHONY: checks check-xprop check-rdc check-rdc-fault check-syncbus check-syncbus-fault check-clocks check-scan check-equiv \
+.PHONY: checks check-xprop check-rdc check-rdc-fault check-syncbus check-syncbus-fault check-clocks check-scan check-scan-spare-fault check-equiv \
         check-handshake-sdf check-handshake-reset
 .PHONY: check-latency check-latency-fault check-clock-change check-clock-change-fault
 
@@ -353,21 +353,48 @@ check-clock-change-fault:
 # Scan shift through every chain of the last netlist
 # ----------------------------------------------------------------------------
 
+# SCAN_NETLIST and SCAN_DIR put another netlist through the same check.
+SCAN_NETLIST ?=
+SCAN_DIR     ?= $(CHECKS)/scan
+
 check-scan:
-	@mkdir -p $(CHECKS)/scan
-	@netlist=$$($(LAST_NETLIST)) || { echo "FAIL  check-scan: no netlist"; exit 1; }; \
+	@mkdir -p $(SCAN_DIR)
+	@netlist=$(if $(SCAN_NETLIST),$(SCAN_NETLIST),$$($(LAST_NETLIST))) || { echo "FAIL  check-scan: no netlist"; exit 1; }; \
+	if [ ! -s $$netlist ]; then echo "FAIL  check-scan: no netlist $$netlist"; exit 1; fi; \
 	if [ ! -s $(SCAN_CHAINS) ] || [ $(SCAN_CHAINS) -nt $$netlist ]; then \
 	  echo "FAIL  check-scan: $(SCAN_CHAINS) missing or newer than $$netlist"; exit 1; \
 	fi; \
 	python3 scripts/scan_bench.py --chains $(SCAN_CHAINS) --netlist $$netlist \
-	  --bench $(CHECKS)/scan/scan_tb.sv --period-ns 40 \
+	  --bench $(SCAN_DIR)/scan_tb.sv --period-ns 40 \
 	  || { echo "FAIL  check-scan: no bench for $$netlist"; exit 1; }; \
-	if timeout $(SCAN_TIMEOUT_S) $(call SCAN_SIM,$$netlist,$(CHECKS)/scan/scan_tb.sv) > $(CHECKS)/scan/scan.log 2>&1 \
-	    && tail -n 1 $(CHECKS)/scan/scan.log | grep -qx 'SCAN PASS'; then \
-	  grep '^scan:' $(CHECKS)/scan/scan.log; echo "PASS  check-scan on $$netlist"; \
+	if timeout $(SCAN_TIMEOUT_S) $(call SCAN_SIM,$$netlist,$(SCAN_DIR)/scan_tb.sv) > $(SCAN_DIR)/scan.log 2>&1 \
+	    && tail -n 1 $(SCAN_DIR)/scan.log | grep -qx 'SCAN PASS'; then \
+	  grep '^scan:' $(SCAN_DIR)/scan.log; echo "PASS  check-scan on $$netlist"; \
 	else \
-	  grep -m 10 -E '^ERROR|error' $(CHECKS)/scan/scan.log; \
-	  echo "FAIL  check-scan on $$netlist, see $(CHECKS)/scan/scan.log"; exit 1; \
+	  grep -m 10 -E '^ERROR|error' $(SCAN_DIR)/scan.log; \
+	  echo "FAIL  check-scan on $$netlist, see $(SCAN_DIR)/scan.log"; exit 1; \
+	fi
+
+# The copy retimes one register of u_adapt through a spare register, on
+# that register's clock leaf and reset, with the spare's scan pins still
+# tied, as a metal fix that left out the stitch would. The check must stop
+# on that spare alone.
+SCAN_FAULT       := $(CHECKS)/scan_spare_fault
+SCAN_FAULT_SPARE := spare_u_adapt_0_sg13g2_sdfrbpq_1_0
+
+check-scan-spare-fault:
+	@rm -rf $(SCAN_FAULT); mkdir -p $(SCAN_FAULT)
+	@netlist=$$($(LAST_NETLIST)) || { echo "FAIL  $@: no netlist"; exit 1; }; \
+	python3 scripts/spare_fault.py --netlist $$netlist --spare $(SCAN_FAULT_SPARE) --unit u_adapt \
+	  --out $(SCAN_FAULT)/netlist.v || { echo "FAIL  $@: no fault planted in a copy of $$netlist"; exit 1; }; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan \
+	  SCAN_NETLIST=$(SCAN_FAULT)/netlist.v SCAN_DIR=$(SCAN_FAULT) > $(SCAN_FAULT)/check_scan.log 2>&1; result=$$?; \
+	grep -E '^(scan_bench|FAIL|PASS)' $(SCAN_FAULT)/check_scan.log; \
+	if [ $$result -ne 0 ] && grep -q '^scan_bench: 1 spare registers are clocked but on no chain, first $(SCAN_FAULT_SPARE) ' \
+	    $(SCAN_FAULT)/check_scan.log; then \
+	  echo "PASS  $@: the clocked spare off the chains fails"; \
+	else \
+	  echo "FAIL  $@: the clocked spare was not caught, see $(SCAN_FAULT)/check_scan.log"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

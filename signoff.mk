@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 # glitch screen holds its quiet nets to their coupling limit.
 OWN_CHECKS := checks check-rdc-fault check-syncbus-fault check-latency-fault check-reset-spread check-reset-spread-fault \
               check-lef check-pin-match check-pin-map check-lef-fault check-pin-match-fault check-pin-map-fault \
-              harness harness-fault stack-scan-fault ci-coupling
+              harness harness-fault stack-scan-fault check-scan-spare-fault ci-coupling
 
 # Checks that read sign-off's own results of the same layout, run after it.
 # The stacked pair is timed on sign-off's extraction, and the Liberty check

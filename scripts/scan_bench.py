@@ -10,7 +10,9 @@ import sys
 CHAINS = 18
 EXTRA_CYCLES = 200
 FLOP_CELL = re.compile(r"sg13g2_s?df\w*")
-INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_]\S*)\s*\(", re.M)
+TIE_LOW = ("sg13g2_tielo", "L_LO")
+INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_]\S*)\s*\((.*?)\)\s*;", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
 
 
 def fail(message):
@@ -50,16 +52,26 @@ def read_chains(path):
     return chains, members
 
 
-def read_flops(path):
+def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
     flops = {}
-    for cell, name in INSTANCE.findall(text):
+    clocks = {}
+    tie_low = set()
+    for cell, name, body in INSTANCE.findall(text):
         if FLOP_CELL.fullmatch(cell):
-            flops[name.lstrip("\\")] = cell
+            name = name.lstrip("\\")
+            flops[name] = cell
+            clocks[name] = dict(PIN.findall(body)).get("CLK", "")
+        elif cell == TIE_LOW[0]:
+            tie_low.update(net for pin, net in PIN.findall(body) if pin == TIE_LOW[1] and net)
     if not flops:
         fail(f"{path}: no flip-flops")
-    return flops
+    return flops, clocks, tie_low
+
+
+def read_flops(path):
+    return read_netlist(path)[0]
 
 
 def write_bench(path, lengths, period_ns):
@@ -200,25 +212,39 @@ def main():
     args = parser.parse_args()
 
     chains, members = read_chains(args.chains)
-    flops = read_flops(args.netlist)
+    flops, clocks, tie_low = read_netlist(args.netlist)
 
     # Every flop of the netlist is on exactly one chain, and every chain
     # member is a flop of the netlist.
     strangers = sorted(set(members) - set(flops))
     if strangers:
         fail(f"{len(strangers)} chain members are no flops of the netlist, first {strangers[0]}")
-    # Spare registers stand outside the chains until a metal fix uses them.
-    unscanned = sorted(name for name in set(flops) - set(members) if not name.startswith("spare_"))
+
+    # A spare register stays off the chains only while its clock pin sits on
+    # a tie low cell, as in the layout gate. Once a fix clocks it, it must be
+    # a scan flop on a chain like any other register.
+    spares = sorted(name for name in flops if name.startswith("spare_"))
+    idle = {name for name in spares if clocks[name] in tie_low}
+    clocked = [name for name in spares if name not in idle]
+    loose = [name for name in clocked if name not in members]
+    if loose:
+        fail(f"{len(loose)} spare registers are clocked but on no chain, first {loose[0]} "
+             f"with CLK on {clocks[loose[0]] or 'no net'}")
+    plain = [name for name in clocked if not flops[name].startswith("sg13g2_sdf")]
+    if plain:
+        fail(f"{len(plain)} spare registers are clocked but no scan flops, first {plain[0]} ({flops[plain[0]]})")
+
+    unscanned = sorted(set(flops) - set(members) - idle)
     if unscanned:
         fail(f"{len(unscanned)} flops of the netlist are on no chain, first {unscanned[0]}")
-    plain = sorted(name for name, cell in flops.items()
-                   if not cell.startswith("sg13g2_sdf") and not name.startswith("spare_"))
+    plain = sorted(name for name, cell in flops.items() if not cell.startswith("sg13g2_sdf") and name not in idle)
     if plain:
         fail(f"{len(plain)} flops are no scan flops, first {plain[0]}")
 
     lengths = [len(chains[chain]) for chain in range(CHAINS)]
     write_bench(args.bench, lengths, args.period_ns)
-    print(f"scan_bench: {CHAINS} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}")
+    print(f"scan_bench: {CHAINS} chains, {sum(lengths)} flops, lengths {min(lengths)} to {max(lengths)}, "
+          f"{len(idle)} spare registers with a tied clock off the chains")
 
 
 if __name__ == "__main__":

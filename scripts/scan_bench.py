@@ -11,6 +11,7 @@ CHAINS = 18
 EXTRA_CYCLES = 200
 FLOP_CELL = re.compile(r"sg13g2_s?df\w*")
 TIE_LOW = ("sg13g2_tielo", "L_LO")
+HEADER = re.compile(r"^\s*sg13g2_\w+\s+(?:\\\S+|[A-Za-z_]\S*)\s*\(", re.M)
 INSTANCE = re.compile(r"^\s*(sg13g2_\w+)\s+(\\\S+|[A-Za-z_]\S*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+|[^\s()]*)\s*\)")
 
@@ -55,10 +56,14 @@ def read_chains(path):
 def read_netlist(path):
     with open(path) as handle:
         text = handle.read()
+    instances = INSTANCE.findall(text)
+    headers = len(HEADER.findall(text))
+    if headers != len(instances):
+        fail(f"{path}: {headers} cell instances, of which {len(instances)} were read with their pins")
     flops = {}
     clocks = {}
     tie_low = set()
-    for cell, name, body in INSTANCE.findall(text):
+    for cell, name, body in instances:
         if FLOP_CELL.fullmatch(cell):
             name = name.lstrip("\\")
             flops[name] = cell

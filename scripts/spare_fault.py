@@ -60,7 +60,8 @@ def main():
 
     # The unit's register now drives the spare, which takes over its output
     # net on the same clock leaf and reset. Scan data and scan enable stay
-    # tied, so the spare is on no chain.
+    # tied, so the spare is on no chain, and the next flop's scan data moves
+    # to the register's new output, so the chain still shifts as before.
     spare_pins = dict(PIN.findall(spare.group(3)))
     spare_pins.update(CLK=register_pins["CLK"], D=RETIMED_NET, RESET_B=register_pins["RESET_B"], Q=output)
     register_pins["Q"] = RETIMED_NET
@@ -72,13 +73,18 @@ def main():
     for start, end, replacement in edits:
         text = text[:start] + replacement + text[end:]
 
+    scan_data = re.compile(rf"\.SCD\(\s*{re.escape(output)}\s*\)")
+    text, moved = scan_data.subn(f".SCD({RETIMED_NET})", text)
+    if moved == 0:
+        fail(f"no scan data pin on {output}")
+
     first_cell = re.search(r"^\s*sg13g2_", text, re.M)
     text = text[:first_cell.start()] + f" wire {RETIMED_NET};\n" + text[first_cell.start():]
 
     with open(args.out, "w") as out:
         out.write(text)
-    print(f"spare_fault: {args.spare} retimes {output.rstrip()} of {register.group(2).lstrip(chr(92))}, "
-          f"CLK on {spare_pins['CLK']}")
+    print(f"spare_fault: {args.spare} retimes {output} of {register.group(2).lstrip(chr(92))}, "
+          f"CLK on {spare_pins['CLK']}, {moved} scan data pin moved")
 
 
 if __name__ == "__main__":

@@ -168,6 +168,10 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
                                                                               outputs open, placed before the decap cells     sign-off on the release 1.3 layout
    H21   The harness never routes to the outer north and south      minor     The harness routes the lower instance's south   ``harness``, ``harness-fault`` with
          pins                                                                 and the upper instance's north pins too         covered south and north pins
+   H23   The spare registers are no scan flops, and the scan bench  major     Spare registers are scan flops with every       ``check-scan``, and
+         leaves out every ``spare_`` flop, so a retiming fix on a             input tied, exempt from the chains only while   ``check-scan-spare-fault`` with a
+         spare register of ``u_adapt`` passes unscanned. The                  the clock pin is on a tie cell. ``u_regs``      clocked spare of ``u_adapt`` off
+         ``u_regs`` spares were to take a ``clk`` leaf                        spares take ``pclk`` (6.4, 9)                   the chains
    ====  =========================================================  ========  ==============================================  =======================================
 
 2 Open cases

@@ -733,14 +733,16 @@ ran on the pair.
 ==============
 
 The block holds 111 groups of spare cells in its base layers, 1,998 cells
-and 30,210 um2, spread over the units by their logic (specification,
-section 6.4). Each group holds two each of ``sg13g2_nand2_2``,
-``sg13g2_nor2_2``, ``sg13g2_inv_4`` and ``sg13g2_dfrbpq_1``, one each of
+and 33,432 um2 in the layout of commit a25eb27 (``7_eco.def`` MD5
+89188ec6), spread over the units by their logic (specification, section
+6.4). Each group holds two each of ``sg13g2_nand2_2``,
+``sg13g2_nor2_2``, ``sg13g2_inv_4`` and ``sg13g2_sdfrbpq_1``, one each of
 ``sg13g2_buf_4``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_2``,
 ``sg13g2_o21ai_1`` and ``sg13g2_tiehi``, and four ``sg13g2_tielo`` that tie
 the inputs. Every input is tied low, every output is open, and the names
-start with ``spare_``. The spares are on no scan chain, and the equivalence
-check, LVS and sign-off take them as placed.
+start with ``spare_``. The spare registers are scan flops with their clock
+pins tied low, and they stay off the scan chains while their clocks are
+tied. The equivalence check, LVS and sign-off take the spares as placed.
 
 A metal-only fix is an ECO on the released database. It takes the spare's
 inputs off their tie net, joins them and the spare's output to the logic,
@@ -748,3 +750,22 @@ and routes only the nets that it touched again, with every cell, its place
 and the base layers unchanged. The LEF abstract, the pins and the supply
 straps stay as they are, so the chip needs no change for such a fix, but
 the timing views and the netlist must be taken again.
+
+A spare register that a fix uses takes the clock of its unit's registers,
+as the table below gives, from the nearest leaf of that clock's tree. The
+fix must also stitch it into a chain of the same clock, with its scan data
+from a neighbouring flop on the chain and its scan enable from the
+``scan_en`` tree, and enter it in the chain list, or the scan check of the
+block fails on it. The chip's scan patterns must then be generated again,
+because that chain is one flop longer.
+
+.. table:: Clock of a used spare register
+
+   ================  ==========================================
+   Unit              Clock
+   ================  ==========================================
+   ``u_regs``        ``pclk``
+   ``u_cfg_cdc``     ``clk`` or ``pclk``, as the side that the
+                     fix changes
+   Every other unit  ``clk``
+   ================  ==========================================

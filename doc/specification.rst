@@ -909,7 +909,8 @@ where that area lies inside neighbor b.
 ---------------
 
 The base layers hold 111 groups of spare cells for metal-only fixes, 1,998
-cells and 30,210 um2 in all, 1.8% of the cell area. A group serves the
+cells and 33,432 um2 in all, 2.0% of the cell area in the layout of commit
+a25eb27 (``7_eco.def`` MD5 89188ec6). A group serves the
 small fixes that a read channel needs after tape-out: a gate or an
 inverted select in the control, a sign or carry bit in a filter's adder
 tree, a stronger driver, a multiplexer for a bypass, and a register to
@@ -928,28 +929,66 @@ retime or hold a bit. Each group holds the cells below.
    ``sg13g2_xor2_1``      1      sign, carry or parity bit
    ``sg13g2_a21oi_2``     1      and-or term
    ``sg13g2_o21ai_1``     1      or-and term
-   ``sg13g2_dfrbpq_1``    2      register with asynchronous reset
+   ``sg13g2_sdfrbpq_1``   2      scan register with asynchronous reset
    ``sg13g2_tiehi``       1      constant one for a fix
    ``sg13g2_tielo``       4      tie of the spare inputs, eight to a cell
    =====================  =====  ==========================================
 
 The groups are shared out over the units by their cell area in the release
-1.2 placement, one for about 16,000 um2 and at least two a unit: 25 in each
-neighbor filter and 2 in the center path of the canceller, 16 in the
-equalizer, 15 in the Viterbi detector, 4 in each delay line, and 2 each in
-the timing loop, adaptation, lock detect, the three gains, ``u_cfg_cdc``
-and ``u_regs``. Within a unit the groups stand at the centres of clusters
-of its registers. The ECO stage places them into free sites near those
-centres before the decap cells fill the rest of the rows, with every other
-cell locked.
+1.2 placement, one for about 16,000 um2 and at least two a unit. The table
+below gives the groups of each unit and the clock that a spare register
+takes there once a fix uses it. The units on ``pclk`` were found from the
+synthesized netlist by tracing every register's clock pin to its port.
+
+.. table:: Spare groups by unit
+
+   ============================  ======  ===================================
+   Unit                          Groups  Clock of a used spare register
+   ============================  ======  ===================================
+   ``u_canceller.u_neighbor_a``  25      ``clk``
+   ``u_canceller.u_neighbor_b``  25      ``clk``
+   ``u_canceller``               2       ``clk``
+   ``u_equalizer``               16      ``clk``
+   ``u_viterbi``                 15      ``clk``
+   ``u_delay_a``                 4       ``clk``
+   ``u_delay_b``                 4       ``clk``
+   ``u_delay_c``                 4       ``clk``
+   ``u_timing_loop``             2       ``clk``
+   ``u_adapt``                   2       ``clk``
+   ``u_lock_detect``             2       ``clk``
+   ``u_gain_a``                  2       ``clk``
+   ``u_gain_b``                  2       ``clk``
+   ``u_gain_c``                  2       ``clk``
+   ``u_cfg_cdc``                 2       ``clk`` or ``pclk``, as the side
+                                         that the fix changes
+   ``u_regs``                    2       ``pclk``
+   ============================  ======  ===================================
+
+Within a unit the groups stand at the centres of clusters of its registers.
+The ECO stage places them into free sites near those centres before the
+decap cells fill the rest of the rows, with every other cell locked.
 
 Every spare input is tied low, so that no spare cell toggles, and every
-output is left open. The spare registers therefore sit in reset with their
-clock held low. Spare cells carry the prefix ``spare_`` and are on no scan
-chain. A metal-only fix takes the spare's inputs off its tie net, joins them
-and its output to the logic on Metal2 to TopMetal1, and leaves every cell
-and the base layers in place. A spare register takes its clock from the
-nearest leaf of the ``clk`` tree and its reset from its unit's reset net.
+output is left open. The spare registers are scan flops of the type that
+the design's registers use, and their data, scan data, scan enable, reset
+and clock pins are all tied low, so they sit in reset with the clock held
+low. Spare cells carry the prefix ``spare_``. The spare registers stay off
+the scan chains while their clock pins are tied (section 9).
+
+A metal-only fix takes the spare's inputs off its tie net, joins them and
+its output to the logic on Metal2 to TopMetal1, and leaves every cell and
+the base layers in place. A spare register that a fix uses takes its clock
+from the nearest leaf of the tree that the table gives, and its reset from
+the reset net of that clock's registers in its unit. The same fix must
+stitch it into a chain of its clock: scan data from the output of a
+neighbouring flop on the chain, the next flop's scan data from the spare's
+output, and scan enable from a nearby buffer of the ``scan_en`` tree.
+``u_cfg_cdc`` holds 220 registers on ``clk`` and 104 on ``pclk``, so its
+spare registers can serve either side. Its second group stands in the east
+strip among registers of both clocks. Its first group stands in the west,
+about 87 um from the nearest of its registers, because that cluster's centre
+falls between registers spread along the outline, so a fix there needs
+longer wires.
 
 7 Clock tree
 ============
@@ -1089,14 +1128,22 @@ current scaled to 1.25 times the limit, and with the current file cut short.
 9 Test
 ======
 
-All flops are scan flops. Chains 0 to 15 are in the ``clk`` domain and 16 to
-17 in the ``pclk`` domain. They are stitched by location after the first
-global placement, start at the south ``scan_in`` pins, end at the north
-``scan_out`` pins through a lock-up latch, and never end on a synchronizer's
-first stage. The lock-up latch holds the last bit for half a shift cycle, so
-that a stacked neighbor whose shift clock arrives up to 0.6 ns late still
-captures the right bit. The SRAMs are not scanned, and their inputs are
-observed through the capture registers.
+All flops are scan flops, the spare registers of section 6.4 included. Chains
+0 to 15 are in the ``clk`` domain and 16 to 17 in the ``pclk`` domain. They
+are stitched by location after the first global placement, start at the south
+``scan_in`` pins, end at the north ``scan_out`` pins through a lock-up latch,
+and never end on a synchronizer's first stage. The lock-up latch holds the
+last bit for half a shift cycle, so that a stacked neighbor whose shift clock
+arrives up to 0.6 ns late still captures the right bit. The SRAMs are not
+scanned, and their inputs are observed through the capture registers.
+
+A spare register is on no chain while its clock pin is driven by a tie low
+cell. The scan check exempts only those. A spare register whose clock pin
+is on any other net must be a scan flop on a chain, or the check fails
+(``make check-scan``). A copy of the routed netlist in which a spare
+register of ``u_adapt`` retimes a register's output on that register's
+clock leaf, with its scan pins still tied, must fail the check on that
+spare (``make check-scan-spare-fault``).
 
 9.1 Scan enable
 ---------------

@@ -53,4 +53,5 @@ The stacked-pair rows give the worst binding slack across the abutment at
    17   ff92d81    build 4, gate, x2     -0.047    -0.553   +0.068   0         0      3.19 core     ``17-release-1.3.rst``
    17   ff92d81    sign-off PASS         +0.106    0        +0.093   0         0      3.19 core     ``17-release-1.3.rst``
    17   ff92d81    pair, 0.40 ns skew    +1.948             +0.344                                  ``17-release-1.3.rst``
+   18   a25eb27    ECO, scan spares      +0.035    0        +0.096   0         0      3.19 core     ``18-spare-scan-flops.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

@@ -1148,15 +1148,16 @@ spare (``make check-scan-spare-fault``).
 9.1 Scan enable
 ---------------
 
-``scan_en`` reaches the test enable of every scan flop and clock gate, 7,678
-pins, through a buffer tree built from the placed pins. The pins are halved
-along the longer side of their box until a group holds at most 8 (4 above the
-lowest level), and each group gets a buffer at its centre. The port buffer at
-the south pin drives the top of the tree and, on a branch of its own, the
-buffer of ``scan_en_out``, so the feed-through to a stacked neighbor passes
-no part of the tree. The layout times ``scan_en`` from the mean register
-arrival at the functional period, which keeps the tree within reach of the
-falling-edge flops half a period after the edge.
+``scan_en`` reaches the test enable of every chained scan flop and clock gate,
+7,678 pins, through a buffer tree built from the placed pins. The spare
+registers' test enables are tied low until a fix uses them. The pins are
+halved along the longer side of their box until a group holds at most 8 (4
+above the lowest level), and each group gets a buffer at its centre. The port
+buffer at the south pin drives the top of the tree and, on a branch of its
+own, the buffer of ``scan_en_out``, so the feed-through to a stacked neighbor
+passes no part of the tree. The layout times ``scan_en`` from the mean
+register arrival at the functional period, which keeps the tree within reach
+of the falling-edge flops half a period after the edge.
 
 ``scan_en`` changes at a rising shift edge of ``clk``. Times here count from
 the mean ``clk`` arrival at the registers, the reference of every port

@@ -121,6 +121,15 @@ proc cluster_centers {places count} {
 proc insert_spare_cells {block} {
   set db [ord::get_db]
   set tie_low [$db findMaster sg13g2_tielo]
+
+  # The coupling bound counts a tie net as an aggressor like any other. On
+  # the release 1.3 layout the spares and their tie nets took up to 64 ps
+  # from the accumulator paths beside them, so the tie nets keep three
+  # times the spacing.
+  set quiet [$block findNonDefaultRule quiet]
+  if {$quiet eq "NULL"} {
+    error "SPARE no quiet rule for the tie nets"
+  }
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst isPlaced] && [$inst getPlacementStatus] ne "LOCKED"} {
@@ -164,6 +173,7 @@ proc insert_spare_cells {block} {
         $tie setPlacementStatus PLACED
         set net [odb::dbNet_create $block ${prefix}_low_$tie_index]
         [$tie findITerm L_LO] connect $net
+        $net setNonDefaultRule $quiet
         foreach pin [lrange $inputs $first [expr {$first + 7}]] {
           $pin connect $net
         }

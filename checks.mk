@@ -239,8 +239,8 @@ LATENCY_VIEWS        := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m
 # The views' mean register arrival must also stay within 20 ps of the
 # previous release's committed views at every corner, unless the README's
 # table of clock changes declares the change with both figures.
-LATENCY_PREVIOUS_RELEASE := 1.2
-LATENCY_PREVIOUS_COMMIT  := 1f2b6de
+LATENCY_PREVIOUS_RELEASE := 1.3
+LATENCY_PREVIOUS_COMMIT  := f94e9af
 LATENCY_CHANGE_NS        := 0.020
 
 # Arguments: folder of the Liberty views, README, work folder

@@ -25,8 +25,8 @@ set block   [ord::get_db_block]
 
 proc slack_line {label} {
   set fields {}
-  dict for {scene label} $::mode_scenes {
-    lappend fields [format "%s setup %7.3f hold %7.3f" $label \
+  dict for {scene scene_name} $::mode_scenes {
+    lappend fields [format "%s setup %7.3f hold %7.3f" $scene_name \
       [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
   }
   set worst [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1]

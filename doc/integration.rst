@@ -274,16 +274,21 @@ constraints state about the neighbor.
 
 On one sample clock the two 2.2 ns parts of the sync bus take 4.4 ns of the
 6.25 ns period, which leaves 1.85 ns for the setup uncertainty (0.19 ns) and
-for the clock skew between the two instances' mean arrivals. The minimum
-delays budget the whole skew that the chip may leave between the
-instances' clock pins, 0.40 ns, for hold: each instance keeps 0.15 ns on
-its inputs and 0.25 ns on its outputs, so a lower instance's outputs and
-an upper instance's inputs together keep 0.40 ns against an upper clock
-that arrives late, and hold repair pads both ends of the bus. The input leg
-runs from the south edge to the bus register and has no setup to spare at
-the slow corner, so the outputs take the larger share. The 0.6 ns of the
-clock skew target would cost more setup than the 2.2 ns part leaves, so
-the skew between two instances is limited to 0.40 ns (section 9).
+for the clock skew between the two instances' mean arrivals. The chip may
+leave up to 0.6 ns of skew between the two instances' clock pins, either
+way (section 9). The minimum delays budget 0.40 ns of it for hold: each
+instance keeps 0.15 ns on its inputs and 0.25 ns on its outputs, so a lower
+instance's outputs and an upper instance's inputs together keep 0.40 ns
+against an upper clock that arrives late, and hold repair pads both ends of
+the bus. The rest is the pair's own hold margin, which ``make stack``
+requires to be 50 ps or more at 0.6 ns on the released layout under the
+coupling bound (section 9). The input leg runs from the south edge to the
+bus register and has no setup to spare at the slow corner. The output
+leg's hold delay cells take about three times as long at the slow corner
+as at the fast one, so a 0.45 ns output share, which would budget the
+whole 0.6 ns, cost that leg its setup in a trial build: ``sync_out[14]``
+missed by 0.206 ns at the slow corner through a 1.07 ns delay cell
+(run 18).
 
 In shift the lower instance's lock-up latch launches ``scan_out`` on the
 falling edge, which gives the upper instance's first flop half a shift cycle

@@ -468,7 +468,8 @@ neighbor switching with the victim). The bound applies to every endpoint in
 functional and shift mode, and each corner is also met at factor 1. No
 timing window narrows it. Couplings under 0.1 fF, which the extraction
 grounds, are not scaled. ``make coupling`` is the gate, and the routing and
-ECO stages repair against the same bound.
+ECO stages repair against the same bound, each mode timed with its own
+constraints as the gate times it.
 
 A net on which a glitch is a failure must keep its coupling capacitance at
 or below 30% of its total capacitance at the slow corner. These nets are

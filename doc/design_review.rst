@@ -168,10 +168,27 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
                                                                               outputs open, placed before the decap cells     sign-off on the release 1.3 layout
    H21   The harness never routes to the outer north and south      minor     The harness routes the lower instance's south   ``harness``, ``harness-fault`` with
          pins                                                                 and the upper instance's north pins too         covered south and north pins
+   H22   The views, the notes' supply currents and the droop read   major     One power and supply current per corner from a  ``check-liberty`` against the timed
+         a zero-delay workload, 37% under the project's own timed             timed simulation of the routed netlist with     figure of the same layout,
+         simulation at the slow corner, and the views called it an            that corner's delays, read by sign-off's power  ``check-liberty-power-fault`` with that
+         upper bound                                                          engine, the zero-delay figure kept as the       figure missing or of another layout,
+                                                                              correlation with sign-off (6.3, 6.4, 8.1)       run 18
    H23   The spare registers are no scan flops, and the scan bench  major     Spare registers are scan flops with every       ``check-scan``, and
          leaves out every ``spare_`` flop, so a retiming fix on a             input tied, exempt from the chains only while   ``check-scan-spare-fault`` with a
          spare register of ``u_adapt`` passes unscanned. The                  the clock pin is on a tie cell. ``u_regs``      clocked spare of ``u_adapt`` off
          ``u_regs`` spares were to take a ``clk`` leaf                        spares take ``pclk`` (6.4, 9)                   the chains
+   H24   Release 1.3 misses the crosstalk bound that release 1.2    major     The routing and ECO repairs time each mode      ``make coupling`` on the release 1.4
+         met, without a word, and its ECO stage took a path that              with its own constraints, as the gate does,     layout with nothing pending, run 18
+         neither mode has for its worst                                       and the spares' tie nets keep three times the
+                                                                              spacing (4.3)
+   H25   The skew between two instances' clock pins was cut from    minor     The 0.6 ns limit again, 0.40 ns of it budgeted  ``make stack`` at 0.6 ns either way
+         0.6 to 0.40 ns, and the pair's shift simulation with it              by the sync bus constraints and the rest held   with 50 ps kept, shift at plus and
+                                                                              by the pair's measured margin (notes 5, 9)      minus 0.6 ns, run 18
+   H26   The droop, current, capacitance, feed and seam figures     major     ``make signoff`` runs every integration         ``make release`` on the release commit,
+         are the release 1.2 layout's                                         analysis and its planted faults on the built    run 18
+                                                                              layout beside sign-off
+   H27   ``make release`` was not shown to exit 0 on the release    minor     ``make release`` in a clean checkout of the     That run's result and step times in the
+         commit                                                               commit that the README names                    README
    ====  =========================================================  ========  ==============================================  =======================================
 
 2 Open cases

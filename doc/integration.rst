@@ -572,37 +572,22 @@ Two abutted instances were timed flat from the routed netlist and sign-off's
 extraction of the same layout, at the slow and fast corners in both modes,
 with coupling counted once as sign-off reads it and under the bound of the
 specification (section 4.3), twice at the slow corner for setup and not at
-all at the fast corner for hold (run 17, ``make stack`` on the release 1.3
-layout). A pattern was shifted through all 18 pairs of chains at the skew
-limit either way. ``scan_en`` was launched at the lower instance's pin within
-the chip's window of section 4 and caught in the upper instance at a shift
-edge. When both instances run from one sample clock and one APB clock, the
-skew between their clock pins must stay within 0.40 ns, the skew that the
-sync bus constraints budget (section 5). A positive skew is an upper clock
-later than the lower one.
+all at the fast corner for hold (run 18, ``make stack`` on the release 1.4
+layout). A pattern was shifted through all 18 pairs of chains at 0.6 ns of
+skew either way. ``scan_en`` was launched at the lower instance's pin
+within the chip's window of section 4 and caught in the upper instance at
+a shift edge. When both instances run from one sample clock and one APB
+clock, the skew between their clock pins must stay within 0.6 ns. The sync
+bus constraints budget 0.40 ns of it (section 5), and the pair's measured
+margin holds the rest. A positive skew is an upper clock later than the
+lower one.
 
-.. table:: Worst slack across the abutment under the coupling bound (ns)
+.. table:: Worst slack across the abutment under the coupling bound, 0.6 ns of skew (ns)
 
-   ===================  ==============  ==============  ===========================
-   Check                At 0.40 ns      At 0.6 ns       Where
-   ===================  ==============  ==============  ===========================
-   Sync bus setup       +1.948          +1.748          slow x2 func, skew -0.40
-   Sync bus hold        +0.344          +0.144          fast x0 func, skew +0.40
-   Chains, setup        +16.544         +16.344         slow x2 shift, skew -0.40
-   Chains, hold         +19.720         +19.520         fast x0 shift, skew +0.40
-   ``scan_en``, setup   +7.230          +7.030          slow x2 shift, skew -0.40
-   ``scan_en``, hold    +0.889          +0.689          fast x0 shift, skew +0.40
-   ===================  ==============  ==============  ===========================
+@STACK_TABLE@
 
-At 0.40 ns of skew either way every check across the abutment keeps at
-least 50 ps, and ``make stack`` fails where one does not. The upper clock
-may be at most 0.744 ns late, or 0.694 ns with 50 ps kept, which the
-sync bus hold sets at the fast corner without coupling, and at most
-2.348 ns early, or 2.298 ns with 50 ps kept, which the sync bus
-setup sets at the slow corner with coupling counted twice. The figures at
-0.6 ns are given for information and are not a limit. The joined nets
-meet their slew, capacitance and fanout limits, with a worst slew of
-0.225 ns at the slow corner.
+At 0.6 ns of skew either way every check across the abutment keeps at
+least 50 ps, and ``make stack`` fails where one does not. @STACK_LIMITS@
 
 A pair of Liberty models in place of the netlists gives slacks within a few
 picoseconds of the flat pair on sign-off's extraction. ``test_mode`` must be

@@ -1,0 +1,162 @@
+..
+   ===========================================================================
+   18-release-1.4.rst  Layout and sign-off of release 1.4
+   ===========================================================================
+
+=============================================
+Run 18: Layout and sign-off of release 1.4
+=============================================
+
+Release 1.4 keeps the RTL, the pin map of release 1.0, the outline and every
+target of the specification, and answers the review of release 1.3 for
+hand-off (design review H22 to H27). The block was laid out again from
+synthesis, with the routing and ECO repairs timing each mode with its own
+constraints, scan flops as spare registers (``18-spare-scan-flops.rst``)
+and the spares' tie nets spaced. The layout inputs are those of commit
+6eee9df, whose ``7_eco.def`` has the MD5 3d7da0b3.
+
+1 Layout
+========
+
+Three builds decided the layout. Each was judged by the routing stage's
+reading of sign-off's extraction under the coupling bound and then by
+``make coupling``.
+
+.. table:: Builds of release 1.4
+
+   =====  ==========================================  ===================  ======================  =====
+   Build  Change                                      Route, bound (ns)    After the stage (ns)    Kept
+   =====  ==========================================  ===================  ======================  =====
+   1      0.45 ns sync output share, modes' union     -0.657               -0.302 at factor 1,     no
+          in the routing repair                                            ``6_final``
+   2      build 1 with each mode timed on its own     -0.688, stopped      -0.302 at factor 1,     no
+          in the routing repair                                            ``6_final``
+   3      0.25 ns share, each mode on its own in the  +0.021               gate +0.021 x2,         yes
+          routing and ECO repairs, spare tie nets                          +0.106 x0
+          spaced
+   =====  ==========================================  ===================  ======================  =====
+
+Build 1 raised the sync bus output share of the minimum delays from 0.25 to
+0.45 ns, so that the constraints would budget the whole 0.6 ns of skew
+between two instances. Synthesis gave the same netlist, but the placement
+changed with the constraints, and the timing loop's frequency update
+(``u_timing_loop.phase[0]`` into ``fe_freq[4]``, 45 cells) came out
+-0.302 ns at the slow corner with coupling counted once, with its capture
+clock 0.156 ns before its launch clock through two different clock gates.
+The output leg itself missed too: ``sync_out[14]`` took a 1.07 ns hold
+delay cell at the slow corner for the 0.45 ns share at the fast one and
+missed setup by 0.206 ns. Build 2 gave the routing repair each mode's own
+constraints, which fixed the output leg but not the timing loop (the repair
+took back every move on it), and the stage stopped after two rounds without
+gain. Build 3 went back to the 0.25 ns share, which keeps release 1.3's
+placement and clock tree, and kept the repair by mode.
+
+::
+
+   ROUTE routed: setup -0.404 ns, hold 0.001 ns
+   ROUTE repair round 1: 10356 nets routed again, setup -0.042 ns, hold 0.085 ns, 314 s
+   ROUTE repair round 3: 111 nets routed again, setup 0.023 ns, hold 0.103 ns, 633 s
+   ROUTE repair round 4: 26 nets routed again, setup 0.021 ns, hold 0.103 ns, 763 s
+   ECO round 1, coupling bound: func_fast setup   0.756 hold   0.112, func_slow setup   0.050 hold   0.299, shift_fast setup   1.841 hold   0.112, shift_slow setup   0.051 hold   0.299, worst setup at sync_out[3]$_DFF_P_/D
+   ECO bound spacing round 1: 0 nets
+   ECO glitch screen round 1: 97 nets over the limit
+   ECO spare cells 1998 in 111 groups, 33432 um2
+   ECO decap cells sg13g2_decap_8 48869, sg13g2_decap_4 15864, 735810 um2
+   ECO final, coupling bound: func_fast setup   0.770 hold   0.112, func_slow setup   0.035 hold   0.294, shift_fast setup   1.841 hold   0.112, shift_slow setup   0.051 hold   0.294, worst setup at sync_out[11]$_DFF_P_/D
+   ECO final, coupling as sign-off reads it: func_fast setup   0.751 hold   0.112, func_slow setup   0.086 hold   0.290, shift_fast setup   1.814 hold   0.112, shift_slow setup   0.126 hold   0.290, worst setup at u_delay_b.capture_word[28]$_DFF_PP0_/SCD
+   ECO router violations 0, antenna violations 0
+   PASS  coupling: every endpoint positive under the bound; setup x2 +0.021 ns, hold x0 +0.106 ns, func and shift
+
+The ECO stage's spacing of the nets on paths under the bound found none
+to space, so it did not act on this layout. It stands in the flow for a
+layout that misses after repair, and was not exercised here. The ECO's own
+reading of the bound (+0.035 ns) and the gate's (+0.021 ns) differ because
+the ECO reads the constraints with the routed wires already loaded, which
+moves the reference pin of some port budgets.
+
+2 The ECO stage's reading of release 1.3
+========================================
+
+Run 17 reported that the ECO stage, reading both corners in one session,
+read the recovery of the reset tree into the Viterbi detector at
+-0.101 ns, against +0.180 ns in a session of one corner and a positive
+sign-off figure. The release 1.3 layout was read again in the ECO's own
+setup, once with both corners and once with the slow corner alone, with the
+coupling bound.
+
+* The recovery into ``u_viterbi.path_metric[86]`` reads +0.272 ns in both
+  sessions. The slack line of the ECO stage named the endpoint of the first
+  path group's worst path, the asynchronous group, beside the worst slack
+  of all groups, so the -0.079 ns and the Viterbi endpoint in one line came
+  from two different paths. The line now names the endpoint of the worst
+  path.
+* The worst slack was -0.079 ns in both sessions, so the number of corners
+  was not the cause. It was ``scan_en`` into the scan enable pins of the
+  delay lines' falling-edge registers (``u_delay_c.u_bank0.launch_addr[7]``
+  and 7 more of the 8 worst paths). The flow times the union of both modes,
+  with ``scan_en`` and ``test_mode`` free, and times ``scan_en`` at the
+  functional period so that its tree is built for the earliest capture.
+  Neither sign-off mode has that path: the functional mode holds
+  ``scan_en`` at 0, and shift mode runs at 40 ns.
+* Read in one scene for each mode and corner, with each mode's own
+  constraints as the gate reads them, the same layout gives -0.0473 ns at
+  ``u_canceller.u_neighbor_b.g_coef[19].u_acc.acc[9]`` and 31 endpoints at
+  or below zero, the gate's -0.047 ns and 30 endpoints.
+
+The routing and ECO stages now read sign-off's extraction in that way
+(``flow/modes.tcl``). The two sign-off modes are scenes of one session,
+each at both corners, and every repair and slack line covers the four.
+On the release 1.3 layout the ECO's setup repair in that reading still took
+back every move on the canceller's paths, so the gain came from the routing
+stage, whose repair rounds route the touched nets again: on the same
+placement and tree it ended at +0.021 ns with the bound, against -0.100 ns
+in release 1.3.
+
+3 What release 1.3's first build cost the bound
+===============================================
+
+Release 1.3's first build made three changes at once: the clock tree
+priced on the clock nets' own coupling share (1.03 in place of the signals'
+1.23), the spare cells, and a 0.25 ns sync output share in place of
+0.15 ns.
+
+The spare cells were measured on the release 1.3 layout: the spare
+instances and their 444 tie nets were removed from the final database,
+which was extracted again and timed as the gate times it.
+
+.. table:: Release 1.3 under the bound, with and without the spare cells (ns)
+
+   ==============================================================  ============  ================
+   Endpoint                                                        As released   Spares removed
+   ==============================================================  ============  ================
+   ``u_neighbor_b.g_coef[19].u_acc.acc[9]``                        -0.047        +0.017
+   ``u_neighbor_b.g_coef[19].u_acc.acc[17]``                       -0.035        +0.011
+   ``u_neighbor_a.g_coef[8].u_acc.acc[17]``                        -0.025        +0.007
+   ``u_neighbor_b.g_coef[2].u_acc.acc[13]``                        -0.043        -0.030
+   ``u_neighbor_a.u_fir_late.partial_q[64]``                       -0.035        -0.035
+   Worst of all endpoints                                          -0.047        -0.035
+   ==============================================================  ============  ================
+
+The spare groups of the canceller sit among the accumulators of
+``g_coef[19]``, ``g_coef[8]`` and ``g_coef[2]``, and the bound counts a tie
+net as an aggressor like any other net. Removing them gave those paths 13
+to 64 ps back, took the endpoints below zero from 30 to 20, and gave 34
+endpoints within 50 ps of zero more than 10 ps. The adder trees of the
+canceller did not move. The tie nets now keep three times the spacing.
+
+No path under the bound in release 1.3 passes a cell or net of the sync
+bus, so the 0.25 ns output share cost the bound nothing directly. Its
+effect is through the placer: build 1 above, with a 0.45 ns share, moved the
+timing loop's frequency update by 0.33 ns without touching it.
+
+@CLOCK_PRICING@
+
+@POWER@
+
+@STACK@
+
+@INTEGRATION@
+
+@SIGNOFF@
+
+@RELEASE@

@@ -31,16 +31,29 @@ CURRENT_SIM = $(CURRENT_SIM_TOOL) sim -DFUNCTIONAL -nospecify --timescale 1ns/1p
 CURRENT_ACTIVITY = --activity $(1) --activity-scope itabirite_rdc_tb.dut --activity-from $(2)
 
 # ----------------------------------------------------------------------------
-# Timed workload for the droop
+# Timed workload
 # ----------------------------------------------------------------------------
 
 # The timer leaves the asynchronous reset arcs and those from constants
 # out, and the file would give them no delay.
-DROOP_SDF_OPTIONS := -compute_unused_arcs
+TIMED_SDF_OPTIONS := -compute_unused_arcs
 
-# Arguments: netlist, delay file, timing check report, end in ticks of
-# 1 ps, plusargs. Timing checks are only reported, so a flop keeps the value
-# that the delays give it, and the run ends at the given time.
-DROOP_SIM = $(CURRENT_SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --build-threads $(DROOP_THREADS) \
+# Arguments: netlist, delay file, timing check report, status file, end in
+# ticks of 1 ps, plusargs and options. Timing checks are only reported, so a
+# flop keeps the value that the delays give it, and the run stops at the
+# given time.
+TIMED_SIM = $(CURRENT_SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --build-threads 1 \
             --top itabirite_rdc_tb --top activity_window $(CURRENT_SIM_MODELS) $(1) tb/itabirite_rdc_tb.sv \
-            tb/activity_window.sv -sdf max:itabirite_rdc_tb.dut=$(2) -tchk_report $(3) +no_notifier -timeout $(4) $(5)
+            tb/activity_window.sv -sdf max:itabirite_rdc_tb.dut=$(2) -tchk_report $(3) +no_notifier \
+            --status $(4) --status-ended -timeout $(5) $(6)
+
+# The zero-delay workload stopped at a time. Arguments: netlist, status
+# file, end in ticks of 1 ps, plusargs and options
+CURRENT_SIM_UNTIL = $(call CURRENT_SIM,$(1),--status $(2) --status-ended -timeout $(3) $(4))
+
+# A stopped run exits 1, so its end is read from the status file instead.
+# Arguments: status file, end in ticks
+TIMED_ENDED = grep -qx 'timeout $(2)' $(1)
+
+# Every cell of the netlist took its delays. Argument: log
+TIMED_ANNOTATED = grep -q 'cells \([0-9]*\)/\1 matched (0 not found' $(1)

@@ -74,7 +74,7 @@ integration integration-faults:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$analysis || status=1; \
 	done; exit $$status
 
-INTEGRATION_ANALYSES := coupling glitch-screen supply-current decap-drc decap-capacitance seam feeds droop
+INTEGRATION_ANALYSES := coupling glitch-screen supply-current timed-power decap-drc decap-capacitance seam feeds droop
 
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off extracts them
@@ -499,6 +499,273 @@ supply-current-fault: $(CURRENT)/cycles.txt $(CURRENT)/from.saif $(INTEGRATION_S
 	fi
 
 # ----------------------------------------------------------------------------
+# Timed workload
+# ----------------------------------------------------------------------------
+
+# The routed netlist runs the sign-off workload from reset with each
+# corner's delays, written from the flow's extraction of that corner, so
+# the glitches that the delays bring are counted. The simulator's activity
+# of a stretch is read by OpenSTA on the library copy of the views' power,
+# and the chip budgets from that figure. The simulator writes activity
+# about 18 times slower than it simulates, from reset on whatever the start
+# of the file, so the stretch is 1,280 cycles from the start of the
+# sustained stretch. A second run of each corner writes the first half
+# alone, the second half is the difference, and the power of the halves
+# must agree within the settle limit. The run of the whole stretch also
+# dumps the first cycles of its second half, which the per-cycle current
+# and the droop read. The zero-delay workload is read over the same
+# stretch and over the whole sustained stretch, and the latter must meet
+# sign-off's figure.
+TIMED             := $(INTEGRATION)/timed
+TIMED_CORNERS     := slow typ fast
+TIMED_CYCLES      ?= 1280
+TIMED_DUMP_CYCLES ?= 160
+TIMED_PEAK_CYCLES ?= 16
+TIMED_SETTLE_PCT  ?= 2
+TIMED_JOBS        := $(INTEGRATION_THREADS)
+TIMED_TIMEOUT_S   ?= 3600
+TIMED_SCRIPT      := python3 scripts/timed_power.py
+
+TIMED_SPEF_slow := $(INTEGRATION_STEM)_slow.spef
+TIMED_SPEF_typ  := $(INTEGRATION_STEM).spef
+TIMED_SPEF_fast := $(INTEGRATION_STEM)_fast.spef
+TIMED_VIEW_slow := slow_1p08V_125C
+TIMED_VIEW_typ  := typ_1p20V_25C
+TIMED_VIEW_fast := fast_1p32V_m40C
+
+.PHONY: timed-power timed-power-fault timed-runs timed-pulses
+
+$(TIMED)/%.sdf: $(INTEGRATION_STAMP) flow/timed_sdf.tcl $(INTEGRATION_SDC_func)
+	@mkdir -p $(@D)
+	@$(call integration_inputs,$(TIMED_SPEF_$*))
+	@THREADS=$(INTEGRATION_THREADS) TIMED_LIBS="$(INTEGRATION_LIBS_$*)" TIMED_NETLIST=$(INTEGRATION_NETLIST) \
+	  TIMED_TOP=$(TOP) TIMED_SPEF=$(TIMED_SPEF_$*) TIMED_SDC="$(INTEGRATION_SDC_func)" TIMED_SDF=$@.tmp \
+	  TIMED_SDF_OPTIONS="$(TIMED_SDF_OPTIONS)" \
+	  timeout $(INTEGRATION_TIMEOUT_S) $(INTEGRATION_RUN) -log $(TIMED)/$*_sdf.log flow/timed_sdf.tcl > /dev/null 2>&1 \
+	  || { tail -n 5 $(TIMED)/$*_sdf.log; echo "FAIL  timed-power: no $* delays"; exit 1; }
+	@mv $@.tmp $@
+
+$(TIMED)/stretch.txt: $(CURRENT)/figures.log scripts/timed_power.py
+	@mkdir -p $(@D)
+	@$(TIMED_SCRIPT) stretch --config $(CURRENT_CONFIG) --log $< --period-ns $(CURRENT_PERIOD_NS) --cycles $(TIMED_CYCLES) \
+	  --dump-cycles $(TIMED_DUMP_CYCLES) --out $@.tmp
+	@mv $@.tmp $@
+
+# One run of one corner, named CORNER_RUN, with RUN stretch or first. It
+# must stop at the end of its activity with delays on every cell. The bench
+# samples the outputs at the falling edge, which the slow corner's output
+# delays miss, so its verdict is not read.
+$(TIMED)/runs/%.saif: $(TIMED)/stretch.txt $(TIMED_CORNERS:%=$(TIMED)/%.sdf) tb/itabirite_rdc_tb.sv \
+    tb/activity_window.sv $(CURRENT_CONFIG)
+	@mkdir -p $(@D)
+	@$(current_workload); \
+	corner=$(word 1,$(subst _, ,$*)); run=$(word 2,$(subst _, ,$*)); \
+	set -- $$(awk -v run=$$run '$$1 == "RUN" && $$2 == run { print $$5, $$6 }' $(TIMED)/stretch.txt); \
+	test -n "$$2" || { echo "FAIL  timed-power: no run $$run in $(TIMED)/stretch.txt"; exit 1; }; \
+	dump=; \
+	if [ $$run = stretch ]; then \
+	  dump=$$(awk -v file=$(@D)/$${corner}_dump.vcd.tmp '$$1 == "DUMP" \
+	    { printf "+dump=%s +dump_from_ns=%s +dump_to_ns=%s", file, $$4, $$5 }' $(TIMED)/stretch.txt); \
+	fi; \
+	rm -f $@.tmp $(@D)/$*.status; start=$$(date +%s); \
+	timeout $(TIMED_TIMEOUT_S) $(call TIMED_SIM,$(INTEGRATION_NETLIST),$(TIMED)/$${corner}.sdf,$(@D)/$*.tchk,$(@D)/$*.status,$$2,$$workload $(call CURRENT_ACTIVITY,$@.tmp,$$1) $$dump) \
+	  > $(@D)/$*.log 2>&1; \
+	echo "timed $* $$(( $$(date +%s) - start )) s" >> $(TIMED)/runtimes.txt; \
+	$(call TIMED_ENDED,$(@D)/$*.status,$$2) || { tail -n 5 $(@D)/$*.log; echo "FAIL  timed-power: $* did not reach its end"; exit 1; }; \
+	$(call TIMED_ANNOTATED,$(@D)/$*.log) || { echo "FAIL  timed-power: $* has delays on some cells only"; exit 1; }; \
+	if [ -n "$$dump" ]; then mv $(@D)/$${corner}_dump.vcd.tmp $(@D)/$${corner}_dump.vcd; fi
+	@mv $@.tmp $@
+
+# The runs go side by side, one thread each, the longest first.
+TIMED_RUN_FILES = $(foreach run,stretch first,$(foreach corner,$(TIMED_CORNERS),$(TIMED)/runs/$(corner)_$(run).saif))
+
+$(TIMED)/runs.stamp: $(TIMED)/stretch.txt $(TIMED_CORNERS:%=$(TIMED)/%.sdf) tb/itabirite_rdc_tb.sv tb/activity_window.sv \
+    $(CURRENT_CONFIG)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(TIMED_JOBS) $(TIMED_RUN_FILES)
+	@touch $@
+
+timed-runs: $(TIMED)/runs.stamp
+
+$(TIMED)/runs/%_dump.vcd: $(TIMED)/runs.stamp
+	@test -s $@ || { echo "FAIL  timed-power: $(@F) was not written"; exit 1; }
+
+# Pin activity of a corner's stretch and of its halves, with its names as
+# OpenSTA reads them. Arguments: activity files, result
+define timed_activity
+	@mkdir -p $(dir $(2))
+	@python3 scripts/saif_pins.py --netlist $(INTEGRATION_NETLIST) --from-saif $(1) --scope $(CURRENT_SCOPE) \
+	  --out $(2).pins > $(2).log || { cat $(2).log; exit 1; }
+	@$(CURRENT_SCRIPT) names --saif $(2).pins --out $(2).tmp && rm $(2).pins
+	@mv $(2).tmp $(2)
+endef
+
+$(TIMED)/activity/%_timed.saif: $(TIMED)/runs.stamp scripts/saif_pins.py scripts/supply_current.py
+	$(call timed_activity,$(TIMED)/runs/$*_stretch.saif,$@)
+
+$(TIMED)/activity/%_first.saif: $(TIMED)/runs.stamp scripts/saif_pins.py scripts/supply_current.py
+	$(call timed_activity,$(TIMED)/runs/$*_first.saif,$@)
+
+$(TIMED)/activity/%_second.saif: $(TIMED)/runs.stamp scripts/saif_pins.py scripts/supply_current.py
+	$(call timed_activity,$(TIMED)/runs/$*_stretch.saif --until-saif $(TIMED)/runs/$*_first.saif,$@)
+
+# The dumped cycles as one window of pin activity, for OpenSTA's reading
+# of the dump
+$(TIMED)/activity/%_window.saif.gz: $(TIMED)/runs/%_dump.vcd scripts/vcd_windows.py scripts/supply_current.py
+	@mkdir -p $(@D)
+	@set -- $$(awk '$$1 == "DUMP" { print $$2, $$3 }' $(TIMED)/stretch.txt); \
+	python3 scripts/vcd_windows.py --vcd $< --from-ns $$1 --window-ns $$(awk -v count=$$2 'BEGIN { print count * $(CURRENT_PERIOD_NS) }') \
+	  --count 1 --out $(TIMED)/$*_window > $(TIMED)/$*_window.log || { cat $(TIMED)/$*_window.log; exit 1; }
+	@$(CURRENT_SCRIPT) windows --netlist $(INTEGRATION_NETLIST) --cycles $(TIMED)/$*_window --scope $(CURRENT_SCOPE) \
+	  --out $(TIMED)/$*_window >> $(TIMED)/$*_window.log || { cat $(TIMED)/$*_window.log; exit 1; }
+	@mv $(TIMED)/$*_window/window_0000.saif.gz $@ && rm $(TIMED)/$*_window/window_0000.vcd
+
+# The zero-delay workload over the same stretch, stopped at its end
+$(TIMED)/activity/zero_delay.saif: $(TIMED)/stretch.txt $(CURRENT)/figures.log scripts/saif_pins.py scripts/supply_current.py
+	@mkdir -p $(TIMED)/runs
+	@$(current_workload); \
+	set -- $$(awk '$$1 == "RUN" && $$2 == "stretch" { print $$5, $$6 }' $(TIMED)/stretch.txt); \
+	rm -f $(TIMED)/runs/zero_delay.status; \
+	timeout $(CURRENT_TIMEOUT_S) $(call CURRENT_SIM_UNTIL,$(INTEGRATION_NETLIST),$(TIMED)/runs/zero_delay.status,$$2,$$workload $(call CURRENT_ACTIVITY,$(TIMED)/runs/zero_delay.saif,$$1)) \
+	  > $(TIMED)/runs/zero_delay.log 2>&1; \
+	$(call TIMED_ENDED,$(TIMED)/runs/zero_delay.status,$$2) || { tail -n 5 $(TIMED)/runs/zero_delay.log; echo "FAIL  timed-power: the zero-delay run did not reach its end"; exit 1; }
+	$(call timed_activity,$(TIMED)/runs/zero_delay.saif,$@)
+
+# The current of each dumped cycle by the dump's model, with the corner's
+# library copy and supply
+TIMED_SUPPLY_slow := 1.08
+TIMED_SUPPLY_typ  := 1.20
+TIMED_SUPPLY_fast := 1.32
+
+$(TIMED)/%_cycles.txt: $(TIMED)/runs/%_dump.vcd $(POWER_LIB_SUMS) scripts/droop_current.py
+	@set -- $$(awk '$$1 == "DUMP" { print $$2, $$3 }' $(TIMED)/stretch.txt); \
+	$(PYTHON_EXE) scripts/droop_current.py --vcd $< --netlist $(INTEGRATION_NETLIST) --def $(INTEGRATION_DEF) \
+	  --lef $(DROOP_LEFS) --spef $(TIMED_SPEF_$*) --liberty $(POWER_LIBS_$(TIMED_VIEW_$*)) --supply-v $(TIMED_SUPPLY_$*) \
+	  --from-ns $$1 --cycles $$2 --period-ns $(CURRENT_PERIOD_NS) --bin-ps $(DROOP_BIN_PS) --tiles $(DROOP_TILES) \
+	  --name "$(INTEGRATION_NAME)" --out $@.tmp > $(TIMED)/$*_cycles.log \
+	  || { cat $(TIMED)/$*_cycles.log; echo "FAIL  timed-power: no $* current by cycle"; exit 1; }
+	@mv $@.tmp $@
+
+# One OpenSTA session a corner, on one thread
+TIMED_READINGS = timed=$(TIMED)/activity/$(1)_timed.saif first=$(TIMED)/activity/$(1)_first.saif second=$(TIMED)/activity/$(1)_second.saif \
+	window=$(TIMED)/activity/$(1)_window.saif.gz zero=$(TIMED)/activity/zero_delay.saif sustained=$(CURRENT)/sustained_sta.saif
+TIMED_POWER = $(TIMED_CORNERS:%=$(TIMED)/power_%.txt)
+TIMED_CYCLE_TABLES = $(TIMED_CORNERS:%=$(TIMED)/%_cycles.txt)
+
+$(TIMED)/power_%.txt: $(TIMED)/activity/%_timed.saif $(TIMED)/activity/%_first.saif $(TIMED)/activity/%_second.saif \
+    $(TIMED)/activity/%_window.saif.gz $(TIMED)/activity/zero_delay.saif $(CURRENT)/sustained_sta.saif $(INTEGRATION_SPEF_typ) $(INTEGRATION_SPEF_slow) \
+    $(INTEGRATION_SPEF_fast) $(POWER_LIB_SUMS) flow/timed_power.tcl $(INTEGRATION_SDC_func)
+	@THREADS=1 TIMED_CORNER=$(TIMED_VIEW_$*) TIMED_LIBS="$(POWER_LIBS_$(TIMED_VIEW_$*))" POWER_LIB_SUMS=$(POWER_LIB_SUMS) \
+	  TIMED_LEFS="$(INTEGRATION_LEFS)" TIMED_DEF=$(INTEGRATION_DEF) TIMED_SPEF=$(INTEGRATION_SPEF_$*) \
+	  MODE_SDC="$(INTEGRATION_SDC_func)" TIMED_SCOPE=$(CURRENT_SCOPE) TIMED_ACTIVITY="$(call TIMED_READINGS,$*)" \
+	  TIMED_OUT=$@ timeout $(TIMED_TIMEOUT_S) $(CURRENT_POWER_RUN) -log $(TIMED)/power_$*.log flow/timed_power.tcl \
+	  > /dev/null 2>&1 || { tail -n 5 $(TIMED)/power_$*.log; echo "FAIL  timed-power: the $* session failed"; exit 1; }
+
+TIMED_REPORT = $(TIMED_SCRIPT) report --stretch $(TIMED)/stretch.txt --def $(INTEGRATION_DEF) \
+	--corner $(foreach corner,$(TIMED_CORNERS),$(corner)=$(1)/power_$(corner).txt,$(TIMED)/$(corner)_cycles.txt,$(firstword $(POWER_LIBS_$(TIMED_VIEW_$(corner))))) \
+	--period-ns $(CURRENT_PERIOD_NS) --peak-cycles $(TIMED_PEAK_CYCLES) --settle-pct $(2) \
+	--name "$(INTEGRATION_NAME)" --report $(3)
+
+$(TIMED)/timed.rpt: $(TIMED_POWER) $(TIMED_CYCLE_TABLES) scripts/timed_power.py
+	@$(call TIMED_REPORT,$(TIMED),$(TIMED_SETTLE_PCT),$@.tmp) > $(TIMED)/timed.log; \
+	status=$$?; cat $(TIMED)/timed.log; test $$status -eq 0
+	@mv $@.tmp $@
+
+# The files after the runs are made four at a time as well.
+timed-power: $(TIMED)/runs.stamp
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(TIMED_JOBS) $(TIMED_POWER) $(TIMED_CYCLE_TABLES)
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TIMED)/timed.rpt
+
+# Planted faults on the last run's readings: a settle limit of zero, which
+# any difference between the halves breaks, a session's file cut off
+# before its end, and a file without the second half's reading. The report
+# must refuse each.
+TIMED_FAULT := $(TIMED)/fault
+
+timed-power-fault: scripts/timed_power.py
+	@$(call integration_inputs,$(TIMED_POWER) $(TIMED_CYCLE_TABLES))
+	@rm -rf $(TIMED_FAULT) && mkdir -p $(TIMED_FAULT)/settle $(TIMED_FAULT)/truncated $(TIMED_FAULT)/reading
+	@for fault in settle truncated reading; do cp $(TIMED_POWER) $(TIMED_FAULT)/$$fault/; done
+	@head -n -1 $(TIMED)/power_slow.txt > $(TIMED_FAULT)/truncated/power_slow.txt
+	@grep -v '^READING second ' $(TIMED)/power_typ.txt > $(TIMED_FAULT)/reading/power_typ.txt
+	@status=0; \
+	for fault in "settle:0:the halves differ by" "truncated:$(TIMED_SETTLE_PCT):no POWER header or no END line" \
+	    "reading:$(TIMED_SETTLE_PCT):no reading of second"; do \
+	  name=$${fault%%:*}; rest=$${fault#*:}; limit=$${rest%%:*}; expected=$${rest#*:}; \
+	  log=$(TIMED_FAULT)/$$name.log; \
+	  if $(call TIMED_REPORT,$(TIMED_FAULT)/$$name,$$limit,$(TIMED_FAULT)/$$name.rpt) > $$log 2>&1; then \
+	    echo "FAIL  timed-power-fault $$name: the report passed"; status=1; \
+	  elif grep -q "$$expected" $$log; then \
+	    grep -h -m 1 '^FAIL' $$log; echo "PASS  timed-power-fault $$name: the report refuses"; \
+	  else \
+	    tail -n 5 $$log; echo "FAIL  timed-power-fault $$name: failed for another reason"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Pulse rejection
+# ----------------------------------------------------------------------------
+
+# The simulator filters a pulse shorter than a cell path's delay, as the
+# inertial delay of SDF annotation does. The slow corner's first cycles of
+# the stretch run again with the reject and error limits of every cell path
+# set to half its delay and to none, which passes every pulse as a
+# transport delay would, beside the zero-delay run of the same cycles, which
+# filters every glitch. OpenSTA reads all four. Not part of the release
+# build.
+TIMED_PULSES        := $(TIMED)/pulses
+TIMED_PULSE_CYCLES  ?= 320
+TIMED_PULSE_PERCENT := 100 50 0
+
+$(TIMED_PULSES)/reject_%.sdf: $(TIMED)/slow.sdf scripts/sdf_pulse.py
+	@mkdir -p $(@D)
+	@python3 scripts/sdf_pulse.py --sdf $< --percent $* --out $@.tmp
+	@mv $@.tmp $@
+
+$(TIMED_PULSES)/zero.saif: $(TIMED)/stretch.txt
+	@mkdir -p $(@D)
+	@$(current_workload); \
+	set -- $$(awk -v count=$(TIMED_PULSE_CYCLES) -v period=$(CURRENT_PERIOD_NS) \
+	  '$$1 == "RUN" && $$2 == "stretch" { printf "%d %d", $$5, $$5 + count * period * 1000 }' $(TIMED)/stretch.txt); \
+	timeout $(CURRENT_TIMEOUT_S) $(call CURRENT_SIM_UNTIL,$(INTEGRATION_NETLIST),$(@D)/zero.status,$$2,$$workload $(call CURRENT_ACTIVITY,$@.tmp,$$1)) \
+	  > $(@D)/zero.log 2>&1; \
+	$(call TIMED_ENDED,$(@D)/zero.status,$$2) || { tail -n 5 $(@D)/zero.log; echo "FAIL  timed-pulses: the zero-delay run did not reach its end"; exit 1; }
+	@mv $@.tmp $@
+
+$(TIMED_PULSES)/reject_%.saif: $(TIMED_PULSES)/reject_%.sdf $(TIMED)/stretch.txt
+	@$(current_workload); \
+	set -- $$(awk -v count=$(TIMED_PULSE_CYCLES) -v period=$(CURRENT_PERIOD_NS) \
+	  '$$1 == "RUN" && $$2 == "stretch" { printf "%d %d", $$5, $$5 + count * period * 1000 }' $(TIMED)/stretch.txt); \
+	timeout $(TIMED_TIMEOUT_S) $(call TIMED_SIM,$(INTEGRATION_NETLIST),$<,$(@D)/reject_$*.tchk,$(@D)/reject_$*.status,$$2,$$workload $(call CURRENT_ACTIVITY,$@.tmp,$$1)) \
+	  > $(@D)/reject_$*.log 2>&1; \
+	$(call TIMED_ENDED,$(@D)/reject_$*.status,$$2) || { tail -n 5 $(@D)/reject_$*.log; echo "FAIL  timed-pulses: the run at $*% did not reach its end"; exit 1; }
+	@mv $@.tmp $@
+
+$(TIMED_PULSES)/activity/%.saif: $(TIMED_PULSES)/%.saif scripts/saif_pins.py scripts/supply_current.py
+	$(call timed_activity,$<,$@)
+
+TIMED_PULSE_READINGS = $(foreach percent,$(TIMED_PULSE_PERCENT),reject_$(percent)=$(TIMED_PULSES)/activity/reject_$(percent).saif) \
+	zero=$(TIMED_PULSES)/activity/zero.saif
+
+timed-pulses: $(INTEGRATION_SPEF_slow) $(POWER_LIB_SUMS) flow/timed_power.tcl
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(TIMED_JOBS) \
+	  $(foreach reading,$(TIMED_PULSE_READINGS),$(word 2,$(subst =, ,$(reading))))
+	@THREADS=$(TIMED_JOBS) TIMED_CORNER=$(TIMED_VIEW_slow) TIMED_LIBS="$(POWER_LIBS_$(TIMED_VIEW_slow))" \
+	  POWER_LIB_SUMS=$(POWER_LIB_SUMS) TIMED_LEFS="$(INTEGRATION_LEFS)" TIMED_DEF=$(INTEGRATION_DEF) \
+	  TIMED_SPEF=$(INTEGRATION_SPEF_slow) MODE_SDC="$(INTEGRATION_SDC_func)" TIMED_SCOPE=$(CURRENT_SCOPE) \
+	  TIMED_ACTIVITY="$(TIMED_PULSE_READINGS)" TIMED_OUT=$(TIMED_PULSES)/power.txt \
+	  timeout $(TIMED_TIMEOUT_S) $(CURRENT_POWER_RUN) -log $(TIMED_PULSES)/power.log flow/timed_power.tcl > /dev/null 2>&1 \
+	  || { tail -n 5 $(TIMED_PULSES)/power.log; echo "FAIL  timed-pulses: the session failed"; exit 1; }
+	@echo "PULSES $(INTEGRATION_NAME), slow corner, $(TIMED_PULSE_CYCLES) cycles from the stretch's start"
+	@awk '$$1 == "READING" { total[$$2] = $$10; order[++count] = $$2 } END { \
+	  for (index_ = 1; index_ <= count; index_++) { name = order[index_]; \
+	    printf "PULSES %-11s %9.3f mW  %+6.1f %% over the inertial default\n", name, total[name], 100 * (total[name] / total["reject_100"] - 1) } }' \
+	  $(TIMED_PULSES)/power.txt
+
+# Intermediate files of the chain are kept for the views and the droop.
+.PRECIOUS: $(TIMED)/%.sdf $(TIMED)/runs/%.saif $(TIMED)/runs/%_dump.vcd $(TIMED)/activity/%.saif $(TIMED)/activity/%.saif.gz \
+           $(TIMED)/%_cycles.txt $(TIMED_PULSES)/%.sdf $(TIMED_PULSES)/%.saif $(TIMED_PULSES)/activity/%.saif
+
+# ----------------------------------------------------------------------------
 # Decap cells against the kit's deck
 # ----------------------------------------------------------------------------
 
@@ -706,11 +973,10 @@ feeds-fault: $(INTEGRATION_STAMP)
 # Droop within the peak cycles
 # ----------------------------------------------------------------------------
 
-# The routed netlist runs the sign-off workload from reset with the slow
-# corner's delays of the flow's extraction, and dumps the cycles about the
-# heaviest cycle of the zero-delay run. Each transition charges the supply
-# with its driver's internal energy, and a rising one also with its net's
-# wire and pin capacitance, in bins of a tile grid. The rails' capacitance
+# The slow corner's run of the timed workload dumps its cycles, and the
+# droop reads those about the heaviest of them. Each transition charges the
+# supply with its driver's internal energy, and a rising one also with its
+# net's wire and pin capacitance, in bins of a tile grid. The rails' capacitance
 # is the kit's cell netlists at rest at the slow corner, and each tile
 # reaches the chip's feeds through the resistance that the feeds' IR runs
 # give it. ngspice then runs the tiles with ideal feeds and behind the
@@ -726,9 +992,7 @@ DROOP_BEFORE       ?= 12
 DROOP_AFTER        ?= 12
 DROOP_BIN_PS       ?= 50
 DROOP_TILES        ?= 8 6
-DROOP_THREADS      := 4
-DROOP_TIMEOUT_S    ?= 7200
-DROOP_SPEF         ?= $(INTEGRATION_STEM)_slow.spef
+DROOP_SPEF          = $(TIMED_SPEF_slow)
 DROOP_KIT          := $(PDK_ROOT)/ihp-sg13g2
 DROOP_LEFS         := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
@@ -736,47 +1000,26 @@ DROOP_LEFS         := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef
 # 0.4% per kelvin
 DROOP_RESISTANCE_SCALE ?= 1.40
 
-# The zero-delay table names the heaviest cycle of the block, and the dump
-# starts that many cycles before it.
-$(DROOP)/peak.txt: $(CURRENT_POWER) $(CURRENT)/cycles.txt scripts/supply_current.py
+# The dump of the timed workload at the slow corner names the heaviest
+# cycle, and the droop reads the cycles about it.
+$(DROOP)/peak.txt: $(TIMED)/slow_cycles.txt $(TIMED)/stretch.txt
 	@mkdir -p $(@D)
-	@$(call CURRENT_TABLE,$(CURRENT_CORNERS),$(CURRENT),$(CURRENT_CYCLES),$(CURRENT_PEAK_CYCLES),$(DROOP)/zero_delay.rpt) \
-	  > /dev/null || { echo "FAIL  droop: no zero-delay table"; exit 1; }
-	@window=$$(sed -n 's/^CURRENT [a-z]* [0-9.]* V block: .*(window \([0-9]*\)).*/\1/p' $(DROOP)/zero_delay.rpt | head -n 1); \
-	from=$$(awk '/^FROM/ { print $$2 }' $(CURRENT)/cycles.txt); \
-	test -n "$$window" -a -n "$$from" || { echo "FAIL  droop: no heaviest cycle in $(DROOP)/zero_delay.rpt"; exit 1; }; \
-	awk -v window=$$window -v from=$$from -v period=$(CURRENT_PERIOD_NS) -v before=$(DROOP_BEFORE) -v after=$(DROOP_AFTER) \
-	  'BEGIN { if (window < before) before = window; start = from + (window - before) * period; \
-	    printf "%d %.3f %d %.3f\n", window, start, before + after, start + (before + after) * period }' > $@.tmp
+	@set -- $$(awk '$$1 == "DUMP" { print $$2, $$3 }' $(TIMED)/stretch.txt); \
+	awk -v from=$$1 -v count=$$2 -v period=$(CURRENT_PERIOD_NS) -v before=$(DROOP_BEFORE) -v after=$(DROOP_AFTER) \
+	  '$$1 == "CYCLE" { charge = $$4 + $$7; if (charge > heaviest) { heaviest = charge; window = $$2 } } \
+	  END { if (heaviest == "") exit 1; first = window - before; if (first > count - before - after) first = count - before - after; \
+	    if (first < 0) first = 0; start = from + first * period; \
+	    printf "%d %.3f %d %.3f\n", window, start, before + after, start + (before + after) * period }' \
+	  $(TIMED)/slow_cycles.txt > $@.tmp || { echo "FAIL  droop: no cycle in $(TIMED)/slow_cycles.txt"; exit 1; }
 	@mv $@.tmp $@
 
-$(DROOP)/slow.sdf: $(INTEGRATION_STAMP) flow/droop_sdf.tcl $(INTEGRATION_SDC_func)
+# Timing checks of the slow run's dumped part, counted inside the block
+$(DROOP)/timing_checks.txt: $(TIMED)/runs/slow_dump.vcd
 	@mkdir -p $(@D)
-	@$(call integration_inputs,$(DROOP_SPEF))
-	@THREADS=$(INTEGRATION_THREADS) DROOP_LIBS="$(INTEGRATION_LIBS_slow)" DROOP_NETLIST=$(INTEGRATION_NETLIST) \
-	  DROOP_TOP=$(TOP) DROOP_SPEF=$(DROOP_SPEF) DROOP_SDC="$(INTEGRATION_SDC_func)" DROOP_SDF=$@.tmp \
-	  DROOP_SDF_OPTIONS="$(DROOP_SDF_OPTIONS)" \
-	  timeout $(INTEGRATION_TIMEOUT_S) $(INTEGRATION_RUN) -log $(DROOP)/sdf.log flow/droop_sdf.tcl > /dev/null 2>&1 \
-	  || { tail -n 5 $(DROOP)/sdf.log; echo "FAIL  droop: no delays"; exit 1; }
-	@mv $@.tmp $@
-
-# The bench samples the outputs at the falling edge, which the slow
-# corner's output delays miss, so its verdict is not read. The run must
-# annotate every cell and reach the end of the dump, and the timing checks
-# inside the block are counted.
-$(DROOP)/window.vcd: $(DROOP)/slow.sdf $(DROOP)/peak.txt tb/itabirite_rdc_tb.sv tb/activity_window.sv $(CURRENT_CONFIG)
-	@$(current_workload); \
-	set -- $$(cat $(DROOP)/peak.txt); \
-	echo "droop: timed run to $$4 ns, dump from $$2 ns"; \
-	timeout $(DROOP_TIMEOUT_S) $(call DROOP_SIM,$(INTEGRATION_NETLIST),$(DROOP)/slow.sdf,$(DROOP)/timing_checks.rpt,$$(awk -v end=$$4 'BEGIN { printf "%.0f", end * 1000 + 1000 }'),$$workload +dump=$@.tmp +dump_from_ns=$$2 +dump_to_ns=$$4) \
-	  > $(DROOP)/timed.log 2>&1; \
-	grep -q '^DUMP ' $(DROOP)/timed.log || { tail -n 5 $(DROOP)/timed.log; echo "FAIL  droop: the timed run did not reach the end of its dump"; exit 1; }; \
-	grep -q 'cells \([0-9]*\)/\1 matched (0 not found' $(DROOP)/timed.log || { echo "FAIL  droop: delays not on every cell"; exit 1; }
 	@awk -F '\t' 'NR > 1 && $$1 > 1000000 { if ($$2 ~ /\.stage1\$$/) first++; else other++ } \
 	  END { printf "DROOP timing checks after 1 us: %d on synchronizer first stages, %d elsewhere\n", first, other }' \
-	  $(DROOP)/timing_checks.rpt > $(DROOP)/timing_checks.txt
-	@cat $(DROOP)/timing_checks.txt
-	@mv $@.tmp $@
+	  $(TIMED)/runs/slow_stretch.tchk > $@
+	@cat $@
 
 $(DROOP)/capacitance.txt: $(INTEGRATION_STAMP) scripts/droop_intrinsic.py
 	@mkdir -p $(DROOP)/intrinsic
@@ -790,7 +1033,8 @@ $(DROOP)/capacitance.txt: $(INTEGRATION_STAMP) scripts/droop_intrinsic.py
 	@mv $@.tmp $@
 	@grep '^INTRINSIC [a-z]*:' $(DROOP)/intrinsic.rpt
 
-$(DROOP)/current.txt: $(DROOP)/window.vcd $(DROOP)/capacitance.txt scripts/droop_current.py
+$(DROOP)/current.txt: $(TIMED)/runs/slow_dump.vcd $(DROOP)/peak.txt $(DROOP)/timing_checks.txt $(DROOP)/capacitance.txt \
+    scripts/droop_current.py
 	@set -- $$(cat $(DROOP)/peak.txt); \
 	$(PYTHON_EXE) scripts/droop_current.py --vcd $< --netlist $(INTEGRATION_NETLIST) --def $(INTEGRATION_DEF) \
 	  --lef $(DROOP_LEFS) --spef $(DROOP_SPEF) --liberty $(INTEGRATION_LIBS_slow) --supply-v $(DROOP_CORNER_V) \

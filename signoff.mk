@@ -45,15 +45,18 @@ own-checks:
 signoff-readers:
 	$(call run_checks,$(SIGNOFF_READERS))
 
-# From a clean checkout: synthesis to the ECO, the views, the own checks,
-# sign-off, which runs even when an own check fails, and the checks that
-# read its results.
+# From a clean checkout: synthesis to the ECO, the timed workload whose
+# power the views carry, the views, the own checks, sign-off, which runs
+# even when an own check fails, and the checks that read its results. The
+# views need only the timed activity, so they are built even where the
+# timed report fails, and the Liberty check then fails without it.
 signoff:
 	@mkdir -p build; : > $(STEP_TIMES)
 	@$(call timed,all,$(MAKE) --no-print-directory all)
 	@$(call timed,eco,$(MAKE) --no-print-directory eco)
-	@$(call timed,views,$(MAKE) --no-print-directory views)
 	@status=0; \
+	$(call timed,timed-power,$(MAKE) --no-print-directory timed-power) || status=1; \
+	$(call timed,views,$(MAKE) --no-print-directory views) || exit 1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(call timed,signoff run,$(SIGNOFF_RUN) signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)) || status=1; \
 	$(MAKE) --no-print-directory signoff-readers || status=1; \

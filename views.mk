@@ -143,12 +143,16 @@ $(VIEW_SPEFS) &: $(VIEWS_SOURCE) $(FINAL_STEM).def flow/extract.tcl flow/parasit
 # Timing views
 # ----------------------------------------------------------------------------
 
-# The workload's activity is that of the supply-current analysis: the
-# routed netlist's simulation over the sustained stretch of sign-off's
-# workload, with its names as OpenSTA reads them. Its path is spelled out,
-# since integration.mk is read after this file, and its layout stamp must
-# hold this netlist.
-VIEWS_ACTIVITY        ?= build/integration/current/sustained_sta.saif
+# The workload's activity at each corner is that of the timed workload
+# analysis: the routed netlist's simulation with that corner's delays over
+# its stretch of sign-off's workload, with its names as OpenSTA reads them.
+# Its path is spelled out, since integration.mk is read after this file,
+# and its layout stamp must hold this netlist.
+VIEWS_TIMED           ?= build/integration/timed
+VIEWS_ACTIVITY_slow_1p08V_125C ?= $(VIEWS_TIMED)/activity/slow_timed.saif
+VIEWS_ACTIVITY_typ_1p20V_25C   ?= $(VIEWS_TIMED)/activity/typ_timed.saif
+VIEWS_ACTIVITY_fast_1p32V_m40C ?= $(VIEWS_TIMED)/activity/fast_timed.saif
+VIEWS_ACTIVITIES       = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_ACTIVITY_$(corner)))
 VIEWS_ACTIVITY_LAYOUT ?= build/integration/layout.stamp
 VIEWS_ACTIVITY_SCOPE  := itabirite_rdc_tb/dut
 VIEWS_POWER_DIR       := $(VIEWS)/power
@@ -172,17 +176,17 @@ $(POWER_LIB_SUMS): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_LIBS_$(corner)))
 views: | $(VIEW_POWER)
 
 # Workload power at each corner, in a session of its own
-$(VIEWS_POWER_DIR)/$(TOP)_%_power.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(FINAL_STEM).def $(VIEWS_ACTIVITY) \
+$(VIEWS_POWER_DIR)/$(TOP)_%_power.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(FINAL_STEM).def $(VIEWS_ACTIVITIES) \
     $(POWER_LIB_SUMS) $(VIEWS_FUNC_SDC) flow/views_power.tcl
 	@mkdir -p $(VIEWS_POWER_DIR) $(VIEWS_LOGS)
 	@netlist=$$(md5sum < $(FINAL_STEM).v | cut -c1-32); \
 	grep -q "^$$netlist " $(VIEWS_ACTIVITY_LAYOUT) || { \
-	  echo "FAIL  $@: $(VIEWS_ACTIVITY) is the activity of another netlist than $(FINAL_STEM).v"; exit 1; }
+	  echo "FAIL  $@: $(VIEWS_ACTIVITY_$*) is the activity of another netlist than $(FINAL_STEM).v"; exit 1; }
 	@echo "views $(notdir $@)"
 	@start=$$(date +%s); \
 	THREADS=$(VIEWS_THREADS) POWER_LIBS="$(POWER_LIBS_$*)" POWER_LIB_SUMS=$(POWER_LIB_SUMS) \
 	  POWER_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" POWER_DEF=$(FINAL_STEM).def VIEWS_SPEF=$< VIEW_CORNER=$* \
-	  VIEWS_FUNC_SDC="$(VIEWS_FUNC_SDC)" VIEWS_ACTIVITY=$(VIEWS_ACTIVITY) VIEWS_ACTIVITY_SCOPE=$(VIEWS_ACTIVITY_SCOPE) \
+	  VIEWS_FUNC_SDC="$(VIEWS_FUNC_SDC)" VIEWS_ACTIVITY=$(VIEWS_ACTIVITY_$*) VIEWS_ACTIVITY_SCOPE=$(VIEWS_ACTIVITY_SCOPE) \
 	  STAGE_OUT=$@ timeout $(VIEWS_TIMEOUT_S) $(VIEWS_POWER_RUN) -log $(VIEWS_LOGS)/$(notdir $@).log flow/views_power.tcl \
 	  > /dev/null || { tail -n 20 $(VIEWS_LOGS)/$(notdir $@).log; exit 1; }; \
 	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" >> $(VIEWS_LOGS)/runtimes.txt
@@ -353,12 +357,14 @@ LIBERTY_TOLERANCE_NS  := 0.1
 LIBERTY_CHECK  := $(VIEWS)/check_liberty
 LIBERTY_MODELS ?= $(COMMITTED)
 
-# The typical model's power at the clocks' rates must meet sign-off's
-# figure for the same layout within 1 %, since both come from the same
-# engine and library on the same activity. Sign-off's report names the
-# layout by its DEF checksum, and without a passing report of this layout
-# the check fails.
+# Each model's power at the clocks' rates must meet the timed workload's
+# figure for the same layout at its corner within 1 %, since both come from
+# the same engine, library and activity. At the typical corner the
+# zero-delay figure of the same report must meet sign-off's within 1 %,
+# which reads the same zero-delay activity. Both reports name the layout by
+# its DEF checksum, and without a report of this layout the check fails.
 LIBERTY_SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
+LIBERTY_TIMED_REPORT   ?= $(VIEWS_TIMED)/timed.rpt
 LIBERTY_POWER_PCT      := 1
 
 $(LIBERTY_CHECK)/%_flat.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODEL_SDC) flow/check_liberty.tcl flow/half_cycle.tcl
@@ -367,12 +373,13 @@ $(LIBERTY_CHECK)/%_flat.txt: $(VIEWS)/$(TOP)_%.spef $(VIEWS_SOURCE) $(VIEWS_MODE
 	  LIBERTY_SPEF=$< LIBERTY_WORK=$(LIBERTY_CHECK))
 
 # The model side of one corner: corner, Liberty under test, folder, and
-# the sign-off report if another than the build's
+# the sign-off and timed reports if others than the build's
 define liberty_compare
 	THREADS=$(VIEWS_THREADS) TOP=$(TOP) LIBERTY_SIDE=model LIBERTY_CORNER=$(1) LIBERTY_LIBS= LIBERTY_MODEL=$(2) \
 	  LIBERTY_FLAT=$(LIBERTY_CHECK)/$(1)_flat.txt LIBERTY_WORK=$(3) \
 	  LIBERTY_TOLERANCE_PCT=$(LIBERTY_TOLERANCE_PCT) LIBERTY_TOLERANCE_NS=$(LIBERTY_TOLERANCE_NS) \
-	  LIBERTY_SIGNOFF_REPORT=$(or $(4),$(LIBERTY_SIGNOFF_REPORT)) LIBERTY_LAYOUT_DEF=$(FINAL_STEM).def \
+	  LIBERTY_SIGNOFF_REPORT=$(or $(4),$(LIBERTY_SIGNOFF_REPORT)) LIBERTY_TIMED_REPORT=$(or $(5),$(LIBERTY_TIMED_REPORT)) \
+	  LIBERTY_LAYOUT_DEF=$(FINAL_STEM).def \
 	  LIBERTY_POWER_PCT=$(LIBERTY_POWER_PCT) \
 	  timeout $(VIEWS_TIMEOUT_S) $(VIEWS_RUN) -log $(3)/$(1)_model.log flow/check_liberty.tcl > /dev/null 2>&1
 endef
@@ -434,9 +441,10 @@ check-liberty-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)
 # The check must catch a typical model whose clk energy per cycle is a
 # quarter high, one whose fe_valid pin has lost its related_power_pin, and
 # the true model against a sign-off report of another layout (its DEF
-# checksum changed) or against none, each by its own verdict.
+# checksum changed) or against none, and against a timed report of another
+# layout or against none, each by its own verdict.
 LIBERTY_POWER_FAULT  := $(VIEWS_WORK)/liberty_power_fault
-LIBERTY_POWER_FAULTS := energy related layout missing
+LIBERTY_POWER_FAULTS := energy related layout missing timed_layout timed_missing
 
 check-liberty-power-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_CHECK)/typ_1p20V_25C_flat.txt
 	@mkdir -p $(LIBERTY_POWER_FAULTS:%=$(LIBERTY_POWER_FAULT)/%)
@@ -450,7 +458,12 @@ check-liberty-power-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_
 	  if cmp -s $< $(LIBERTY_POWER_FAULT)/$$fault/$(TOP)_typ_1p20V_25C.lib; then \
 	    echo "FAIL  check-liberty-power-fault: the $$fault fault was not planted"; exit 1; fi; \
 	done
-	@cp $< $(LIBERTY_POWER_FAULT)/layout/ && cp $< $(LIBERTY_POWER_FAULT)/missing/ && rm -f $(LIBERTY_POWER_FAULT)/missing/report.json
+	@for fault in layout missing timed_layout timed_missing; do cp $< $(LIBERTY_POWER_FAULT)/$$fault/; done
+	@rm -f $(LIBERTY_POWER_FAULT)/missing/report.json $(LIBERTY_POWER_FAULT)/timed_missing/timed.rpt
+	@sed 's/^LAYOUT def sha256 [0-9a-f]* /LAYOUT def sha256 '$$(printf '0%.0s' $$(seq 64))' /' $(LIBERTY_TIMED_REPORT) \
+	  > $(LIBERTY_POWER_FAULT)/timed_layout/timed.rpt
+	@if cmp -s $(LIBERTY_TIMED_REPORT) $(LIBERTY_POWER_FAULT)/timed_layout/timed.rpt; then \
+	  echo "FAIL  check-liberty-power-fault: the timed_layout fault was not planted"; exit 1; fi
 	@python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 	  report["inputs"] = {name: "0" * 64 if name.endswith(".def") else value for name, value in report["inputs"].items()}; \
 	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(LIBERTY_SIGNOFF_REPORT) $(LIBERTY_POWER_FAULT)/layout/report.json \
@@ -458,7 +471,8 @@ check-liberty-power-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_
 	@status=0; \
 	for fault in $(LIBERTY_POWER_FAULTS); do \
 	  case $$fault in layout|missing) report=$(LIBERTY_POWER_FAULT)/$$fault/report.json ;; *) report=$(LIBERTY_SIGNOFF_REPORT) ;; esac; \
-	  $(call liberty_compare,typ_1p20V_25C,$(LIBERTY_POWER_FAULT)/$${fault}/$(TOP)_typ_1p20V_25C.lib,$(LIBERTY_POWER_FAULT)/$${fault},$$report); \
+	  case $$fault in timed_*) timed=$(LIBERTY_POWER_FAULT)/$$fault/timed.rpt ;; *) timed=$(LIBERTY_TIMED_REPORT) ;; esac; \
+	  $(call liberty_compare,typ_1p20V_25C,$(LIBERTY_POWER_FAULT)/$${fault}/$(TOP)_typ_1p20V_25C.lib,$(LIBERTY_POWER_FAULT)/$${fault},$$report,$$timed); \
 	  result=$$?; log=$(LIBERTY_POWER_FAULT)/$$fault/typ_1p20V_25C_model.log; \
 	  grep -E '^(LIBERTY \S+ (power|miss) |PASS |FAIL )' $$log; \
 	  case $$fault in \
@@ -466,9 +480,11 @@ check-liberty-power-fault: $(LIBERTY_MODELS)/$(TOP)_typ_1p20V_25C.lib $(LIBERTY_
 	    related) pattern='^LIBERTY .* miss power: pins without related_power_pin VDD and related_ground_pin VSS (1): fe_valid$$' ;; \
 	    layout)  pattern='^LIBERTY .* miss power: no sign-off figure of this layout: .* is of another layout' ;; \
 	    missing) pattern='^LIBERTY .* miss power: no sign-off figure of this layout: no sign-off report' ;; \
+	    timed_layout)  pattern='^LIBERTY .* miss power: no timed figure of this layout: .* is of another layout' ;; \
+	    timed_missing) pattern='^LIBERTY .* miss power: no timed figure of this layout: no timed report' ;; \
 	  esac; \
 	  if [ $$result -ne 0 ] && grep -q "$$pattern" $$log; then echo "ok    $$fault fault caught"; \
 	  else echo "miss  $$fault fault not caught"; status=1; fi; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "PASS  check-liberty-power-fault: all four power faults fail"; \
+	if [ $$status -eq 0 ]; then echo "PASS  check-liberty-power-fault: all $(words $(LIBERTY_POWER_FAULTS)) power faults fail"; \
 	else echo "FAIL  check-liberty-power-fault: a power fault was not caught"; exit 1; fi

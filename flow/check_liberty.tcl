@@ -680,29 +680,54 @@ if {![llength $power_failures]} {
 # Power against the layout's
 # ----------------------------------------------------------------------------
 
-# At the typical corner the model's power must meet sign-off's figure for
-# the same layout. Where sign-off has no passing report of this layout,
-# there is nothing to hold the model to, and the check fails.
-set reference ""
-if {[info exists model_mw] && [string match typ_* $corner]} {
-  set answer [exec python3 scripts/liberty_power.py --report $::env(LIBERTY_SIGNOFF_REPORT) \
+# The model's power must meet the timed workload's figure for the same
+# layout at its corner. At the typical corner the zero-delay figure of the
+# same report must also meet sign-off's, which reads that activity. Where a
+# figure of this layout is missing, the check fails.
+set references {}
+proc held {what figure reference whose digest} {
+  set tolerance $::env(LIBERTY_POWER_PCT)
+  set error [expr {100.0 * ($figure - $reference) / $reference}]
+  set verdict [expr {abs($error) > $tolerance ? "outside" : "within"}]
+  set line [format "%s %.1f mW against %s %.1f mW of the same layout (7_eco.def %s), %+.2f %% %s %s %%" \
+    $what $figure $whose $reference [string range $digest 0 7] $error $verdict $tolerance]
+  puts "LIBERTY $::corner power $line"
+  return [expr {$verdict eq "outside" ? $line : ""}]
+}
+
+if {[info exists model_mw]} {
+  set answer [exec python3 scripts/liberty_power.py --timed $::env(LIBERTY_TIMED_REPORT) \
     --def $::env(LIBERTY_LAYOUT_DEF) --corner $corner]
-  lassign [list "" ""] figure why
-  if {![regexp {^SIGNOFF (\S+) (\S+)$} $answer -> figure digest] && ![regexp {^NONE (.+)$} $answer -> why]} {
+  set zero ""
+  if {[regexp {^TIMED (\S+) (\S+) (\S+)$} $answer -> timed zero digest]} {
+    lappend references timed
+    set miss [held model $model_mw $timed "the timed figure" $digest]
+    if {$miss ne ""} {
+      lappend power_failures $miss
+    }
+  } elseif {[regexp {^NONE (.+)$} $answer -> why]} {
+    lappend power_failures "no timed figure of this layout: $why"
+  } else {
     error "unread answer of liberty_power.py: $answer"
   }
-  if {$figure eq ""} {
-    lappend power_failures "no sign-off figure of this layout: $why"
-  } else {
-    set reference $figure
-    set tolerance $::env(LIBERTY_POWER_PCT)
-    set error [expr {100.0 * ($model_mw - $figure) / $figure}]
-    set verdict [expr {abs($error) > $tolerance ? "outside" : "within"}]
-    set line [format "model %.1f mW against sign-off's %.1f mW of the same layout (7_eco.def %s), %+.2f %% %s %s %%" \
-      $model_mw $figure [string range $digest 0 7] $error $verdict $tolerance]
-    puts "LIBERTY $corner power $line"
-    if {$verdict eq "outside"} {
-      lappend power_failures $line
+
+  if {[string match typ_* $corner]} {
+    set answer [exec python3 scripts/liberty_power.py --report $::env(LIBERTY_SIGNOFF_REPORT) \
+      --def $::env(LIBERTY_LAYOUT_DEF) --corner $corner]
+    if {[regexp {^SIGNOFF (\S+) (\S+)$} $answer -> figure digest]} {
+      if {$zero eq ""} {
+        lappend power_failures "no zero-delay figure of this layout to hold to sign-off's"
+      } else {
+        lappend references sign-off
+        set miss [held zero-delay $zero $figure "sign-off's" $digest]
+        if {$miss ne ""} {
+          lappend power_failures $miss
+        }
+      }
+    } elseif {[regexp {^NONE (.+)$} $answer -> why]} {
+      lappend power_failures "no sign-off figure of this layout: $why"
+    } else {
+      error "unread answer of liberty_power.py: $answer"
     }
   }
 }
@@ -754,7 +779,10 @@ if {![dict size $flat_arcs]} {
   exit 1
 }
 set compared_with ""
-if {$reference ne ""} {
-  set compared_with ", power within $::env(LIBERTY_POWER_PCT) % of sign-off's figure"
+if {"timed" in $references} {
+  set compared_with ", power within $::env(LIBERTY_POWER_PCT) % of the timed figure"
+}
+if {"sign-off" in $references} {
+  append compared_with " and the zero-delay figure within $::env(LIBERTY_POWER_PCT) % of sign-off's"
 }
 puts "PASS  check-liberty $corner: [dict size $flat_arcs] arcs within $relative % or $absolute ns, power groups complete$compared_with"

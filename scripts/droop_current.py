@@ -373,7 +373,7 @@ def main():
     parser.add_argument("--slew-ns", type=float, default=0.15, help="input slew at which energy tables are read")
     parser.add_argument("--sram-pulse-ns", type=float, default=1.0, help="time over which an access draws its charge")
     parser.add_argument("--tiles", type=int, nargs=2, default=(8, 6), metavar=("COLUMNS", "ROWS"))
-    parser.add_argument("--capacitance", required=True, help="rail capacitance of each cell type in fF")
+    parser.add_argument("--capacitance", help="rail capacitance of each cell type in fF, which the droop needs")
     parser.add_argument("--name", required=True)
     parser.add_argument("--out", required=True, help="current of each tile and bin")
     arguments = parser.parse_args()
@@ -544,20 +544,20 @@ def main():
     # drivers' pull-up transistors
     measured = {}
     try:
-        for line in open(arguments.capacitance):
+        for line in open(arguments.capacitance) if arguments.capacitance else []:
             words = line.split()
             if words and not words[0].startswith("#"):
                 measured[words[0]] = float(words[1])
     except (OSError, ValueError, IndexError) as error:
         fail(f"{arguments.capacitance}: {error}")
-    parts = {kind: [0.0] * tiles for kind in ("logic", "decap", "sram", "wire")}
-    for instance, (cell, _, _) in placement.items():
+    parts = {kind: [0.0] * tiles for kind in ("logic", "decap", "sram", "wire")} if arguments.capacitance else {}
+    for instance, (cell, _, _) in placement.items() if arguments.capacitance else []:
         if cell not in measured:
             fail(f"{arguments.capacitance}: no capacitance of {cell}")
         kind = "sram" if cell.startswith("RM_IHPSG13") else "decap" if cell.startswith("sg13g2_decap") else "logic"
         if instance in instances or kind == "decap" or measured[cell] == 0:
             parts[kind][tile(instance)] += measured[cell]
-    for net, (instance, _) in drivers.items():
+    for net, (instance, _) in drivers.items() if arguments.capacitance else []:
         if initial.get(net) == "1":
             parts["wire"][tile(instance)] += caps.get(net, 0.0) * 1000
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# liberty_power.py  Sign-off's power figure of one layout
+# liberty_power.py  Sign-off's and the timed power figures of one layout
 # ============================================================================
 
 import argparse
@@ -23,15 +23,51 @@ def digest(path):
     return hasher.hexdigest()
 
 
+# Prints TIMED, the timed and zero-delay figures in mW and the layout's DEF
+# checksum, or NONE and the reason why the timed report has no figure for
+# this layout at this corner. A report that is there but can't be read fails.
+def timed(arguments):
+    report = Path(arguments.timed)
+    if not report.is_file():
+        print(f"NONE no timed report {report}")
+        return
+    lines = report.read_text().splitlines()
+    if not lines or lines[-1] != "END":
+        fail(f"{report}: no end line")
+    layouts = [line.split() for line in lines if line.startswith("LAYOUT def sha256 ")]
+    figures = [line.split() for line in lines if line.startswith(f"FIGURE {arguments.corner} ")]
+    if len(layouts) != 1:
+        fail(f"{report} names {len(layouts)} layouts")
+    try:
+        layout = digest(arguments.layout)
+    except OSError as error:
+        fail(f"{arguments.layout}: {error}")
+    if layouts[0][3] != layout:
+        print(f"NONE the timed report {report} is of another layout than {arguments.layout}")
+        return
+    if len(figures) != 1 or len(figures[0]) != 8 or figures[0][2] != "timed" or figures[0][4] != "zero_delay":
+        fail(f"{report}: no figure line of the corner {arguments.corner}")
+    try:
+        values = float(figures[0][3]), float(figures[0][5])
+    except ValueError:
+        fail(f"{report}: unreadable figure line of the corner {arguments.corner}")
+    print(f"TIMED {values[0]:.6f} {values[1]:.6f} {layout}")
+
+
 # Prints SIGNOFF, the figure in mW and the layout's DEF checksum, or NONE
 # and the reason why sign-off has no figure for this layout at this corner.
 # A report that is there but can't be read fails.
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--report", required=True, help="sign-off's report.json")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--report", help="sign-off's report.json")
+    source.add_argument("--timed", help="the timed workload's report")
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the layout under check")
     parser.add_argument("--corner", required=True, help="corner that the figure must be of")
     arguments = parser.parse_args()
+    if arguments.timed:
+        timed(arguments)
+        return
 
     report = Path(arguments.report)
     if not report.is_file():

@@ -119,7 +119,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--from-saif", required=True, help="activity from the window's start to the run's end")
-    parser.add_argument("--until-saif", help="activity from the window's end to the run's end, taken off")
+    parser.add_argument("--until-saif", help="activity from the window's end to the run's end, or of the "
+                        "window's first part, taken off")
     parser.add_argument("--scope", required=True, help="the design's instance path, such as tb/dut")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -130,12 +131,12 @@ def main():
         if set(tail_nets) != set(nets):
             fail("the two files name different nets")
         if tail >= duration:
-            fail(f"the later file lasts {tail} against {duration}")
+            fail(f"the file taken off lasts {tail} against {duration}")
         duration -= tail
         for name, values in nets.items():
             nets[name] = [a - b for a, b in zip(values, tail_nets[name])]
             if min(nets[name]) < 0:
-                fail(f"{name}: less activity in the window than after it")
+                fail(f"{name}: less activity in the window than in the file taken off")
 
     cells = read_netlist(arguments.netlist)
     pins = 0

@@ -1,18 +1,18 @@
 # ============================================================================
-# droop_sdf.tcl  Slow-corner delays of the routed netlist
+# timed_sdf.tcl  Delays of the routed netlist at one corner
 # ============================================================================
 
 set_thread_count $::env(THREADS)
 
-foreach library $::env(DROOP_LIBS) {
+foreach library $::env(TIMED_LIBS) {
   read_liberty $library
 }
-read_verilog $::env(DROOP_NETLIST)
-link_design $::env(DROOP_TOP)
-read_spef $::env(DROOP_SPEF)
+read_verilog $::env(TIMED_NETLIST)
+link_design $::env(TIMED_TOP)
+read_spef $::env(TIMED_SPEF)
 report_parasitic_annotation
 
-foreach sdc $::env(DROOP_SDC) {
+foreach sdc $::env(TIMED_SDC) {
   read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
@@ -22,4 +22,4 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-write_sdf -digits 4 {*}$::env(DROOP_SDF_OPTIONS) $::env(DROOP_SDF)
+write_sdf -digits 4 {*}$::env(TIMED_SDF_OPTIONS) $::env(TIMED_SDF)

@@ -53,7 +53,7 @@ CURRENT_SIM_UNTIL = $(call CURRENT_SIM,$(1),--status $(2) --status-ended -timeou
 
 # A stopped run exits 1, so its end is read from the status file instead.
 # Arguments: status file, end in ticks
-TIMED_ENDED = grep -qx 'timeout $(2)' $(1)
+TIMED_ENDED = grep -qx "timeout $(2)" $(1)
 
 # Every cell of the netlist took its delays. Argument: log
 TIMED_ANNOTATED = grep -q 'cells \([0-9]*\)/\1 matched (0 not found' $(1)

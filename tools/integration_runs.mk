@@ -51,9 +51,11 @@ TIMED_SIM = $(CURRENT_SIM_TOOL) sim --timescale 1ns/1ps --threads 1 --build-thre
 # file, end in ticks of 1 ps, plusargs and options
 CURRENT_SIM_UNTIL = $(call CURRENT_SIM,$(1),--status $(2) --status-ended -timeout $(3) $(4))
 
-# A stopped run exits 1, so its end is read from the status file instead.
-# Arguments: status file, end in ticks
-TIMED_ENDED = grep -qx "timeout $(2)" $(1)
+# A stopped run exits 1, so its end is read from the status file instead,
+# which gives the time of its last event up to the stop. A zero-delay run
+# can end 100 ps short, a timed one ends on the tick. Arguments: status
+# file, end in ticks
+TIMED_ENDED = awk -v end=$(2) '$$1 == "timeout" && $$2 <= end && $$2 > end - 10000 { found = 1 } END { exit !found }' $(1)
 
 # Every cell of the netlist took its delays. Argument: log
 TIMED_ANNOTATED = grep -q 'cells \([0-9]*\)/\1 matched (0 not found' $(1)

@@ -74,7 +74,7 @@ integration integration-faults:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$analysis || status=1; \
 	done; exit $$status
 
-INTEGRATION_ANALYSES := coupling glitch-screen supply-current timed-power decap-drc decap-capacitance seam feeds droop
+INTEGRATION_ANALYSES := coupling glitch-screen timed-power decap-drc decap-capacitance seam feeds droop
 
 # ----------------------------------------------------------------------------
 # Parasitics as sign-off extracts them
@@ -354,7 +354,10 @@ glitch-screen-fault: $(GLITCH)/victims.txt $(INTEGRATION_SPEF_slow) $(GLITCH_THR
 # the activity from the stretch's start and from its end to the run's end,
 # whose difference is the stretch. The first of the two also dumps the
 # cycles about the stretch's middle. The cells of the window and the SRAMs
-# are read cycle by cycle at each corner, and the stretch as a whole.
+# are read cycle by cycle at each corner, and the stretch as a whole. The
+# runs count no glitches, so the chip's currents come from the timed
+# workload below, which takes the stretch's bounds and its zero-delay
+# activity from here.
 CURRENT             := $(INTEGRATION)/current
 CURRENT_CONFIG      := signoff/$(TOP).toml
 CURRENT_CORNERS     := typ fast
@@ -545,11 +548,13 @@ $(TIMED)/%.sdf: $(INTEGRATION_STAMP) flow/timed_sdf.tcl $(INTEGRATION_SDC_func)
 	  || { tail -n 5 $(TIMED)/$*_sdf.log; echo "FAIL  timed-power: no $* delays"; exit 1; }
 	@mv $@.tmp $@
 
+# Rewritten only when it changes, so that a change of the script alone
+# does not run the workload again
 $(TIMED)/stretch.txt: $(CURRENT)/figures.log scripts/timed_power.py
 	@mkdir -p $(@D)
 	@$(TIMED_SCRIPT) stretch --config $(CURRENT_CONFIG) --log $< --period-ns $(CURRENT_PERIOD_NS) --cycles $(TIMED_CYCLES) \
-	  --dump-cycles $(TIMED_DUMP_CYCLES) --out $@.tmp
-	@mv $@.tmp $@
+	  --dump-cycles $(TIMED_DUMP_CYCLES) --out $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # One run of one corner, named CORNER_RUN, with RUN stretch or first. It
 # must stop at the end of its activity with delays on every cell. The bench

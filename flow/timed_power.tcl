@@ -43,6 +43,12 @@ foreach library $::env(TIMED_LIBS) {
   puts $report "LIBRARY [file tail $library] sha256 [lindex $line 0]"
 }
 
+# The SRAMs are read apart, since they draw their access energy in bursts
+set memories [get_cells -filter "ref_name =~ RM_IHPSG13_*" *]
+if {![llength $memories]} {
+  error "POWER $corner: no SRAM instance"
+}
+
 # Every file names every pin of the same netlist, so each reading replaces
 # the last one's activity on every pin.
 foreach entry $::env(TIMED_ACTIVITY) {
@@ -63,9 +69,15 @@ foreach entry $::env(TIMED_ACTIVITY) {
     error "POWER $corner $name: no pin counted in the activity report"
   }
 
-  lassign [sta::design_power [sta::cmd_scene]] internal switching leakage total
-  set line [format "READING %s internal %.6f switching %.6f leakage %.6f total %.6f mW annotated %.4f of %d pins from %s" \
+  set scene [sta::cmd_scene]
+  lassign [sta::design_power $scene] internal switching leakage total
+  set sram 0.0
+  foreach memory $memories {
+    set sram [expr {$sram + [lindex [sta::instance_power $memory $scene] 3]}]
+  }
+  set line [format "READING %s internal %.6f switching %.6f leakage %.6f total %.6f sram %.6f mW annotated %.4f of %d pins from %s" \
     $name [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}] \
+    [expr {$sram * 1e3}] \
     [expr {double($annotated) / ($annotated + $missing)}] [expr {$annotated + $missing}] $path]
   puts $report $line
   puts $line

@@ -166,9 +166,14 @@ def expand(name):
 
 # A when condition over the instance's pins, or None where a pin's value is
 # unknown
+COMPILED = {}
+
+
 def condition(expression, values):
-    text = re.sub(r"\b([A-Za-z_]\w*(?:\[\d+\])?)", lambda found: f"v({found.group(1)!r})", expression)
-    text = text.replace("!", " not ").replace("&", " and ").replace("*", " and ").replace("|", " or ").replace("+", " or ")
+    if expression not in COMPILED:
+        text = re.sub(r"\b([A-Za-z_]\w*(?:\[\d+\])?)", lambda found: f"v({found.group(1)!r})", expression)
+        text = text.replace("!", " not ").replace("&", " and ").replace("*", " and ").replace("|", " or ")
+        COMPILED[expression] = compile(text.replace("+", " or ").strip(), "<when>", "eval")
 
     def v(pin):
         value = values(pin)
@@ -177,7 +182,7 @@ def condition(expression, values):
         return value
 
     try:
-        return bool(eval(text, {"v": v}))
+        return bool(eval(COMPILED[expression], {"v": v}))
     except KeyError:
         return None
 

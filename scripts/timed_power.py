@@ -94,18 +94,20 @@ def read_power(path):
     for line in lines[1:-1]:
         if line.startswith("LIBRARY "):
             continue
-        found = re.match(r"READING (\w+) internal (\S+) switching (\S+) leakage (\S+) total (\S+) mW "
+        found = re.match(r"READING (\w+) internal (\S+) switching (\S+) leakage (\S+) total (\S+) sram (\S+) mW "
                          r"annotated (\S+) of (\d+) pins from (\S+)$", line)
         if not found:
             fail(f"{path}: unreadable line: {line}")
         readings[found.group(1)] = {"internal": float(found.group(2)), "switching": float(found.group(3)),
                                     "leakage": float(found.group(4)), "total": float(found.group(5)),
-                                    "annotated": float(found.group(6)), "file": found.group(8)}
+                                    "sram": float(found.group(6)), "annotated": float(found.group(7)),
+                                    "file": found.group(9)}
     return lines[0].split()[1], readings
 
 
 # Charge of each dumped cycle from the dump's current model, cells and
-# SRAMs in pC, and its mean leakage current in mA
+# SRAMs in pC, its mean leakage current in mA, and its bins of switching
+# current by tile in mA
 def read_cycles(path, count):
     try:
         lines = Path(path).read_text().splitlines()
@@ -115,17 +117,23 @@ def read_cycles(path, count):
         fail(f"{path}: no end line")
     cycles = {}
     leakage = None
+    bins = []
+    bin_ps = None
     for line in lines:
-        if line.startswith("CYCLE "):
+        if line.startswith("I "):
+            bins.append([float(value) for value in line.split()[2:]])
+        elif line.startswith("BIN "):
+            bin_ps = float(line.split()[1])
+        elif line.startswith("CYCLE "):
             found = re.match(r"CYCLE (\d+) cells (\S+) pC sram (\S+) pC transitions (\d+)$", line)
             if not found:
                 fail(f"{path}: unreadable line: {line}")
             cycles[int(found.group(1))] = (float(found.group(2)), float(found.group(3)))
         elif line.startswith("LEAKAGE "):
             leakage = sum(float(value) for value in line.split()[1:])
-    if sorted(cycles) != list(range(count)) or leakage is None:
-        fail(f"{path}: {len(cycles)} of {count} cycles, or no leakage")
-    return [cycles[index] for index in range(count)], leakage
+    if sorted(cycles) != list(range(count)) or leakage is None or not bins or bin_ps is None:
+        fail(f"{path}: {len(cycles)} of {count} cycles, or no leakage or bins")
+    return [cycles[index] for index in range(count)], leakage, bins, bin_ps
 
 
 def command_report(arguments):
@@ -161,7 +169,7 @@ def command_report(arguments):
         sustained = readings["sustained"]["total"]
 
         # The model's cycles against the timer's reading of the same dump
-        charges, leakage = read_cycles(cycles_path, dump_cycles)
+        charges, leakage, bins, bin_ps = read_cycles(cycles_path, dump_cycles)
         model_ma = [(cells + sram) / period + leakage for cells, sram in charges]
         model_mean = sum(model_ma) / len(model_ma)
         window_ma = readings["window"]["total"] / supply
@@ -184,7 +192,8 @@ def command_report(arguments):
         lines.append(f"POWER {corner} zero-delay same stretch {zero:.3f} mW, whole sustained stretch {sustained:.3f} mW; "
                      f"timed over zero-delay {100 * (timed / zero - 1):+.1f} %")
         lines.append(f"POWER {corner} timed split internal {readings['timed']['internal']:.3f} switching "
-                     f"{readings['timed']['switching']:.3f} leakage {readings['timed']['leakage']:.3f} mW")
+                     f"{readings['timed']['switching']:.3f} leakage {readings['timed']['leakage']:.3f} mW, "
+                     f"SRAMs {readings['timed']['sram']:.3f} mW, {readings['timed']['sram'] / supply:.1f} mA")
         lines.append(f"DUMP {corner} window {readings['window']['total']:.3f} mW, {window_ma:.1f} mA by the timer, "
                      f"{model_mean:.1f} mA by the dump's model; timer over model {100 * (bias - 1):+.1f} %")
         for rail, series in (("cells", cells_ma), ("sram", sram_ma), ("block", block_ma)):
@@ -194,13 +203,27 @@ def command_report(arguments):
         lines.append(f"CYCLES {corner} heaviest {heaviest} at {dump_from + heaviest * period:.3f} ns, "
                      f"{(block_ma[heaviest] - leakage) * period * scale:.0f} pC switched, mean cycle "
                      f"{(model_mean - leakage) * period * scale:.0f} pC")
+
+        # Bins of the model, leakage included: the highest of the block and
+        # of one tile, and the heaviest cycle in steps of half a nanosecond
+        per_cycle = round(period * 1000 / bin_ps)
+        totals = [sum(row) + leakage for row in bins]
+        top_tile = max(max(row) for row in bins)
+        lines.append(f"BINS {corner} {bin_ps:g} ps highest block {max(totals):.1f} mA, highest tile {top_tile:.1f} mA "
+                     f"(model, tiles without their leakage)")
+        cycle_bins = totals[heaviest * per_cycle:(heaviest + 1) * per_cycle]
+        step = round(500 / bin_ps)
+        for begin in range(0, len(cycle_bins), step):
+            chunk = cycle_bins[begin:begin + step]
+            lines.append(f"PROFILE {corner} {begin * bin_ps / 1000:.2f} to {(begin + len(chunk)) * bin_ps / 1000:.2f} ns "
+                         f"mean {sum(chunk) / len(chunk):.1f} highest {max(chunk):.1f} mA")
         rows.append((corner, timed, halves, spread, zero, sustained))
 
     for problem in problems:
         lines.append(f"PROBLEM {problem}")
     lines.append("END")
     Path(arguments.report).write_text("\n".join(lines) + "\n")
-    print("\n".join(line for line in lines if line.startswith(("TIMED", "POWER", "DUMP", "CYCLES", "PROBLEM"))))
+    print("\n".join(line for line in lines if line.startswith(("TIMED", "POWER", "DUMP", "CYCLES", "BINS", "PROBLEM"))))
     if problems:
         print(f"FAIL  timed-power: {problems[0]}")
         sys.exit(1)

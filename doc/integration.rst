@@ -354,48 +354,94 @@ chip's, from its supply to the feed points of both instances.
 6.3 Supply current
 ------------------
 
-The current below comes from the sign-off workload (the testbench's
-sustained workload run, 24,000 cycles at 160 MHz with 320 Mb/s out) on the
-routed netlist of the release 1.2 layout, in a zero-delay simulation, so
-glitches are not counted (run 17, ``make supply-current``). Its power is
-OpenSTA's, the engine of sign-off's power check, on the library copy of the
-timing views (section 6.4), so the stretch average at the typical corner is
-sign-off's figure and shares its upper bound. The stretch average takes the
-activity of the whole sustained stretch, as sign-off's power check does.
-The cycle average and the peaks read 320 single ``clk`` cycles about the
-middle of the stretch, each from just after a falling edge, and the 100 ns
-peak is the highest mean over 16 consecutive cycles. Current is the power
-at the corner's nominal supply, and each row's current enters at VDD and
-leaves at VSS alike. The SRAM model draws all its power from ``VDD!``, so
-the split between ``VDD!`` and ``VDDARRAY!`` is not given, and both join
-the block's VDD (section 8).
+The block's supply current comes from the sign-off workload (the
+testbench's sustained workload run, 24,000 cycles at 160 MHz with 320 Mb/s
+out) on the routed netlist, simulated at each corner with that corner's
+delays, written from the flow's extraction of that corner, so that the
+glitches the delays bring are counted (``make timed-power``). The
+simulator filters a pulse shorter than a cell path's delay (inertial
+delay). OpenSTA, the engine of sign-off's power check, reads the
+simulator's activity on every cell pin with the library copy of the timing
+views (section 6.4). Current is the power at the corner's nominal supply,
+and each row's current enters at VDD and leaves at VSS alike.
 
-.. table:: Supply current at the typical corner, 1.20 V, 25 C (mA, run 17)
+The simulator writes its activity file about 18 times slower than it
+simulates, so the timed stretch is the first 1,280 cycles of the sustained
+stretch (3,881.35 to 11,881.35 ns), not all 24,000. A second run of each
+corner writes the first half alone, and ``make timed-power`` fails where
+the two halves differ by more than 2%. Over the same 1,280 cycles the
+zero-delay simulation reads within 0.3% of the whole sustained stretch at
+every corner, so the stretch stands for the workload. The table gives
+these checks (release 1.3 layout, ff92d81, ``7_eco.def`` 710cd69e).
+
+.. table:: Timed stretch against its halves and the zero-delay workload (mW)
+
+   ========  =======  ==========  ===========  ==========  ==============  ========
+   Corner    Timed    First half  Second half  Zero-delay  Zero-delay,     Glitches
+             stretch                           stretch     whole workload
+   ========  =======  ==========  ===========  ==========  ==============  ========
+   slow      204.86   204.18      205.76       138.06      137.67          +48.4%
+   typical   248.00   247.84      248.46       167.31      166.87          +48.2%
+   fast      306.49   306.31      307.02       204.85      204.31          +49.6%
+   ========  =======  ==========  ===========  ==========  ==============  ========
+
+The glitches double the transitions: over the slow corner's stretch a net
+outside the clock tree makes 0.59 transitions per ``clk`` cycle on average,
+against 0.29 without delays. The stretch average is OpenSTA's reading of
+the whole timed stretch. The cycle
+figures read 160 single ``clk`` cycles from the start of the stretch's
+second half (7,881.35 ns), each from 0.1 ns after a falling edge, in the
+value dump of the same run. Each transition there charges its driver's
+internal energy and, when it rises, its net's capacitance (specification,
+section 8.1). OpenSTA reads the cells of the same 160 cycles 13.1% above
+this model at the slow corner, 12.5% at the typical and 9.5% at the fast
+corner, for the reason that section 6.4 gives. The cells' cycle figures
+are therefore the model's scaled to OpenSTA's reading of those cycles, and
+the SRAMs' are the model's own, which charges each access in its cycle.
+The 100 ns peak is the highest mean over 16 consecutive cycles. The SRAM
+model draws all its power from ``VDD!``, so the split between ``VDD!`` and
+``VDDARRAY!`` is not given, and both join the block's VDD (section 8). The
+tables give the current by corner (release 1.3 layout, ff92d81,
+``7_eco.def`` 710cd69e).
+
+.. table:: Supply current at the slow corner, 1.08 V, 125 C (mA)
 
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    137.1            139.2          143.0         148.5
-   SRAMs, VDD! with VDDARRAY!, and VSS!  4.0              10.0           10.1          25.7
-   Block, VDD and VSS pins               141.1            149.2          152.9         173.7
+   Cells, VDD and VSS                    186.0            188.3          192.2         203.3
+   SRAMs, VDD! with VDDARRAY!, and VSS!  3.6              9.1            9.1           24.0
+   Block, VDD and VSS pins               189.7            197.5          201.3         227.3
    ====================================  ===============  =============  ============  ==========
 
-.. table:: Supply current at the fast corner, 1.32 V, -40 C (mA, run 17)
+.. table:: Supply current at the typical corner, 1.20 V, 25 C (mA)
 
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    152.5            154.8          159.0         165.1
-   SRAMs, VDD! with VDDARRAY!, and VSS!  4.8              11.7           11.9          29.3
-   Block, VDD and VSS pins               157.3            166.5          170.7         193.8
+   Cells, VDD and VSS                    202.7            204.5          208.8         221.3
+   SRAMs, VDD! with VDDARRAY!, and VSS!  4.0              9.7            9.7           25.7
+   Block, VDD and VSS pins               206.7            214.3          218.6         244.6
+   ====================================  ===============  =============  ============  ==========
+
+.. table:: Supply current at the fast corner, 1.32 V, -40 C (mA)
+
+   ====================================  ===============  =============  ============  ==========
+   Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
+   ====================================  ===============  =============  ============  ==========
+   Cells, VDD and VSS                    227.4            229.3          235.1         251.4
+   SRAMs, VDD! with VDDARRAY!, and VSS!  4.8              11.2           11.2          29.0
+   Block, VDD and VSS pins               232.2            240.6          246.3         277.7
    ====================================  ===============  =============  ============  ==========
 
 The SRAMs draw their access energy in two cycles of every four, so their
-cycle average is two and a half times the stretch average, which treats the
+cycle average is more than twice the stretch average, which treats the
 enable and the clock as independent. Use the cycle figures for the SRAMs.
-The block's current therefore follows a four-cycle pattern. The largest
-cycle draws 1,211 pC at the fast corner, against 1,041 pC in an average
-cycle.
+The block's current therefore follows a four-cycle pattern. In the model
+the heaviest dumped cycle switches 1,600 pC at the fast corner, against
+1,379 pC in an average cycle. Sign-off's power check reads the zero-delay
+activity of the whole sustained stretch, so its figure is low for the
+workload by the glitch share of the first table.
 
 6.4 Power in the timing views
 -----------------------------
@@ -411,88 +457,98 @@ each clock's energy times its rate.
 
 The figures come from OpenSTA's power analysis, the engine of sign-off's
 power check, on the routed layout at each corner, with one copy of the
-platform's libraries, that corner's extracted wires and the activity of the
-sign-off workload over the sustained stretch of section 6.3, read on every
-cell pin. Over the stretch a signal net makes 0.29 transitions per ``clk``
-cycle on average and a clock net 1.71, since the clock gates hold part of
-the tree, and the APB is idle. The clock pins are charged at 160 MHz for
-``clk`` and 50 MHz for ``pclk``. A cell belongs to ``pclk`` when ``pclk``
-alone clocks it or launches the data at its outputs (the ``pclk`` tree, its
-128 registers and the logic behind them), and every other cell, the SRAMs
-included, to ``clk``. The views of the release 1.2 layout give the figures
-below (run 17).
+platform's libraries, that corner's extracted wires and the timed activity
+of section 6.3 at that corner, read on every cell pin, so the glitches are
+counted. The clock pins are charged at 160 MHz for ``clk`` and 50 MHz for
+``pclk``. A cell belongs to ``pclk`` when ``pclk`` alone clocks it or
+launches the data at its outputs (the ``pclk`` tree, its 128 registers and
+the logic behind them), and every other cell, the SRAMs included, to
+``clk``. The views give the figures below (release 1.3 layout, ff92d81,
+``7_eco.def`` 710cd69e).
 
-.. table:: Power in the Liberty views, sign-off workload
+.. table:: Power in the Liberty views, timed sign-off workload
 
-   ===============  ========  ===========  ============  ============
-   Corner           Leakage   clk energy   pclk energy   Total at
-                    (uW)      (pJ/cycle)   (pJ/cycle)    rate (mW)
-   ===============  ========  ===========  ============  ============
-   slow, 1.08 V     121.1     869.3        4.97          139.45
-   typical, 1.20 V  69.7      1,055.7      6.14          169.29
-   fast, 1.32 V     222.8     1,293.9      7.44          207.62
-   ===============  ========  ===========  ============  ============
+   ===============  =======  ==========  ===========  =========
+   Corner           Leakage  clk energy  pclk energy  Total at
+                    (uW)     (pJ/cycle)  (pJ/cycle)   rate (mW)
+   ===============  =======  ==========  ===========  =========
+   slow, 1.08 V     118.5    1,278.1     5.04         204.86
+   typical, 1.20 V  68.2     1,547.6     6.22         248.00
+   fast, 1.32 V     218.1    1,911.8     7.58         306.49
+   ===============  =======  ==========  ===========  =========
 
 The energies hold for the workload's activity. A chip that runs the
-channel at another activity must scale the ``clk`` energy: of its share at
-the typical corner the clock tree takes 25.7 mW and the flip-flops' clock
-pins most of their 59.1 mW of internal power, which run with the clock
-whatever the data, and the rest follows the data's toggle rate. The
-``pclk`` energy holds for an idle APB, and an access adds to it.
+channel at another activity must scale the ``clk`` energy: the clock tree
+and the flip-flops' clock pins run with the clock whatever the data, and
+the rest follows the data's toggle rate. The ``pclk`` energy holds for an
+idle APB, and an access adds to it.
 
-The typical view meets sign-off's figure for the same layout (169.4 mW,
-run 16) within 0.1%. Both are an upper bound, because the engine charges
-the scan flip-flop's default tables of ``CLK``, ``D``, ``SCD`` and ``SCE``
-on every transition on top of its state tables, where Liberty applies a
-default table only in the states that no state table covers. Charged in
-those states alone, the same library gives 151.4 mW at the typical corner,
-17.9 mW (10.6%) less (run 17). A chip that budgets typical power may take
-that figure, and sizes its supply from the currents of section 6.3, which
-hold sign-off's. The view check
-compares the typical view with sign-off's figure of the same layout, named
-by the DEF checksum in sign-off's report, within 1%, and fails where
-sign-off has no passing report of that layout.
+The view check holds each view's power to the timed figure of the same
+layout at its corner (section 6.3) within 1%. At the typical corner it
+also holds the zero-delay figure of the whole sustained stretch, which
+reads the activity that sign-off reads, to sign-off's figure within 1%:
+166.87 mW against 166.93 mW (-0.04%). Both reports name the layout by the
+checksum of its DEF, and the check fails where either is missing or of
+another layout.
+
+OpenSTA charges a pin's ``internal_power`` table that has no ``when``
+condition on every transition of the pin, on top of the tables whose
+conditions hold. The dump's model of section 6.3 charges such a table only
+where no conditional table holds, and reads each driver at a fixed input
+slew. On the same 160 timed cycles OpenSTA reads the cells 13.1%, 12.5%
+and 9.5% above that model at the slow, typical and fast corners, and the
+block 9.3%, 8.9% and 6.1% above it (``make timed-power``). That is the
+measured difference between the engine and the model on this design. The
+views and the currents keep OpenSTA's figures, which sign-off reads.
 
 6.5 Decoupling and droop
 ------------------------
 
 The block holds 3.555 nF between VDD and VSS at the slow corner, 1.957 nF
 of it in its decap cells and the rest in idle logic, the SRAMs and wires
-resting at 1 (Itabirite-RDC Read Channel, section 8.1). The decap cells add
-40 uA of leakage at the typical corner. Under the sign-off workload with
-the slow corner's delays the block draws 177.6 mA on average, and its
-current follows the sample clock. The table gives the block's current
-through its heaviest simulated cycle (1,243 pC) in steps of 0.5 ns, counted
-from 0.1 ns after a falling edge of ``clk`` at the pin, so the rising edge
-at the pin falls 3.0 ns into the cycle (release 1.2 layout, ``make
-droop``).
+resting at 1 (Itabirite-RDC Read Channel, section 8.1, release 1.2
+layout). The decap cells add 40 uA of leakage at the typical corner. Under
+the timed workload at the slow corner the block draws 189.7 mA on average
+(section 6.3), and its current follows the sample clock. The table gives
+the dump model's current through the heaviest of the 160 dumped cycles
+(the second, 1,273 pC switched), unscaled, in steps of 0.5 ns, counted from
+0.1 ns after a falling edge of ``clk`` at the pin, so the rising edge at the
+pin falls 3.0 ns into the cycle (release 1.3 layout, ff92d81, ``7_eco.def``
+710cd69e, ``make timed-power``).
 
-.. table:: Block current through the heaviest cycle, slow corner
+.. table:: Block current through the heaviest dumped cycle, slow corner, model
 
-   ===============  ==========  ======================
-   Time in cycle    Mean (mA)   Highest 50 ps bin (mA)
-   ===============  ==========  ======================
-   0.0 to 0.5 ns    312.7       352.3
-   0.5 to 1.0 ns    276.3       301.8
-   1.0 to 1.5 ns    263.3       282.0
-   1.5 to 2.0 ns    265.8       305.6
-   2.0 to 2.5 ns    290.4       584.9
-   2.5 to 3.0 ns    74.4        122.6
-   3.0 to 3.5 ns    23.5        38.5
-   3.5 to 4.0 ns    3.9         8.2
-   4.0 to 4.5 ns    7.2         15.4
-   4.5 to 5.0 ns    31.5        63.3
-   5.0 to 5.5 ns    317.7       663.1
-   5.5 to 6.0 ns    428.1       565.1
-   6.0 to 6.25 ns   382.5       398.9
-   ===============  ==========  ======================
+   ==============  =========  ======================
+   Time in cycle   Mean (mA)  Highest 50 ps bin (mA)
+   ==============  =========  ======================
+   0.0 to 0.5 ns   287.1      305.6
+   0.5 to 1.0 ns   265.5      278.0
+   1.0 to 1.5 ns   253.2      260.9
+   1.5 to 2.0 ns   388.3      802.7
+   2.0 to 2.5 ns   160.5      206.0
+   2.5 to 3.0 ns   65.6       103.9
+   3.0 to 3.5 ns   15.2       36.6
+   3.5 to 4.0 ns   2.1        5.9
+   4.0 to 4.5 ns   9.4        21.1
+   4.5 to 5.0 ns   75.3       185.8
+   5.0 to 5.5 ns   428.5      891.4
+   5.5 to 6.0 ns   423.0      537.3
+   6.0 to 6.25 ns  347.4      411.2
+   ==============  =========  ======================
 
-The clock tree's insertion delay of about 2.2 ns places both edges of the
-tree inside the cycle. The falling edge switches the tree at about 2.1 ns,
-and the rising edge reaches the registers at about 5.2 ns, where the peak
-of 663 mA lies. The logic then settles into the first 2.5 ns of the next
+The clock tree's insertion delay of about 2.0 ns places both edges of the
+tree inside the cycle. The falling edge switches the tree at about 1.9 ns,
+and the rising edge reaches the registers at about 5.0 ns, where the peak
+of 891 mA lies. The logic then settles into the first 2.5 ns of the next
 cycle. The SRAMs are accessed in every second cycle, most heavily in every
-fourth, so the charge of a cycle runs from 979 to 1,243 pC.
+fourth.
+
+The droop analysis (``make droop``) reads the 24 dumped cycles about the
+heaviest one, but it was not run again on the release 1.3 layout, because
+its tile resistances come from the feeds' IR runs (``make feeds``), which
+were not made. The droop figures below are those of release 1.2 and its
+timed current (run 17, 177.6 mA on average and 663 mA in the highest
+50 ps bin, against 175.6 mA and 895 mA in the release 1.3 model).
 
 The droop of 26.0 mV with ideal feeds holds only while the chip keeps the
 impedance at the feeds low. At the feed points of each instance together,

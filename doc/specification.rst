@@ -1018,37 +1018,44 @@ release 1.2 layout holds.
    Total                                             3.555
    =========================  =======  ============  ==========
 
-The current comes from a timed simulation of the routed netlist. The
-sign-off workload runs from reset with the slow corner's delays, written
-from the flow's slow extraction, and the cycles about the heaviest cycle of
-the zero-delay run (Itabirite-RDC Integration Notes, section 6.3) are
-dumped. Each transition draws its driver's internal energy from the slow
-Liberty view, read at a 0.15 ns input slew and the net's load, and a rising
+The current comes from the timed workload of the integration notes
+(Itabirite-RDC Integration Notes, section 6.3). The routed netlist runs the
+sign-off workload from reset with the slow corner's delays, written from
+the flow's slow extraction, and dumps 160 cycles from the middle of its
+timed stretch. The droop reads the 24 cycles about the heaviest of them.
+Each transition draws its driver's internal energy from the slow Liberty
+view, read at a 0.15 ns input slew and the net's load, and a rising
 transition also charges the net's wire and pin capacitance to 1.08 V. The
-charge flows evenly over the output transition time of the view. A clock or
-SRAM pin draws the energy of the table whose condition holds at its edge,
-and an SRAM access draws its energy over 1 ns from its clock edge. The
-charge is summed in bins of 50 ps on a grid of 8 by 6 tiles of 276.5 by
-247.0 um. On four of the cycles the router's power engine, reading the same
-dumps, gave the cells' charge within 1% of this model, both without delays
-and with them.
+charge flows evenly over the output transition time of the view. An input
+pin draws the energy of the tables whose condition holds at its edge, or
+of its table without a condition where none holds, and an SRAM access draws
+its energy over 1 ns from its clock edge. The charge is summed in bins of
+50 ps on a grid of 8 by 6 tiles of 276.5 by 247.0 um. OpenSTA, reading the
+same dumped cycles, gives the cells 13.1% more than this model at the slow
+corner. It charges a table without a condition on every transition, where
+the model charges it only where no other table holds (integration notes,
+section 6.4).
 
-The glitches that the delays bring raise the cells' charge by about half
-over the zero-delay run, so the sign-off power, which is read without
-delays, is low for the workload by about that much at the slow corner. The
-table gives the current over the 24 simulated cycles.
+The glitches that the delays bring raise the block's power over the
+zero-delay simulation of the same stretch by 48.4% at the slow corner,
+48.2% at the typical and 49.6% at the fast corner (release 1.3 layout,
+ff92d81, ``7_eco.def`` 710cd69e). Sign-off's power check reads the
+zero-delay activity, so its figure is low for the workload by that much.
+The timing views and the integration notes carry the timed figures. The
+table gives the slow corner's timed current on the same layout.
 
-.. table:: Supply current at the slow corner, timed workload, release 1.2 layout
+.. table:: Supply current at the slow corner, timed workload, release 1.3 layout
 
-   =====================================  ==============
-   Figure                                 Value
-   =====================================  ==============
-   Mean current                           177.6 mA
-   Mean charge of a cycle                 1,110 pC
-   Charge of the heaviest cycle           1,243 pC
-   Highest 50 ps bin, whole block         663 mA
-   Highest 50 ps bin, one tile            72.7 mA
-   =====================================  ==============
+   =============================================  ==============
+   Figure                                         Value
+   =============================================  ==============
+   Mean current, 1,280 cycles, OpenSTA            189.7 mA
+   Mean current, 160 dumped cycles, model         175.6 mA
+   Mean charge of a dumped cycle, model           1,097 pC
+   Charge of the heaviest dumped cycle, model     1,273 pC
+   Highest 50 ps bin, whole block, model          895 mA
+   Highest 50 ps bin, one tile, model             84.1 mA
+   =============================================  ==============
 
 The droop is solved in ngspice on the tiles. Each tile holds its own
 capacitance between the rails, draws its binned current and reaches the
@@ -1065,6 +1072,12 @@ cells), so the method errs high there. A tile's time constant is about
 capacitance mainly smooths the clock edge. The chip's side
 is an ideal supply at the feed points, and then the chip impedance of the
 integration notes (section 6.5).
+
+The droop was last solved on the release 1.2 layout with that layout's
+timed current (177.6 mA on average and 663 mA in the highest 50 ps bin).
+It was not solved again with the release 1.3 current above, which peaks
+higher, because the feeds' IR runs that give the tile resistances were not
+made on that layout. The table below is therefore release 1.2's.
 
 .. table:: Droop at the slow corner, release 1.2 layout
 

@@ -767,8 +767,9 @@ timed-pulses: $(INTEGRATION_SPEF_slow) $(POWER_LIB_SUMS) flow/timed_power.tcl
 	  $(TIMED_PULSES)/power.txt
 
 # Intermediate files of the chain are kept for the views and the droop.
-.PRECIOUS: $(TIMED)/%.sdf $(TIMED)/runs/%.saif $(TIMED)/runs/%_dump.vcd $(TIMED)/activity/%.saif $(TIMED)/activity/%.saif.gz \
-           $(TIMED)/%_cycles.txt $(TIMED_PULSES)/%.sdf $(TIMED_PULSES)/%.saif $(TIMED_PULSES)/activity/%.saif
+.PRECIOUS: $(TIMED)/%.sdf $(TIMED)/runs/%.saif $(TIMED)/runs/%_dump.vcd $(TIMED)/activity/%_timed.saif \
+           $(TIMED)/activity/%_first.saif $(TIMED)/activity/%_second.saif $(TIMED)/activity/%_window.saif.gz \
+           $(TIMED)/%_cycles.txt $(TIMED_PULSES)/reject_%.sdf $(TIMED_PULSES)/reject_%.saif $(TIMED_PULSES)/activity/%.saif
 
 # ----------------------------------------------------------------------------
 # Decap cells against the kit's deck

@@ -358,12 +358,11 @@ The block's supply current comes from the sign-off workload (the
 testbench's sustained workload run, 24,000 cycles at 160 MHz with 320 Mb/s
 out) on the routed netlist, simulated at each corner with that corner's
 delays, written from the flow's extraction of that corner, so that the
-glitches the delays bring are counted (``make timed-power``). The
-simulator filters a pulse shorter than a cell path's delay (inertial
-delay). OpenSTA, the engine of sign-off's power check, reads the
-simulator's activity on every cell pin with the library copy of the timing
-views (section 6.4). Current is the power at the corner's nominal supply,
-and each row's current enters at VDD and leaves at VSS alike.
+glitches the delays bring are counted (``make timed-power``). OpenSTA, the
+engine of sign-off's power check, reads the simulator's activity on every
+cell pin with the library copy of the timing views (section 6.4). Current
+is the power at the corner's nominal supply, and each row's current enters
+at VDD and leaves at VSS alike.
 
 The simulator writes its activity file about 18 times slower than it
 simulates, so the timed stretch is the first 1,280 cycles of the sustained
@@ -433,6 +432,36 @@ tables give the current by corner (release 1.3 layout, ff92d81,
    SRAMs, VDD! with VDDARRAY!, and VSS!  4.8              11.2           11.2          29.0
    Block, VDD and VSS pins               232.2            240.6          246.3         277.7
    ====================================  ===============  =============  ============  ==========
+
+The simulator filters a pulse at a cell's output that is shorter than the
+delay of the cell path, as SDF annotation does by default, and it has no
+option for this. Its pulse limits come from the SDF file instead, where
+each cell path can carry a reject limit below its delay, and a limit above
+the delay acts as the delay. The first 320 cycles of the stretch were run
+again at the slow corner with every cell path's limit set to half its
+delay and to zero, which passes every pulse as a transport delay would
+(``make timed-pulses``). The zero-delay run of the same cycles filters
+every glitch, and is as far as a run can go the other way. The table gives
+OpenSTA's reading of each (release 1.3 layout, ff92d81, ``7_eco.def``
+710cd69e).
+
+.. table:: Power of the first 320 timed cycles by pulse limit, slow corner
+
+   ===========================================  ==========  ==================
+   Pulse limit of each cell path                Power (mW)  Against the figure
+   ===========================================  ==========  ==================
+   Every pulse filtered (zero-delay run)        138.26      -31.9%
+   The path's delay (inertial, the figure)      202.88
+   Half the path's delay                        259.41      +27.9%
+   None (transport)                             404.60      +99.4%
+   ===========================================  ==========  ==================
+
+A cell does not pass a full pulse much shorter than its own delay, so the
+transport run counts glitches that the layout filters, and no run here
+shows that the inertial figure counts too many. A pulse a little shorter
+than the delay still swings the output part of the way and draws some
+charge, which the inertial run leaves out. The figures of this section
+therefore take the inertial run as it stands.
 
 The SRAMs draw their access energy in two cycles of every four, so their
 cycle average is more than twice the stretch average, which treats the

@@ -45,7 +45,7 @@ def timed(arguments):
     if layouts[0][3] != layout:
         print(f"NONE the timed report {report} is of another layout than {arguments.layout}")
         return
-    if len(figures) != 1 or len(figures[0]) != 8 or figures[0][2] != "timed" or figures[0][4] != "zero_delay":
+    if len(figures) != 1 or len(figures[0]) != 7 or figures[0][2] != "timed" or figures[0][4] != "zero_delay":
         fail(f"{report}: no figure line of the corner {arguments.corner}")
     try:
         values = float(figures[0][3]), float(figures[0][5])

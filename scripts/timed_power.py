@@ -168,23 +168,28 @@ def command_report(arguments):
         zero = readings["zero"]["total"]
         sustained = readings["sustained"]["total"]
 
-        # The model's cycles against the timer's reading of the same dump
+        # The model's cycles against the timer's reading of the same dump.
+        # The cells' cycles are scaled to the timer's reading, and the
+        # SRAMs' are the model's, which charges each access in its cycle.
         charges, leakage, bins, bin_ps = read_cycles(cycles_path, dump_cycles)
         model_ma = [(cells + sram) / period + leakage for cells, sram in charges]
         model_mean = sum(model_ma) / len(model_ma)
         window_ma = readings["window"]["total"] / supply
         bias = window_ma / model_mean
-        scale = window_ma / model_mean
-        cells_ma = [cells / period + leakage for cells, _ in charges]
+        cells_model = [cells / period + leakage for cells, _ in charges]
+        window_cells_ma = (readings["window"]["total"] - readings["window"]["sram"]) / supply
+        scale = window_cells_ma / (sum(cells_model) / len(cells_model))
+        cells_ma = [value * scale for value in cells_model]
         sram_ma = [sram / period for _, sram in charges]
         block_ma = [cells + sram for cells, sram in zip(cells_ma, sram_ma)]
+        block_model = [cells + sram for cells, sram in zip(cells_model, sram_ma)]
         span = arguments.peak_cycles
 
         def peaks(series):
             means = [sum(series[index:index + span]) / span for index in range(len(series) - span + 1)]
             return sum(series) / len(series), max(means), max(series)
 
-        heaviest = max(range(dump_cycles), key=lambda index: block_ma[index])
+        heaviest = max(range(dump_cycles), key=lambda index: block_model[index])
         lines.append(f"CORNER {corner} {view} supply {supply:.2f} V")
         lines.append(f"FIGURE {view} timed {timed:.6f} zero_delay {sustained:.6f} mW")
         lines.append(f"POWER {corner} timed {timed:.3f} mW, {timed / supply:.1f} mA; halves {halves[0]:.3f} and "
@@ -195,14 +200,17 @@ def command_report(arguments):
                      f"{readings['timed']['switching']:.3f} leakage {readings['timed']['leakage']:.3f} mW, "
                      f"SRAMs {readings['timed']['sram']:.3f} mW, {readings['timed']['sram'] / supply:.1f} mA")
         lines.append(f"DUMP {corner} window {readings['window']['total']:.3f} mW, {window_ma:.1f} mA by the timer, "
-                     f"{model_mean:.1f} mA by the dump's model; timer over model {100 * (bias - 1):+.1f} %")
-        for rail, series in (("cells", cells_ma), ("sram", sram_ma), ("block", block_ma)):
+                     f"{model_mean:.1f} mA by the dump's model; timer over model {100 * (bias - 1):+.1f} %, "
+                     f"cells {100 * (scale - 1):+.1f} %")
+        for rail, series, model in (("cells", cells_ma, cells_model), ("sram", sram_ma, sram_ma),
+                                    ("block", block_ma, block_model)):
             mean, peak, top = peaks(series)
-            lines.append(f"CYCLES {corner} {rail} mean {mean * scale:.1f} peak_{span} {peak * scale:.1f} "
-                         f"peak_cycle {top * scale:.1f} mA (model {mean:.1f} {peak:.1f} {top:.1f} mA)")
+            plain_mean, plain_peak, plain_top = peaks(model)
+            lines.append(f"CYCLES {corner} {rail} mean {mean:.1f} peak_{span} {peak:.1f} peak_cycle {top:.1f} mA "
+                         f"(model {plain_mean:.1f} {plain_peak:.1f} {plain_top:.1f} mA)")
         lines.append(f"CYCLES {corner} heaviest {heaviest} at {dump_from + heaviest * period:.3f} ns, "
-                     f"{(block_ma[heaviest] - leakage) * period * scale:.0f} pC switched, mean cycle "
-                     f"{(model_mean - leakage) * period * scale:.0f} pC")
+                     f"{(block_model[heaviest] - leakage) * period:.0f} pC switched by the model, mean cycle "
+                     f"{(sum(block_model) / len(block_model) - leakage) * period:.0f} pC")
 
         # Bins of the model, leakage included: the highest of the block and
         # of one tile, and the heaviest cycle in steps of half a nanosecond

@@ -53,11 +53,12 @@ signoff-readers:
 integration-steps:
 	$(call run_checks,$(INTEGRATION_STEPS))
 
-# From a clean checkout: synthesis to the ECO, the views, the own checks,
-# sign-off with the integration analyses beside it, both of which run even
-# when an own check fails, and the checks that read sign-off's results. The
-# analyses' output goes to $(INTEGRATION_LOG) and their verdicts to the
-# log.
+# From a clean checkout: synthesis to the ECO, the views, whose power comes
+# from the timed workload's activity, the own checks, sign-off with the
+# integration analyses beside it, both of which run even when an own check
+# fails, and the checks that read sign-off's results. The analyses, the
+# timed power report among them, write to $(INTEGRATION_LOG) and their
+# verdicts to the log.
 signoff:
 	@mkdir -p build; : > $(STEP_TIMES)
 	@$(call timed,all,$(MAKE) --no-print-directory all)

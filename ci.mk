@@ -5,7 +5,8 @@
 CI := build/ci
 
 CI_STEPS := ci-model ci-vectors ci-function ci-flow ci-layout ci-timing ci-coupling \
-            ci-router ci-floorplan ci-early ci-equiv ci-xprop ci-rdc ci-syncbus ci-handshake ci-views
+            ci-router ci-floorplan ci-early ci-equiv ci-xprop ci-rdc ci-syncbus ci-handshake ci-views \
+            ci-scan ci-power
 
 .PHONY: ci $(CI_STEPS)
 
@@ -127,3 +128,15 @@ ci-views: $(ECO).odb
 	$(MAKE) --no-print-directory check-latency
 	$(MAKE) --no-print-directory check-latency-fault
 	$(SIGNOFF_RUN) signoff/$(TOP).toml --only rebuilt --out $(CI)/rebuilt
+
+# Scan shift through every chain of the routed netlist, and a clocked spare
+# register on no chain, which must fail it
+ci-scan: $(ECO).odb
+	$(MAKE) --no-print-directory check-scan
+	$(MAKE) --no-print-directory check-scan-spare-fault
+
+# The timed workload's power and current at each corner, whose activity the
+# views read, with the report's planted faults
+ci-power: $(ECO).odb
+	$(MAKE) --no-print-directory timed-power
+	$(MAKE) --no-print-directory timed-power-fault

@@ -80,7 +80,7 @@ state it in their headers and the integration SDC repeats them. The
 delay, which the chip's timer adds to its own tree.
 
 The figures below were measured by the project's clock check (``make
-check-latency``, run 17) on the release 1.3 layout (``7_eco``) in
+check-latency``, run 18) on the release 1.4 layout (``7_eco``) in
 functional mode, without OCV derates, with the wires extracted as sign-off
 extracts them (the kit's rules, 1.12 and 0.88 times nominal capacitance at
 the slow and fast corners, and the technology LEF's via resistances). The
@@ -93,9 +93,9 @@ the Liberty's clock tree path arcs.
    ==========================  =========  ==========  =========  ==========  ===========  ==========
    Corner                      clk, min   clk, mean   clk, max   clk, skew   pclk, mean   pclk, max
    ==========================  =========  ==========  =========  ==========  ===========  ==========
-   Slow, 1.08 V, 125 C         1.898      2.002       2.143      0.246       0.960        1.017
-   Typical, 1.20 V, 25 C       1.220      1.285       1.406      0.186       0.622        0.642
-   Fast, 1.32 V, -40 C         0.831      0.879       0.982      0.151       0.427        0.447
+   Slow, 1.08 V, 125 C         1.901      2.005       2.152      0.251       0.961        1.017
+   Typical, 1.20 V, 25 C       1.222      1.286       1.408      0.187       0.623        0.642
+   Fast, 1.32 V, -40 C         0.833      0.880       0.984      0.152       0.428        0.448
    ==========================  =========  ==========  =========  ==========  ===========  ==========
 
 The chip must keep the ``clk`` high phase at the pin between 45% and 52.5%

@@ -20,10 +20,9 @@ instance's north pins are the chip's connections, and the pins between them
 meet by abutment.
 
 Layout figures in these notes come from the signed-off layout of release
-1.3 (run 17) where they name it. The static IR drop, the supply currents,
-the droop, the seam and the feeds were not measured again on release 1.3,
-and are given for the release 1.2 layout (runs 16 and 17), whose cells and
-grid differ only in the spare cells and 0.8% less decap area.
+1.4 (run 18, layout inputs of 6eee9df, ``7_eco.def`` 3d7da0b3), and every
+integration analysis that they quote runs in the release build on that
+layout (``make signoff``).
 
 The pin map view ``views/itabirite_rdc_pins.csv`` lists every signal pin
 with its direction, edge, layer, position and size, and is written from the
@@ -67,9 +66,8 @@ south edge, beside the front end. ``pclk`` enters on the east edge at
 y = 448.14 um and is asynchronous to ``clk``. Port budgets count from the
 mean register arrival, so the chip balances its clock against that mean and
 not against the pin. The insertion delay from the pin must stay within
-2.7 ns at every corner, with a skew within 0.6 ns. Release 1.3 moved the
-mean arrival from release 1.2's figures, and the README lists the change
-at each corner.
+2.7 ns at every corner, with a skew within 0.6 ns. Release 1.4 keeps the
+mean arrival of release 1.3 within 3 ps at every corner.
 
 The mean register arrival of a clock is the mean, over its flip-flops and
 latches, of the clock arrival midway between the early and the late path,
@@ -693,40 +691,43 @@ twice, a neighbor switching the other way, and hold and removal at the fast
 corner with none, a neighbor switching with the victim, in functional and
 shift mode. The routing and ECO stages repair against that bound, and
 ``make coupling`` is a gate that fails on any negative endpoint under it. The
-extraction keeps couplings above 0.1 fF as pairs, 20% of the wire
-capacitance of the release 1.2 layout at both corners, and grounds the
+extraction keeps couplings above 0.1 fF as pairs, 22% of the wire
+capacitance of the release 1.4 layout at both corners, and grounds the
 smaller ones, which are not scaled. The factor applies to every net at once,
 clock nets included.
 
-On the release 1.3 layout the gate finds 30 of 15,399 endpoints negative in
-functional mode at the slow corner, worst -0.047 ns and -0.553 ns in all,
-in the coefficient update and the canceller's adder trees (run 17). The
-miss stands in the project's open items. The worst slack of each class in
-functional mode is given below. Shift mode keeps at least +0.576 ns of setup
-under the bound and +0.068 ns of hold.
+On the release 1.4 layout every endpoint keeps positive slack under the
+bound (run 18): setup +0.021 ns with coupling counted twice, at the sync
+bus input ``sync_in[11]``, and hold +0.106 ns without coupling, at the
+front-end input ``fe_data_a[7]``. Couplings above 0.1 fF make up 22% of the
+wire capacitance at both corners. The worst slack of each class in
+functional mode is given below. Shift mode keeps at least +0.049 ns of
+setup under the bound, on the ``scan_en`` feed-through, and +0.106 ns of
+hold.
 
-.. table:: Slack with coupling grounded and scaled, functional mode (ns, run 17)
+.. table:: Slack with coupling grounded and scaled, functional mode (ns, run 18)
 
    ================================  =========  =========  ======  ========  ========
    Class                             Setup, x1  Setup, x2  Change  Hold, x1  Hold, x0
    ================================  =========  =========  ======  ========  ========
-   Coefficient broadcast and update  +0.134     -0.047     -0.181  +0.200    +0.191
-   Canceller adder trees             +0.206     -0.035     -0.241  +0.129    +0.128
-   Sync bus ports                    +0.158     +0.013     -0.145  +0.111    +0.077
-   Equalizer                         +0.401     +0.036     -0.365  +0.127    +0.124
-   Viterbi ACS                       +0.237     +0.006     -0.231  +0.231    +0.223
-   SRAM access, two-cycle read       +0.961     +0.580     -0.381  +0.309    +0.264
-   Scan chain links                  +0.074     +0.049     -0.025  +0.112    +0.112
-   Crossings                         +4.097     +3.652     -0.445  +0.143    +0.138
-   Reset tree                        +4.381     +4.309     -0.072  +0.166    +0.166
-   Other                             +0.487     +0.313     -0.174  +0.128    +0.121
-   All endpoints                     +0.074     -0.047     -0.121  +0.079    +0.068
+   Coefficient broadcast and update  +0.185     +0.050     -0.135  +0.199    +0.192
+   Canceller adder trees             +0.287     +0.040     -0.247  +0.136    +0.135
+   Sync bus ports                    +0.102     +0.021     -0.081  +0.135    +0.125
+   Other ports                       +0.102     +0.021     -0.081  +0.119    +0.106
+   Equalizer                         +0.375     +0.109     -0.266  +0.127    +0.122
+   Viterbi ACS                       +0.350     +0.107     -0.243  +0.230    +0.223
+   SRAM access, two-cycle read       +0.964     +0.582     -0.382  +0.309    +0.264
+   Scan chain links                  +0.093     +0.064     -0.029  +0.112    +0.112
+   Crossings                         +4.099     +3.657     -0.442  +0.140    +0.138
+   Reset tree                        +4.393     +4.329     -0.064  +0.166    +0.165
+   Other                             +0.482     +0.267     -0.215  +0.129    +0.122
+   All endpoints                     +0.093     +0.021     -0.072  +0.112    +0.106
    ================================  =========  =========  ======  ========  ========
 
-The two classes that miss are those with the least slack at coupling
-counted once, and they lose 0.18 and 0.24 ns to the bound. A chip flow that
-analyses crosstalk with the bound finds the block short there by up to
-47 ps, and one that reads coupling once, as sign-off does, finds it met.
+The canceller's adder trees and the coefficient update lose most to the
+bound, 0.25 and 0.14 ns, and keep +0.040 and +0.050 ns. A chip flow that
+analyses crosstalk with the bound finds the block met, as one that reads
+coupling once does.
 
 ``make glitch-screen`` lists every net on which a glitch is a failure (the
 clock networks, the reset trees after their synchronizers, and the trees of

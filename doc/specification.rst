@@ -910,8 +910,9 @@ where that area lies inside neighbor b.
 ---------------
 
 The base layers hold 111 groups of spare cells for metal-only fixes, 1,998
-cells and 33,432 um2 in all, 2.0% of the cell area in the layout of commit
-a25eb27 (``7_eco.def`` MD5 89188ec6). A group serves the
+cells and 33,432 um2 in all, 2.0% of the cell area in the release 1.4
+layout (layout inputs of 6eee9df, ``7_eco.def`` MD5 3d7da0b3). A group
+serves the
 small fixes that a read channel needs after tape-out: a gate or an
 inverted select in the control, a sign or carry bit in a filter's adder
 tree, a stronger driver, a multiplexer for a bypass, and a register to
@@ -974,7 +975,11 @@ output is left open. The spare registers are scan flops of the type that
 the design's registers use, and their data, scan data, scan enable, reset
 and clock pins are all tied low, so they sit in reset with the clock held
 low. Spare cells carry the prefix ``spare_``. The spare registers stay off
-the scan chains while their clock pins are tied (section 9).
+the scan chains while their clock pins are tied (section 9). The tie nets
+keep three times the minimum spacing to their neighbors, because the
+coupling bound (section 4.3) counts a tie net as an aggressor like any
+other, and in release 1.3 they cost the accumulator paths beside them up
+to 64 ps under the bound (run 18).
 
 A metal-only fix takes the spare's inputs off its tie net, joins them and
 its output to the logic on Metal2 to TopMetal1, and leaves every cell and

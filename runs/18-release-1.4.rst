@@ -149,7 +149,30 @@ bus, so the 0.25 ns output share cost the bound nothing directly. Its
 effect is through the placer: build 1 above, with a 0.45 ns share, moved the
 timing loop's frequency update by 0.33 ns without touching it.
 
-@CLOCK_PRICING@
+The clock tree pricing was measured on release 1.4's own placement: the
+clock tree, routing and ECO stages were run again from ``3_2_stitch`` with
+the tree priced on the signals' coupling share (1.23), as release 1.2 did,
+and everything else as in build 3.
+
+.. table:: The clock tree's pricing under the bound, same placement (ns)
+
+   ==============================  ==============  ==============
+   Figure                          Priced at 1.23  Priced at 1.03
+   ==============================  ==============  ==============
+   Routing stage, bound            -0.065          +0.021
+   ECO final, bound, func slow     -0.081          +0.035
+   Gate, setup x2                  -0.081          +0.021
+   Endpoints under zero at x2      4               0
+   Gate, hold x0                   +0.056          +0.106
+   Sign-off reading, func slow     +0.092          +0.086
+   ==============================  ==============  ==============
+
+On this placement the pricing of release 1.3 gained the bound 0.10 ns and
+the hold 50 ps, so it cost release 1.3 nothing. The worst path priced at
+1.23 runs from ``u_neighbor_b.taps[8]`` into ``u_fir_early.partial_q[31]``,
+in the canceller's adder trees. The comparison is of two trees on one
+placement in this release's flow. Release 1.3's own first build differed
+from release 1.2 in its placement as well, which no rebuild separated.
 
 @POWER@
 

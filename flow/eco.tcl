@@ -586,6 +586,48 @@ set line [format "ECO decap cells %s, %.0f um2" [join [lmap {cell count} $decap_
 puts $line
 lappend summary $line
 
+# ----------------------------------------------------------------------------
+# Glitch screen after the decap pass
+# ----------------------------------------------------------------------------
+
+# The decap pass routes the layout once more, and in run 18 it took a reset
+# net and a scan_en net that had passed the screen to 30.7% and 30.2%. The
+# screen therefore runs again on its wires, and a net over the limit gets
+# three times the spacing and is routed again.
+for {set round 1} {$round <= 2} {incr round} {
+  read_mode_scenes $stage $coupling_bound
+  set over [glitch_over $stage "after decap $round"]
+  set line "ECO glitch screen after the decap cells, round $round: [llength $over] nets over the limit"
+  puts $line
+  lappend summary $line
+  if {[llength $over] == 0} {
+    break
+  }
+
+  global_route -start_incremental
+  foreach net_name $over {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \[ ] \]} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO no net $net_name in the database"
+    }
+    $net setNonDefaultRule [$block findNonDefaultRule quiet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    dict set quiet $net_name 1
+    dict set rerouted $net_name 1
+  }
+  global_route -end_incremental
+  detailed_route -top_routing_layer TopMetal1 -output_drc $reports/${name}_decap_quiet_drc.rpt -verbose 1
+}
+set line "ECO nets with three times the spacing after the decap cells: [dict size $quiet]"
+puts $line
+lappend summary $line
+
 # Final reading on the layout with decap cells, with the coupling bound and
 # as sign-off reads it
 read_mode_scenes $stage $coupling_bound

@@ -180,6 +180,77 @@ from release 1.2 in its placement as well, which no rebuild separated.
 
 @INTEGRATION@
 
-@SIGNOFF@
+7 Sign-off
+==========
+
+``signoff run signoff/itabirite_rdc.toml --record -j 10`` on the build of
+the layout inputs of 6eee9df, with the views of commit 5ddd573 committed,
+passed in 93 minutes while other builds shared the machine. Its DRC ran
+the kit's 862 rules and ended last.
+
+::
+
+   PASS  slack        39 of 39 items passed, 378 s
+   PASS  ir           2 of 2 items passed, 2677 s
+   PASS  lvs          10 of 10 items passed, 2151 s
+   PASS  drc          3 of 3 items passed, 5561 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS itabirite_rdc: 30 passed; not applicable: frozen, levels, faults, record
+
+.. table:: Sign-off figures against release 1.3 (run 17)
+
+   =================================  ===========  ===========
+   Figure                             Release 1.3  Release 1.4
+   =================================  ===========  ===========
+   Setup, func slow (ns)              +0.106       +0.108
+   Hold, func fast (ns)               +0.093       +0.112
+   Recovery, func slow (ns)           +0.581       +0.813
+   Shift setup, slow (ns)             +0.868       +0.332
+   Power, zero-delay, typical (mW)    166.9        166.5
+   IR drop, VDD and VSS (%)           0.15, 0.12   0.15, 0.13
+   Cell area (um2)                    1,643,433    1,643,551
+   Utilization (%)                    69.0         69.0
+   Wire length (um)                   5,508,465    5,504,888
+   =================================  ===========  ===========
+
+Every figure kept its margin but one. The shift mode's worst setup is the
+``scan_en`` feed-through, from ``scan_en`` to ``scan_en_out``, which the
+budget allows 3.0 ns pin to pin. The flow used to time the union of the
+modes, in which the feed-through is held to 2.5 ns, and repair kept it
+there. Timed in shift mode alone, the routing and ECO repairs hold it to
+the 3.0 ns budget only, and it came out 0.54 ns later than in release 1.3.
+It keeps +0.332 ns at sign-off and +0.049 ns under the coupling bound, and
+the pair keeps its ``scan_en`` checks (section 4).
+
+The flow's routed timing report (``make eco_timing``) against sign-off's
+items (``scripts/correlation.py``):
+
+.. table:: Flow slack against sign-off slack, final database (ns)
+
+   =====  ======  ========  =========  =========  ==========
+   Mode   Corner  Check     Flow       Sign-off   Difference
+   =====  ======  ========  =========  =========  ==========
+   func   slow    setup        +0.088     +0.108    -0.020
+   func   slow    hold         +0.259     +0.290    -0.031
+   func   slow    recovery     +0.762     +0.813    -0.051
+   func   slow    removal      +0.938     +0.939    -0.001
+   func   fast    setup        +0.741     +0.764    -0.023
+   func   fast    hold         +0.101     +0.112    -0.011
+   func   fast    recovery     +1.961     +1.957    +0.004
+   func   fast    removal      +0.328     +0.328    -0.000
+   shift  slow    setup        +0.123     +0.332    -0.209
+   shift  slow    hold         +0.259     +0.290    -0.031
+   shift  slow    recovery     +0.725     +0.763    -0.038
+   shift  fast    setup        +1.818     +1.904    -0.086
+   shift  fast    hold         +0.101     +0.112    -0.011
+   shift  fast    recovery     +3.960     +3.975    -0.015
+   =====  ======  ========  =========  =========  ==========
+
+Six differences exceed 25 ps, all with the flow below sign-off. The
+report stage reads the router's own extraction, which runs pessimistic
+against sign-off's, as in run 16, and in shift mode it counts the
+``scan_en`` budgets from another reference pin. These causes were not
+taken again on this layout by reading sign-off's SPEF in the report
+session.
 
 @RELEASE@

@@ -20,7 +20,7 @@ instance's north pins are the chip's connections, and the pins between them
 meet by abutment.
 
 Layout figures in these notes come from the signed-off layout of release
-1.4 (run 18, layout inputs of 6eee9df, ``7_eco.def`` 3d7da0b3), and every
+1.4 (run 18, layout inputs of 3c9439e, ``7_eco.def`` 8d76f426), and every
 integration analysis that they quote runs in the release build on that
 layout (``make signoff``).
 
@@ -733,43 +733,43 @@ coupling once does.
 clock networks, the reset trees after their synchronizers, and the trees of
 ``scan_en`` and ``test_mode``) with its coupling as a share of its
 capacitance and its largest aggressor, against the specification's limit of
-30%. The ECO stage gave the 110 nets that were over it three times the
-minimum spacing. The release 1.3 layout passes the screen, with 5,885 nets
-within the limit and the worst at 30.0% (run 17). The figures by receiver
-below are those of the release 1.2 layout.
+30%. The ECO stage gave the 98 nets that were over it before the spare
+and decap cells three times the minimum spacing, and the 2 that the decap
+pass took over it afterwards. The release 1.4 layout passes the screen,
+with 5,826 nets within the limit and the worst at 30.0% (run 18).
 
-.. table:: Glitch screen of the release 1.3 layout by group (run 17)
+.. table:: Glitch screen of the release 1.4 layout by group (run 18)
 
    ==========  =====  ====  ============================
    Group       Nets   Over  Worst share
    ==========  =====  ====  ============================
-   Clock       1,840  0     28.9%
-   Reset       1,771  0     29.8%
-   scan_en     2,249  0     30.0%
-   test_mode   25     0     27.5%
+   Clock       1,840  0     27.2%
+   Reset       1,769  0     29.8%
+   scan_en     2,192  0     30.0%
+   test_mode   25     0     27.6%
    ==========  =====  ====  ============================
 
 The chip may route TopMetal2 over the block without a keep-out over these
 nets. The screen also counts, on every one of them, a switching TopMetal2
 plane over its whole routed length (specification, section 4.3), and holds
 the share with that plane to the swept limit of each cell type that the net
-drives. The plane adds most to the 47 nets that run partly on TopMetal1, up
-to 11.3 fF. No chip wire couples more than the plane, and the block's own
-TopMetal1 straps only shield it. The nets that come closest to their limits
-on the release 1.2 layout are given below, with the least headroom first
-(``make glitch-screen`` with the receiver sweep of ``make glitch-sweep``).
+drives. No chip wire couples more than the plane, and the block's own
+TopMetal1 straps only shield it. The receivers that come closest to their
+limits on the release 1.4 layout are given below, with the least headroom
+first (``make glitch-screen`` with the receiver sweep of ``make
+glitch-sweep``, run 18).
 
-.. table:: Share with a chip plane against the receiver's limit, release 1.2 layout
+.. table:: Share with a chip plane against the receiver's limit, release 1.4 layout
 
-   ======================  ===========================  ===========  ===============  =====
-   Receiver                Worst net                    Block share  With chip plane  Limit
-   ======================  ===========================  ===========  ===============  =====
-   ``sg13g2_buf_1`` ``A``  ``net49761``                 27.4%        36.4%            44.9%
-   Scan flip-flop ``SCE``  ``scan_en_tree_1_412_net``   27.9%        35.7%            45.6%
-   ``sg13g2_inv_8`` ``A``  ``scan_en_tree_3_1292_net``  17.9%        27.4%            40.2%
-   ``sg13g2_buf_4`` ``A``  ``net36674``                 22.4%        30.8%            43.7%
-   Scan flip-flop ``CLK``  ``clknet_leaf_21__000506_``  25.9%        26.3%            46.0%
-   ======================  ===========================  ===========  ===============  =====
+   ==========================  =====================  ===============  =====
+   Receiver                    Worst net              With chip plane  Limit
+   ==========================  =====================  ===============  =====
+   ``sg13g2_inv_1`` ``A``      ``net49784``           34.0%            40.6%
+   ``sg13g2_buf_1`` ``A``      ``net81244``           37.0%            44.9%
+   ``sg13g2_buf_2`` ``A``      ``net68404``           35.0%            45.2%
+   Scan flip-flop ``D``        ``net14114``           35.7%            46.7%
+   ``sg13g2_inv_4`` ``A``      ``net40124``           28.9%            40.2%
+   ==========================  =====================  ===============  =====
 
 11 Seam
 =======

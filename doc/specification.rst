@@ -911,7 +911,7 @@ where that area lies inside neighbor b.
 
 The base layers hold 111 groups of spare cells for metal-only fixes, 1,998
 cells and 33,432 um2 in all, 2.0% of the cell area in the release 1.4
-layout (layout inputs of 6eee9df, ``7_eco.def`` MD5 3d7da0b3). A group
+layout (layout inputs of 3c9439e, ``7_eco.def`` MD5 8d76f426). A group
 serves the
 small fixes that a read channel needs after tape-out: a gate or an
 inverted select in the control, a sign or carry bit in a filter's adder

@@ -11,14 +11,15 @@ Release 1.4 keeps the RTL, the pin map of release 1.0, the outline and every
 target of the specification, and answers the review of release 1.3 for
 hand-off (design review H22 to H27). The block was laid out again from
 synthesis, with the routing and ECO repairs timing each mode with its own
-constraints, scan flops as spare registers (``18-spare-scan-flops.rst``)
-and the spares' tie nets spaced. The layout inputs are those of commit
-6eee9df, whose ``7_eco.def`` has the MD5 3d7da0b3.
+constraints, scan flops as spare registers (``18-spare-scan-flops.rst``),
+the spares' tie nets spaced and a glitch screen after the decap pass. The
+layout inputs are those of commit 3c9439e, whose ``7_eco.def`` has the MD5
+8d76f426.
 
 1 Layout
 ========
 
-Three builds decided the layout. Each was judged by the routing stage's
+Four builds decided the layout. Each was judged by the routing stage's
 reading of sign-off's extraction under the coupling bound and then by
 ``make coupling``.
 
@@ -31,9 +32,12 @@ reading of sign-off's extraction under the coupling bound and then by
           in the routing repair                                            ``6_final``
    2      build 1 with each mode timed on its own     -0.688, stopped      -0.302 at factor 1,     no
           in the routing repair                                            ``6_final``
-   3      0.25 ns share, each mode on its own in the  +0.021               gate +0.021 x2,         yes
-          routing and ECO repairs, spare tie nets                          +0.106 x0
-          spaced
+   3      0.25 ns share, each mode on its own in the  +0.021               gate +0.021 x2,         no
+          routing and ECO repairs, spare tie nets                          +0.106 x0, glitch
+          spaced                                                           screen 2 nets over
+   4      build 3's ECO stage with a glitch screen    +0.021               gate +0.021 x2,         yes
+          after the decap pass                                             +0.106 x0, screen
+                                                                           passes
    =====  ==========================================  ===================  ======================  =====
 
 Build 1 raised the sync bus output share of the minimum delays from 0.25 to
@@ -66,6 +70,23 @@ placement and clock tree, and kept the repair by mode.
    ECO final, coupling as sign-off reads it: func_fast setup   0.751 hold   0.112, func_slow setup   0.086 hold   0.290, shift_fast setup   1.814 hold   0.112, shift_slow setup   0.126 hold   0.290, worst setup at u_delay_b.capture_word[28]$_DFF_PP0_/SCD
    ECO router violations 0, antenna violations 0
    PASS  coupling: every endpoint positive under the bound; setup x2 +0.021 ns, hold x0 +0.106 ns, func and shift
+
+Build 3 passed the coupling gate and was signed off by a recording run
+(section 7), but ``make glitch-screen`` on it, run in the integration
+analyses, found two nets over the 30% limit: the reset net ``net68471``
+into ``u_neighbor_a.taps[65]`` at 30.7% and the ``scan_en`` net
+``net56600`` into two clock gates at 30.2%. The ECO stage screens those
+nets before it places the spare and decap cells, and the decap pass then
+routes the layout once more, which moved them. Build 4 reran the ECO
+stage with the screen repeated after the decap pass, which spaced the two
+nets and routed them again; every other figure of the stage stayed the
+same.
+
+::
+
+   ECO glitch screen after the decap cells, round 1: 2 nets over the limit
+   ECO glitch screen after the decap cells, round 2: 0 nets over the limit
+   ECO nets with three times the spacing after the decap cells: 100
 
 The ECO stage's spacing of the nets on paths under the bound found none
 to space, so it did not act on this layout. It stands in the flow for a

@@ -16,7 +16,7 @@
 # Clock latency: every port budget counts from the mean register arrival,
 # which the chip balances its clock tree against. The Liberty views define
 # it and give it after an ideal edge at the clock pin: clk 2.005 ns (slow),
-# 1.286 ns (typ), 0.880 ns (fast), and pclk 0.961 ns (slow), 0.623 ns (typ),
+# 1.286 ns (typ), 0.880 ns (fast), and pclk 0.962 ns (slow), 0.624 ns (typ),
 # 0.428 ns (fast). The sg13g2_buf_4 driver that this file sets on the clock
 # pins adds its own delay. Each -reference_pin names the register nearest
 # that mean at both corners.

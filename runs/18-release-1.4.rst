@@ -28,7 +28,7 @@ reading of sign-off's extraction under the coupling bound and then by
    =====  ==========================================  ===================  ======================  =====
    Build  Change                                      Route, bound (ns)    After the stage (ns)    Kept
    =====  ==========================================  ===================  ======================  =====
-   1      0.45 ns sync output share, modes' union     -0.657               -0.302 at factor 1,     no
+   1      0.45 ns sync output share, modes' union     -0.657               -0.303 at factor 1,     no
           in the routing repair                                            ``6_final``
    2      build 1 with each mode timed on its own     -0.688, stopped      -0.302 at factor 1,     no
           in the routing repair                                            ``6_final``
@@ -45,14 +45,14 @@ Build 1 raised the sync bus output share of the minimum delays from 0.25 to
 between two instances. Synthesis gave the same netlist, but the placement
 changed with the constraints, and the timing loop's frequency update
 (``u_timing_loop.phase[0]`` into ``fe_freq[4]``, 45 cells) came out
--0.302 ns at the slow corner with coupling counted once, with its capture
+-0.303 ns at the slow corner with coupling counted once, with its capture
 clock 0.156 ns before its launch clock through two different clock gates.
 The output leg itself missed too: ``sync_out[14]`` took a 1.07 ns hold
 delay cell at the slow corner for the 0.45 ns share at the fast one and
 missed setup by 0.206 ns. Build 2 gave the routing repair each mode's own
-constraints, which fixed the output leg but not the timing loop (the repair
-took back every move on it), and the stage stopped after two rounds without
-gain. Build 3 went back to the 0.25 ns share, which keeps release 1.3's
+constraints. The ten worst paths after it were all the timing loop's, and
+its repair resized 12 cells on them and still left -0.54 ns, so the stage
+stopped after two rounds without gain. Build 3 went back to the 0.25 ns share, which keeps release 1.3's
 placement and clock tree, and kept the repair by mode.
 
 ::
@@ -274,4 +274,15 @@ against sign-off's, as in run 16, and in shift mode it counts the
 taken again on this layout by reading sign-off's SPEF in the report
 session.
 
-@RELEASE@
+8 Release procedure
+===================
+
+``make release`` began in a clean checkout of commit aca804a, with the
+locked limits beside it, on the build 3 layout. It was stopped 16 minutes
+in, during routing, when the integration analyses of the same layout in
+the working build found the glitch screen failing on two nets. It was not
+run again on the final commit, so release 1.4 has not shown its documented
+procedure to exit 0 (design review H27 stays open). The final layout's
+recording run, the own checks and the integration analyses ran in the
+working build on the files of the final commit instead, each as ``make
+signoff`` runs it.

@@ -10,7 +10,8 @@ Itabirite-RDC Runs
 Each row is a run that decided something. Slacks are at the slow corner for
 setup and the fast corner for hold, with the timer named in the run's record.
 The stacked-pair rows give the worst binding slack across the abutment at
-0.6 ns of skew, and from run 17 at the stated limit of 0.40 ns.
+0.6 ns of skew, and in run 17 at the limit of 0.40 ns that release 1.3
+stated.
 
 .. table:: Runs
 
@@ -54,4 +55,10 @@ The stacked-pair rows give the worst binding slack across the abutment at
    17   ff92d81    sign-off PASS         +0.106    0        +0.093   0         0      3.19 core     ``17-release-1.3.rst``
    17   ff92d81    pair, 0.40 ns skew    +1.948             +0.344                                  ``17-release-1.3.rst``
    18   a25eb27    ECO, scan spares      +0.035    0        +0.096   0         0      3.19 core     ``18-spare-scan-flops.rst``
+   18   794cfb1    build 1, share 0.45   -0.303    -4.514   +0.041                                  ``18-release-1.4.rst``
+   18   5ddd573    clock 1.23, gate x2   -0.081    -0.255   +0.056   0         0                    ``18-release-1.4.rst``
+   18   6eee9df    build 3, gate, x2     +0.021    0        +0.106   0         0      3.19 core     ``18-release-1.4.rst``
+   18   6eee9df    build 3, sign-off     +0.108    0        +0.112   0         0      3.19 core     ``18-release-1.4.rst``
+   18   3c9439e    build 4, gate, x2     +0.021    0        +0.106   0         0      3.19 core     ``18-release-1.4.rst``
+@RUN18_ROWS@
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

@@ -91,8 +91,8 @@ the Liberty's clock tree path arcs.
    ==========================  =========  ==========  =========  ==========  ===========  ==========
    Corner                      clk, min   clk, mean   clk, max   clk, skew   pclk, mean   pclk, max
    ==========================  =========  ==========  =========  ==========  ===========  ==========
-   Slow, 1.08 V, 125 C         1.901      2.005       2.152      0.251       0.961        1.017
-   Typical, 1.20 V, 25 C       1.222      1.286       1.408      0.187       0.623        0.642
+   Slow, 1.08 V, 125 C         1.901      2.005       2.152      0.251       0.962        1.019
+   Typical, 1.20 V, 25 C       1.222      1.286       1.408      0.187       0.624        0.642
    Fast, 1.32 V, -40 C         0.833      0.880       0.984      0.152       0.428        0.448
    ==========================  =========  ==========  =========  ==========  ===========  ==========
 

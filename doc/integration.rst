@@ -374,7 +374,7 @@ corner writes the first half alone, and ``make timed-power`` fails where
 the two halves differ by more than 2%. Over the same 1,280 cycles the
 zero-delay simulation reads within 0.3% of the whole sustained stretch at
 every corner, so the stretch stands for the workload. The table gives
-these checks (release 1.3 layout, ff92d81, ``7_eco.def`` 710cd69e).
+these checks (release 1.4 layout, run 18).
 
 .. table:: Timed stretch against its halves and the zero-delay workload (mW)
 
@@ -382,9 +382,9 @@ these checks (release 1.3 layout, ff92d81, ``7_eco.def`` 710cd69e).
    Corner    Timed    First half  Second half  Zero-delay  Zero-delay,     Glitches
              stretch                           stretch     whole workload
    ========  =======  ==========  ===========  ==========  ==============  ========
-   slow      204.86   204.18      205.76       138.06      137.67          +48.4%
-   typical   248.00   247.84      248.46       167.31      166.87          +48.2%
-   fast      306.49   306.31      307.02       204.85      204.31          +49.6%
+   slow      204.01   203.36      204.89       137.69      137.31          +48.2%
+   typical   247.08   246.94      247.52       166.87      166.44          +48.1%
+   fast      305.13   304.99      305.64       204.34      203.81          +49.3%
    ========  =======  ==========  ===========  ==========  ==============  ========
 
 The glitches double the transitions: over the slow corner's stretch a net
@@ -396,24 +396,23 @@ second half (7,881.35 ns), each from 0.1 ns after a falling edge, in the
 value dump of the same run. Each transition there charges its driver's
 internal energy and, when it rises, its net's capacitance (specification,
 section 8.1). OpenSTA reads the cells of the same 160 cycles 13.1% above
-this model at the slow corner, 12.5% at the typical and 9.5% at the fast
+this model at the slow corner, 12.6% at the typical and 9.5% at the fast
 corner, for the reason that section 6.4 gives. The cells' cycle figures
 are therefore the model's scaled to OpenSTA's reading of those cycles, and
 the SRAMs' are the model's own, which charges each access in its cycle.
 The 100 ns peak is the highest mean over 16 consecutive cycles. The SRAM
 model draws all its power from ``VDD!``, so the split between ``VDD!`` and
 ``VDDARRAY!`` is not given, and both join the block's VDD (section 8). The
-tables give the current by corner (release 1.3 layout, ff92d81,
-``7_eco.def`` 710cd69e).
+tables give the current by corner (release 1.4 layout, run 18).
 
 .. table:: Supply current at the slow corner, 1.08 V, 125 C (mA)
 
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    186.0            188.3          192.2         203.3
+   Cells, VDD and VSS                    185.3            187.5          191.2         202.9
    SRAMs, VDD! with VDDARRAY!, and VSS!  3.6              9.1            9.1           24.0
-   Block, VDD and VSS pins               189.7            197.5          201.3         227.3
+   Block, VDD and VSS pins               188.9            196.6          200.3         225.6
    ====================================  ===============  =============  ============  ==========
 
 .. table:: Supply current at the typical corner, 1.20 V, 25 C (mA)
@@ -421,9 +420,9 @@ tables give the current by corner (release 1.3 layout, ff92d81,
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    202.7            204.5          208.8         221.3
+   Cells, VDD and VSS                    201.9            203.6          208.2         221.6
    SRAMs, VDD! with VDDARRAY!, and VSS!  4.0              9.7            9.7           25.7
-   Block, VDD and VSS pins               206.7            214.3          218.6         244.6
+   Block, VDD and VSS pins               205.9            213.4          217.9         243.4
    ====================================  ===============  =============  ============  ==========
 
 .. table:: Supply current at the fast corner, 1.32 V, -40 C (mA)
@@ -431,9 +430,9 @@ tables give the current by corner (release 1.3 layout, ff92d81,
    ====================================  ===============  =============  ============  ==========
    Rail                                  Stretch average  Cycle average  Peak, 100 ns  Peak cycle
    ====================================  ===============  =============  ============  ==========
-   Cells, VDD and VSS                    227.4            229.3          235.1         251.4
+   Cells, VDD and VSS                    226.4            228.2          233.8         250.6
    SRAMs, VDD! with VDDARRAY!, and VSS!  4.8              11.2           11.2          29.0
-   Block, VDD and VSS pins               232.2            240.6          246.3         277.7
+   Block, VDD and VSS pins               231.2            239.5          245.0         276.7
    ====================================  ===============  =============  ============  ==========
 
 The simulator filters a pulse at a cell's output that is shorter than the
@@ -445,8 +444,9 @@ again at the slow corner with every cell path's limit set to half its
 delay and to zero, which passes every pulse as a transport delay would
 (``make timed-pulses``). The zero-delay run of the same cycles filters
 every glitch, and is as far as a run can go the other way. The table gives
-OpenSTA's reading of each (release 1.3 layout, ff92d81, ``7_eco.def``
-710cd69e).
+OpenSTA's reading of each. It was taken on the release 1.3 layout (ff92d81,
+``7_eco.def`` 710cd69e) and not again on release 1.4, whose glitch share
+it matches within 0.2 points (first table).
 
 .. table:: Power of the first 320 timed cycles by pulse limit, slow corner
 
@@ -470,8 +470,8 @@ The SRAMs draw their access energy in two cycles of every four, so their
 cycle average is more than twice the stretch average, which treats the
 enable and the clock as independent. Use the cycle figures for the SRAMs.
 The block's current therefore follows a four-cycle pattern. In the model
-the heaviest dumped cycle switches 1,600 pC at the fast corner, against
-1,379 pC in an average cycle. Sign-off's power check reads the zero-delay
+the heaviest dumped cycle switches 1,594 pC at the fast corner, against
+1,372 pC in an average cycle. Sign-off's power check reads the zero-delay
 activity of the whole sustained stretch, so its figure is low for the
 workload by the glitch share of the first table.
 
@@ -495,8 +495,7 @@ counted. The clock pins are charged at 160 MHz for ``clk`` and 50 MHz for
 ``pclk``. A cell belongs to ``pclk`` when ``pclk`` alone clocks it or
 launches the data at its outputs (the ``pclk`` tree, its 128 registers and
 the logic behind them), and every other cell, the SRAMs included, to
-``clk``. The views give the figures below (release 1.3 layout, ff92d81,
-``7_eco.def`` 710cd69e).
+``clk``. The views give the figures below (release 1.4 layout, run 18).
 
 .. table:: Power in the Liberty views, timed sign-off workload
 
@@ -504,9 +503,9 @@ the logic behind them), and every other cell, the SRAMs included, to
    Corner           Leakage  clk energy  pclk energy  Total at
                     (uW)     (pJ/cycle)  (pJ/cycle)   rate (mW)
    ===============  =======  ==========  ===========  =========
-   slow, 1.08 V     118.5    1,278.1     5.04         204.86
-   typical, 1.20 V  68.2     1,547.6     6.22         248.00
-   fast, 1.32 V     218.1    1,911.8     7.58         306.49
+   slow, 1.08 V     118.5    1,272.7     5.04         204.01
+   typical, 1.20 V  68.4     1,541.9     6.23         247.08
+   fast, 1.32 V     218.8    1,903.3     7.58         305.13
    ===============  =======  ==========  ===========  =========
 
 The energies hold for the workload's activity. A chip that runs the
@@ -527,7 +526,7 @@ OpenSTA charges a pin's ``internal_power`` table that has no ``when``
 condition on every transition of the pin, on top of the tables whose
 conditions hold. The dump's model of section 6.3 charges such a table only
 where no conditional table holds, and reads each driver at a fixed input
-slew. On the same 160 timed cycles OpenSTA reads the cells 13.1%, 12.5%
+slew. On the same 160 timed cycles OpenSTA reads the cells 13.1%, 12.6%
 and 9.5% above that model at the slow, typical and fast corners, and the
 block 9.3%, 8.9% and 6.1% above it (``make timed-power``). That is the
 measured difference between the engine and the model on this design. The
@@ -543,35 +542,35 @@ layout). The decap cells add 40 uA of leakage at the typical corner. Under
 the timed workload at the slow corner the block draws 189.7 mA on average
 (section 6.3), and its current follows the sample clock. The table gives
 the dump model's current through the heaviest of the 160 dumped cycles
-(the second, 1,273 pC switched), unscaled, in steps of 0.5 ns, counted from
+(the second, 1,263 pC switched), unscaled, in steps of 0.5 ns, counted from
 0.1 ns after a falling edge of ``clk`` at the pin, so the rising edge at the
-pin falls 3.0 ns into the cycle (release 1.3 layout, ff92d81, ``7_eco.def``
-710cd69e, ``make timed-power``).
+pin falls 3.0 ns into the cycle (release 1.4 layout, run 18, ``make
+timed-power``).
 
 .. table:: Block current through the heaviest dumped cycle, slow corner, model
 
    ==============  =========  ======================
    Time in cycle   Mean (mA)  Highest 50 ps bin (mA)
    ==============  =========  ======================
-   0.0 to 0.5 ns   287.1      305.6
-   0.5 to 1.0 ns   265.5      278.0
-   1.0 to 1.5 ns   253.2      260.9
-   1.5 to 2.0 ns   388.3      802.7
-   2.0 to 2.5 ns   160.5      206.0
-   2.5 to 3.0 ns   65.6       103.9
-   3.0 to 3.5 ns   15.2       36.6
-   3.5 to 4.0 ns   2.1        5.9
-   4.0 to 4.5 ns   9.4        21.1
-   4.5 to 5.0 ns   75.3       185.8
-   5.0 to 5.5 ns   428.5      891.4
-   5.5 to 6.0 ns   423.0      537.3
-   6.0 to 6.25 ns  347.4      411.2
+   0.0 to 0.5 ns   286.8      303.4
+   0.5 to 1.0 ns   264.7      278.3
+   1.0 to 1.5 ns   250.7      259.4
+   1.5 to 2.0 ns   387.5      778.1
+   2.0 to 2.5 ns   155.7      209.9
+   2.5 to 3.0 ns   62.5       96.3
+   3.0 to 3.5 ns   14.9       32.7
+   3.5 to 4.0 ns   2.0        5.9
+   4.0 to 4.5 ns   9.4        20.5
+   4.5 to 5.0 ns   75.5       195.4
+   5.0 to 5.5 ns   426.0      860.5
+   5.5 to 6.0 ns   421.1      541.2
+   6.0 to 6.25 ns  343.8      406.9
    ==============  =========  ======================
 
 The clock tree's insertion delay of about 2.0 ns places both edges of the
 tree inside the cycle. The falling edge switches the tree at about 1.9 ns,
 and the rising edge reaches the registers at about 5.0 ns, where the peak
-of 891 mA lies. The logic then settles into the first 2.5 ns of the next
+of 861 mA lies. The logic then settles into the first 2.5 ns of the next
 cycle. The SRAMs are accessed in every second cycle, most heavily in every
 fourth.
 

@@ -666,10 +666,29 @@ lower one.
 
 .. table:: Worst slack across the abutment under the coupling bound, 0.6 ns of skew (ns)
 
-@STACK_TABLE@
+   ===================  ==============  ===========================
+   Check                At 0.6 ns       Where
+   ===================  ==============  ===========================
+   Sync bus setup       +1.679          slow x2 func, skew -0.6
+   Sync bus hold        +0.166          fast x0 func, skew +0.6
+   Chains, setup        +16.352         slow x2 shift, skew -0.6
+   Chains, hold         +19.517         fast x0 shift, skew +0.6
+   ``scan_en``, setup   +6.071          slow x2 shift, skew -0.6
+   ``scan_en``, hold    +0.829          fast x0 shift, skew +0.6
+   ===================  ==============  ===========================
 
 At 0.6 ns of skew either way every check across the abutment keeps at
-least 50 ps, and ``make stack`` fails where one does not. @STACK_LIMITS@
+least 50 ps, and ``make stack`` fails where one does not. The upper clock
+may be at most 0.766 ns late, or 0.716 ns with 50 ps kept, which the sync
+bus hold sets at the fast corner without coupling, and at most 2.279 ns
+early, or 2.229 ns with 50 ps kept, which the sync bus setup sets at the
+slow corner with coupling counted twice. The joined nets meet their slew,
+capacitance and fanout limits, with a worst slew of 0.225 ns at the slow
+corner. The pattern shifted through the 18 chain pairs arrived whole at
+plus and minus 0.6 ns, untimed and with the slow corner's delays (5,208
+bits at the upper ``scan_out`` pins and 12,738 at the joint, none wrong).
+The pair was timed on sign-off's extraction of the same layout, from a
+sign-off run of its parasitics check alone.
 
 A pair of Liberty models in place of the netlists gives slacks within a few
 picoseconds of the flat pair on sign-off's extraction. ``test_mode`` must be

@@ -197,7 +197,30 @@ from release 1.2 in its placement as well, which no rebuild separated.
 
 @POWER@
 
-@STACK@
+4 Skew between instances
+========================
+
+The chip may again leave 0.6 ns between the two instances' clock pins.
+Build 1 showed what a 0.45 ns output share costs (section 1), so the
+constraints keep the 0.40 ns budget, 0.15 ns on the inputs and 0.25 ns on
+the outputs, and ``make stack`` holds the pair's own margin to 50 ps at
+0.6 ns either way. It timed two abutted instances flat on sign-off's
+extraction of the final layout (a sign-off run of the parasitics check
+alone, whose report names the same DEF), under the coupling bound, in 128
+cases, and shifted a pattern through all 18 chain pairs at plus and minus
+0.6 ns, untimed and with the slow corner's delays.
+
+::
+
+   STACK worst at the skew limit (+-0.60 ns): sync setup +1.679 ns (slow x2 func, skew -0.60)
+   STACK worst at the skew limit (+-0.60 ns): sync hold +0.166 ns (fast x0 func, skew +0.60)
+   STACK worst at the skew limit (+-0.60 ns): scan_en hold +0.829 ns (fast x0 shift, skew +0.60)
+   STACK upper clock at most 0.766 ns late, 0.716 ns with 0.050 ns kept (sync hold, fast x0 func)
+   PASS  stack-timing: 128 cases, every binding check across the seam keeps 0.050 ns at up to 0.60 ns of skew either way
+   stack-scan: 5208 bits at the upper scan_out compared, 0 wrong; 12738 at the joint, 0 wrong
+
+Release 1.3's layout kept +0.144 ns of sync hold at 0.6 ns, and this one
+keeps +0.166 ns.
 
 @INTEGRATION@
 

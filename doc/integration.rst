@@ -793,7 +793,8 @@ glitch-sweep``, run 18).
 =======
 
 The abutted seam was checked as layout on a clip of the stacked pair (run
-16, ``make seam`` on the release 1.2 layout). The pair is the macro's GDS twice, the upper instance
+18, ``make seam`` on the release 1.4 layout). The pair is the macro's GDS
+twice, the upper instance
 directly above the lower, and the clip holds a band 20 um either side of the
 shared edge over the full width and 5 um beyond it. The kit's KLayout deck
 ran on the clip flat, with its main and extra rules and without the density
@@ -804,21 +805,22 @@ every north pin of the lower instance to join exactly its south partner and
 no other pin, with the joined net's metal equal to the sum of its halves,
 and every TopMetal1 strap to cross the seam unbroken on its own net.
 
-.. table:: Seam checks (run 16, release 1.2 layout)
+.. table:: Seam checks (run 18, release 1.4 layout)
 
    ===============================================  =============================================
    Check                                            Result
    ===============================================  =============================================
    DRC markers inside the band                      0
-   DRC markers within 1 um of the cut edges         9,247, front-end and Metal1 to Metal5 shapes
+   DRC markers within 1 um of the cut edges         9,136, front-end and Metal1 to Metal5 shapes
    North pins joined to their south partner alone   44 of 44
    Supply straps continuous across the seam         58 of 58
    ===============================================  =============================================
 
-Three planted faults failed as they must: a 0.1 um gap between the
-instances gave 44 M4.b and 58 TM1.b markers and 102 opens, the upper
-instance moved east by one pin pitch gave 102 misses, and a Metal4 bar
-across two pin pairs gave a short (``make seam-fault``). The clip cuts every
+Three planted faults failed as they must on the release 1.2 layout: a
+0.1 um gap between the instances gave 44 M4.b and 58 TM1.b markers and 102
+opens, the upper instance moved east by one pin pitch gave 102 misses, and
+a Metal4 bar across two pin pairs gave a short (``make seam-fault``, run
+16). The clip cuts every
 cell in the band, so devices there are checked only by the deck, and no LVS
 ran on the pair.
 
@@ -827,8 +829,7 @@ ran on the pair.
 ==============
 
 The block holds 111 groups of spare cells in its base layers, 1,998 cells
-and 33,432 um2 in the layout of commit a25eb27 (``7_eco.def`` MD5
-89188ec6), spread over the units by their logic (specification, section
+and 33,432 um2 in the release 1.4 layout (run 18), spread over the units by their logic (specification, section
 6.4). Each group holds two each of ``sg13g2_nand2_2``,
 ``sg13g2_nor2_2``, ``sg13g2_inv_4`` and ``sg13g2_sdfrbpq_1``, one each of
 ``sg13g2_buf_4``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_2``,

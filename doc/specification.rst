@@ -1082,24 +1082,24 @@ the model charges it only where no other table holds (integration notes,
 section 6.4).
 
 The glitches that the delays bring raise the block's power over the
-zero-delay simulation of the same stretch by 48.4% at the slow corner,
-48.2% at the typical and 49.6% at the fast corner (release 1.3 layout,
-ff92d81, ``7_eco.def`` 710cd69e). Sign-off's power check reads the
+zero-delay simulation of the same stretch by 48.2% at the slow corner,
+48.1% at the typical and 49.3% at the fast corner (release 1.4 layout,
+run 18). Sign-off's power check reads the
 zero-delay activity, so its figure is low for the workload by that much.
 The timing views and the integration notes carry the timed figures. The
 table gives the slow corner's timed current on the same layout.
 
-.. table:: Supply current at the slow corner, timed workload, release 1.3 layout
+.. table:: Supply current at the slow corner, timed workload, release 1.4 layout
 
    =============================================  ==============
    Figure                                         Value
    =============================================  ==============
-   Mean current, 1,280 cycles, OpenSTA            189.7 mA
-   Mean current, 160 dumped cycles, model         175.6 mA
-   Mean charge of a dumped cycle, model           1,097 pC
-   Charge of the heaviest dumped cycle, model     1,273 pC
-   Highest 50 ps bin, whole block, model          895 mA
-   Highest 50 ps bin, one tile, model             84.1 mA
+   Mean current, 1,280 cycles, OpenSTA            188.9 mA
+   Mean current, 160 dumped cycles, model         174.8 mA
+   Mean charge of a dumped cycle, model           1,092 pC
+   Charge of the heaviest dumped cycle, model     1,263 pC
+   Highest 50 ps bin, whole block, model          863 mA
+   Highest 50 ps bin, one tile, model             85.7 mA
    =============================================  ==============
 
 The droop is solved in ngspice on the tiles. Each tile holds its own

@@ -195,9 +195,31 @@ in the canceller's adder trees. The comparison is of two trees on one
 placement in this release's flow. Release 1.3's own first build differed
 from release 1.2 in its placement as well, which no rebuild separated.
 
-@POWER@
+4 Power with the glitches
+=========================
 
-4 Skew between instances
+The timed workload (``make timed-power``, integration notes 6.3 and 6.4)
+runs the routed netlist at each corner with that corner's delays over
+1,280 cycles from the start of the sustained stretch, and OpenSTA reads
+its activity. On the final layout:
+
+::
+
+   POWER slow timed 204.009 mW, 188.9 mA; halves 203.355 and 204.889 mW (+0.75 %)
+   POWER slow zero-delay same stretch 137.692 mW, whole sustained stretch 137.311 mW; timed over zero-delay +48.2 %
+   POWER typ timed 247.081 mW, 205.9 mA; halves 246.937 and 247.522 mW (+0.24 %)
+   POWER fast timed 305.131 mW, 231.2 mA; halves 304.994 and 305.635 mW (+0.21 %)
+   CYCLES slow heaviest 1 at 7887.600 ns, 1263 pC switched by the model, mean cycle 1092 pC
+   PASS  timed-power: 3 corners, halves within 2 %
+
+The views carry these figures, and the view check holds each to them
+within 1% (section 7). The simulator's pulse rejection, and the runs that
+bracket its effect, are described in the integration notes (6.3). The
+bracket was run on the release 1.3 layout only. The power engine reads the
+cells 9.5 to 13.1% above the dump's own charge model on the same cycles,
+so the cycle figures are scaled to the engine's reading.
+
+5 Skew between instances
 ========================
 
 The chip may again leave 0.6 ns between the two instances' clock pins.

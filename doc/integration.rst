@@ -335,23 +335,25 @@ analysis must then be run again with them (``make feeds``).
 --------------------------------------
 
 Sign-off's IR check was run once with each instance's feed points, at the
-power of the sign-off workload at the typical corner (run 16, release 1.2
-layout, ``make feeds``). Each instance is fed alone, although the two grids
-join at the seam. The drops are given below against the limit and the
-block's share.
+power of the sign-off workload at the typical corner (run 18, release 1.4
+layout, ``make feeds`` in the release build). Each instance is fed alone,
+although the two grids join at the seam. The drops are given below against
+the limit and the block's share. Sign-off's power reads the zero-delay
+workload, so under the timed workload of section 6.3, 48% more, the drops
+are about 1.5 times these, still within 0.25%.
 
-.. table:: Static IR drop by instance (run 16)
+.. table:: Static IR drop by instance (run 18)
 
    ========  ==========================  ==========  ================  ================  =====  =====
    Instance  Feed rows, y (um)           Feeds, net  VDD drop          VSS drop          Limit  Share
    ========  ==========================  ==========  ================  ================  =====  =====
-   Lower     100 to 1,300, 7 rows        203         0.164% (1.97 mV)  0.118% (1.41 mV)  3%     2%
-   Upper     18.24 to 1,418.24, 8 rows   232         0.159% (1.90 mV)  0.108% (1.29 mV)  3%     2%
+   Lower     100 to 1,300, 7 rows        203         0.150% (1.81 mV)  0.129% (1.54 mV)  3%     2%
+   Upper     18.24 to 1,418.24, 8 rows   232         0.153% (1.84 mV)  0.119% (1.43 mV)  3%     2%
    ========  ==========================  ==========  ================  ================  =====  =====
 
-Both feed sets keep every rail below 0.17%, well inside the block's 2%. The
-worst place of VDD, a cell at the east edge (x = 2,197 um, y = 394 um),
-lies between rows of both feed sets. The remaining 1% of the limit is the
+Both feed sets keep every rail below 0.16%, well inside the block's 2%. The
+worst place of VDD, a buffer near the northeast corner (x = 1,964 um,
+y = 1,255 um), is the same for both feed sets. The remaining 1% of the limit is the
 chip's, from its supply to the feed points of both instances.
 
 6.3 Supply current
@@ -535,9 +537,9 @@ views and the currents keep OpenSTA's figures, which sign-off reads.
 6.5 Decoupling and droop
 ------------------------
 
-The block holds 3.555 nF between VDD and VSS at the slow corner, 1.957 nF
+The block holds 3.515 nF between VDD and VSS at the slow corner, 1.924 nF
 of it in its decap cells and the rest in idle logic, the SRAMs and wires
-resting at 1 (Itabirite-RDC Read Channel, section 8.1, release 1.2
+resting at 1 (Itabirite-RDC Read Channel, section 8.1, release 1.4
 layout). The decap cells add 40 uA of leakage at the typical corner. Under
 the timed workload at the slow corner the block draws 189.7 mA on average
 (section 6.3), and its current follows the sample clock. The table gives
@@ -575,19 +577,19 @@ cycle. The SRAMs are accessed in every second cycle, most heavily in every
 fourth.
 
 The droop analysis (``make droop``) reads the 24 dumped cycles about the
-heaviest one, but it was not run again on the release 1.3 layout, because
-its tile resistances come from the feeds' IR runs (``make feeds``), which
-were not made. The droop figures below are those of release 1.2 and its
-timed current (run 17, 177.6 mA on average and 663 mA in the highest
-50 ps bin, against 175.6 mA and 895 mA in the release 1.3 model).
+heaviest one (176.1 mA on average, 863 mA in the highest 50 ps bin) with
+the tile resistances of the feeds' IR runs (``make feeds``), both on the
+release 1.4 layout in the release build (run 18).
 
-The droop of 26.0 mV with ideal feeds holds only while the chip keeps the
-impedance at the feeds low. At the feed points of each instance together,
-the chip's loop impedance between VDD and VSS must stay at or below
-50 mOhm from DC to 880 MHz, above which the block's own capacitance carries
-the current. The analysis models it as 50 mOhm in series with 9 pH, and the
-droop is then 50.7 mV against the 60 mV of the specification. The largest
-flat impedance that holds 60 mV is 67 mOhm to 665 MHz. A chip grid that
+The droop of 26.4 mV with ideal feeds, 28.2 mV with the upper instance's,
+holds only while the chip keeps the impedance at the feeds low. At the feed
+points of each instance together, the chip's loop impedance between VDD
+and VSS must stay at or below 50 mOhm from DC to 880 MHz, above which the
+block's own capacitance carries the current. The analysis models it as
+50 mOhm in series with 9 pH, and the droop is then 52.0 mV with the lower
+instance's feeds and 52.8 mV with the upper's, against the 60 mV of the
+specification. The largest flat impedance that holds 60 mV is 64.9 mOhm to
+697 MHz. A chip grid that
 feeds the block at other points must rerun ``make feeds`` and ``make
 droop``, which read the feed points of section 6.1.
 

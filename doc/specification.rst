@@ -1048,19 +1048,19 @@ left out, and one column of the array at rest (bit lines at VDD, word lines
 low) is counted for each of its 128 columns. A wire that rests at 1 holds
 its extracted capacitance to VDD through its driver, and the wires count as
 they stand at the start of the simulated cycles. The table gives what the
-release 1.2 layout holds.
+release 1.4 layout holds (run 18, ``make droop``).
 
-.. table:: Capacitance between VDD and VSS at the slow corner, release 1.2 layout
+.. table:: Capacitance between VDD and VSS at the slow corner, release 1.4 layout
 
    =========================  =======  ============  ==========
    Part                       Cells    C each (fF)   Total (nF)
    =========================  =======  ============  ==========
-   ``sg13g2_decap_8``         50,763   33.82         1.717
-   ``sg13g2_decap_4``         14,085   17.09         0.241
-   Logic cells at rest        122,449  7.02 (mean)   0.860
+   ``sg13g2_decap_8``         48,869   33.82         1.653
+   ``sg13g2_decap_4``         15,864   17.09         0.271
+   Logic cells at rest        124,269  6.84 (mean)   0.850
    SRAMs at rest              6        53,259        0.320
-   Wires resting at 1                                0.418
-   Total                                             3.555
+   Wires resting at 1                                0.421
+   Total                                             3.515
    =========================  =======  ============  ==========
 
 The current comes from the timed workload of the integration notes
@@ -1108,9 +1108,9 @@ feed points through a loop resistance, its VDD and VSS paths in series. A
 tile's resistance is its current-weighted mean static drop over its own
 current, from sign-off's IR runs with each instance's TopMetal2 feeds
 (Itabirite-RDC Integration Notes, section 6.2), scaled by 1.40 from 25 C to
-125 C. With the lower instance's feeds the tiles read 150 to 750 mOhm, and
-all tiles in parallel 8.1 mOhm. A tile that draws little current of its own
-reads high, because its drop comes mostly from its neighbors (up to 141 Ohm
+125 C. With the lower instance's feeds the tiles read from 158 mOhm up, and
+all tiles in parallel 8.2 mOhm. A tile that draws little current of its own
+reads high, because its drop comes mostly from its neighbors (up to 45 Ohm
 in the column of tiles at x = 415 um, which holds mostly SRAMs and decap
 cells), so the method errs high there. A tile's time constant is about
 25 ps, so the grid follows the current within the cycle, and the
@@ -1118,26 +1118,23 @@ capacitance mainly smooths the clock edge. The chip's side
 is an ideal supply at the feed points, and then the chip impedance of the
 integration notes (section 6.5).
 
-The droop was last solved on the release 1.2 layout with that layout's
-timed current (177.6 mA on average and 663 mA in the highest 50 ps bin).
-It was not solved again with the release 1.3 current above, which peaks
-higher, because the feeds' IR runs that give the tile resistances were not
-made on that layout. The table below is therefore release 1.2's.
+The table gives the droop on the release 1.4 layout with the current above
+(run 18, ``make droop`` in the release build).
 
-.. table:: Droop at the slow corner, release 1.2 layout
+.. table:: Droop at the slow corner, release 1.4 layout
 
    ========  =========================  ==========  =============  =====
    Feeds     Chip side                  Droop (mV)  Tile (um)      Limit
    ========  =========================  ==========  =============  =====
-   Lower     Ideal at the feed points   26.0        (2074, 1358)   60
-   Lower     50 mOhm with 9 pH          48.9        (691, 370)     60
-   Upper     Ideal at the feed points   26.0        (691, 370)     60
-   Upper     50 mOhm with 9 pH          50.7        (691, 370)     60
+   Lower     Ideal at the feed points   26.4        (691, 370)     60
+   Lower     50 mOhm with 9 pH          52.0        (691, 864)     60
+   Upper     Ideal at the feed points   28.2        (691, 370)     60
+   Upper     50 mOhm with 9 pH          52.8        (691, 370)     60
    ========  =========================  ==========  =============  =====
 
-Tiles are named by their centres. The worst tile with ideal feeds, in the
-northeast corner, draws the highest peak of any tile, and the tile at
-(691, 370) holds an SRAM, whose access the model draws within 1 ns. Every
+Tiles are named by their centres. The worst tiles, in the column at
+x = 691 um, hold SRAMs, whose accesses the model draws within 1 ns and
+which switch about 60 pC in the heaviest cycle. Every
 droop includes the block's static drop under the workload's mean current,
 which the static limit counts as well, so the figures err high. ``make
 droop`` runs the analysis on a layout and fails over 60 mV, and ``make

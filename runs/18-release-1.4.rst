@@ -244,7 +244,35 @@ cases, and shifted a pattern through all 18 chain pairs at plus and minus
 Release 1.3's layout kept +0.144 ns of sync hold at 0.6 ns, and this one
 keeps +0.166 ns.
 
-@INTEGRATION@
+6 Integration analyses and own checks
+=====================================
+
+``make signoff`` now runs every integration analysis that the notes quote,
+with its planted faults, on the layout that it builds, beside sign-off
+(``make integration-steps``), so that no figure can come from an earlier
+layout. On the final layout they ran in the working build with the files
+of the final commit, beside the recording run, and the own checks before
+it:
+
+::
+
+   PASS  coupling: every endpoint positive under the bound; setup x2 +0.021 ns, hold x0 +0.106 ns, func and shift
+   PASS  glitch-sweep: 33 receivers, 261 runs, weakest sg13g2_inv_16/A at 46.2% Vdd (fast, falling)
+   PASS  glitch-screen: 5826 nets within 30%, worst scan_en_tree_4_1354_net at 30.0%, every net within its receiver's limit with a chip plane, weakest sg13g2_inv_16/A 40.2%
+   PASS  timed-power: 3 corners, halves within 2 %
+   PASS  decap-drc: 10 cells in two rows, no marker
+   PASS  decap-capacitance: sg13g2_decap_4=17.92 sg13g2_decap_8=35.47 fF within 5%
+   PASS  seam drc
+   PASS  seam connectivity
+@FEEDS_DROOP@
+
+Every own check of ``make own-checks`` passed on the final layout, with
+its planted faults, but the clock check's reading of the notes: the 2 nets
+that build 4 routed again moved the mean ``pclk`` arrival by 1 ps at the
+slow and typical corners, and the notes were corrected to the views
+(``check-latency`` then passed). The scan shift ran through all 18 chains
+with the 222 tied spares exempt, and its planted clocked spare failed it as
+it must.
 
 7 Sign-off
 ==========

@@ -264,7 +264,12 @@ it:
    PASS  decap-capacitance: sg13g2_decap_4=17.92 sg13g2_decap_8=35.47 fF within 5%
    PASS  seam drc
    PASS  seam connectivity
-@FEEDS_DROOP@
+   PASS  feeds: every drop within the block's share, see build/integration/feeds/feeds.rpt
+   DROOP capacitance logic 0.850 nF, decap 1.924 nF, SRAM 0.320 nF, wires held high 0.421 nF, total 3.515 nF
+   DROOP lower ideal feeds: 26.4 mV in tile (2, 1) at 7918.25 ns, within 60 mV
+   DROOP upper 50 mOhm and 9 pH at the feeds: 52.8 mV in tile (2, 1) at 8018.28 ns, within 60 mV
+   PASS  droop: 52.8 mV within 60 mV
+   PASS  integration
 
 Every own check of ``make own-checks`` passed on the final layout, with
 its planted faults, but the clock check's reading of the notes: the 2 nets

@@ -29,7 +29,7 @@ with its direction, edge, layer, position and size, and is written from the
 final layout. Every pin stands where release 1.0 placed it (Itabirite-RDC
 Specification, section 6.2), and ``make check-pin-map`` holds the built LEF,
 DEF and pin map view to that map. The pins of each edge are summarized below
-from the pin map view of the release 1.2 layout. Positions are in die
+from the pin map view of the release 1.4 layout. Positions are in die
 coordinates, y along the east and west edges and x along the north and
 south edges. Pin timing is given in the interface document (Itabirite-RDC
 Interface, section 1).
@@ -103,7 +103,7 @@ latches and the ``scan_in`` budget run between the two edges (Itabirite-RDC
 Read Channel, section 4.2). The window holds at the pin, so it includes
 the duty-cycle distortion of the chip's own clock tree.
 The Liberty views carry the internal part as the ``min_pulse_width`` of
-``clk`` (2.679 ns high and 2.003 ns low at the slow corner, run 16), which
+``clk`` (2.018 ns high and 2.014 ns low at the slow corner, run 18), which
 the chip's timer checks at the pin, and the integration SDC carries the
 window as extra uncertainty between the edges of ``clk``.
 
@@ -616,7 +616,7 @@ every wire turns in the margin and enters the outline on the pin's own
 track. The harness routes with no router violation, no open and no chip
 shape over an obstruction, and a covered west, south or north pin, a moved
 pin layer, an open, a lost port, a port off the edge and a bare strap each
-fail it (``make harness-fault``, run 17). The chip
+fail it (``make harness`` and ``make harness-fault``, run 18). The chip
 places nothing inside the outline, and two stacked instances need no gap and
 no halo, because the north and south pins and the straps meet at the
 shared edge. Inside the block, rows stop 10 um short of every SRAM and soft

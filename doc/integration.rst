@@ -818,11 +818,11 @@ and every TopMetal1 strap to cross the seam unbroken on its own net.
    Supply straps continuous across the seam         58 of 58
    ===============================================  =============================================
 
-Three planted faults failed as they must on the release 1.2 layout: a
-0.1 um gap between the instances gave 44 M4.b and 58 TM1.b markers and 102
-opens, the upper instance moved east by one pin pitch gave 102 misses, and
-a Metal4 bar across two pin pairs gave a short (``make seam-fault``, run
-16). The clip cuts every
+Three planted faults failed as they must on the release 1.4 layout: a
+0.1 um gap between the instances gave 44 M4.b and 58 TM1.b markers and
+opens, the upper instance moved east by one pin pitch gave misses, and a
+Metal4 bar across two pin pairs gave a short (``make seam-fault``, run
+18). The clip cuts every
 cell in the band, so devices there are checked only by the deck, and no LVS
 ran on the pair.
 

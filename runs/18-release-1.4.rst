@@ -269,7 +269,14 @@ it:
    DROOP lower ideal feeds: 26.4 mV in tile (2, 1) at 7918.25 ns, within 60 mV
    DROOP upper 50 mOhm and 9 pH at the feeds: 52.8 mV in tile (2, 1) at 8018.28 ns, within 60 mV
    PASS  droop: 52.8 mV within 60 mV
-   PASS  integration
+   TIME  integration  3223 s  exit 0
+   TIME  integration-faults  547 s  exit 0
+
+Every planted fault of the analyses failed as it must: the coupling gate's
+garbled and missing readings, the glitch screen's four, the timed power's
+three, the decap row gap and the capacitance deck, the seam's gap, pitch
+and bridge, the feeds moved 20 um and a 0.05% share, and the droop without
+capacitance, with 1.25 times the current and cut short.
 
 Every own check of ``make own-checks`` passed on the final layout, with
 its planted faults, but the clock check's reading of the notes: the 2 nets

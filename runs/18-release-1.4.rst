@@ -278,11 +278,11 @@ three, the decap row gap and the capacitance deck, the seam's gap, pitch
 and bridge, the feeds moved 20 um and a 0.05% share, and the droop without
 capacitance, with 1.25 times the current and cut short.
 
-Every own check of ``make own-checks`` passed on the final layout, with
-its planted faults, but the clock check's reading of the notes: the 2 nets
-that build 4 routed again moved the mean ``pclk`` arrival by 1 ps at the
-slow and typical corners, and the notes were corrected to the views
-(``check-latency`` then passed). The scan shift ran through all 18 chains
+Every own check of ``make own-checks`` passed on the final layout with its
+planted faults, apart from the clock check's reading of the notes. The 2
+nets that build 4 routed again moved the mean ``pclk`` arrival by 1 ps at
+the slow and typical corners, and once the notes gave the views' figures
+``check-latency`` passed. The scan shift ran through all 18 chains
 with the 222 tied spares exempt, and its planted clocked spare failed it as
 it must.
 

@@ -520,7 +520,7 @@ The view check holds each view's power to the timed figure of the same
 layout at its corner (section 6.3) within 1%. At the typical corner it
 also holds the zero-delay figure of the whole sustained stretch, which
 reads the activity that sign-off reads, to sign-off's figure within 1%:
-166.87 mW against 166.93 mW (-0.04%). Both reports name the layout by the
+166.44 mW against 166.50 mW (-0.04%, run 18). Both reports name the layout by the
 checksum of its DEF, and the check fails where either is missing or of
 another layout.
 

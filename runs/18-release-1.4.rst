@@ -289,35 +289,39 @@ it must.
 7 Sign-off
 ==========
 
-``signoff run signoff/itabirite_rdc.toml --record -j 10`` on the build of
-the layout inputs of 6eee9df, with the views of commit 5ddd573 committed,
-passed in 93 minutes while other builds shared the machine. Its DRC ran
-the kit's 862 rules and ended last.
+``signoff run signoff/itabirite_rdc.toml --record -j 10`` ran twice. On
+build 3, with the views of commit 5ddd573, it passed in 93 minutes. On the
+final layout (build 4), with the views of commit be12eca, it passed in 84
+minutes beside the integration analyses, and wrote ``runs/signoff.csv``.
+Its DRC ran the kit's 862 rules and ended last.
 
 ::
 
-   PASS  slack        39 of 39 items passed, 378 s
-   PASS  ir           2 of 2 items passed, 2677 s
-   PASS  lvs          10 of 10 items passed, 2151 s
-   PASS  drc          3 of 3 items passed, 5561 s
+   PASS  lvs          10 of 10 items passed, 2016 s
+   PASS  ir           2 of 2 items passed, 2776 s
+   PASS  drc          3 of 3 items passed, 5005 s
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS itabirite_rdc: 30 passed; not applicable: frozen, levels, faults, record
 
 .. table:: Sign-off figures against release 1.3 (run 17)
 
-   =================================  ===========  ===========
-   Figure                             Release 1.3  Release 1.4
-   =================================  ===========  ===========
-   Setup, func slow (ns)              +0.106       +0.108
-   Hold, func fast (ns)               +0.093       +0.112
-   Recovery, func slow (ns)           +0.581       +0.813
-   Shift setup, slow (ns)             +0.868       +0.332
-   Power, zero-delay, typical (mW)    166.9        166.5
-   IR drop, VDD and VSS (%)           0.15, 0.12   0.15, 0.13
-   Cell area (um2)                    1,643,433    1,643,551
-   Utilization (%)                    69.0         69.0
-   Wire length (um)                   5,508,465    5,504,888
-   =================================  ===========  ===========
+   =================================  ===========  ===========  ===========
+   Figure                             Release 1.3  Build 3      Release 1.4
+   =================================  ===========  ===========  ===========
+   Setup, func slow (ns)              +0.106       +0.108       +0.087
+   Hold, func fast (ns)               +0.093       +0.112       +0.112
+   Recovery, func slow (ns)           +0.581       +0.813       +0.813
+   Shift setup, slow (ns)             +0.868       +0.332       +0.332
+   Power, zero-delay, typical (mW)    166.9        166.5        166.5
+   IR drop, VDD and VSS (%)           0.15, 0.12   0.15, 0.13   0.15, 0.13
+   Cell area (um2)                    1,643,433    1,643,551    1,643,551
+   Utilization (%)                    69.0         69.0         69.0
+   Wire length (um)                   5,508,465    5,504,888    5,505,078
+   =================================  ===========  ===========  ===========
+
+The functional setup of the final layout ends at ``scan_in[4]`` into the
+scan data pin of ``u_delay_b.capture_word[28]``, a port path of the
+functional mode, where the flow's ECO stage read +0.086 ns on both builds.
 
 Every figure kept its margin but one. The shift mode's worst setup is the
 ``scan_en`` feed-through, from ``scan_en`` to ``scan_en_out``, which the

@@ -8,12 +8,12 @@ itabirite_rdc,core_area_um2,3.19433e+06
 itabirite_rdc,die_area_um2,3.27813e+06
 itabirite_rdc,excepted_endpoints,15435
 itabirite_rdc,exceptions,11
-itabirite_rdc,hold_slack_ns,0.111984
+itabirite_rdc,hold_slack_ns,0.111671
 itabirite_rdc,max_delays_ns,26.25
 itabirite_rdc,multicycles,3
 itabirite_rdc,period_ns,6.25
-itabirite_rdc,power_mw,166.501
-itabirite_rdc,setup_slack_ns,0.108463
+itabirite_rdc,power_mw,166.503
+itabirite_rdc,setup_slack_ns,0.087431
 itabirite_rdc,synth_cells,104709
 itabirite_rdc,timed_endpoints,52534
-itabirite_rdc,wire_length_um,5.50489e+06
+itabirite_rdc,wire_length_um,5.50508e+06

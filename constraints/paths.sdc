@@ -34,9 +34,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_256x64_c2_bm_bist"]
 
 # Read data settles 5.2 ns after the SRAM clock at the slow corner and is
-# captured on the second edge after the read. An assertion in the SRAM
-# wrapper proves that the capture register loads only then and that the SRAM
-# sees no access in between.
+# captured on the second edge after the read. Two assertions of the delay
+# line check in simulation that the capture register loads only then and
+# that the SRAM sees no access in between.
 set_multicycle_path 2 -setup -from $srams
 # The hold check stays at the launching edge.
 set_multicycle_path 1 -hold -from $srams

@@ -156,9 +156,10 @@ round trip are served from registers.
 A four-pair frame has one write slot and one read slot, two valid pairs apart,
 so no SRAM is accessed in two consecutive cycles. The kit SRAM's read data
 settles 5.2 ns after the clock at the slow corner, so the capture register
-loads it on the second edge after the read. An assertion in the wrapper shows
-that the capture register loads only then and that the SRAM sees no access in
-between, and the SDC carries the two-cycle multicycle path that this proves.
+loads it on the second edge after the read. Two assertions of the delay line
+check in simulation that the capture register loads only then and that the
+SRAM sees no access in between, and the SDC carries the two-cycle multicycle
+path that they check.
 The SRAM inputs are launched from falling-edge registers, which gives the
 1.0 ns of input hold that the macro needs at the slow corner. ``A_BM`` is tied
 high, since every write is a whole word, ``A_DLY`` is tied to 1 and the BIST

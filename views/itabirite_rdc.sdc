@@ -23,10 +23,10 @@
 #
 # Exceptions, whose reasons the block's path constraints give: SRAM read
 # data is captured on the second clk edge after the read (multicycle 2,
-# which an assertion in the SRAM wrapper proves), and the two resets and the
-# crossings between clk and pclk are bounded to one clk period without clock
-# latency and carry no hold check, because synchronizers or a held handshake
-# take them.
+# which two assertions of the delay line check in simulation), and the two
+# resets and the crossings between clk and pclk are bounded to one clk
+# period without clock latency and carry no hold check, because
+# synchronizers or a held handshake take them.
 #
 # The sync bus budget leaves 2.2 ns of the period to each of two abutted
 # instances, and holds only where both run on one sample clock. Instances on

@@ -82,9 +82,9 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
    D2    presetn while pclk is stopped with a request raised: the   major     The clk side takes a request only after it has  bench ``clk_stop_presetn``,
          clk side takes the raised request again once its presetn             seen the request low since it last took one     pclk-stopped step after presetn
          copy clears, and the write is carried out twice                      and since either reset (5.3)
-   D3    rst_n while pclk is stopped with a request raised: after   major     As D2                                           bench ``clk_stop_presetn``,
-         the clk reset the stale request is taken and overwrites                                                              pclk-stopped step after rst_n
-         the reset value
+   D3    rst_n while pclk is stopped with a request raised: after   major     As D2, and pclk must run for at least 4 of      bench ``clk_stop_presetn``,
+         the clk reset the stale request is taken and overwrites              its cycles while rst_n is asserted, so a        pclk-stopped step after rst_n
+         the reset value                                                      rst_n inside a pclk stop is not allowed (4.1)
    D4    The ready flag's input comes from a flop that rst_n        minor     The ready flag is reset by presetn and by       ``check-rdc``
          clears at no particular edge, so rst_n can set the flag              rst_n
          metastable

@@ -116,11 +116,13 @@ needs other ``LOOP`` settings.
 2.2 Resets
 ----------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and must stay low for
-at least 4 cycles of the slower of ``clk`` and ``pclk`` (100 ns with ``clk``
-at 40 MHz). Either can be applied alone. A ``clk`` reset returns the sample
-domain's settings to their defaults, so software must program them again,
-and ``STATUS.CLK_RST`` shows the reset on the APB side.
+``rst_n`` and ``presetn`` are asserted asynchronously and must stay low for at
+least 4 cycles of the slower of ``clk`` and ``pclk`` (100 ns with ``clk`` at
+40 MHz). ``pclk`` must run for at least 4 of its cycles while ``rst_n`` is
+asserted, so a ``rst_n`` that begins and ends while ``pclk`` is stopped is not
+allowed. Either reset can be applied alone. A ``clk`` reset returns the sample
+domain's settings to their defaults, so software must program them again, and
+``STATUS.CLK_RST`` shows the reset on the APB side.
 
 3 Servo sync bus
 ================

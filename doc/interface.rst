@@ -76,13 +76,13 @@ value, and are reached through the handshake of the specification, section
 
 .. table:: pclk registers
 
-   =======  ===========  ====  ============  ===================================================
+   =======  ===========  ====  ============  ========================================================
    Address  Name         Type  Reset         Fields
-   =======  ===========  ====  ============  ===================================================
+   =======  ===========  ====  ============  ========================================================
    0x000    ``ID``       RO    0x52444301    Block identifier
    0x004    ``STATUS``   RO    0             [0] CLK_RUN, [1] CLK_RST, [2] PENDING
-   0x008    ``TIMEOUT``  RW    0xFF          [7:0] handshake timeout in ``pclk`` cycles
-   =======  ===========  ====  ============  ===================================================
+   0x008    ``TIMEOUT``  RW    0xFF          [7:0] handshake timeout in ``pclk`` cycles, 0 acts as 1
+   =======  ===========  ====  ============  ========================================================
 
 .. table:: Sample-domain registers
 
@@ -101,7 +101,7 @@ value, and are reached through the handshake of the specification, section
    0x124            ``FREQ_NOM``  RW    0x8000      [15:0] nominal frequency word
    0x128            ``ERR_THR``   RW    0x0400      [15:0] lock threshold on ``ERR_AVG``
    0x12C            ``SIG_THR``   RW    0x0800      [15:0] signal threshold on ``SIG_AVG`` and ``OUT_AVG``
-   0x130            ``SSTAT``     RO    0           [0] LOCK, [1] LIVE, [2] ADAPT_HOLD, [3] WRITE_GATE,
+   0x130            ``SSTAT``     RO    0x4         [0] LOCK, [1] LIVE, [2] ADAPT_HOLD, [3] WRITE_GATE,
                                                     [4] FILLED_C, [5] FILLED_A, [6] FILLED_B
    0x134            ``ERR_AVG``   RO    0           [15:0]
    0x138            ``SIG_AVG``   RO    0           [15:0] equalizer input average
@@ -111,6 +111,13 @@ value, and are reached through the handshake of the specification, section
    0x280 + 4i       ``COEF_B``    RW    0           [11:0] canceller tap i of neighbor b, i < N
    0x300 + 4j       ``COEF_E``    RW    see text    [11:0] equalizer tap j, j < 11
    ===============  ============  ====  ==========  =================================================
+
+``LOCK`` is ``dm_sync``, ``LIVE`` the live flag of the pair in the error
+stage, ``ADAPT_HOLD`` is set while any hold of the specification, section
+3.8, holds adaptation, ``WRITE_GATE`` is ``wg``, and ``FILLED_x`` is set
+while the beam's fill count is at least floor(D_x / 2) + 2 for its present
+delay, so a ``DELAY_x`` write clears it at once. ``SSTAT`` resets to 0x4,
+since after a ``clk`` reset ``ADAPT_EN`` is 0 and ``ADAPT_HOLD`` reads 1.
 
 Coefficient reads return accumulator bits 19:8 sign-extended to 32 bits.
 After a ``clk`` reset every canceller coefficient is 0 and the equalizer has

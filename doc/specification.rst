@@ -400,7 +400,9 @@ sample domain keeps its settings. A transfer in flight is abandoned and never
 completed with reset values (section 5.3).
 
 Each reset must stay asserted for at least 4 cycles of the slower of ``clk``
-and ``pclk``. For ``rst_n`` this lets the ``pclk`` side see the reset and drop
+and ``pclk``. ``pclk`` must run for at least 4 of its cycles while ``rst_n``
+is asserted, so a ``rst_n`` that begins and ends while ``pclk`` is stopped is
+not allowed. For ``rst_n`` this lets the ``pclk`` side see the reset and drop
 a request before the ``clk`` side's request synchronizer leaves reset, so no
 stale request is acted on. For ``presetn`` it lets the ``clk`` side see the
 synchronized reset flag and return its acknowledge to idle before the ``pclk``
@@ -549,22 +551,24 @@ of which bits 1:0 are ignored. The ``pclk`` registers complete without wait
 states. Every address from 0x100 up is in the sample domain and is reached
 through a four-phase handshake, so its access ends when the ``clk`` side
 acknowledges, after about 7 ``pclk`` cycles at the nominal rates. Unmapped
-addresses read as 0 and ignore writes, without an error. The register map is
-in the interface document.
+addresses read as 0 and ignore writes, without an error of their own, and
+writes to read-only registers are ignored. From 0x100 up they are
+sample-domain accesses, with the handshake and its errors. The register map
+is in the interface document.
 
 5.2 Errors and timeout
 ----------------------
 
 A sample-domain access ends with ``pslverr`` in its first access cycle while
-``STATUS.CLK_RST`` or ``STATUS.PENDING`` is set. Otherwise a request is raised
-and a counter runs. If ``TIMEOUT`` ``pclk`` cycles pass without an
-acknowledge, the access ends with ``pslverr`` and ``STATUS.PENDING`` is set.
-The request then stays raised, so a write that timed out still takes effect
-if ``clk`` starts again, and software must treat it as unknown. While it is
-pending, every further sample-domain access ends with ``pslverr`` at once, so
-no later access is ever completed by an older one's acknowledge.
-``STATUS.PENDING`` clears when that acknowledge arrives and has been returned
-to idle.
+``STATUS.CLK_RST`` or ``STATUS.PENDING`` is set in its setup cycle. Otherwise
+a request is raised and a counter runs. If ``TIMEOUT`` ``pclk`` cycles pass
+without an acknowledge, the access ends with ``pslverr`` and
+``STATUS.PENDING`` is set. The request then stays raised, so a write that
+timed out still takes effect if ``clk`` starts again, and software must treat
+it as unknown. While it is pending, every further sample-domain access ends
+with ``pslverr`` at once, so no later access is ever completed by an older
+one's acknowledge. ``STATUS.PENDING`` clears when that acknowledge arrives and
+has been returned to idle.
 
 ``STATUS.CLK_RST`` is the ``pclk`` side's synchronized copy of the ``clk``
 reset (section 5.3), and every decision of the ``pclk`` side that depends on
@@ -579,8 +583,9 @@ read then returns the value from before the reset.
 
 ``STATUS.CLK_RUN`` is 1 while ``clk`` runs. The sample domain toggles a flag
 every 8 ``clk`` cycles, and ``CLK_RUN`` falls when no toggle has been seen for
-64 ``pclk`` cycles. After a ``presetn`` reset it is valid once 64 ``pclk``
-cycles have passed.
+64 ``pclk`` cycles. The flag does not toggle while ``rst_n`` is asserted, so
+``CLK_RUN`` also falls in a ``clk`` reset longer than 64 ``pclk`` cycles.
+After a ``presetn`` reset it is valid once 64 ``pclk`` cycles have passed.
 
 5.3 Handshake
 -------------
@@ -642,14 +647,15 @@ flag has risen.
 The table below gives the longest sample-domain access at the slowest rates,
 40 MHz ``clk`` and 50 MHz ``pclk``, in ``pclk`` cycles from the first access
 cycle to the one in which ``pready`` is high. It covers an access that is set
-up with the handshake idle, one that is set up back to back in the cycle
-after the last access's ``pready``, and the first access after ``rst_n``. A
-coefficient write takes as long as a register access. An access that has not
-seen its acknowledge by the end of access cycle ``TIMEOUT`` ends with
-``pslverr`` in the next cycle, so an access of N cycles needs a ``TIMEOUT`` of
-at least N - 1, which is given beside each length. ``TIMEOUT`` must be at
-least the values of the last row (14, or 19 where coefficients are read), or
-an access can time out with ``clk`` running.
+up with the handshake idle, one that is set up back to back in the cycle after
+the last access's ``pready``, and the first access after ``rst_n``. A
+coefficient write takes as long as a register access. A read of an unmapped
+address from 0x200 to 0x3FF takes as long as a coefficient read. An access
+that has not seen its acknowledge by the end of access cycle ``TIMEOUT`` ends
+with ``pslverr`` in the next cycle, so an access of N cycles needs a
+``TIMEOUT`` of at least N - 1, which is given beside each length. ``TIMEOUT``
+must be at least the values of the last row (14, or 19 where coefficients are
+read), or an access can time out with ``clk`` running.
 
 .. table:: Handshake latency at 40 MHz clk and 50 MHz pclk
 
@@ -705,16 +711,18 @@ cycles and a coefficient read at most 8, because the acknowledge returns to
 idle before the next access reaches its first access edge, and the ready flag
 reaches the ``pclk`` side in time for the first access after ``rst_n``.
 
-Because the held words change only while the ready flag is high, a
-``presetn`` with ``clk`` stopped leaves them as the last request left them.
-If ``clk`` stops after the ``clk`` side has seen a request and before it has
-taken it, and ``presetn`` follows, that request is taken at the first ``clk``
-edge after ``clk`` starts again, with its own words, and its acknowledge is
-withheld. A write issued after the ``presetn`` waits, owed, until the ready
-flag rises, and is then carried out once and acknowledged once (design review
-D1 to D3). A request that stays raised because ``pclk`` is stopped is not taken a
-second time, after either reset, because the ``clk`` side must first see the
-line low.
+Because the held words change only while the ready flag is high, a ``presetn``
+with ``clk`` stopped leaves them as the last request left them. If ``clk``
+stops after the ``clk`` side has seen a request and before it has taken it,
+and ``presetn`` follows, that request is taken at the first ``clk`` edge after
+``clk`` starts again, with its own words, and its acknowledge is withheld. A
+write issued after the ``presetn`` waits, owed, until the ready flag rises,
+and is then carried out once and acknowledged once (design review D1 to D3). A
+request that stays raised because ``pclk`` is stopped is not taken a second
+time after a ``presetn``, because the ``clk`` side must first see the line
+low. After a ``rst_n`` this rests on the ``pclk`` cycles that section 4.1
+requires while ``rst_n`` is asserted, in which the ``pclk`` side drops the
+request.
 
 A ``presetn`` that reaches some flops of the ``pclk`` domain before the edge
 that holds the words, and others after it, has reached every flop by the next

@@ -680,7 +680,7 @@ exempt, against two at aff4108), and no crossing from the flags is left.
 Two groups remain. Both are accepted by target register, with the reasons
 in ``tests/rdc/accepted_crossings.txt``, and an accepted target that no
 crossing reaches fails the check. The first group is review finding L3,
-which stays open:
+which release 1.1 closed (Itabirite-RDC Design Review, section 1):
 
 * ``presetn`` reaches the data input of ``request``, which is cleared
   synchronously, and the data and clock gate enable of the held words,

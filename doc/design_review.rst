@@ -102,8 +102,8 @@ are named by their ``+test`` plusarg, model tests by their pytest name.
    D9    Crossing entries of the request and held words stay        minor     Entries removed or restated with the new        ``check-rdc``
          accepted after the fix, so a later fault there would pass            reasons
          unseen
-   W1    Cold-start adaptation misconverges above 14% crosstalk     major     None, RTL frozen. Warm or staged start (10.5)   run 07, model sweep and bench spot
-         per neighbor, and dm_sync stays low                                                                                  check ``range_xt20_cold``
+   W1    Cold-start adaptation misconverges above 12% crosstalk     major     None, RTL frozen. Warm or staged start (10.5)   runs 07 and 19, model sweeps and bench
+         per neighbor in a share of seeds, and dm_sync stays low                                                              spot check ``range_xt20_cold``
    W2    The phase detector sees uncancelled crosstalk, so with     major     None, RTL frozen. Loop off above 14% (10.5);    run 07, model sweep and bench spot
          the loop closed timing holds only up to 14%                          a fix reopens R3                                check ``range_loop20_warm``
    W3    The loop pulls in slowly, so a cold start acquires -600    minor     None, RTL frozen (10.5)                         run 07, model sweep
@@ -270,5 +270,6 @@ the staging flag, whose reason is given beside it in
 
 W1 to W5 are open. The RTL is frozen, so they are listed in the
 specification's operating range, section 10.5, with the workarounds that
-run 07 measured. W2 is the binding limit, since with the timing loop closed
-the block works only up to 14% crosstalk per neighbor, whatever the start.
+run 07 measured. A cold start converges in every seed only up to 12%
+crosstalk per neighbor (W1, run 19), and with the timing loop closed the
+block works only up to 14%, whatever the start (W2).

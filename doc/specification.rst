@@ -1241,26 +1241,30 @@ through a small tree of its own, and sign-off holds it at 1 in shift.
 ==================
 
 The figures of this section were measured on the reference model, which the
-RTL matches bit for bit, in run 07 (commit 90a6db5). The channel is the
-three-track channel of the test vectors, with PR(1,2,2,2,1) beams of 64 LSB
-peak, the extra center response (-0.05, 1, 0.12, -0.04), delays of 12, 24 and
-0 samples on c, a and b, and Gaussian noise on every sample of every beam,
-1 LSB rms unless stated. The crosstalk X of a neighbor is the main tap of its
+RTL matches bit for bit, in run 07 (commit 90a6db5), and the cold-start range
+in run 19 (commit df968b8). The channel is the three-track channel of the test
+vectors, with PR(1,2,2,2,1) beams of 64 LSB peak, the extra center response
+(-0.05, 1, 0.12, -0.04), delays of 12, 24 and 0 samples on c, a and b, and
+Gaussian noise on every sample of every beam, 1 LSB rms unless stated. Its
+bits come in runs of 2 to 8 bits, drawn with the weights 0.33, 0.25, 0.17,
+0.11, 0.07, 0.04 and 0.03 from the shortest run to the longest, with at most
+six 2T runs in a row. The crosstalk X of a neighbor is the main tap of its
 response into the center beam, (0.15X, X, 0.15X) for a and (0.15X, X, 0.08X)
 for b, so it is the neighbor's amplitude in the center beam relative to its
 own. N is 21, ``fe_valid`` is high in every cycle, and every register keeps
-its default except the delays, ``CTRL`` (adaptation and loop enabled) and
-the canceller coefficients of a programmed start.
+its default except the delays, ``CTRL`` (adaptation and loop enabled) and the
+canceller coefficients of a programmed start.
 
-Each point was run with the channel seeds 40, 41 and 42 for 20,000 cycles.
-Bit errors are counted over pairs 10,000 to 19,999, which is 60,000 bits per
-point, at the bit alignment with the fewest errors within 8 bits of the
-nominal latency. A point without errors therefore has a bit error rate below
-5e-5, and lower rates were not measured. Lock is ``dm_sync`` (section 3.11).
-The lock time is the cycle, counted from S_0, after which ``dm_sync`` stays
-set to the end of the run, and a point where some seeds never reach that
-state gives the number of seeds that did. The four start conditions are
-listed below.
+Each point was run with the channel seeds 40, 41 and 42 for 20,000 cycles, and
+the cold start from 10 to 15% also with the 64 seeds 40 to 103. Bit errors are
+counted over pairs 10,000 to 19,999, which is 20,000 bits per seed and 60,000
+per point of three seeds, at the bit alignment with the fewest errors within 8
+bits of the nominal latency. A point without errors therefore has a bit error
+rate below 5e-5, and lower rates were not measured. Lock is ``dm_sync``
+(section 3.11). The lock time is the cycle, counted from S_0, after which
+``dm_sync`` stays set to the end of the run, and a point where some seeds
+never reach that state gives the number of seeds that did. The four start
+conditions are listed below.
 
 .. table:: Start conditions
 
@@ -1308,12 +1312,18 @@ covers. The table gives the bit error rate and the lock time in cycles
    30   2.4e-1  0 of 3     < 5e-5  47-54  2.4e-1  0 of 3   < 5e-5  6,306-7,864
    ===  ======  =========  ======  =====  ======  =======  ======  ===========
 
-A cold start that fails keeps ``dm_sync`` low over the measured pairs and
-ends with ``ERR_AVG`` at 3,044 to 4,745 and the equalizer main tap at 690 to
-843, against about 950 where it converges. The preset coefficients behave
-like a cold start with the difference between the programmed and the actual
-crosstalk. They converge while that difference is 13% or less and fail at
-15%, as a cold start does. Wherever adaptation converges, every coefficient
+Over the 64 seeds 40 to 103 (run 19), every cold start converged up to 12%,
+with lock from 276 to 1,152 cycles between 10 and 12%. Above it 58 of 64
+seeds converged at 13% (91%), 48 of 64 at 14% (75%) and 12 of 64 at 15%
+(19%). The cold-start range is therefore 0 to 12%. The cold columns of the
+table above come from seeds 40 to 42 alone, all of which converged at 14%.
+
+A cold start that fails keeps ``dm_sync`` low over the measured pairs and ends
+with ``ERR_AVG`` at 2,643 to 5,163 and the equalizer main tap at 661 to 843,
+against about 950 where it converges (runs 07 and 19). The preset coefficients
+behave like a cold start with the difference between the programmed and the
+actual crosstalk. They converge while that difference is 13% or less and fail
+at 15%, as a cold start does. Wherever adaptation converges, every coefficient
 is within 32 LSB of its value at the end of the run from cycle 7,400 to 9,800
 on, or 11,600 to 14,500 after a staged start. A warm start settles no sooner
 than a cold one, since the equalizer must still learn the extra center
@@ -1495,15 +1505,17 @@ loop locks on the next bit in every seed, so one bit is lost.
 10.4 Range
 ----------
 
-The table gives the range over which no bit error was seen in run 07, with
-the conditions of the sections above.
+The table gives the range over which no bit error was seen in run 07, and
+for the cold start in any of the 64 seeds of run 19, with the conditions of
+the sections above.
 
 .. table:: Operating range
 
    ===========================================  ==========================  ===========================================
    Parameter                                    Range                       Condition
    ===========================================  ==========================  ===========================================
-   Crosstalk per neighbor, cold start           0 to 14%                    Whole-bit sampling
+   Crosstalk per neighbor, cold start           0 to 12%                    Whole-bit sampling, 64 of 64 seeds; 91%
+                                                                            converge at 13%, 75% at 14%
    Crosstalk per neighbor, warm start           0 to 30%                    Whole-bit sampling
    Crosstalk per neighbor, preset for 15%       2 to 28%                    Whole-bit sampling
    Crosstalk per neighbor, staged start         0 to 30%                    Whole-bit sampling
@@ -1513,7 +1525,7 @@ the conditions of the sections above.
    Frequency offset, warm start                 -600 to +1,500 ppm          X = 10%, lock within 14,000 cycles
    Phase step after lock, ``dm_sync`` kept      -0.3 to +0.2 bit            X = 10%
    Phase step after lock, no bit errors         -0.4 to +0.2 bit            X = 10%
-   Lock time, cold start                        47 to 1,158 cycles          X up to 14%
+   Lock time, cold start                        47 to 1,152 cycles          X up to 12%
    Lock time, staged start                      47 to 7,864 cycles          X up to 30%
    Coefficients within 32 LSB of final          7,400 to 9,800 cycles       Cold and warm starts that converge
    ===========================================  ==========================  ===========================================
@@ -1525,13 +1537,15 @@ The items below fall short of what the canceller's 30% range and the timing
 loop's purpose would need. The RTL is frozen, so they stay as listed, with
 the workarounds that run 07 measured.
 
-1. Cold-start adaptation misconverges above 14% crosstalk per neighbor (at
-   15% in 2 seeds of 3, from 16% in every seed), and ``dm_sync`` stays low.
-   Step codes 0x87, 0x97, 0x98 and 0xA8 raise the limit to 16% but not to
-   20%. A warm start with coefficients within 13% of the channel's crosstalk,
-   or the staged start, which holds the equalizer at step code 15 for the
-   first 8,000 cycles, converges up to 30%. The staged start needs a ``STEP``
-   write during traffic, which was run on the model alone.
+1. Cold-start adaptation converges in every seed only up to 12% crosstalk per
+   neighbor. Above it a share of seeds misconverges with ``dm_sync`` low: 6 of
+   64 at 13%, 16 of 64 at 14% and 52 of 64 at 15% (run 19), and every seed
+   from 16% (run 07). With step codes 0x87, 0x97, 0x98 and 0xA8 the three
+   seeds of run 07 converge at 16% but not at 20%. A warm start with
+   coefficients within 13% of the channel's crosstalk, or the staged start,
+   which holds the equalizer at step code 15 for the first 8,000 cycles,
+   converges up to 30%. The staged start needs a ``STEP`` write during
+   traffic, which was run on the model alone.
 2. The phase detector sees the uncancelled crosstalk, and its slope falls to
    nothing at 20%. With the timing loop closed the block holds timing only up
    to 14% crosstalk (16% gives a bit error rate of 1.7e-4, and 18% slips),

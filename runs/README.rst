@@ -62,4 +62,5 @@ stated.
    18   3c9439e    build 4, gate, x2     +0.021    0        +0.106   0         0      3.19 core     ``18-release-1.4.rst``
    18   3c9439e    sign-off PASS         +0.087    0        +0.112   0         0      3.19 core     ``18-release-1.4.rst``
    18   3c9439e    pair, 0.6 ns skew     +1.679             +0.166                                  ``18-release-1.4.rst``
+   19   df968b8    model, cold 64 seeds                                                             ``19-cold-start.rst``
    ===  =========  ====================  ========  =======  =======  ========  =====  ============  ======================================

@@ -1514,8 +1514,8 @@ the sections above.
    ===========================================  ==========================  ===========================================
    Parameter                                    Range                       Condition
    ===========================================  ==========================  ===========================================
-   Crosstalk per neighbor, cold start           0 to 12%                    Whole-bit sampling, 64 of 64 seeds; 91%
-                                                                            converge at 13%, 75% at 14%
+   Crosstalk per neighbor, cold start           0 to 12%                    Whole-bit sampling, all 64 seeds from 10
+                                                                            to 12%; 91% converge at 13%, 75% at 14%
    Crosstalk per neighbor, warm start           0 to 30%                    Whole-bit sampling
    Crosstalk per neighbor, preset for 15%       2 to 28%                    Whole-bit sampling
    Crosstalk per neighbor, staged start         0 to 30%                    Whole-bit sampling
